@@ -1,0 +1,44 @@
+# sawfish-pa: planner, test chip and flows
+# `make test` is what CI runs. The full-size flows are `make start`,
+# `make baseline` and `make planned` for arrangement A (ARRANGEMENT=A).
+
+ARRANGEMENT ?= A
+NUM_CORES   ?= 6
+export NUM_CORES
+
+BUILD := build
+FLOW  := $(BUILD)/flow/$(ARRANGEMENT)
+
+.PHONY: test lint tb-core tb-l2slice tb-chip planner-tests reduced start baseline planned release
+
+test: lint tb-core tb-l2slice tb-chip planner-tests reduced
+
+lint:
+	verilator --lint-only -Wall -Irtl/common rtl/common/chip_pkg.sv rtl/common/reset_sync.sv rtl/common/cfg_stage.sv \
+	  $(sort $(wildcard rtl/core/*.sv)) rtl/sram/fakeram7_64x25.sv $(FLOW_HOME)/platforms/asap7/verilog/fakeram7_256x32.v \
+	  --top-module core -Wno-DECLFILENAME
+	verilator --lint-only -Wall rtl/common/chip_pkg.sv rtl/common/reset_sync.sv rtl/common/cfg_stage.sv \
+	  $(sort $(wildcard rtl/l2slice/*.sv)) rtl/sram/fakeram7_128x64.sv $(FLOW_HOME)/platforms/asap7/verilog/fakeram7_64x21.v \
+	  --top-module l2slice -Wno-DECLFILENAME
+
+tb-core:
+	tb/core/run.sh
+
+tb-l2slice:
+	tb/l2slice/run.sh
+
+tb-chip:
+	tb/chip/run.sh arrangements/reduced.tcl
+
+planner-tests:
+	tests/planner/run.sh
+
+# Reduced chip end to end: floorplans, plan, replay, legality and proofs
+reduced:
+	tests/reduced/run.sh
+
+# Full-size flows
+start:
+	flow/harden.sh $(ARRANGEMENT) start core & flow/harden.sh $(ARRANGEMENT) start l2slice & wait
+
+release: start baseline planned

@@ -1,0 +1,81 @@
+#!/usr/bin/env bash
+# Harden one partition master through ORFS:
+#   harden.sh [-floorplan] ARRANGEMENT VARIANT MASTER [PLAN_DIR]
+# With -floorplan it stops after the floorplan and writes the master's
+# floorplan DEF and LEF abstract, the planner's inputs.
+# A stage is redone only when the content of its inputs changes. When the
+# stamp of a kept build matches, its results are touched in stage order so
+# that ORFS resumes where it stopped instead of trusting file dates.
+set -euo pipefail
+
+root=$(cd "$(dirname "$0")/.." && pwd)
+until=finish
+if [ "${1:-}" = -floorplan ]; then until=floorplan; shift; fi
+arrangement=$1 variant=$2 master=$3 plan_dir=${4:-}
+[ -f "$root/arrangements/$arrangement.tcl" ] || { echo "harden: no arrangement $arrangement" >&2; exit 2; }
+[ -f "$root/flow/$master.mk" ] || { echo "harden: no master $master" >&2; exit 2; }
+if [ -n "$plan_dir" ]; then
+  plan_dir=$(cd "$plan_dir" && pwd)
+  for file in "$master.v" "$master.pins.def" "$master.budget.sdc"; do
+    [ -f "$plan_dir/$file" ] || { echo "harden: plan has no $file" >&2; exit 2; }
+  done
+fi
+
+params=$(echo "source {$root/arrangements/$arrangement.tcl}; puts [dict get \$parameters $master]" | tclsh)
+work=$root/build/flow/$arrangement/$variant/$master
+mkdir -p "$work"
+
+# Input stamp
+inputs=$( {
+  echo "$arrangement $variant $master $params"
+  cd "$root"
+  sha256sum rtl/common/*.sv rtl/$master/*.sv constraints/* flow/*.mk flow/hooks/* flow/harden.sh
+  [ -n "$plan_dir" ] && cd "$plan_dir" && sha256sum "$master.v" "$master.pins.def" "$master.budget.sdc"
+  true
+} | sha256sum | cut -d' ' -f1)
+
+if [ -f "$work/inputs.sha" ] && [ "$(cat "$work/inputs.sha")" = "$inputs" ]; then
+  echo "harden: $arrangement/$variant/$master inputs unchanged, resuming"
+  base=$(date +%s)
+  index=0
+  for file in $(cd "$work" && find results logs reports objects -type f -printf '%f %p\n' 2>/dev/null | sort | cut -d' ' -f2); do
+    index=$((index + 1))
+    touch -d "@$((base + index))" "$work/$file"
+  done
+else
+  rm -rf "$work"
+  mkdir -p "$work"
+  echo "$inputs" > "$work/inputs.sha"
+fi
+
+orfs() {
+  make -C "$work" -f "$FLOW_HOME/Makefile" \
+    DESIGN_CONFIG="$root/flow/$master.mk" WORK_HOME="$work" VARIANT="$variant" \
+    MASTER_PARAMS="$params" PLAN_DIR="$plan_dir" NUM_CORES="${NUM_CORES:-6}" "$@"
+}
+
+start=$(date +%s)
+results=$work/results/asap7/$master/$variant
+
+if [ $until = floorplan ]; then
+  orfs floorplan
+  if [ ! -f "$results/$master.floorplan.def" ] || [ "$results/2_floorplan.odb" -nt "$results/$master.floorplan.def" ]; then
+    RESULTS="$results" MASTER="$master" openroad -exit -no_init -no_splash "$root/flow/floorplan_views.tcl"
+  fi
+  echo "harden: $arrangement/$variant/$master floorplan in $(( $(date +%s) - start )) s"
+  exit 0
+fi
+
+orfs finish
+orfs gds
+
+# Timing views, one corner a session
+# With both corners loaded the fast view would get the slow clock-to-output.
+for corner in slow fast; do
+  if [ ! -f "$results/${master}_$corner.lib" ] || [ "$results/6_final.odb" -nt "$results/${master}_$corner.lib" ]; then
+    orfs do-generate_abstract CORNERS="$corner"
+  fi
+done
+
+echo "$(( $(date +%s) - start ))" > "$work/seconds"
+echo "harden: $arrangement/$variant/$master done in $(cat "$work/seconds") s"

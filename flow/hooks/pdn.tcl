@@ -1,0 +1,29 @@
+# Partition power grid, M1 rails up to M7 straps
+# The partition exports its M7 straps as supply pins; the top joins them from
+# M8. Vias between M6 and M7 get a wider cut pitch because pdngen's default
+# array breaks the V6 spacing rule.
+add_global_connection -net {VDD} -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net {VDD} -inst_pattern {.*} -pin_pattern {^VDDPE$}
+add_global_connection -net {VDD} -inst_pattern {.*} -pin_pattern {^VDDCE$}
+add_global_connection -net {VSS} -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+add_global_connection -net {VSS} -inst_pattern {.*} -pin_pattern {^VSSE$}
+global_connect
+
+set_voltage_domain -name {CORE} -power {VDD} -ground {VSS}
+
+# Standard-cell grid
+define_pdn_grid -name {top} -voltage_domains {CORE} -pins {M7}
+add_pdn_stripe -grid {top} -layer {M1} -width {0.018} -pitch {0.54} -offset {0} -followpins
+add_pdn_stripe -grid {top} -layer {M2} -width {0.018} -pitch {0.54} -offset {0} -followpins
+add_pdn_stripe -grid {top} -layer {M5} -width {0.12} -spacing {0.072} -pitch {5.4} -offset {0.300}
+add_pdn_stripe -grid {top} -layer {M6} -width {0.288} -spacing {0.096} -pitch {5.4} -offset {0.513}
+add_pdn_stripe -grid {top} -layer {M7} -width {0.544} -spacing {0.224} -pitch {10.8} -offset {2.0}
+add_pdn_connect -grid {top} -layers {M1 M2}
+add_pdn_connect -grid {top} -layers {M2 M5}
+add_pdn_connect -grid {top} -layers {M5 M6}
+add_pdn_connect -grid {top} -layers {M6 M7} -cut_pitch {0.34 0.08}
+
+# SRAM grids
+define_pdn_grid -name {sram} -voltage_domains {CORE} -macro \
+  -orient {R0 R180 MX MY} -halo {2.0 2.0 2.0 2.0} -default
+add_pdn_connect -grid {sram} -layers {M4 M5}
