@@ -389,6 +389,8 @@ masters and ``NSLICE`` of 2.
 Its home slices are c0 to s1 and c1 to s0, its chain is s1, s0 and its
 configuration chain is s1, c0, s0, c1.
 
+.. include:: physical.rst
+
 Pin planner
 ===========
 
@@ -425,3 +427,7 @@ chip go through the same flow.
    * - ``report.txt``, ``pins.csv``, ``nets.csv``
      - displacements and reasons of pins, routes and reasons of through nets,
        channel use, buffer area and run time per stage
+
+.. include:: planner.rst
+
+.. include:: acceptance.rst

@@ -1,0 +1,149 @@
+Acceptance
+==========
+
+Acceptance is judged on the whole chip, after routing and extraction of the
+top and of every hardened master. Release one is accepted on arrangement A,
+with its feedthroughs and mirrored copies. Release two is accepted on
+arrangement B, and again after a netlist drop that adds a port group to the
+slice, planned incrementally from the earlier plan.
+
+Every figure is taken by a tool other than the planner, started in a fresh
+process on the files that the flows wrote. What is judged is the final
+netlist of each master, written by its hardening run, with the parasitics
+extracted from that master's layout. The planner's own Verilog is never
+judged, because the hardening flow removes the planner's buffers, buffers
+the ports and repairs timing, so that netlist no longer describes the
+layout. A check that cannot run, or a report that lacks a figure, fails its
+bar.
+
+Flows
+-----
+
+All four flows use the same floorplan, constraints and corners, and the
+stock flow's repair steps, never weakened.
+
+.. list-table:: flows
+   :header-rows: 1
+
+   * - flow
+     - pins and netlists
+     - what is run
+     - used for
+   * - start
+     - each master's own netlist, pins from the stock pin placer with each
+       port group held to the side that faces its partner
+     - each master hardened alone
+     - the core period, utilization and stage times
+   * - baseline
+     - a plan folder from the owner's script, which lines up abutting pins
+       of the start pins and adds feedthroughs
+     - masters hardened again, top assembled, routed and extracted
+     - the reference for crossing timing and for each master's own
+       constraints
+   * - rerun
+     - the start netlists and pins with no edit, as a plan folder
+     - each master hardened again through the planned flow's stages and
+       settings
+     - the reference for all other violations
+   * - planned
+     - the planner's plan folder
+     - masters hardened again, top assembled, routed and extracted
+     - the judged chip
+
+The owner's script is the one a block owner would write. It must give a
+legal, fully connected chip that passes the first bar below, so that the
+baseline's figures mean something.
+
+The baseline also sets the pressure on the chip. Its partition-crossing
+setup WNS at the slow corner must lie between 5% and 10% of the core period
+below zero. With the present core period of 700 ps (``core_period``) that is
+from -70 ps to -35 ps. A baseline outside this band is no reference. The
+interface shares and periods are then derived again, never padded with
+logic, and the start and baseline flows are run again. Once the baseline is
+in the band, the chip's sources, clocks, budgets and flow settings are
+frozen, and the start and baseline figures are recorded in runs/ before the
+planner is tuned on the chip.
+
+Flat timing
+-----------
+
+Flat timing runs in OpenSTA (``sta``) on the top netlist, the final netlist
+of every master, each instance's parasitics (``read_spef -path``), the top's
+own parasitics and the top SDC. The slow corner uses the SS Liberty at
+0.63 V and the fast corner the FF Liberty at 0.77 V. The SRAMs have one
+typical view, which serves both corners. ASAP7 has one set of extraction
+rules, so one set of parasitics serves both corners too. Cells and nets get a
+5% derate, early and late, and the SRAM instances 10%, as the masters' own
+sign-off asks of an instance with only a typical view.
+
+A partition-crossing path is launched at a register or SRAM of one instance
+and captured at a register or SRAM of another. Paths that start or end at a
+chip port are not partition-crossing. WNS is the worst slack of these paths,
+and TNS sums, over the endpoints with negative slack, the worst such path to
+each.
+
+Bars
+----
+
+.. list-table:: acceptance bars
+   :header-rows: 1
+   :widths: 22 30 26 22
+
+   * - bar
+     - judged by
+     - on
+     - passes when
+   * - no pin overlap, off-track pin, spacing violation, misaligned
+       abutment pin or top-level open
+     - signoff's placement, routing and DRC checks, and a pin check in
+       OpenROAD that shares no code with the planner and maps every pin of
+       every instance into chip coordinates
+     - the final layout of each master and of the top
+     - no violation, marker or open
+   * - setup TNS on partition-crossing paths at least 25% below the
+       baseline
+     - flat timing at the slow corner
+     - the planned and baseline chips
+     - planned TNS is no more negative than 0.75 times the baseline's (for
+       example -1500 ps against -2000 ps)
+   * - no hold, slew or capacitance violation on those paths
+     - flat timing at both corners
+     - every pin of every partition-crossing path
+     - none, apart from listed cases, each with the reason that it cannot be
+       fixed
+   * - each re-hardened master no worse against its own constraints than
+       its baseline hardening
+     - signoff of each master with its SDC and budget fragment, at both
+       corners
+     - the final layouts of the planned and baseline masters
+     - setup and hold WNS and TNS, and the counts of slew, capacitance and
+       fanout violations, are each no worse than the baseline's
+   * - other violations no worse than a rerun with no edits
+     - every other signoff check of each master
+     - the final layouts of the planned and rerun masters
+     - no check has more failing items than in the rerun
+   * - feedthrough buffers within 3% of area
+     - Liberty cell area of every cell on a path from ``feedthrough<k>_in``
+       to ``feedthrough<k>_out``, summed in OpenSTA
+     - the final netlist of each master
+     - the channel cells of each master are at most 3% of its other standard
+       cell area, and summed over all instances at most 3% of the chip's
+   * - each edited master proved equal to the original plus its
+       feedthroughs
+     - signoff's equivalence check for each master, and eqy for the chip
+     - each final master netlist against the original with its channels
+       added as wires, and the flattened edited chip against the flattened
+       original
+     - every point is proved, and an undecided point fails
+   * - a full planning pass under fifteen minutes (an aim)
+     - wall-clock time of ``bin/pinplan plan`` with its default four threads
+     - arrangements A and B, and the drop
+     - under 900 s
+
+Standard cell area leaves out SRAMs and tap, fill and decap cells. A
+dont_touch channel carries no cell at all. The original netlists of the
+equivalence proofs are the master gate netlists and the top netlist that the
+planner read.
+
+No acceptance run has been made yet. Each run's figures and a short record
+of it go into runs/.

@@ -1,0 +1,215 @@
+=============
+Design review
+=============
+
+The plan of the planner and the test chip was reviewed before any design
+work, by reviewers who had no part in it and were given only the
+requirements and the plan. They tried to break it by working concrete cases
+through it step by step and by recomputing its budgets, all by reading and
+arithmetic. Nothing was run. Only faults that could be shown with a failing
+case were reported. Rows 1 to 12 come from that review, and rows 13 to 17
+from a second review of the same kind. Later changes to the architecture are
+reviewed the same way and add rows here.
+
+The reviewers also confirmed three points. With the stock track offsets no
+footprint keeps both pin layers of one direction on track under mirroring.
+Arrangement A's home links and both chain directions can be carried
+consistently in every copy, with S-to-E and E-to-S core channels or their
+mirror pair. One configuration chain fits in the order s2, c0, s0, c2, s3,
+c1, s1, c3.
+
+"Not built yet" marks a covering test or run that does not exist yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 34 20
+
+   * - row
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - The chain link from s2 east to s0 west passes through c0. The planner
+       gave c0 channel ports but wrote no top netlist, so the top still joined
+       s2 to s0 directly, the pins on s2 and s0 never touched, and flat timing
+       saw a net of zero length.
+     - serious
+     - The planner writes the rewired top netlist, the top floorplan with
+       every chip port on its partition pin, and a top SDC fragment. The
+       flattened edited chip is proved equal to the flattened original.
+     - reduced chip in CI (replay, ``pinplan check``, flattened proof) and
+       the open check of the planned top, not built yet
+   * - 2
+     - The prototype route from s0 to s3 bends through c1, while channel
+       consistency sends the link through c2. Ideals were taken on the
+       route's segments, so the segments in use had none, and the cost and
+       the four-track reason were undefined for every channel port.
+     - serious
+     - Paths and channels are chosen first. The ideals are then computed on
+       the chosen segments and clipped to their legal span.
+     - planner unit test with a diagonal chain link whose prototype route
+       bends the other way, not built yet
+   * - 3
+     - Every partition-crossing path ran on ``uncore_clk`` with two core
+       periods. With the core period T near the core's limit, a home or
+       chain link of about 0.3 ns had about T of slack, so the baseline had
+       no negative slack and a 25% cut in TNS could not be measured without
+       padding.
+     - serious
+     - The core side of the home link runs on ``core_clk``, and the link is
+       a synchronous two-to-one pair timed at one core period. The interface
+       shares are set so that the baseline lands in the required band with
+       no added logic.
+     - partition-crossing WNS of the baseline run, not built yet
+   * - 4
+     - Area and equivalence were judged on the planner's Verilog. The stock
+       placement removes its buffers and buffers the ports, so a channel's
+       two BUFx2 (0.146 um2) become three or four flow buffers (0.219 to
+       0.292 um2) in the final netlist.
+     - serious
+     - The area bar counts the cells on the channel paths of each final
+       netlist. Each final master netlist is proved against the original
+       with its channels added as wires.
+     - acceptance runs on arrangement A, not built yet
+   * - 5
+     - Arrangement B could not be built. Slices enclosed by cores get no
+       clock, reset or memory port from the die edge, and an R0 core above
+       an MX core faces itself on S, so that side carries no directed net.
+     - serious
+     - B keeps two rows of four tiles with both slices in the middle of the
+       south row, its orientations avoid self-facing sides, and clock and
+       reset channels are budgeted as latency. B is drawn and reviewed in
+       release two.
+     - planner unit test of the ``self-facing`` refusal, not built yet, and
+       the review of B in release two
+   * - 6
+     - An uncore reset alone cleared the miss port while the core waited for
+       its refill forever. A core reset alone left a refill for address A in
+       flight, which was taken as the answer to the boot fetch from address
+       B in the first cycle after reset.
+     - serious
+     - A core that holds a miss ends it with an abort when
+       ``home_slice_alive`` falls. After a core reset the slice drops the
+       responses to requests issued before it (see row 14, which replaced
+       the epoch bit).
+     - chip testbench tests ``core_reset_mid``, ``uncore_reset_mid`` and
+       ``first_cycle_after_reset``, not built yet
+   * - 7
+     - Tiles of 30 sites and windows of three tiles give 90 sites on M5 and
+       M7. Forty tier 1 request bits and a 64-bit tier 2 refill, all with
+       ideals in the middle tile, left 14 bits with no site and a false
+       reason.
+     - serious
+     - A window grows into its neighbors until its free sites at least
+       equal its ports. A pin pushed away gets the reason "taken by a pin of
+       higher priority".
+     - planner unit test of ``pinplan::assign::match`` with an over-full
+       window, not built yet
+   * - 8
+     - A dont_touch net from s2 to s0 crosses c0, and a buffered channel put
+       cells on it in all four core copies. The wire-level proof cannot see
+       them.
+     - serious
+     - A dont_touch net gets a bare-wire channel, kept by
+       ``set_dont_touch`` in the master's budget SDC, and ``pinplan check``
+       reports any cell on it.
+     - planner unit test, not built yet
+   * - 9
+     - The start, baseline and planned flows on B, and again after the drop,
+       come to 7.5 to 9.5 hours at about 40 minutes a hardening, which is
+       more than one session.
+     - serious
+     - Every flow is a chain of make targets, one a stage, that resumes in a
+       later session. A master whose inputs are unchanged keeps its
+       hardening, and stage times are recorded.
+     - stage times of the full-size runs in runs/, not built yet
+   * - 10
+     - c0 fixes ``core_clk`` at 12 um along its master's N side and c1 at
+       30 um, but one port has one site.
+     - minor
+     - The first step maps every fixed pin through its orientation and stops
+       with a clear error where copies disagree or the site is illegal.
+     - bad-input test of the planner, not built yet
+   * - 11
+     - After a drop, a tight new slice port group whose window is full of
+       unchanged pins with slack lands far away, and a renamed port moves
+       with no reason.
+     - minor
+     - A group of a lower tier number may displace unchanged pins, each with
+       its cause in ``pins.csv``. Renamed ports are matched to the earlier
+       sites of their nets.
+     - drop test of release two, not built yet
+   * - 12
+     - With the smallest modeled fakeram7 views the slice has about
+       830 um2 more SRAM than the core. Equal density in one footprint would
+       need 0.21 um2 a cell, about twice the ASAP7 average.
+     - minor
+     - The footprint is sized for the core at about 65% utilization, and the
+       slice's SRAM views are chosen so that it lands between 60% and 70%,
+       or its figure is stated.
+     - utilization in the start run, not built yet
+   * - 13
+     - c0 is sending a write to s2 when a core reset alone asserts just
+       before an uncore edge. The asynchronous clear reaches the valid and
+       address registers at slightly different times, so s2 captures valid
+       with a partly cleared address, or goes metastable, and overwrites
+       another core's line. Timing checks do not cover a clear, and RTL
+       simulation clears all bits at once.
+     - serious
+     - Each partition synchronizes both the assertion and the release of
+       every reset. All other registers take the synchronized reset
+       synchronously, so a register that drives the other domain changes
+       only at its clock edge and is timed as ordinary data (specification,
+       chapter Resets).
+     - signoff's crossings check of each master, in which a raw reset may
+       reach only synchronizers, and the tests ``core_reset_mid`` and
+       ``uncore_reset_mid``, not built yet
+   * - 14
+     - c0 issues miss A and memory is slow. Two core resets follow before A
+       returns, so a one-bit epoch is back at its old value, and A's
+       response is taken as the answer to the next miss. If reset clears the
+       bit, one reset is enough.
+     - serious
+     - The slice counts, for each home port, the requests it has accepted
+       and not answered. While the core is in reset, and after it until the
+       count is zero, the slice drops that port's responses and holds
+       ``home_req_ready`` low.
+     - chip testbench tests ``core_reset_twice`` and ``core_reset_mid``,
+       not built yet
+   * - 15
+     - Routing s2 to s0 through c0 puts the slice's east chain output on its
+       S side. If s3 to s1 is cheaper through c3 than through c1 by more than
+       a channel's cost, the same port must leave s3 on E. A master has one
+       pin set, so no site serves both, although a plan with all three links
+       on S exists.
+     - serious
+     - The side of every master port is one decision shared by all its
+       copies. A net is routed only over paths that agree with the sides
+       already given, and when none remains, the nets that fixed the
+       conflicting sides are ripped up and routed again after it.
+     - planner unit test with a cheaper path that disagrees with an earlier
+       side, not built yet
+   * - 16
+     - Each core has one miss port and each slice one home port. Arrangement
+       A pairs four cores with four slices, but B has six cores and two
+       slices, so four cores have no path to the L2, and two request outputs
+       cannot share one port.
+     - serious
+     - The slice parameter ``NHOME`` sets the number of home ports (one in A,
+       three in B). Home ports are served round-robin, and each response
+       returns on the port that issued the request.
+     - slice testbench with ``NHOME`` of 3, not built yet
+   * - 17
+     - An uncore reset alone in mid-traffic clears the configuration. The
+       slices come out of reset and accept misses while all of them hold the
+       reset identity, so one address can be cached in several slices and
+       others have no owner. At power-up a core released with the uncore
+       fetches before its boot address has arrived.
+     - serious
+     - Every partition has a ``loaded`` flag, cleared by uncore reset and set
+       at the configuration commit. Until it is set, a slice holds
+       ``home_req_ready`` and ``home_slice_alive`` low, and a core starts no
+       fetch and no miss.
+     - chip testbench tests ``uncore_reset_mid``,
+       ``first_cycle_after_reset`` and ``smoke``, not built yet

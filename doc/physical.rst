@@ -1,0 +1,170 @@
+Physical design
+===============
+
+Both masters have one footprint, so any grid of tiles abuts exactly,
+whichever master sits in each tile. Instances are placed R0, MX, MY or R180,
+never rotated. Partitions route on M2 to M7 and carry their power grid up to
+M7. The top owns M8 and M9 for supply straps and holds no cells. Nets between
+neighbors need no top-level wire, because the pins of abutting partitions
+touch on the shared edge.
+
+Footprint
+---------
+
+The footprint width is a multiple of 1.728 um and its height a multiple of
+8.64 um. The width must hold a whole number of tracks of both vertical pin
+layers (M5 at 48 nm, M7 at 64 nm) and of placement sites (0.054 um), and
+1.728 um is the least common multiple of 48, 64 and 54 nm. The height must
+hold whole numbers of tracks of the horizontal pin layers (M4 at 48 nm, M6
+at 64 nm) and of rows (0.27 um), and 8.64 um is the least common multiple of
+48, 64 and 270 nm. Every tile origin in the top is then a whole number of
+pitches of each pin layer, and of sites and rows, from the die origin.
+
+The footprint is sized for the core at about 65% utilization, and the
+slice's SRAM views are chosen so that the slice lands between 60% and 70%.
+
+.. list-table:: footprint
+   :header-rows: 1
+
+   * - setting
+     - value
+     - derivation
+   * - ``FOOTPRINT_W``
+     - 62.208 um
+     - 36 x 1.728 um
+   * - ``FOOTPRINT_H``
+     - 69.12 um
+     - 8 x 8.64 um
+   * - ``ROW_MARGIN_X``
+     - 0.54 um
+     - 10 sites
+   * - ``ROW_MARGIN_Y``
+     - 0.54 um
+     - 2 rows
+   * - core area
+     - 61.128 um by 68.04 um
+     - 1132 sites by 252 rows
+
+The die area is 4299.8 um2 and the core area 4159.1 um2.
+
+Tracks under mirroring
+----------------------
+
+A pin is on track in a copy only if it lands on the top's track grid in
+that copy's orientation. MY takes a master x to ``W - x``, where ``W`` is the
+footprint width, so a vertical grid with offset ``o`` and pitch ``p`` maps
+onto itself only if ``W - 2o`` is a multiple of ``p``. MX does the same to a
+horizontal grid with the height ``H``, and R180 does both.
+
+The stock ASAP7 offsets cannot meet this. M5 has ``o`` = 12 nm on 48 nm and
+needs ``W - 24 nm`` to be a multiple of 48 nm, but a multiple of 1.728 um is
+itself a multiple of 48 nm (1728 = 36 x 48), so ``W - 24 nm`` is always half
+a pitch off. M7 has 16 nm on 64 nm and needs ``W - 32 nm`` to be a multiple
+of 64 nm, but 1728 = 27 x 64, so it fails the same way. No other width helps
+either, since the M5 condition makes ``W`` an odd multiple of 8 nm and the M7
+condition makes it a multiple of 32 nm. M4 (12 nm on 48 nm) and M6 (16 nm on
+64 nm) fail under MX with ``H`` in exactly the same way.
+
+We therefore put every pin layer's tracks half a pitch off the origin (24 nm
+for M4 and M5, 32 nm for M6 and M7, in the ``MAKE_TRACKS`` hook). ``W - 2o``
+is then ``W - 48 nm`` or ``W - 64 nm``, and ``H - 2o`` likewise, which are
+multiples of the pitch for any footprint of the rule above. For example, on
+the 62.208 um width the M5 track at 24 nm maps under MY to 62.184 um, which
+is track 1295 (24 nm + 1295 x 48 nm). With the stock 12 nm offset it would
+map to 62.196 um, 24 nm off the grid.
+
+The top uses the same offsets, and every tile origin is a multiple of the
+footprint, so a pin on a master track is on the top's track in every copy.
+M1 to M3 keep the stock offsets and do not map onto themselves under
+mirroring (M1 and M3 have 9 nm on 36 nm). No pin is placed on them and no
+net crosses a partition edge on them, so this does no harm.
+
+Pin layers
+----------
+
+Pins on the N and S sides use the vertical layers, and pins on the E and W
+sides the horizontal ones. The track counts are for the whole side, before
+corners, keep-outs and spacing are taken off.
+
+.. list-table:: pin layers
+   :header-rows: 1
+
+   * - sides
+     - layer
+     - pitch (nm)
+     - offset (nm)
+     - tracks per side
+   * - N, S
+     - M5
+     - 48
+     - 24
+     - 1296
+   * - N, S
+     - M7
+     - 64
+     - 32
+     - 972
+   * - E, W
+     - M4
+     - 48
+     - 24
+     - 1440
+   * - E, W
+     - M6
+     - 64
+     - 32
+     - 1080
+
+Power
+-----
+
+Each partition builds its grid from the M1 and M2 rails up to M7 and exports
+its M7 straps as its supply pins. The top's M8 straps run horizontally over
+the partitions' vertical M7 straps and join them by vias wherever they cross,
+so a copy is reached in any orientation and the straps of two copies need not
+line up.
+
+.. list-table:: partition grid (``PDN_TCL``), in um
+   :header-rows: 1
+
+   * - layer
+     - width
+     - spacing
+     - pitch
+     - offset
+   * - M1, M2
+     - 0.018
+     -
+     - 0.54
+     - 0, on the rows
+   * - M5
+     - 0.12
+     - 0.072
+     - 5.4
+     - 0.300
+   * - M6
+     - 0.288
+     - 0.096
+     - 5.4
+     - 0.513
+   * - M7
+     - 0.544
+     - 0.224
+     - 10.8
+     - 2.0
+
+The grid connects M1 to M2, M2 to M5, M5 to M6 and M6 to M7. Between M6 and
+M7 the cut pitch is widened to 0.34 um by 0.08 um, because pdngen's default
+via array puts the cuts 34 nm apart and the DRC deck wants 45 nm. Each SRAM
+has its own grid that joins its M4 supply pins to the M5 straps, with a halo
+of 2.0 um on every side.
+
+The static drop limit of 5% of the supply is shared out between the levels,
+because a partition's internal drop adds to the drop of the top's grid above
+it. A partition may drop 2%, from its M7 supply pins to its cells, and the
+top 3%, from the chip's supply connections to the partitions' M7 pins. Each
+limit applies to VDD and to VSS separately. At the typical corner's 0.70 V,
+at which signoff's drop check runs, that is 14 mV in a partition and 21 mV in
+the top, 35 mV in all. Each master's drop is judged by signoff with its limit
+set to 2% and the grid fed at the M7 pins, and the top's with the limit set
+to 3% and each partition drawing the power of its own run.

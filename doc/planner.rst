@@ -1,0 +1,715 @@
+Planner interfaces
+==================
+
+The planner is the Tcl package ``pinplan``, loaded into ``openroad``. It reads
+the abutted chip (top netlist, top floorplan, each master's netlist,
+floorplan DEF, LEF abstract and SDC) and writes the plan folder. This chapter
+fixes its command line, its rules file, the files it writes, its errors and
+the procedures that the unit tests call directly.
+
+Coordinates inside the planner are integer database units (DBU) of the DEF
+files. The rules file is in microns. Every example below uses the ASAP7 kit's
+1000 DBU per micron.
+
+Command line
+------------
+
+``bin/pinplan`` is a shell wrapper that runs ``openroad -exit -no_init
+-no_splash`` on the package, so it needs ``openroad`` on ``PATH``. The number
+of threads is taken from ``PINPLAN_THREADS`` (default 4).
+
+.. list-table:: commands
+   :header-rows: 1
+
+   * - command
+     - what it does
+   * - ``bin/pinplan plan RULES OUTDIR``
+     - runs the planning pass and writes the plan folder ``OUTDIR``
+   * - ``bin/pinplan plan RULES OUTDIR -previous PLANDIR``
+     - the same after a netlist drop, keeping the pins of unchanged nets of
+       the earlier plan ``PLANDIR``
+   * - ``bin/pinplan check RULES PLANDIR``
+     - checks the legality of a written plan against every instance
+   * - ``bin/pinplan replay RULES CHANGES OUTDIR``
+     - applies the change list ``CHANGES`` to the inputs named in ``RULES``
+       and writes the design files of a plan folder
+
+``plan`` and ``replay`` refuse an ``OUTDIR`` that already exists. They write
+into ``OUTDIR.tmp-PID`` beside it and rename it to ``OUTDIR`` only when the
+run has completed, so a refused or failed run leaves no ``OUTDIR``. The
+temporary folder is removed on failure.
+
+.. list-table:: exit codes
+   :header-rows: 1
+
+   * - code
+     - meaning
+   * - 0
+     - success, or ``check`` found no violation
+   * - 1
+     - the input was refused (bad or unsupported input, see `Errors`_)
+   * - 2
+     - wrong command line
+   * - 3
+     - ``check`` found at least one violation, or could not check something
+   * - 4
+     - internal error of the planner
+
+Every error is printed to standard error as one line that starts with
+``pinplan: error:``.
+
+Rules file
+----------
+
+The rules file is a Tcl script evaluated in its own interpreter, in which the
+commands below are defined and ``env``, ``file``, ``set`` and the other core
+Tcl commands work as usual. A relative path is taken from the folder of the
+rules file. Lengths are in microns, slacks in nanoseconds.
+
+.. list-table:: rules commands
+   :header-rows: 1
+
+   * - command
+     - default
+     - meaning
+   * - ``tech_lef PATH``
+     - required
+     - technology LEF
+   * - ``lef PATH ...``
+     - required
+     - cell and macro LEFs (standard cells and SRAMs), in order
+   * - ``liberty PATH ...``
+     - required
+     - Liberty files of the corner used for the prototype timing. A file
+       ending in ``.gz`` is decompressed into the temporary folder.
+   * - ``master NAME -lef PATH -def PATH -verilog PATH -sdc PATH``
+     - one per master
+     - LEF abstract, floorplan DEF, gate netlist (module ``NAME``) and SDC
+   * - ``top NAME -verilog PATH -def PATH -sdc PATH``
+     - required
+     - top netlist (module ``NAME``), top floorplan and top SDC
+   * - ``pin_layer LAYER -sides SIDES -width UM -depth UM -spacing TRACKS``
+     - at least one per side
+     - a pin layer for the listed sides, its pin width across the track, its
+       depth into the die, and the least distance between two pins on that
+       layer and side, in tracks
+   * - ``corner_keepout UM``
+     - 0
+     - no pin centre within this distance of either end of a side
+   * - ``sram_keepout UM``
+     - 0
+     - halo added around every obstruction before pins are checked against it
+   * - ``edge_blockage MASTER SIDE FROM TO ?-layers LAYERS?``
+     - none
+     - no pin centre in ``[FROM, TO]`` along the side, in master coordinates,
+       on the listed layers (all pin layers if omitted)
+   * - ``dont_touch NET ...``
+     - none
+     - top-level nets that get no buffer
+   * - ``fixed_pin INSTANCE PORT LAYER X Y``
+     - none
+     - pin centre of one instance port, in chip coordinates
+   * - ``buffer_cell CELL ?-count N?``
+     - required, N = 2
+     - buffer used in every channel, N in series
+   * - ``reset_ports PATTERN ...``
+     - ``*rst*``
+     - glob patterns of master ports that carry resets
+   * - ``tiers SLACK ...``
+     - ``0.0 0.1``
+     - ascending slack thresholds of the interface tiers
+   * - ``slack_weight K``
+     - 10
+     - weight of an instance's ideal is ``1 + K * max(0, -slack)``
+   * - ``window -tile N -size N -stride N``
+     - 30, 3, 2
+     - windowed matching, tile in sites, window and stride in tiles
+   * - ``reason_tracks N``
+     - 4
+     - displacement above which a pin gets a reason
+   * - ``route -channel_cost UM -site_cost UM``
+     - 200, 20
+     - routing costs of a new channel and of a filling segment
+   * - ``prototype -density D ?-skip?``
+     - 0.65
+     - target density of the prototype placement. With ``-skip`` there is
+       no prototype, every driver and sink is put at the centre of its
+       instance and no net has a slack.
+
+Data
+----
+
+The unit procedures work on plain Tcl values. Orientations are ``R0``,
+``MX``, ``MY`` and ``R180``, and the DEF names ``N``, ``FS``, ``FN`` and ``S``
+are accepted for them. Sides are ``N``, ``E``, ``S`` and ``W``, and the
+canonical order of sides is N, E, S, W.
+
+.. list-table:: values
+   :header-rows: 1
+
+   * - value
+     - form
+     - example
+   * - master
+     - dict with ``width`` and ``height``
+     - ``width 17280 height 8640``
+   * - masters
+     - dict of master name to master
+     - ``core {width 17280 height 8640}``
+   * - instances
+     - dict of instance name to a dict with ``master``, ``x``, ``y`` (the
+       lower-left corner of the placed instance) and ``orient``
+     - ``c0 {master core x 0 y 8640 orient R0}``
+   * - die
+     - list ``{XL YL XH YH}``
+     - ``{0 0 34560 17280}``
+   * - grid
+     - list ``{START STEP COUNT}`` as in a DEF ``TRACKS`` statement, along
+       the axis across the tracks (y for a horizontal layer)
+     - ``{24 48 180}``
+   * - site
+     - list ``{MASTER SIDE LAYER OFFSET}``, where ``OFFSET`` is the pin
+       centre along the side in master coordinates (x on N and S, y on E and
+       W)
+     - ``{core E M4 1224}``
+   * - segment
+     - dict, see `Segments`_
+     -
+
+Sites sort by master name, side in canonical order, layer name and offset
+as an integer.
+
+Geometry
+~~~~~~~~
+
+``pinplan::geom::point ORIENT WIDTH HEIGHT X Y``
+  Returns ``{X' Y'}``, the master point ``(X, Y)`` relative to the lower-left
+  corner of an instance of size ``WIDTH`` by ``HEIGHT`` placed with
+  ``ORIENT``. ``R0`` gives ``(X, Y)``, ``MX`` gives ``(X, HEIGHT - Y)``,
+  ``MY`` gives ``(WIDTH - X, Y)`` and ``R180`` gives ``(WIDTH - X, HEIGHT -
+  Y)``. Each orientation is its own inverse, so the same call maps back. Any
+  other orientation (``R90``, ``E``, ``MXR90`` and so on) raises an error
+  whose message contains ``not supported``.
+
+``pinplan::geom::side ORIENT SIDE``
+  Returns the chip side on which master side ``SIDE`` lies. ``MX`` swaps N
+  and S, ``MY`` swaps E and W, and ``R180`` swaps both. It is its own
+  inverse.
+
+``pinplan::geom::to_chip INSTANCE MASTER SIDE OFFSET``
+  Returns ``{CHIP_SIDE COORDINATE}`` for a pin of ``MASTER`` at ``OFFSET``
+  on master side ``SIDE`` in ``INSTANCE`` (a dict as in the instances
+  table). ``COORDINATE`` is the chip x of a pin on a chip N or S side and the
+  chip y on an E or W side. For example ``c0 {master core x 0 y 8640 orient
+  MX}`` takes ``S 1000`` to ``N 1000`` and ``E 1000`` to ``E 16280``.
+
+``pinplan::geom::to_master INSTANCE MASTER CHIP_SIDE COORDINATE``
+  The inverse of ``to_chip``. Returns ``{SIDE OFFSET}``.
+
+``pinplan::geom::grid_maps AXIS GRID LENGTH ORIENT``
+  Returns 1 if the track grid maps onto itself when an instance of extent
+  ``LENGTH`` along ``AXIS`` (``x`` or ``y``) is placed with ``ORIENT``, else
+  0. ``MX`` and ``R180`` mirror y, and ``MY`` and ``R180`` mirror x. An
+  orientation that does not mirror the axis always gives 1. A mirrored grid
+  maps onto itself when ``(LENGTH - 2 * START) mod STEP`` is 0. For example
+  ``grid_maps y {24 48 180} 8640 MX`` is 1 and ``grid_maps y {12 48 180}
+  8640 MX`` is 0.
+
+``pinplan::geom::track_legal AXIS GRID LENGTH ORIENTS OFFSET``
+  Returns 1 if ``OFFSET`` equals ``START + k * STEP`` with ``0 <= k <
+  COUNT`` and, for every orientation in the list ``ORIENTS`` that mirrors
+  ``AXIS``, ``LENGTH - OFFSET`` is on the grid too. Else 0.
+
+Segments
+~~~~~~~~
+
+``pinplan::topo::segments DIE MASTERS INSTANCES``
+  Returns the list of segments of the floorplan. A segment is a stretch of
+  positive length on which an instance side abuts another instance, or lies
+  on the die boundary. Its keys are:
+
+  .. list-table::
+     :header-rows: 1
+
+     * - key
+       - meaning
+     * - ``a``, ``a_side``
+       - the instance and its chip side. For an abutment ``a`` is the west
+         instance (``a_side`` E) or the south one (``a_side`` N).
+     * - ``b``, ``b_side``
+       - the other instance and its chip side (W or S), or two empty
+         strings on the die boundary
+     * - ``axis``
+       - ``x`` for a horizontal stretch, ``y`` for a vertical one
+     * - ``at``
+       - the chip coordinate of the edge across the axis
+     * - ``from``, ``to``
+       - the chip coordinates of the ends along the axis, ``from < to``
+     * - ``self``
+       - 1 if ``b`` has the master of ``a``, ``b``'s master side is
+         ``a``'s master side, and every offset faces the same offset, else 0
+
+  The list is sorted by ``a``, then ``a_side`` in canonical order, then
+  ``from``. Abutments and boundary stretches of one side sort together by
+  ``from``. The procedure raises the input errors ``overlap``, ``gap`` and
+  ``outside die`` of the errors table.
+
+Site classes
+~~~~~~~~~~~~
+
+``pinplan::sites::classes MASTERS INSTANCES SEGMENTS SITES``
+  ``SITES`` is the list of legal sites of all masters. Two sites face each
+  other when, in some pair of abutting instances, they lie on the same layer
+  at the same chip coordinate on the shared segment. The procedure returns
+  the site classes, the sets of sites joined by facing, closed transitively,
+  sorted by their first site. Each class is a dict:
+
+  .. list-table::
+     :header-rows: 1
+
+     * - key
+       - meaning
+     * - ``sites``
+       - the sorted member sites
+     * - ``pairs``
+       - one ``{A SITE_A B SITE_B}`` for every instance pair in which two
+         members face, with ``A`` and ``B`` as in the segment
+     * - ``boundary``
+       - one ``{INSTANCE SITE}`` for every copy in which a member lies on the
+         die boundary
+     * - ``blocked``
+       - one ``{INSTANCE SITE}`` for every copy in which a member faces a
+         position of the abutting instance that is not in ``SITES``
+     * - ``self``
+       - 1 if a pair has ``SITE_A`` equal to ``SITE_B``, else 0
+
+  A class with ``self`` 1 never carries a directed net.
+
+Routing
+~~~~~~~
+
+``pinplan::route::path MASTERS INSTANCES SEGMENTS FROM TO ?options?``
+  Routes one net over the graph of tiles, in which each segment that is not
+  ``self`` is an edge between its two instances and each boundary segment is
+  an edge to the node ``die``. ``FROM`` and ``TO`` are instance names or
+  ``die`` (a chip port). It returns a dict:
+
+  .. list-table::
+     :header-rows: 1
+
+     * - key
+       - meaning
+     * - ``hops``
+       - one ``{INSTANCE IN_SIDE OUT_SIDE}`` per tile from the driver to the
+         sink, with master sides, and an empty ``IN_SIDE`` on the driver's
+         tile and ``OUT_SIDE`` on the sink's. ``die`` is not a hop.
+     * - ``segments``
+       - indices into ``SEGMENTS`` of the crossed segments, in path order
+     * - ``cost``
+       - the cost of the path
+
+  The cost is the Manhattan length from ``-from_point`` through the
+  midpoint of each crossed segment to ``-to_point`` (a die endpoint adds no
+  length), plus ``-channel_cost`` for every tile between the ends that has
+  no free matching channel, plus ``-site_cost * (used + 1) / free`` for each
+  crossed segment with ``{used free}`` in ``-load``. A segment with ``used``
+  at least ``free`` is not crossed. Among paths of equal cost, the one with
+  fewer hops wins, then the one whose list of instance names sorts first.
+  With no path the procedure raises an error containing ``no route``.
+
+  .. list-table:: options
+     :header-rows: 1
+
+     * - option
+       - default
+       - meaning
+     * - ``-from_point {X Y}``, ``-to_point {X Y}``
+       - the tile centre
+       - driver and sink in chip coordinates
+     * - ``-from_side SIDE``, ``-to_side SIDE``
+       - free
+       - master side to which the driver port or the sink port is tied
+     * - ``-channels LIST``
+       - empty
+       - existing channels, each ``{MASTER IN_SIDE OUT_SIDE BUSY}`` with
+         ``BUSY`` the list of instances in which it already carries a net
+     * - ``-channel_cost C``
+       - 200000
+       - cost of a new channel, in DBU
+     * - ``-site_cost C``
+       - 20000
+       - scale of the segment fill cost, in DBU
+     * - ``-load DICT``
+       - empty
+       - segment index to ``{used free}``
+
+Ideal crossings
+~~~~~~~~~~~~~~~
+
+``pinplan::ideal::crossings FROM_POINT TO_POINT SEGMENTS ?SPANS?``
+  Returns the ideal chip coordinate of a net on each of the path's
+  ``SEGMENTS`` (segment dicts, in path order). Starting with ``R`` at
+  ``FROM_POINT``, for each segment: where the line from ``R`` to
+  ``TO_POINT`` crosses the segment's edge (``at``), the coordinate along the
+  axis is interpolated and rounded to the nearest integer. Where the line
+  does not cross the edge, the sink's coordinate along the axis is taken.
+  The value is clipped to the segment's span ``{LO HI}`` from ``SPANS``
+  (default ``from`` and ``to``), and ``R`` moves to that point on the edge.
+  For example, from ``{1000 1000}`` to ``{9000 5000}`` over a vertical edge
+  at x 5000 spanning 0 to 8640 gives 3000.
+
+Site assignment
+~~~~~~~~~~~~~~~
+
+``pinplan::assign::match PORTS SITES ?-tile N? ?-size N? ?-stride N? ?-valid COMMAND?``
+  Assigns ports to sites along one side. ``PORTS`` is a list of ``{NAME
+  IDEALS WEIGHTS}``, with one ideal offset and one weight per instance, and
+  ``SITES`` a list of ``{NAME OFFSET}`` of free sites. The cost of a port on
+  a site is the sum over its instances of ``weight * |offset - ideal|``. It
+  returns a dict with ``assignment`` (port name to site name, in the order of
+  ``PORTS``), ``cost`` (the sum over assigned ports) and ``unplaced`` (port
+  names). Defaults are a tile of 30 sites, windows of 3 tiles and a stride of
+  2 tiles.
+
+  Every placed port gets its own site. The order of ``PORTS`` is their
+  priority: when there are fewer sites than ports, the last ports of the
+  list are unplaced. When all sites fit in one window the assignment has the
+  least total cost. With ``-valid``, ``COMMAND PORT SITE`` is called for the
+  pairs of a window and a pair for which it returns 0 is never chosen. A
+  port left with no valid site is unplaced.
+
+  Longer sides are split into windows. The sites are sorted by offset and
+  each port's preferred index is that of its cheapest site. A window covers
+  ``size`` tiles from its start, takes the unplaced ports whose preferred
+  index lies before the start of the next window (all of them in the last
+  window), and the free sites from its own range and any left free before
+  it. It grows by one tile at a time until its free sites at least equal its
+  ports. The window is solved exactly by shortest augmenting paths, and the
+  ports that land before the start of the next window are kept. The rest go
+  on to the next window, which starts ``stride`` tiles later.
+
+``pinplan::assign::tier KIND SLACK THRESHOLDS``
+  Returns the tier of a net: 0 for ``fixed`` and ``dont_touch``, 1 for
+  ``clock`` and ``reset``, and for other kinds ``2 + i``, where ``i`` is the
+  number of thresholds at or below ``SLACK``. An empty ``SLACK`` (no timing)
+  gives the last tier, ``2 + [llength THRESHOLDS]``.
+
+Planning pass
+-------------
+
+The pass reads and checks the inputs, runs a prototype to find where each
+port's driver and sinks sit and how much slack its nets have, routes every
+net that leaves an instance over the tile graph, computes the ideal
+crossings on the chosen segments, assigns sites tier by tier, and writes the
+edits.
+
+The prototype places each master once in its own floorplan with the global
+placer, blocks fixed where the master's DEF puts them and ports ignored, in
+a separate ``openroad`` process per master. Every copy then takes its
+master's placement through its orientation, and the flat chip is timed with
+the top SDC on placement parasitics (the platform's ``setRC.tcl`` gives the
+layer RC). A port's point is the mean position of the cells that drive it
+(an output) or that it drives (an input), and its slack is the worst setup
+slack on its top-level net. We place each master rather than the flat chip
+because the global placer keeps no fence, so copies would spill into each
+other, and because hardening places each master once for all its copies.
+
+Each master port gets one side, shared by every copy. When a net first
+reaches a port without a side, every side is tried over all the nets of
+that port in every copy and the cheapest total wins. A net is routed only
+over paths that agree with the sides already given to its ports, and when no
+path remains the nets that fixed the conflicting sides are ripped up and
+routed again after it (at most three times per port, then ``no route``). An
+intermediate tile carries the net on a channel of its master, a new input
+and output port joined by ``-count`` buffers (a bare wire on a
+``dont_touch`` net). A channel made for one copy is reused by another copy
+where it runs between the same sides, is free there, and meets the same
+master ports of its neighbours at both ends, since facing sites must carry
+the same ports in every copy.
+
+Ports whose pins must face each other in some pair of copies are placed as
+one group, and a group is placed on a site class. A group's tier is the
+lowest tier of its nets. Fixed pins are placed first. Within a tier, groups
+whose first member (by master, then side) lies on the same master side are
+matched together by ``pinplan::assign::match``, with the ideals of all
+member ports in all copies mapped to the first member's side, and in order
+of their worst slack. The first round uses every ``-spacing``-th track of
+each layer (the phase with the most free tracks), a second round any free
+track. A placed pin removes the tracks within ``-spacing`` of it on its
+layer and side. A slot is valid for a group only where, in every copy, each
+input faces an output of its own net or a chip port on the die boundary, no
+two outputs face each other, and each crossing of a routed net faces its
+partner. A group holding a channel input that some copy leaves unused is
+placed after every other group, because that input must face an output.
+
+A pin that ends more than ``reason_tracks`` tracks of its own layer from its
+ideal in some copy gets the first reason of this list that applies:
+
+.. list-table:: pin reasons
+   :header-rows: 1
+
+   * - reason
+     - when
+   * - ``fixed``
+     - the pin is fixed by the rules or the top floorplan
+   * - ``copies disagree``
+     - the ideals of the copies lie more than ``2 * reason_tracks`` tracks
+       apart
+   * - ``taken by a pin of higher priority``
+     - the best site is held by a pin of a lower tier number
+   * - ``keep-out or blockage``
+     - the best position is not a legal site (keep-out, edge blockage,
+       corner, or a blocked facing position)
+   * - ``tied to its partner``
+     - the pin's group holds other ports whose ideals pulled it
+   * - ``side full``
+     - the best site went to a pin of the same tier
+
+A net whose path has more tiles than the shortest path over the tile graph
+is reported as sent around, with the first reason that applies: ``port side
+fixed by an earlier net``, ``segment full``, or ``cheaper with an existing
+channel``.
+
+An input of a copy that no top-level net drives (an unused channel input) is
+driven by the facing output, or, on the die boundary, by a new chip port
+``<instance>_<port>`` that ``top.sdc`` holds at 0 by ``set_case_analysis``.
+Each one is listed in ``report.txt``. Where such an input faces no pin at
+all, the planner stops with ``no legal site``.
+
+A buffered channel's budget is a share of half the fastest clock period of
+the top SDC. The share is the fraction of the route's length that lies in
+the channel's tile, at least 0.1, and a channel used in several copies keeps
+the smallest budget.
+
+With ``-previous``, a port keeps its earlier site where its net has the same
+driver and load ports as before. A port whose name is new but whose net
+matches an earlier net is placed on that net's earlier site. A kept pin moves
+only where its site became illegal, conflicts with a fixed pin, or is taken
+by a group of a lower tier number, and ``pins.csv`` gives ``moved:`` and the
+cause as its reason.
+
+Plan folder files
+-----------------
+
+Offsets and coordinates in the CSV files are in microns with three decimals.
+Every file is written in a fixed order (masters by name, ports by name,
+instances by name) so that equal inputs give equal bytes.
+
+``<master>.pins.def``
+  DEF 5.8 with ``DESIGN <master>``, the input's ``UNITS`` and ``DIEAREA``, and
+  one ``PINS`` entry per signal port, ``+ FIXED`` at the pin centre on the
+  edge with orientation ``N``. The pin rectangle is ``width`` across the
+  track and ``depth`` into the die.
+
+``<master>.lef``
+  The input abstract with every signal pin's ports replaced by its planned
+  rectangle, the new channel pins added, and the supply pins and
+  obstructions kept.
+
+``<master>.v``
+  The input netlist with the channel ports added to the module and, per
+  channel, ``-count`` buffers named ``feedthrough<k>_buffer<j>`` on nets
+  ``feedthrough<k>_net<j>``, or an ``assign`` for a bare wire. Channel ports
+  are named ``feedthrough<k>_in`` and ``feedthrough<k>_out``, with ``k``
+  counted from 0 in the order the channels were made.
+
+``<master>.budget.sdc``
+  For each buffered channel, ``set_max_delay`` from its input port to its
+  output port, the smallest budget over the copies that use it. For each
+  bare-wire channel, ``set_dont_touch`` on its ports' nets.
+
+``top.v``
+  The top module with its original chip ports, every through net split at
+  its channels, and nets written one bit each. The driver's piece keeps the
+  net's name and the piece that leaves the channel of ``<instance>`` is
+  named ``<net>_<instance>``. On a net to a chip port the last piece keeps
+  the name, and the piece that enters the channel of ``<instance>`` is named
+  ``<net>_<instance>``. A bit of an instance port that no net reaches is
+  tied to its own wire ``<instance>_<bit>_open``. Parameter overrides on
+  master instances are dropped, since the master netlists are already
+  built with them, and the planner refuses copies of one master whose
+  overrides differ.
+
+``top.def``
+  The input floorplan with every chip port placed: one ``PORT`` per
+  partition pin that it reaches, on the pin's layer and rectangle, ``FIXED``.
+
+``top.sdc``
+  ``set_case_analysis 0`` on every new chip port.
+
+``changes.tcl``
+  The change list, see below.
+
+``reharden.txt``
+  One line per master, ``<master> <reason>``, sorted by master.
+
+``report.txt``
+  Counts, worst and average displacement per master and tier, through nets,
+  channel use per instance, buffer area against each master's and the chip's
+  cell area, unused channel inputs and how they are driven, and run time per
+  stage.
+
+.. list-table:: pins.csv, one row per instance port
+   :header-rows: 1
+
+   * - column
+     - meaning
+   * - ``instance``, ``master``, ``port``
+     - the pin
+   * - ``direction``
+     - ``input`` or ``output``
+   * - ``net``
+     - top-level net in this instance, empty if none
+   * - ``kind``
+     - ``abutment``, ``through``, ``chip``, ``clock``, ``reset``,
+       ``dont_touch`` or ``unused``
+   * - ``tier``
+     - the group's tier
+   * - ``side``, ``layer``, ``offset``
+     - master side, layer, and offset in microns
+   * - ``ideal``
+     - ideal offset in this instance in master coordinates, empty if none
+   * - ``displacement``, ``tracks``
+     - ``|offset - ideal|`` in microns and in tracks of the layer
+   * - ``reason``
+     - as in the pin reasons table, or empty
+
+.. list-table:: nets.csv, one row per net between instances or to a chip port
+   :header-rows: 1
+
+   * - column
+     - meaning
+   * - ``net``, ``kind``
+     - net and kind
+   * - ``driver``, ``sink``
+     - ``instance/port`` or ``die/port``
+   * - ``tiles``
+     - the hops, joined by spaces
+   * - ``channels``
+     - ``instance:channel`` of each intermediate tile, joined by spaces
+   * - ``length``
+     - path length in microns
+   * - ``reason``
+     - why it was sent around, or empty
+
+Change list
+~~~~~~~~~~~
+
+``changes.tcl`` holds one command per line, in this order, and ``replay``
+writes every plan file except ``report.txt``, ``pins.csv`` and ``nets.csv``
+from it and the inputs, byte for byte equal to the plan that wrote it.
+
+.. list-table:: change commands
+   :header-rows: 1
+
+   * - command
+     - meaning
+   * - ``pinplan_changes 1``
+     - format version, first line
+   * - ``channel MASTER INDEX IN_SIDE OUT_SIDE BUFFERED``
+     - adds ``feedthrough<INDEX>_in`` and ``_out`` (``BUFFERED`` 0 for a bare
+       wire)
+   * - ``pin MASTER PORT SIDE LAYER OFFSET``
+     - places a pin, offset in DBU
+   * - ``connect INSTANCE PORT NET``
+     - connects an instance port to a top net, creating the net
+   * - ``chip_port NAME DIRECTION NET``
+     - adds a chip port on a net
+   * - ``budget MASTER INDEX DELAY``
+     - channel budget in ns
+   * - ``reharden MASTER REASON``
+     - a line of ``reharden.txt``
+
+Check
+-----
+
+``check`` reads the inputs that the rules name for geometry and rules, and
+from ``PLANDIR`` the pin DEFs, master netlists (for port directions),
+``top.v`` and ``top.def``. It prints one line per violation, ``violation:
+<kind>: <detail>``, then ``check: <n> violations``, and exits with 3 if
+``n`` is above 0 or if a file or section it needs is missing.
+
+.. list-table:: violation kinds
+   :header-rows: 1
+
+   * - kind
+     - found when
+   * - ``missing``
+     - a signal port of a master has no pin, or a pin names no port
+   * - ``layer``
+     - a pin is on a layer that the rules do not give its side
+   * - ``edge``
+     - a pin centre is not on its side's edge
+   * - ``off_track``
+     - a pin is off its layer's track in some instance's orientation
+   * - ``spacing``
+     - two pins of one master side and layer are fewer than ``-spacing``
+       tracks apart, or share a site
+   * - ``keepout``
+     - a pin is in a corner keep-out, an SRAM keep-out or an edge blockage
+   * - ``misaligned``
+     - two facing pins of abutting instances carry different nets, or a pin
+       with a top net faces no pin of that net
+   * - ``undriven``
+     - an input pin faces neither an output of its net nor, on the die
+       boundary, a chip port
+   * - ``facing_outputs``
+     - two output pins face each other
+   * - ``chip_port``
+     - a chip port in ``top.def`` is not on the partition pin of its net
+   * - ``dont_touch``
+     - a cell lies on a ``dont_touch`` channel
+
+Errors
+------
+
+The planner refuses bad or unsupported input with exit code 1 and a message
+that contains the text of the second column.
+
+.. list-table:: input errors
+   :header-rows: 1
+
+   * - case
+     - message contains
+   * - a file named in the rules is missing
+     - ``cannot read``
+   * - a rules command is unknown or malformed
+     - ``rules:``
+   * - an instance is rotated (``E``, ``W``, ``FE``, ``FW``)
+     - ``not supported``
+   * - two instances overlap
+     - ``overlap``
+   * - an instance side faces neither an instance nor the die boundary
+     - ``gap``
+   * - an instance reaches outside the die
+     - ``outside die``
+   * - a net has two or more drivers
+     - ``drivers``
+   * - a master port is inout
+     - ``inout``
+   * - an instance port is not a port of its master, or a master port is
+       missing from the abstract or the netlist
+     - ``missing port``
+   * - a net is tied to a constant, a master's output drives two instances,
+       an instance and a chip port or two ports of one instance, a top
+       ``assign``, or copies of one master with different parameters
+     - ``unsupported``
+   * - an input of an instance is not driven
+     - ``undriven``
+   * - a net can only cross a side that faces itself
+     - ``self-facing``
+   * - no route agrees with the sides of a net's ports
+     - ``no route``
+   * - a pin layer's tracks do not map onto themselves in an orientation in
+       use, or the instances' grids do not line up
+     - ``track grid``
+   * - copies of a fixed pin map to different master sites
+     - ``copies disagree``
+   * - a fixed pin is not on a legal site
+     - ``illegal site``
+   * - a group of ports finds no legal site class
+     - ``no legal site``
+   * - the prototype cannot read, place or time the design
+     - ``prototype:``
+   * - ``OUTDIR`` exists
+     - ``exists``

@@ -1,0 +1,15 @@
+module row (b_a, b_z, ctl0, ctl1, sts0, sts1);
+  input b_a;
+  output b_z;
+  input ctl0;
+  input ctl1;
+  output sts0;
+  output sts1;
+
+  wire n_east;
+  wire n_west;
+
+  leaf l0 (.ctl(ctl0), .rx(n_west), .tx(n_east), .sts(sts0));
+  bridge b0 (.a(b_a), .z(b_z));
+  leaf l1 (.ctl(ctl1), .rx(n_east), .tx(n_west), .sts(sts1));
+endmodule
