@@ -1,0 +1,25 @@
+// Simulation model of the fakeram7_256x32 macro with whole-word writes
+module fakeram7_256x32 (
+  output logic [31:0] rd_out,
+  input  logic [7:0]  addr_in,
+  input  logic        we_in,
+  input  logic [31:0] wd_in,
+  input  logic        clk,
+  input  logic        ce_in
+);
+
+  logic [31:0] mem [256];
+
+  // The platform model ORs the write data into the row, which no cache can
+  // live with, so we replace the word as the macro does.
+  always_ff @(posedge clk) begin
+    if (ce_in) begin
+      if (we_in)
+        mem[addr_in] <= wd_in;
+      rd_out <= mem[addr_in];
+    end else begin
+      rd_out <= 'x;
+    end
+  end
+
+endmodule

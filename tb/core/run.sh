@@ -1,0 +1,67 @@
+#!/bin/bash
+# Lint the core, build its unit testbench and run every program and scenario
+set -euo pipefail
+
+root=$(cd "$(dirname "$0")/../.." && pwd)
+out=$root/build/core_rtl
+threads=4
+mkdir -p "$out/programs"
+
+rtl=(
+  "$root/rtl/common/reset_sync.sv"
+  "$root/rtl/common/cfg_stage.sv"
+  "$root/rtl/core/core_pkg.sv"
+  "$root/rtl/core/core_decoder.sv"
+  "$root/rtl/core/core_divider.sv"
+  "$root/rtl/core/core_miss_port.sv"
+  "$root/rtl/core/core_icache.sv"
+  "$root/rtl/core/core_dcache.sv"
+  "$root/rtl/core/core_pipeline.sv"
+  "$root/rtl/core/core.sv"
+  "$root/rtl/sram/fakeram7_64x25.sv"
+  "$root/tb/core/fakeram7_256x32.sv"
+)
+
+echo "== lint"
+verilator --lint-only -Wall --top-module core "${rtl[@]}"
+
+echo "== build"
+verilator --binary --timing -j "$threads" --timescale 1ns/1ps --x-assign unique --x-initial unique \
+  -Wno-fatal -Wno-lint -Wno-style --top-module tb_core -Mdir "$out/obj" \
+  "${rtl[@]}" "$root/tb/core/tb_core.sv" > "$out/build.log"
+
+passed=0
+failed=0
+
+run() {
+  local name=$1
+  shift
+  if "$out/obj/Vtb_core" "$@" > "$out/$name.log" 2>&1 && grep -q '^PASS' "$out/$name.log"; then
+    echo "pass  $name: $(grep '^halted' "$out/$name.log")"
+    passed=$((passed + 1))
+  else
+    echo "FAIL  $name (see build/core_rtl/$name.log)"
+    grep -m1 '^FAIL' "$out/$name.log" || tail -n 3 "$out/$name.log"
+    failed=$((failed + 1))
+  fi
+}
+
+for source in "$root"/tests/cases/core/*.S; do
+  program=$(basename "$source" .S)
+  hex=$out/programs/$program.hex
+  "$root/tb/core/build_program.sh" "$source" "$hex"
+
+  for seed in 1 2 3; do
+    run "$program.seed$seed" +program="$hex" +seed=$seed +verilator+seed+$seed +verilator+rand+reset+2
+  done
+  case $program in
+    halt_*) continue ;;
+  esac
+  run "$program.core_reset" +program="$hex" +seed=4 +core_resets=3 +reset_after=8 \
+    +verilator+seed+4 +verilator+rand+reset+2
+  run "$program.uncore_reset" +program="$hex" +seed=5 +uncore_resets=2 +reset_after=8 \
+    +verilator+seed+5 +verilator+rand+reset+2
+done
+
+echo "$passed passed, $failed failed"
+test "$failed" -eq 0

@@ -1,0 +1,437 @@
+// Unit testbench of the core against a behavioural home slice and memory
+module tb_core;
+
+  localparam int          MEMORY_WORDS = 16384;
+  localparam logic [31:0] BOOT_ADDR    = 32'h0000_0400;
+  localparam logic [7:0]  HART_ID      = 8'h5A;
+  localparam int          RESULT_WORD  = 16'hFFFC / 4;
+  localparam int          LONG_LATENCY = 60;
+  localparam int          TIMEOUT      = 400000;
+
+  // clocks, rising edges aligned
+  logic core_clk   = 1'b0;
+  logic uncore_clk = 1'b0;
+
+  always #5 core_clk = !core_clk;
+
+  initial begin
+    #5 uncore_clk = 1'b1;
+    forever #10 uncore_clk = !uncore_clk;
+  end
+
+  logic        core_rst_n;
+  logic        uncore_rst_n;
+  logic        core_halted;
+  logic        home_req_valid;
+  logic        home_req_write;
+  logic [29:0] home_req_addr;
+  logic [31:0] home_req_wdata;
+  logic [3:0]  home_req_wmask;
+  logic        home_core_alive;
+  logic        home_req_ready;
+  logic        home_resp_valid;
+  logic        home_resp_last;
+  logic [63:0] home_resp_data;
+  logic        home_phase;
+  logic        home_slice_alive;
+  logic        cfg_in_shift;
+  logic        cfg_in_data;
+  logic        cfg_in_commit;
+  logic        cfg_out_shift;
+  logic        cfg_out_data;
+  logic        cfg_out_commit;
+
+  core dut (.*);
+
+  // utilities
+
+  logic [31:0] memory [MEMORY_WORDS];
+  logic [31:0] random_state;
+
+  function automatic int unsigned random_below(int unsigned limit);
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 17;
+    random_state ^= random_state << 5;
+    return random_state % limit;
+  endfunction
+
+  task automatic fail(string message);
+    $display("FAIL %0t: %s", $time, message);
+    $fatal(1, "core testbench failed");
+  endtask
+
+  // slice model
+
+  logic [1:0]  slice_reset_sync;
+  logic        slice_rst_n;
+  bit          slice_loaded;
+  bit          draining;
+  bit          core_was_alive;
+  bit          pending;
+  bit          pending_write;
+  logic [29:0] pending_addr;
+  int          pending_epoch;
+  int          wait_cycles;
+  int          beat_number;
+  int          epoch;
+  int          accepted_count;
+  int          delivered_beats;
+  int          dropped_beats;
+  int          lost_requests;
+  bit          next_latency_long;
+
+  always @(posedge uncore_clk)
+    slice_reset_sync <= {slice_reset_sync[0], uncore_rst_n};
+
+  assign slice_rst_n = slice_reset_sync[1];
+
+  function automatic int pick_latency();
+    if (random_below(16) == 0)
+      return 12;
+    return int'(random_below(4));
+  endfunction
+
+  always @(posedge uncore_clk) begin
+    bit last;
+    int line_word;
+
+    if (!slice_rst_n) begin
+      home_phase       <= 1'b0;
+      home_slice_alive <= 1'b0;
+      home_req_ready   <= 1'b0;
+      home_resp_valid  <= 1'b0;
+      home_resp_last   <= 1'b0;
+      home_resp_data   <= '0;
+      if (pending)
+        lost_requests++;
+      pending = 1'b0;
+      draining = !home_core_alive;
+    end else begin
+      home_phase       <= !home_phase;
+      home_slice_alive <= slice_loaded;
+      home_resp_valid  <= 1'b0;
+      home_resp_last   <= 1'b0;
+
+      // a core reset starts a new epoch and the drain of its old requests
+      if (!home_core_alive) begin
+        if (core_was_alive)
+          epoch++;
+        draining = 1'b1;
+      end
+      core_was_alive = home_core_alive;
+
+      // request
+      if (home_req_valid && home_req_ready) begin
+        if (pending)
+          fail("a second request arrived while one was outstanding");
+        pending        = 1'b1;
+        pending_write  = home_req_write;
+        pending_addr   = home_req_addr;
+        pending_epoch  = epoch;
+        beat_number    = 0;
+        accepted_count++;
+        wait_cycles    = next_latency_long ? LONG_LATENCY : pick_latency();
+        next_latency_long = 1'b0;
+        if (home_req_write) begin
+          for (int i = 0; i < 4; i++)
+            if (home_req_wmask[i])
+              memory[home_req_addr[13:0]][8*i +: 8] = home_req_wdata[8*i +: 8];
+        end else if (home_req_addr[1:0] != 2'b00) begin
+          fail("a line read was not aligned to the line");
+        end
+      end
+
+      // response
+      if (pending) begin
+        if (wait_cycles > 0) begin
+          wait_cycles--;
+        end else begin
+          last      = pending_write || beat_number == 1;
+          line_word = int'(pending_addr[13:0]) + 2 * beat_number;
+          if (draining) begin
+            dropped_beats++;
+          end else begin
+            if (pending_epoch != epoch)
+              fail("a response to a request from before a core reset reached the core");
+            home_resp_valid <= 1'b1;
+            home_resp_last  <= last;
+            home_resp_data  <= pending_write ? '0 : {memory[line_word + 1], memory[line_word]};
+            delivered_beats++;
+          end
+          if (last) begin
+            pending = 1'b0;
+          end else begin
+            beat_number = 1;
+            wait_cycles = int'(random_below(3));
+          end
+        end
+      end
+
+      if (home_core_alive && !pending)
+        draining = 1'b0;
+
+      home_req_ready <= slice_loaded && !draining && random_below(4) != 0;
+    end
+  end
+
+  // monitors
+
+  logic [97:0] request_before;
+  bit          reset_before;
+  bit          alive_before;
+  bit          loaded_before;
+  bit          valid_before;
+  int          alive_low_cycles;
+  time         core_release_time;
+
+  always @(posedge core_rst_n)
+    core_release_time = $time;
+
+  bit monitor_enable;
+
+  always @(posedge core_clk) begin
+    logic [97:0] request_now;
+    #1;
+    request_now = {home_req_valid, home_req_write, home_req_addr, home_req_wdata, home_req_wmask};
+
+    if (monitor_enable) begin
+      // request outputs move only at mid edges, or in reset
+      if (request_now != request_before && uncore_clk && !reset_before)
+        fail("home_req_* changed at an edge that is not a mid edge");
+
+      // no request issued while the slice is down or the configuration is lost
+      if (home_req_valid && !valid_before && !(alive_before && loaded_before))
+        fail("a request was issued while the slice was not alive or the core not loaded");
+
+      // home_core_alive
+      if (!home_core_alive) begin
+        alive_low_cycles++;
+      end else if (alive_low_cycles > 0) begin
+        if (alive_low_cycles < 2)
+          fail("home_core_alive was low for less than two core cycles");
+        if ($time - core_release_time < 20)
+          fail("home_core_alive rose less than two core cycles after the reset ended");
+        alive_low_cycles = 0;
+      end
+    end
+
+    request_before = request_now;
+    reset_before   = !dut.rst_n;
+    alive_before   = home_slice_alive;
+    loaded_before  = dut.cfg_loaded;
+    valid_before   = home_req_valid;
+  end
+
+  // miss port priority and coverage
+  int both_requests;
+  int aborts;
+  bit both_waiting;
+  bit port_idle;
+
+  always @(posedge core_clk) begin
+    if (dut.icache_req && dut.dcache_req)
+      both_requests++;
+    if (dut.miss_port.state != 2'd0 && !home_slice_alive && dut.rst_n)
+      aborts++;
+    both_waiting = dut.icache_req && dut.dcache_req && dut.rst_n;
+    port_idle    = dut.miss_port.state == 2'd0;
+    #1;
+    if (both_waiting && port_idle && dut.miss_port.state != 2'd0 && dut.miss_port.owner_data)
+      fail("a data miss was issued ahead of an instruction miss");
+  end
+
+  // stimulus
+
+  // The chain carries a word for the next partition through the core first.
+  localparam logic [39:0] NEXT_PARTITION = 40'hA5_C30F_1E77;
+
+  bit chain_out [$];
+  int commits_out;
+
+  always @(posedge uncore_clk) begin
+    if (cfg_out_shift)
+      chain_out.push_back(cfg_out_data);
+    if (cfg_out_commit)
+      commits_out++;
+  end
+
+  task automatic load_config();
+    logic [79:0] bits;
+    int          commits_before;
+    bits = {NEXT_PARTITION, BOOT_ADDR, HART_ID};
+    // the stage leaves reset two uncore edges after the port is released
+    wait (dut.uncore_rst_sync_n);
+    chain_out.delete();
+    commits_before = commits_out;
+    for (int i = 79; i >= 0; i--) begin
+      @(posedge uncore_clk);
+      #1;
+      cfg_in_shift = 1'b1;
+      cfg_in_data  = bits[i];
+    end
+    @(posedge uncore_clk);
+    #1;
+    cfg_in_shift  = 1'b0;
+    cfg_in_commit = 1'b1;
+    @(posedge uncore_clk);
+    #1;
+    cfg_in_commit = 1'b0;
+    @(posedge uncore_clk);
+    slice_loaded = 1'b1;
+    @(posedge uncore_clk);
+    #1;
+    if (chain_out.size() != 80)
+      fail($sformatf("%0d bits left the configuration stage, expected 80", chain_out.size()));
+    for (int i = 0; i < 40; i++)
+      if (chain_out[40 + i] != NEXT_PARTITION[39 - i])
+        fail("the configuration chain did not pass the next partition's bits on");
+    if (commits_out != commits_before + 1)
+      fail("the configuration commit was not passed on once");
+  endtask
+
+  task automatic wait_requests(int count);
+    next_latency_long = 1'b0;
+    while (accepted_count < count - 1)
+      @(posedge uncore_clk);
+    // the next request gets a long latency, so that it is still open at the reset
+    next_latency_long = 1'b1;
+    while (accepted_count < count)
+      @(posedge uncore_clk);
+    repeat (1 + random_below(4))
+      @(posedge core_clk);
+    #3;
+  endtask
+
+  task automatic core_reset(bit shortest);
+    core_rst_n = 1'b0;
+    repeat (shortest ? 1 : 1 + random_below(6))
+      @(posedge core_clk);
+    #2 core_rst_n = 1'b1;
+  endtask
+
+  task automatic uncore_reset();
+    uncore_rst_n = 1'b0;
+    slice_loaded = 1'b0;
+    repeat (2 + random_below(6))
+      @(posedge uncore_clk);
+    #4 uncore_rst_n = 1'b1;
+    repeat (random_below(8))
+      @(posedge uncore_clk);
+    load_config();
+  endtask
+
+  string program_file;
+  int    seed;
+  int    core_resets;
+  int    uncore_resets;
+  int    reset_after;
+  int    resets_done;
+  bit    injection_done;
+
+  initial begin
+    if (!$value$plusargs("program=%s", program_file))
+      fail("no +program given");
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    if (!$value$plusargs("core_resets=%d", core_resets))
+      core_resets = 0;
+    if (!$value$plusargs("uncore_resets=%d", uncore_resets))
+      uncore_resets = 0;
+    if (!$value$plusargs("reset_after=%d", reset_after))
+      reset_after = 20;
+    random_state = 32'h9E37_79B9 ^ seed;
+
+    for (int i = 0; i < MEMORY_WORDS; i++)
+      memory[i] = 32'hDEAD_0000 | i;
+    $readmemh(program_file, memory, BOOT_ADDR / 4);
+    memory[RESULT_WORD] = '0;
+
+    core_rst_n     = 1'b0;
+    uncore_rst_n   = 1'b0;
+    cfg_in_shift   = 1'b0;
+    cfg_in_data    = 1'b0;
+    cfg_in_commit  = 1'b0;
+    slice_loaded   = 1'b0;
+    epoch          = 0;
+    resets_done    = 0;
+    injection_done = 1'b0;
+    accepted_count = 0;
+    delivered_beats = 0;
+    dropped_beats  = 0;
+    commits_out    = 0;
+    lost_requests  = 0;
+    both_requests  = 0;
+    aborts         = 0;
+    cycles         = 0;
+    core_was_alive = 1'b0;
+    request_before = '0;
+    alive_low_cycles = 0;
+    monitor_enable = 1'b0;
+    slice_reset_sync = '0;
+    repeat (4)
+      @(posedge uncore_clk);
+    #3;
+    core_rst_n   = 1'b1;
+    uncore_rst_n = 1'b1;
+    @(posedge core_clk);
+    monitor_enable = 1'b1;
+    load_config();
+
+    // resets in mid-traffic, each while a request is open
+    for (int i = 0; i < core_resets; i++) begin
+      wait_requests(accepted_count + reset_after + int'(random_below(10)));
+      core_reset(i == 0);
+      resets_done++;
+      // a second reset while the slice still drains the first one
+      if (i == 1) begin
+        wait (home_core_alive);
+        repeat (1 + random_below(8))
+          @(posedge core_clk);
+        #1;
+        core_reset(1'b0);
+        resets_done++;
+      end
+    end
+    for (int i = 0; i < uncore_resets; i++) begin
+      wait_requests(accepted_count + reset_after + int'(random_below(10)));
+      uncore_reset();
+    end
+    injection_done = 1'b1;
+  end
+
+  // end of test
+  int cycles;
+
+  always @(posedge core_clk) begin
+    cycles++;
+    if (cycles > TIMEOUT)
+      fail($sformatf("timeout, pc %h", {dut.pipeline.fetch_pc, 2'b00}));
+  end
+
+  initial begin
+    @(posedge core_rst_n);
+    forever begin
+      @(posedge core_clk);
+      if (core_halted && injection_done) begin
+        repeat (4)
+          @(posedge core_clk);
+        if (core_halted)
+          break;
+      end
+    end
+    $display("halted after %0d cycles: %0d requests, %0d beats, %0d dropped, %0d lost, %0d aborts, %0d core resets, %0d cycles with both caches waiting",
+             cycles, accepted_count, delivered_beats, dropped_beats, lost_requests, aborts, epoch, both_requests);
+    if (memory[RESULT_WORD] != 32'h1)
+      fail($sformatf("program result %h, check %0d failed", memory[RESULT_WORD],
+                     memory[RESULT_WORD][15:0]));
+    if (core_resets > 0 && dropped_beats == 0)
+      fail("no response was dropped, so the stale-response case was not exercised");
+    if (uncore_resets > 0 && (lost_requests == 0 || aborts == 0))
+      fail("no request was open at an uncore reset, so the abort was not exercised");
+    if (epoch != resets_done)
+      fail($sformatf("%0d core resets applied but the slice saw %0d", resets_done, epoch));
+    $display("PASS %s", program_file);
+    $finish;
+  end
+
+endmodule
