@@ -414,14 +414,19 @@ slack on its top-level net. We place each master rather than the flat chip
 because the global placer keeps no fence, so copies would spill into each
 other, and because hardening places each master once for all its copies.
 
-Each master port gets one side, shared by every copy. When a net first
-reaches a port without a side, every side is tried over all the nets of
-that port in every copy and the cheapest total wins. A net is routed only
-over paths that agree with the sides already given to its ports, and when no
-path remains the nets that fixed the conflicting sides are ripped up and
-routed again after it (at most three times per port, then ``no route``). An
-intermediate tile carries the net on a channel of its master, a new input
-and output port joined by ``-count`` buffers (a bare wire on a
+Each master port gets one side, shared by every copy. When a net reaches
+ports that have no side yet, every combination of sides for them is tried
+over all the nets of those ports in every copy, and the cheapest total
+wins. A net is routed only over paths that agree with the sides already
+given to its ports, and when no path remains the nets that fixed the
+conflicting sides are ripped up and routed again after it (at most three
+times per port, then ``no route``). A side is also ruled out for a port
+when it would make the port face two different channels in two copies (for
+example a bare-wire and a buffered channel), and the nets of that port and
+of its partners are then routed again.
+
+An intermediate tile carries the net on a channel of its master, a new
+input and output port joined by ``-count`` buffers (a bare wire on a
 ``dont_touch`` net). A channel made for one copy is reused by another copy
 where it runs between the same sides, is free there, and meets the same
 master ports of its neighbours at both ends, since facing sites must carry
@@ -479,14 +484,19 @@ all, the planner stops with ``no legal site``.
 A buffered channel's budget is a share of half the fastest clock period of
 the top SDC. The share is the fraction of the route's length that lies in
 the channel's tile, at least 0.1, and a channel used in several copies keeps
-the smallest budget.
+the smallest budget. SDC times are taken in the time unit of the first
+Liberty file (ps for ASAP7), so the change list holds the budget in ns and
+``<master>.budget.sdc`` in that unit.
 
-With ``-previous``, a port keeps its earlier site where its net has the same
-driver and load ports as before. A port whose name is new but whose net
-matches an earlier net is placed on that net's earlier site. A kept pin moves
-only where its site became illegal, conflicts with a fixed pin, or is taken
-by a group of a lower tier number, and ``pins.csv`` gives ``moved:`` and the
-cause as its reason.
+With ``-previous``, the planner reads ``changes.tcl`` and ``pins.csv`` of
+the earlier plan. A port keeps its earlier site where, in every copy, its
+net joins the same instance ports as before. A port whose name is new but
+whose net joins the same other ports as an earlier net takes the site of
+the port it replaces. Channel ports are planned afresh. A kept pin is placed
+before the other groups of its tier, so it moves only where its site became
+illegal, is held by a fixed pin or a group of a lower tier number, its side
+changed with the routes, or its partners cannot face it. Its reason in
+``pins.csv`` then starts with ``moved:`` and names the cause.
 
 Plan folder files
 -----------------

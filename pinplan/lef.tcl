@@ -1,0 +1,160 @@
+namespace eval pinplan::lef {}
+
+# Technology: database units and the direction of each routing layer
+proc pinplan::lef::read_tech {path} {
+    set units 1000
+    set layers {}
+    set layer {}
+    foreach line [split [pinplan::read_text $path] "\n"] {
+        set line [string trim [regsub {#.*$} $line {}]]
+        if {[regexp {^DATABASE\s+MICRONS\s+(\d+)} $line -> value]} {
+            set units $value
+        } elseif {$layer eq "" && [regexp {^LAYER\s+(\S+)$} $line -> layer]} {
+            set entry [dict create type {} direction {} width 0]
+        } elseif {$layer ne "" && $line eq "END $layer"} {
+            if {[dict get $entry type] eq "ROUTING"} {
+                dict set layers $layer $entry
+            }
+            set layer {}
+        } elseif {$layer ne ""} {
+            if {[regexp {^TYPE\s+(\S+)\s*;} $line -> type]} {
+                dict set entry type $type
+            } elseif {[regexp {^DIRECTION\s+(\S+)\s*;} $line -> direction]} {
+                dict set entry direction [string tolower $direction]
+            } elseif {[regexp {^WIDTH\s+([\d.]+)\s*;} $line -> width]} {
+                dict set entry width $width
+            }
+        }
+    }
+    return [dict create units $units layers $layers]
+}
+
+# Macros of a LEF file: size, class, pins with direction, use and shapes,
+# and obstruction rectangles by layer, all in microns
+proc pinplan::lef::read_macros {path} {
+    set macros {}
+    set name {}
+    foreach line [split [pinplan::read_text $path] "\n"] {
+        set line [string trim [regsub {#.*$} $line {}]]
+        if {$name eq ""} {
+            if {[regexp {^MACRO\s+(\S+)$} $line -> name]} {
+                set body {}
+            }
+            continue
+        }
+        if {$line eq "END $name"} {
+            dict set macros $name [parse_macro $name $body]
+            set name {}
+            continue
+        }
+        lappend body $line
+    }
+    return $macros
+}
+
+proc pinplan::lef::parse_macro {name lines} {
+    set macro [dict create class {} width 0 height 0 pins {} obstructions {} pin_order {}]
+    set block {}
+    set block_lines {}
+    foreach line $lines {
+        if {$block eq ""} {
+            if {[regexp {^CLASS\s+([^;]+?)\s*;} $line -> class]} {
+                dict set macro class $class
+            } elseif {[regexp {^SIZE\s+([-\d.]+)\s+BY\s+([-\d.]+)} $line -> width height]} {
+                dict set macro width $width
+                dict set macro height $height
+            } elseif {[regexp {^PIN\s+(\S+)$} $line -> pin]} {
+                set block pin
+                set block_lines {}
+            } elseif {$line eq "OBS"} {
+                set block obs
+                set block_lines {}
+            }
+            continue
+        }
+        if {$block eq "pin" && $line eq "END $pin"} {
+            set direction input
+            set use signal
+            foreach entry $block_lines {
+                regexp {^DIRECTION\s+(\S+)} $entry -> direction
+                regexp {^USE\s+(\S+)} $entry -> use
+            }
+            dict set macro pins $pin [dict create direction [string tolower $direction] \
+                use [string tolower $use] shapes [shapes [join $block_lines "\n"]]]
+            dict lappend macro pin_order $pin
+            set block {}
+            continue
+        }
+        if {$block eq "obs" && $line eq "END"} {
+            dict set macro obstructions [shapes [join $block_lines "\n"]]
+            set block {}
+            continue
+        }
+        lappend block_lines $line
+    }
+    return $macro
+}
+
+# Rectangles by layer as {layer {x1 y1 x2 y2}} pairs
+proc pinplan::lef::shapes {body} {
+    set result {}
+    set layer {}
+    foreach line [split $body "\n;"] {
+        set line [string trim $line]
+        if {[regexp {^LAYER\s+(\S+)} $line -> name]} {
+            set layer $name
+        } elseif {[regexp {^RECT\s+(?:MASK\s+\d+\s+)?([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)} $line -> x1 y1 x2 y2]} {
+            lappend result [list $layer [list $x1 $y1 $x2 $y2]]
+        }
+    }
+    return $result
+}
+
+# Text pieces of a master abstract: everything before the first PIN, each
+# PIN block by name, and everything after the last PIN block
+proc pinplan::lef::pieces {path macro_name} {
+    set text [pinplan::read_text $path]
+    set lines [split $text "\n"]
+    set head {}
+    set blocks {}
+    set order {}
+    set tail {}
+    set state head
+    set in_macro 0
+    foreach line $lines {
+        set trimmed [string trim $line]
+        switch -- $state {
+            head {
+                if {[regexp "^MACRO\\s+$macro_name\$" $trimmed]} { set in_macro 1 }
+                if {$in_macro && [regexp {^PIN\s+(\S+)$} $trimmed -> pin]} {
+                    set state pin
+                    set block [list $line]
+                } else {
+                    lappend head $line
+                }
+            }
+            pin {
+                lappend block $line
+                if {$trimmed eq "END $pin"} {
+                    dict set blocks $pin [join $block "\n"]
+                    lappend order $pin
+                    set state between
+                }
+            }
+            between {
+                if {[regexp {^PIN\s+(\S+)$} $trimmed -> pin]} {
+                    set state pin
+                    set block [list $line]
+                } elseif {$trimmed eq ""} {
+                } else {
+                    lappend tail $line
+                    set state tail
+                }
+            }
+            tail {
+                lappend tail $line
+            }
+        }
+    }
+    return [dict create head [join $head "\n"] blocks $blocks order $order tail [join $tail "\n"]]
+}

@@ -1,0 +1,7 @@
+package ifneeded pinplan 1.0 [list apply {{folder} {
+    foreach file {util geom topo sites route ideal match rules lef def verilog design
+                  pass place plan output run check prototype} {
+        uplevel #0 [list source [file join $folder $file.tcl]]
+    }
+    package provide pinplan 1.0
+}} $dir]

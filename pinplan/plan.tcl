@@ -1,0 +1,462 @@
+namespace eval pinplan::pass {}
+
+# Final channel names: per master, in the order the channels were made
+proc pinplan::pass::name_channels {} {
+    variable channels
+    variable channel_name
+    array unset channel_name
+    set next {}
+    foreach id [lsort -integer [dict keys $channels]] {
+        set channel [dict get $channels $id]
+        if {![dict size [dict get $channel users]]} continue
+        set master [dict get $channel master]
+        if {![dict exists $next $master]} { dict set next $master 0 }
+        set index [dict get $next $master]
+        dict incr next $master
+        set channel_name($id) $index
+    }
+}
+
+proc pinplan::pass::final_port {port} {
+    variable channel_name
+    if {[regexp {^@(\d+)_(in|out)$} $port -> id end]} {
+        return "feedthrough$channel_name($id)_$end"
+    }
+    return $port
+}
+
+# The plan: everything the change list holds
+proc pinplan::pass::make_plan {} {
+    variable design
+    variable channels
+    variable channel_name
+    variable placed
+    variable requests
+    variable routes
+    variable crossings
+    variable master_ports
+    variable tie_ports
+    set plan [dict create channels {} pins {} connections {} chip_ports {} budgets {} reharden {}]
+
+    foreach id [lsort -integer [array names channel_name]] {
+        set channel [dict get $channels $id]
+        dict lappend plan channels [list [dict get $channel master] $channel_name($id) \
+            [dict get $channel in] [dict get $channel out] [dict get $channel buffered]]
+    }
+    foreach key [lsort -dictionary [array names placed]] {
+        lassign $placed($key) master side layer offset
+        set port [string range $key [string length $master/] end]
+        dict lappend plan pins [list $master [final_port $port] $side $layer $offset]
+    }
+
+    # Top connections: original nets, split at each channel
+    set connection [dict create]
+    dict for {instance ports} [dict get $design connected] {
+        dict for {port net} $ports {
+            dict set connection $instance $port $net
+        }
+    }
+    set used_names {}
+    foreach index [lsort -integer [array names routes]] {
+        set request [lindex $requests $index]
+        set route $routes($index)
+        set net [dict get $request net]
+        set to_die [expr {[dict get $request to] eq "die"}]
+
+        # Pieces of the net between channels.  A net to a chip port keeps
+        # its name on the last piece, any other on the driver's piece.
+        set tiles {}
+        foreach hop [dict get $route hops] {
+            lassign $hop tile
+            if {[dict exists $route channels $tile]} { lappend tiles $tile }
+        }
+        set pieces {}
+        set count [expr {[llength $tiles] + 1}]
+        for {set position 0} {$position < $count} {incr position} {
+            if {($to_die && $position == $count - 1) || (!$to_die && $position == 0)} {
+                lappend pieces $net
+                continue
+            }
+            set tile [lindex $tiles [expr {$to_die ? $position : $position - 1}]]
+            set piece "${net}_$tile"
+            set suffix 1
+            while {$piece in $used_names} {
+                set piece "${net}_${tile}_[incr suffix]"
+            }
+            lappend used_names $piece
+            lappend pieces $piece
+        }
+        if {[dict get $request from] ne "die"} {
+            dict set connection [dict get $request from] [dict get $request from_port] [lindex $pieces 0]
+        }
+        set position 0
+        foreach tile $tiles {
+            set id [dict get $route channels $tile]
+            dict set connection $tile [final_port [channel_port $id in]] [lindex $pieces $position]
+            incr position
+            dict set connection $tile [final_port [channel_port $id out]] [lindex $pieces $position]
+        }
+        if {!$to_die} {
+            dict set connection [dict get $request to] [dict get $request to_port] [lindex $pieces end]
+        }
+    }
+
+    # Facing pins touch, so they share a net.  Unused channel inputs on the
+    # die boundary get a chip port of their own.
+    set tie_ports {}
+    set masters [dict get $design masters]
+    foreach key [lsort -dictionary [array names placed]] {
+        set site $placed($key)
+        set master [lindex $site 0]
+        set port [string range $key [string length $master/] end]
+        if {[port_direction $master $port] ne "input"} continue
+        foreach instance [copies $master] {
+            set name [final_port $port]
+            if {[dict exists $connection $instance $name]} continue
+            set faced [face $instance $site]
+            lassign $faced other other_site
+            if {$other eq "die"} {
+                set chip_port "${instance}_$name"
+                dict set connection $instance $name $chip_port
+                dict lappend plan chip_ports [list $chip_port input $chip_port]
+                lappend tie_ports [list $instance $name $chip_port]
+                continue
+            }
+            variable pin_at
+            if {$other eq "" || ![info exists pin_at($other_site)]} {
+                pinplan::refuse "no legal site: unused input $instance/$name faces no pin that can drive it"
+            }
+            set other_port [final_port $pin_at($other_site)]
+            if {[dict exists $connection $other $other_port]} {
+                set net [dict get $connection $other $other_port]
+            } else {
+                set net "${other}_$other_port"
+                dict set connection $other $other_port $net
+            }
+            dict set connection $instance $name $net
+            lappend tie_ports [list $instance $name "$other/$other_port"]
+        }
+    }
+    foreach instance [lsort [dict keys $connection]] {
+        foreach port [lsort -dictionary [dict keys [dict get $connection $instance]]] {
+            dict lappend plan connections [list $instance $port [dict get $connection $instance $port]]
+        }
+    }
+
+    # Channel budgets: a share of half the fastest clock period by length
+    set periods [lmap clock [dict get $design top_clocks] {lindex $clock 1}]
+    set periods [lsearch -all -inline -not -exact $periods {}]
+    set period [expr {[llength $periods] ? [tcl::mathfunc::min {*}$periods] : 1.0}]
+    variable budget_period $period
+    set budget {}
+    foreach index [lsort -integer [array names routes]] {
+        set route $routes($index)
+        set shares [tile_shares $index]
+        foreach {tile share} $shares {
+            if {![dict exists $route channels $tile]} continue
+            set id [dict get $route channels $tile]
+            if {![dict get $channels $id buffered]} continue
+            set value [expr {0.5 * $period * max(0.1, $share)}]
+            if {![dict exists $budget $id] || $value < [dict get $budget $id]} {
+                dict set budget $id $value
+            }
+        }
+    }
+    foreach id [lsort -integer [dict keys $budget]] {
+        set master [dict get $channels $id master]
+        dict lappend plan budgets [list $master $channel_name($id) [format %.3f [dict get $budget $id]]]
+    }
+
+    foreach master [lsort [dict keys $masters]] {
+        set count 0
+        foreach channel [dict get $plan channels] {
+            if {[lindex $channel 0] eq $master} { incr count }
+        }
+        set reason "pins placed"
+        if {$count} {
+            append reason ", $count feedthrough channels added"
+        }
+        dict lappend plan reharden [list $master $reason]
+    }
+    return $plan
+}
+
+# Share of a route's length spent in each tile
+proc pinplan::pass::tile_shares {index} {
+    variable crossings
+    variable requests
+    variable routes
+    variable design
+    set request [lindex $requests $index]
+    set segments [dict get $design segments]
+    set points {}
+    set list {}
+    foreach crossing $crossings {
+        if {[dict get $crossing request] == $index} { lappend list $crossing }
+    }
+    if {![llength $list]} { return {} }
+    set first [lindex $segments [dict get [lindex $list 0] segment]]
+    set last [lindex $segments [dict get [lindex $list end] segment]]
+    lappend points [endpoint_point $request from $first]
+    foreach crossing $list {
+        set segment [lindex $segments [dict get $crossing segment]]
+        if {[dict get $segment axis] eq "x"} {
+            lappend points [list [dict get $crossing coordinate] [dict get $segment at]]
+        } else {
+            lappend points [list [dict get $segment at] [dict get $crossing coordinate]]
+        }
+    }
+    lappend points [endpoint_point $request to $last]
+    set lengths {}
+    for {set i 1} {$i < [llength $points]} {incr i} {
+        lappend lengths [pinplan::route::distance [lindex $points [expr {$i - 1}]] [lindex $points $i]]
+    }
+    set total [expr {max(1.0, [tcl::mathop::+ 0 {*}$lengths])}]
+    set result {}
+    set hops [dict get $routes($index) hops]
+    set offset [expr {[dict get $request from] eq "die" ? 1 : 0}]
+    foreach hop $hops {
+        lassign $hop tile
+        set position [expr {[lsearch -exact [lmap h $hops {lindex $h 0}] $tile] + $offset}]
+        dict set result $tile [expr {[lindex $lengths $position] / $total}]
+    }
+    return $result
+}
+
+# Displacements and reasons of every instance pin
+proc pinplan::pass::pin_reasons {} {
+    variable design
+    variable placed
+    variable uses
+    variable master_ports
+    variable groups
+    variable group_of
+    variable tier_of_port
+    variable fixed
+    variable lattice
+    variable taken
+    variable pin_rows
+    variable moved
+    set rules [dict get $design rules]
+    set units [dict get $design tech units]
+    set limit [dict get $rules reason_tracks]
+    set by_anchor {}
+    foreach group $groups {
+        dict set by_anchor [dict get $group anchor] $group
+    }
+    set pin_rows {}
+    foreach key [lsort -dictionary [array names placed]] {
+        lassign $placed($key) master side layer offset
+        set port [string range $key [string length $master/] end]
+        set step [lindex [dict get $design masters $master tracks $layer] 1]
+        set group [dict get $by_anchor $group_of($key)]
+        set tier $tier_of_port($key)
+
+        # The port's own ideals over its copies
+        set own {}
+        foreach instance [copies $master] {
+            if {[info exists uses($instance/$port)]} {
+                lappend own [dict get $uses($instance/$port) ideal]
+            }
+        }
+        foreach instance [copies $master] {
+            set use_key $instance/$port
+            set ideal {}
+            set net {}
+            set kind unused
+            if {[info exists uses($use_key)]} {
+                set ideal [dict get $uses($use_key) ideal]
+                set net [dict get $uses($use_key) net]
+                set kind [dict get $uses($use_key) kind]
+            }
+            set displacement {}
+            set tracks {}
+            set reason {}
+            if {$ideal ne ""} {
+                set displacement [expr {abs($offset - $ideal)}]
+                set tracks [expr {double($displacement) / $step}]
+                if {$tracks > $limit} {
+                    set reason [pin_reason $key $group $layer $own $step $limit $tier]
+                }
+            }
+            if {[info exists moved($key)]} {
+                set reason $moved($key)
+            }
+            lappend pin_rows [dict create instance $instance master $master port [final_port $port] \
+                direction [port_direction $master $port] net $net kind $kind tier $tier side $side \
+                layer $layer offset $offset ideal $ideal displacement $displacement tracks $tracks \
+                reason $reason]
+        }
+    }
+    set pin_rows [lsort -command pinplan::pass::compare_rows $pin_rows]
+}
+
+proc pinplan::pass::compare_rows {first second} {
+    foreach key {master port instance} {
+        set order [string compare [dict get $first $key] [dict get $second $key]]
+        if {$key eq "port"} {
+            set order [lindex [list -1 0 1] [expr {1 + $order}]]
+            if {[dict get $first $key] ne [dict get $second $key]} {
+                set sorted [lsort -dictionary [list [dict get $first $key] [dict get $second $key]]]
+                set order [expr {[lindex $sorted 0] eq [dict get $first $key] ? -1 : 1}]
+            }
+        }
+        if {$order != 0} { return $order }
+    }
+    return 0
+}
+
+proc pinplan::pass::pin_reason {key group layer own step limit tier} {
+    variable fixed
+    variable design
+    variable legal
+    variable taken
+    variable tier_of_port
+    variable master_ports
+    if {[group_has_fixed $group]} {
+        return fixed
+    }
+    if {[llength $own] > 1} {
+        set spread [expr {[tcl::mathfunc::max {*}$own] - [tcl::mathfunc::min {*}$own]}]
+        if {$spread > 2 * $limit * $step} {
+            return "copies disagree"
+        }
+    }
+
+    # Best position of the whole group, on the nearest track of the layer
+    lassign [group_targets $group] ideals weights
+    set median [weighted_median $ideals $weights]
+    set anchor $master_ports([dict get $group anchor])
+    set grid [dict get $design masters [dict get $anchor master] tracks $layer]
+    lassign $grid start pitch
+    set t [expr {$start + round(double($median - $start) / $pitch) * $pitch}]
+    set sites [member_sites $group $layer $t]
+    set illegal 0
+    set holder_tier {}
+    foreach {member site} $sites {
+        if {![info exists legal($site)]} {
+            set illegal 1
+            continue
+        }
+        lassign $site master side site_layer offset
+        set k [pinplan::geom::track_index [dict get $design masters $master tracks $site_layer] $offset]
+        if {[info exists taken($master,$side,$site_layer,$k)]} {
+            set holder "$master/$taken($master,$side,$site_layer,$k)"
+            if {[info exists tier_of_port($holder)] && $holder ne $member} {
+                lappend holder_tier $tier_of_port($holder)
+            }
+        }
+    }
+    if {[llength $holder_tier] && [tcl::mathfunc::min {*}$holder_tier] < $tier} {
+        return "taken by a pin of higher priority"
+    }
+    if {$illegal} {
+        return "keep-out or blockage"
+    }
+    if {[llength [dict get $group members]] > 1 && [llength $own]} {
+        set own_median [weighted_median $own [lrepeat [llength $own] 1]]
+        lassign [dict get $group function $key] a b
+        if {abs(($a * $t + $b) - $own_median) > $limit * $step} {
+            return "tied to its partner"
+        }
+    }
+    return "side full"
+}
+
+proc pinplan::pass::weighted_median {values weights} {
+    if {![llength $values]} { return 0 }
+    set pairs [lsort -real -index 0 [lmap v $values w $weights {list $v $w}]]
+    set total [tcl::mathop::+ 0 {*}$weights]
+    set sum 0.0
+    foreach pair $pairs {
+        set sum [expr {$sum + [lindex $pair 1]}]
+        if {$sum >= $total / 2.0} {
+            return [lindex $pair 0]
+        }
+    }
+    return [lindex $pairs end 0]
+}
+
+# Routes of every net and why it went around
+proc pinplan::pass::net_rows {} {
+    variable design
+    variable requests
+    variable routes
+    variable channel_name
+    variable side_of
+    variable net_rows
+    set units [dict get $design tech units]
+    set segments [dict get $design segments]
+    set net_rows {}
+    foreach index [lsort -integer [array names routes]] {
+        set request [lindex $requests $index]
+        set route $routes($index)
+        set tiles [lmap hop [dict get $route hops] {lindex $hop 0}]
+        set channel_list {}
+        foreach {tile id} [dict get $route channels] {
+            lappend channel_list "$tile:feedthrough$channel_name($id)"
+        }
+        set kind [dict get $request kind]
+        if {$kind eq "signal"} {
+            if {[llength $channel_list]} {
+                set kind through
+            } elseif {"die" in [list [dict get $request from] [dict get $request to]]} {
+                set kind chip
+            } else {
+                set kind abutment
+            }
+        }
+
+        set shortest [pinplan::route::hop_count $segments [dict get $request from] [dict get $request to]]
+        set used [llength [dict get $route segments]]
+        set reason {}
+        if {$shortest ne "" && $used > $shortest} {
+            set free [try_route $request [request_options $request [request_ports $request]]]
+            if {$free ne "" && [llength [dict get $free segments]] < $used} {
+                set reason "port side fixed by an earlier net"
+            } else {
+                set options [request_options $request]
+                set at [lsearch -exact $options -load]
+                set free [try_route $request [lreplace $options $at [expr {$at + 1}] -load {}]]
+                if {$free ne "" && [llength [dict get $free segments]] < $used} {
+                    set reason "segment full"
+                } else {
+                    set reason "cheaper with an existing channel"
+                }
+            }
+        }
+        lappend net_rows [dict create net [dict get $request net] kind $kind \
+            driver "[dict get $request from]/[dict get $request from_port]" \
+            sink "[dict get $request to]/[dict get $request to_port]" \
+            tiles [join $tiles " "] channels [join $channel_list " "] \
+            length [pinplan::microns [route_length $index] $units] reason $reason]
+    }
+}
+
+proc pinplan::pass::route_length {index} {
+    variable crossings
+    variable requests
+    variable design
+    set request [lindex $requests $index]
+    set segments [dict get $design segments]
+    set list {}
+    foreach crossing $crossings {
+        if {[dict get $crossing request] == $index} { lappend list $crossing }
+    }
+    if {![llength $list]} { return 0 }
+    set points [list [endpoint_point $request from [lindex $segments [dict get [lindex $list 0] segment]]]]
+    foreach crossing $list {
+        set segment [lindex $segments [dict get $crossing segment]]
+        if {[dict get $segment axis] eq "x"} {
+            lappend points [list [dict get $crossing coordinate] [dict get $segment at]]
+        } else {
+            lappend points [list [dict get $segment at] [dict get $crossing coordinate]]
+        }
+    }
+    lappend points [endpoint_point $request to [lindex $segments [dict get [lindex $list end] segment]]]
+    set total 0
+    for {set i 1} {$i < [llength $points]} {incr i} {
+        set total [expr {$total + [pinplan::route::distance [lindex $points [expr {$i - 1}]] [lindex $points $i]]}]
+    }
+    return $total
+}

@@ -1,0 +1,273 @@
+namespace eval pinplan::rules {
+    variable rules
+}
+
+proc pinplan::rules::defaults {} {
+    return [dict create \
+        tech_lef {} lefs {} liberty {} masters {} top {} pin_layers {} \
+        corner_keepout 0 sram_keepout 0 edge_blockages {} dont_touch {} \
+        fixed_pins {} buffer_cell {} buffer_count 2 reset_ports {*rst*} \
+        tiers {0.0 0.1} slack_weight 10 window {-tile 30 -size 3 -stride 2} \
+        reason_tracks 4 channel_cost 200 site_cost 20 density 0.65 \
+        skip_prototype 0]
+}
+
+proc pinplan::rules::read {path} {
+    variable rules
+    variable folder
+    if {![file readable $path]} {
+        pinplan::refuse "cannot read rules file $path"
+    }
+    set folder [file dirname [file normalize $path]]
+    set rules [defaults]
+
+    set interp [interp create]
+    foreach command {tech_lef lef liberty master top pin_layer corner_keepout sram_keepout
+                     edge_blockage dont_touch fixed_pin buffer_cell reset_ports tiers
+                     slack_weight window reason_tracks route prototype} {
+        interp alias $interp $command {} pinplan::rules::dispatch $interp $command
+    }
+    $interp eval [list set ::rules_folder $folder]
+    set code [catch {$interp eval [list source $path]} message options]
+    interp delete $interp
+    if {$code} {
+        if {[lindex [dict get $options -errorcode] 0] eq "PINPLAN"} {
+            pinplan::refuse $message
+        }
+        pinplan::refuse "rules: $path: $message"
+    }
+
+    # Required entries
+    foreach key {tech_lef lefs liberty masters top buffer_cell} {
+        if {[dict get $rules $key] eq ""} {
+            pinplan::refuse "rules: $path sets no $key"
+        }
+    }
+    foreach side {N E S W} {
+        set found 0
+        dict for {layer entry} [dict get $rules pin_layers] {
+            if {$side in [dict get $entry sides]} { set found 1 }
+        }
+        if {!$found} {
+            pinplan::refuse "rules: no pin layer for side $side"
+        }
+    }
+    return $rules
+}
+
+# Relative paths are taken from the folder of the rules file that names
+# them, which may be one sourced by another
+proc pinplan::rules::dispatch {interp command args} {
+    variable folder
+    set script [$interp eval {info script}]
+    if {$script ne ""} {
+        set folder [file dirname [file normalize $script]]
+    }
+    return [cmd_$command {*}$args]
+}
+
+proc pinplan::rules::path {name} {
+    variable folder
+    return [file normalize [file join $folder $name]]
+}
+
+proc pinplan::rules::existing {name} {
+    set full [path $name]
+    if {![file readable $full]} {
+        pinplan::refuse "cannot read $full"
+    }
+    return $full
+}
+
+proc pinplan::rules::number {command value} {
+    if {![string is double -strict $value]} {
+        error "$command expects a number, got \"$value\""
+    }
+    return $value
+}
+
+proc pinplan::rules::options {command arguments allowed} {
+    if {[llength $arguments] % 2} {
+        error "$command: options come in pairs"
+    }
+    foreach {key value} $arguments {
+        if {$key ni $allowed} {
+            error "$command: unknown option $key"
+        }
+    }
+    return $arguments
+}
+
+proc pinplan::rules::cmd_tech_lef {path} {
+    variable rules
+    dict set rules tech_lef [existing $path]
+}
+
+proc pinplan::rules::cmd_lef {args} {
+    variable rules
+    foreach path $args {
+        dict lappend rules lefs [existing $path]
+    }
+}
+
+proc pinplan::rules::cmd_liberty {args} {
+    variable rules
+    foreach path $args {
+        dict lappend rules liberty [existing $path]
+    }
+}
+
+proc pinplan::rules::cmd_master {name args} {
+    variable rules
+    set entry [options master $args {-lef -def -verilog -sdc}]
+    foreach key {-lef -def -verilog -sdc} {
+        if {![dict exists $entry $key]} {
+            error "master $name: $key is required"
+        }
+        dict set entry $key [existing [dict get $entry $key]]
+    }
+    dict set rules masters $name $entry
+}
+
+proc pinplan::rules::cmd_top {name args} {
+    variable rules
+    set entry [options top $args {-verilog -def -sdc}]
+    foreach key {-verilog -def -sdc} {
+        if {![dict exists $entry $key]} {
+            error "top $name: $key is required"
+        }
+        dict set entry $key [existing [dict get $entry $key]]
+    }
+    dict set entry name $name
+    dict set rules top $entry
+}
+
+proc pinplan::rules::cmd_pin_layer {layer args} {
+    variable rules
+    set entry [options pin_layer $args {-sides -width -depth -spacing}]
+    foreach key {-sides -width -depth -spacing} {
+        if {![dict exists $entry $key]} {
+            error "pin_layer $layer: $key is required"
+        }
+    }
+    foreach side [dict get $entry -sides] {
+        if {$side ni {N E S W}} {
+            error "pin_layer $layer: bad side $side"
+        }
+    }
+    set spacing [dict get $entry -spacing]
+    if {![string is integer -strict $spacing] || $spacing < 1} {
+        error "pin_layer $layer: -spacing must be a whole number of tracks"
+    }
+    dict set rules pin_layers $layer [dict create sides [dict get $entry -sides] \
+        width [number pin_layer [dict get $entry -width]] \
+        depth [number pin_layer [dict get $entry -depth]] spacing $spacing]
+}
+
+proc pinplan::rules::cmd_corner_keepout {value} {
+    variable rules
+    dict set rules corner_keepout [number corner_keepout $value]
+}
+
+proc pinplan::rules::cmd_sram_keepout {value} {
+    variable rules
+    dict set rules sram_keepout [number sram_keepout $value]
+}
+
+proc pinplan::rules::cmd_edge_blockage {master side from to args} {
+    variable rules
+    set entry [options edge_blockage $args {-layers}]
+    if {$side ni {N E S W}} {
+        error "edge_blockage: bad side $side"
+    }
+    set layers [expr {[dict exists $entry -layers] ? [dict get $entry -layers] : {}}]
+    dict lappend rules edge_blockages [list $master $side \
+        [number edge_blockage $from] [number edge_blockage $to] $layers]
+}
+
+proc pinplan::rules::cmd_dont_touch {args} {
+    variable rules
+    foreach net $args {
+        dict lappend rules dont_touch $net
+    }
+}
+
+proc pinplan::rules::cmd_fixed_pin {instance port layer x y} {
+    variable rules
+    dict lappend rules fixed_pins [list $instance $port $layer \
+        [number fixed_pin $x] [number fixed_pin $y]]
+}
+
+proc pinplan::rules::cmd_buffer_cell {cell args} {
+    variable rules
+    set entry [options buffer_cell $args {-count}]
+    dict set rules buffer_cell $cell
+    if {[dict exists $entry -count]} {
+        set count [dict get $entry -count]
+        if {![string is integer -strict $count] || $count < 1} {
+            error "buffer_cell: -count must be at least 1"
+        }
+        dict set rules buffer_count $count
+    }
+}
+
+proc pinplan::rules::cmd_reset_ports {args} {
+    variable rules
+    dict set rules reset_ports $args
+}
+
+proc pinplan::rules::cmd_tiers {args} {
+    variable rules
+    foreach value $args {
+        number tiers $value
+    }
+    if {$args ne [lsort -real $args]} {
+        error "tiers: thresholds must ascend"
+    }
+    dict set rules tiers $args
+}
+
+proc pinplan::rules::cmd_slack_weight {value} {
+    variable rules
+    dict set rules slack_weight [number slack_weight $value]
+}
+
+proc pinplan::rules::cmd_window {args} {
+    variable rules
+    set entry [options window $args {-tile -size -stride}]
+    set window [dict merge [dict get $rules window] $entry]
+    dict for {key value} $window {
+        if {![string is integer -strict $value] || $value < 1} {
+            error "window: $key must be a positive whole number"
+        }
+    }
+    dict set rules window $window
+}
+
+proc pinplan::rules::cmd_reason_tracks {value} {
+    variable rules
+    dict set rules reason_tracks [number reason_tracks $value]
+}
+
+proc pinplan::rules::cmd_route {args} {
+    variable rules
+    set entry [options route $args {-channel_cost -site_cost}]
+    if {[dict exists $entry -channel_cost]} {
+        dict set rules channel_cost [number route [dict get $entry -channel_cost]]
+    }
+    if {[dict exists $entry -site_cost]} {
+        dict set rules site_cost [number route [dict get $entry -site_cost]]
+    }
+}
+
+proc pinplan::rules::cmd_prototype {args} {
+    variable rules
+    if {"-skip" in $args} {
+        dict set rules skip_prototype 1
+        set args [lsearch -all -inline -not -exact $args -skip]
+    }
+    set entry [options prototype $args {-density}]
+    if {[dict exists $entry -density]} {
+        dict set rules density [number prototype [dict get $entry -density]]
+    }
+}

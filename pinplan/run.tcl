@@ -1,0 +1,286 @@
+namespace eval pinplan::pass {}
+
+# Fixed pins of the rules and the top floorplan, mapped to master sites
+proc pinplan::pass::collect_fixed {} {
+    variable design
+    variable fixed
+    variable legal
+    variable side_of
+    array unset fixed
+    set units [dict get $design tech units]
+    set masters [dict get $design masters]
+    set instances [dict get $design instances]
+    set entries {}
+    foreach entry [dict get $design rules fixed_pins] {
+        lassign $entry instance port layer x y
+        lappend entries [list $instance $port $layer [pinplan::to_dbu $x $units] [pinplan::to_dbu $y $units] rules]
+    }
+    dict for {name pin} [dict get $design top_def pins] {
+        foreach port_entry [dict get $pin ports] {
+            if {[dict get $port_entry status] ni {FIXED PLACED}} continue
+            set x [dict get $port_entry x]
+            set y [dict get $port_entry y]
+            foreach {instance ports} [dict get $design connected] {
+                dict for {port net} $ports {
+                    if {$net ne $name} continue
+                    set box [pinplan::geom::instance_box [dict get $instances $instance] \
+                        [dict get $masters [dict get $instances $instance master]]]
+                    lassign $box x1 y1 x2 y2
+                    if {$x >= $x1 && $x <= $x2 && $y >= $y1 && $y <= $y2} {
+                        lappend entries [list $instance $port [dict get $port_entry layer] $x $y "chip port $name"]
+                    }
+                }
+            }
+        }
+    }
+    foreach entry $entries {
+        lassign $entry instance port layer x y origin
+        if {![dict exists $instances $instance]} {
+            pinplan::refuse "fixed pin: no instance $instance"
+        }
+        set instance_entry [dict get $instances $instance]
+        set master [dict get $instance_entry master]
+        if {![dict exists $masters $master ports $port]} {
+            pinplan::refuse "missing port: fixed pin $instance/$port is not a port of $master"
+        }
+        lassign [pinplan::geom::instance_box $instance_entry [dict get $masters $master]] x1 y1 x2 y2
+        if {$x == $x1} {
+            set chip_side W; set coordinate $y
+        } elseif {$x == $x2} {
+            set chip_side E; set coordinate $y
+        } elseif {$y == $y1} {
+            set chip_side S; set coordinate $x
+        } elseif {$y == $y2} {
+            set chip_side N; set coordinate $x
+        } else {
+            pinplan::refuse "illegal site: fixed pin $instance/$port ($origin) is not on an edge of $instance"
+        }
+        lassign [pinplan::geom::to_master $instance_entry [dict get $masters $master] $chip_side $coordinate] side offset
+        set site [list $master $side $layer $offset]
+        set key $master/$port
+        if {[info exists fixed($key)] && $fixed($key) ne [list $side $layer $offset]} {
+            lassign $fixed($key) old_side old_layer old_offset
+            pinplan::refuse "fixed pin $key: copies disagree, one gives $old_side $old_layer $old_offset and $instance gives $side $layer $offset"
+        }
+        if {![info exists legal($site)]} {
+            pinplan::refuse "illegal site: fixed pin $instance/$port at $side $layer $offset of $master is not a legal site (off track, keep-out, corner or blockage)"
+        }
+        set fixed($key) [list $side $layer $offset]
+        set side_of($key) $side
+    }
+}
+
+proc pinplan::pass::default_points {} {
+    variable design
+    variable points
+    variable slack_of
+    array unset points
+    array unset slack_of
+}
+
+proc pinplan::pass::run {rules_path previous folder} {
+    variable design
+    variable times
+    variable side_of
+    variable face_cache
+    variable copies_of
+    set times {}
+    array unset side_of
+    array unset face_cache
+    array unset copies_of
+
+    stage read {
+        set rules [pinplan::rules::read $rules_path]
+        set design [pinplan::design::read $rules]
+        build_sites
+        collect_fixed
+    }
+    stage prototype {
+        default_points
+        if {![dict get $rules skip_prototype]} {
+            pinplan::prototype::run $folder
+        }
+    }
+    stage route {
+        build_requests
+        route_all
+    }
+    stage ideals {
+        build_crossings
+        build_uses
+        build_ports
+        build_groups
+    }
+    stage assign {
+        variable kept
+        array unset kept
+        if {$previous ne ""} {
+            keep_previous $previous
+        }
+        assign_all
+    }
+    stage edit {
+        name_channels
+        set plan [make_plan]
+        pin_reasons
+        net_rows
+    }
+    stage write {
+        pinplan::output::write_all $design $plan $folder
+    }
+    write_reports $plan $folder
+    return $plan
+}
+
+proc pinplan::pass::write_reports {plan folder} {
+    variable design
+    variable pin_rows
+    variable net_rows
+    variable times
+    variable tie_ports
+    variable budget_period
+    set units [dict get $design tech units]
+
+    set text [pinplan::csv_row {instance master port direction net kind tier side layer offset ideal displacement tracks reason}]
+    foreach row $pin_rows {
+        set values {}
+        foreach key {instance master port direction net kind tier side layer} {
+            lappend values [dict get $row $key]
+        }
+        lappend values [pinplan::microns [dict get $row offset] $units]
+        foreach key {ideal displacement} {
+            set value [dict get $row $key]
+            lappend values [expr {$value eq "" ? "" : [pinplan::microns $value $units]}]
+        }
+        set tracks [dict get $row tracks]
+        lappend values [expr {$tracks eq "" ? "" : [format %.2f $tracks]}] [dict get $row reason]
+        append text [pinplan::csv_row $values]
+    }
+    pinplan::write_text [file join $folder pins.csv] $text
+
+    set text [pinplan::csv_row {net kind driver sink tiles channels length reason}]
+    foreach row $net_rows {
+        append text [pinplan::csv_row [lmap key {net kind driver sink tiles channels length reason} {dict get $row $key}]]
+    }
+    pinplan::write_text [file join $folder nets.csv] $text
+
+    # Summary
+    set report "Pin plan of [dict get $design top_module name]\n\n"
+    append report "Displacement from the ideal crossing, pins with an ideal\n\n"
+    append report [format "%-12s %-5s %6s %10s %10s %10s %8s\n" master tier pins "worst um" "mean um" "mean trk" reasons]
+    set summary {}
+    foreach row $pin_rows {
+        if {[dict get $row ideal] eq ""} continue
+        set key [list [dict get $row master] [dict get $row tier]]
+        dict lappend summary $key [list [dict get $row displacement] [dict get $row tracks] [expr {[dict get $row reason] ne ""}]]
+    }
+    set all {}
+    foreach key [lsort [dict keys $summary]] {
+        set values [dict get $summary $key]
+        set displacements [lmap v $values {lindex $v 0}]
+        set tracks [lmap v $values {lindex $v 1}]
+        set reasons [tcl::mathop::+ 0 {*}[lmap v $values {lindex $v 2}]]
+        lappend all {*}$values
+        append report [format "%-12s %-5s %6d %10s %10s %10.2f %8d\n" {*}$key [llength $values] \
+            [pinplan::microns [tcl::mathfunc::max {*}$displacements] $units] \
+            [pinplan::microns [expr {[tcl::mathop::+ 0 {*}$displacements] / double([llength $values])}] $units] \
+            [expr {[tcl::mathop::+ 0 {*}$tracks] / double([llength $tracks])}] $reasons]
+    }
+    if {[llength $all]} {
+        set displacements [lmap v $all {lindex $v 0}]
+        append report [format "%-12s %-5s %6d %10s %10s %10.2f %8d\n" all {} [llength $all] \
+            [pinplan::microns [tcl::mathfunc::max {*}$displacements] $units] \
+            [pinplan::microns [expr {[tcl::mathop::+ 0 {*}$displacements] / double([llength $all])}] $units] \
+            [expr {[tcl::mathop::+ 0 {*}[lmap v $all {lindex $v 1}]] / double([llength $all])}] \
+            [tcl::mathop::+ 0 {*}[lmap v $all {lindex $v 2}]]]
+    }
+
+    set reasons {}
+    foreach row $pin_rows {
+        if {[dict get $row reason] ne ""} { dict incr reasons [dict get $row reason] }
+    }
+    append report "\nReasons of pins more than [dict get $design rules reason_tracks] tracks from their ideal\n\n"
+    if {![dict size $reasons]} { append report "none\n" }
+    dict for {reason count} $reasons {
+        append report [format "%6d  %s\n" $count $reason]
+    }
+
+    set kinds {}
+    set around 0
+    foreach row $net_rows {
+        dict incr kinds [dict get $row kind]
+        if {[dict get $row reason] ne ""} { incr around }
+    }
+    append report "\nRouted connections by kind\n\n"
+    dict for {kind count} $kinds {
+        append report [format "%6d  %s\n" $count $kind]
+    }
+    append report [format "%6d  sent around a partition, reasons in nets.csv\n" $around]
+
+    # Channel use and buffer area
+    append report "\nFeedthrough channels\n\n"
+    append report [format "%-12s %8s %10s %12s %10s\n" master channels buffers "area um2" "of master"]
+    set buffer [dict get $design buffer]
+    set chip_area 0.0
+    set buffer_total 0.0
+    dict for {name master} [dict get $design masters] {
+        set count 0
+        set buffers 0
+        foreach channel [dict get $plan channels] {
+            if {[lindex $channel 0] ne $name} continue
+            incr count
+            if {[lindex $channel 4]} { incr buffers [dict get $design rules buffer_count] }
+        }
+        set area [expr {$buffers * [dict get $buffer area]}]
+        set cell_area [dict get $master cell_area]
+        set copies [llength [copies $name]]
+        set chip_area [expr {$chip_area + $copies * $cell_area}]
+        set buffer_total [expr {$buffer_total + $copies * $area}]
+        append report [format "%-12s %8d %10d %12.3f %9.2f%%\n" $name $count $buffers $area \
+            [expr {$cell_area > 0 ? 100.0 * $area / $cell_area : 0.0}]]
+    }
+    append report [format "chip: %.3f um2 of buffers against %.3f um2 of cells (%.2f%%)\n" $buffer_total $chip_area \
+        [expr {$chip_area > 0 ? 100.0 * $buffer_total / $chip_area : 0.0}]]
+    append report "Cell areas are those of the input netlists. Channel budgets are shares of half of the\n"
+    append report "fastest top clock period ($budget_period ns), by length through each tile.\n"
+
+    append report "\nChannel use per instance\n\n"
+    variable channels
+    variable channel_name
+    set use {}
+    dict for {id channel} $channels {
+        dict for {tile request} [dict get $channel users] {
+            dict incr use $tile
+        }
+    }
+    foreach instance [lsort [dict keys [dict get $design instances]]] {
+        set used [expr {[dict exists $use $instance] ? [dict get $use $instance] : 0}]
+        set master [dict get $design instances $instance master]
+        set total 0
+        foreach channel [dict get $plan channels] {
+            if {[lindex $channel 0] eq $master} { incr total }
+        }
+        append report [format "%-12s %4d of %4d channels carry a net\n" $instance $used $total]
+    }
+
+    append report "\nUnused channel inputs and their drivers\n\n"
+    if {![llength $tie_ports]} { append report "none\n" }
+    foreach entry $tie_ports {
+        lassign $entry instance port driver
+        append report "$instance/$port driven by $driver\n"
+    }
+
+    append report "\nRun time per stage\n\n"
+    foreach entry $times {
+        lassign $entry name seconds
+        append report [format "%-10s %8.1f s\n" $name $seconds]
+    }
+    pinplan::write_text [file join $folder report.txt] $report
+}
+
+proc pinplan::pass::replay {rules_path changes_path folder} {
+    set rules [pinplan::rules::read $rules_path]
+    set design [pinplan::design::read $rules]
+    set plan [pinplan::output::read_changes $changes_path]
+    pinplan::output::write_all $design $plan $folder
+}
