@@ -1,5 +1,12 @@
 # core master constraints (ps, fF)
-source [file join [file dirname [info script]] clocks.tcl]
+# The flow reads a copy of this file from its own folder, so the shared
+# settings are found through CONSTRAINTS_DIR there and relative to the
+# project root elsewhere.
+if {[info exists ::env(CONSTRAINTS_DIR)]} {
+  source $::env(CONSTRAINTS_DIR)/clocks.tcl
+} else {
+  source constraints/clocks.tcl
+}
 source /opt/signoff/sdc.tcl
 
 # Clocks
@@ -11,8 +18,7 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
 
-set clock_ports [get_ports {core_clk uncore_clk}]
-set_driving_cell -lib_cell $port_driver -pin Y [remove_from_collection [all_inputs] $clock_ports]
+set_driving_cell -lib_cell $port_driver -pin Y [all_inputs -no_clocks]
 set_load $port_load [all_outputs]
 
 set uncore_ref [at_mean_arrival uncore_clk]

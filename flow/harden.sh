@@ -1,8 +1,9 @@
 #!/usr/bin/env bash
 # Harden one partition master through ORFS:
-#   harden.sh [-floorplan] ARRANGEMENT VARIANT MASTER [PLAN_DIR]
+#   harden.sh [-floorplan | -place] ARRANGEMENT VARIANT MASTER [PLAN_DIR]
 # With -floorplan it stops after the floorplan and writes the master's
-# floorplan DEF and LEF abstract, the planner's inputs.
+# floorplan DEF and LEF abstract, the planner's inputs. With -place it stops
+# after placement.
 # A stage is redone only when the content of its inputs changes. When the
 # stamp of a kept build matches, its results are touched in stage order so
 # that ORFS resumes where it stopped instead of trusting file dates.
@@ -10,7 +11,10 @@ set -euo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 until=finish
-if [ "${1:-}" = -floorplan ]; then until=floorplan; shift; fi
+case "${1:-}" in
+  -floorplan) until=floorplan; shift ;;
+  -place) until=place; shift ;;
+esac
 arrangement=$1 variant=$2 master=$3 plan_dir=${4:-}
 [ -f "$root/arrangements/$arrangement.tcl" ] || { echo "harden: no arrangement $arrangement" >&2; exit 2; }
 [ -f "$root/flow/$master.mk" ] || { echo "harden: no master $master" >&2; exit 2; }
@@ -37,8 +41,9 @@ inputs=$( {
 if [ -f "$work/inputs.sha" ] && [ "$(cat "$work/inputs.sha")" = "$inputs" ]; then
   echo "harden: $arrangement/$variant/$master inputs unchanged, resuming"
   base=$(date +%s)
+  find "$work/objects" -type f -exec touch -d "@$base" {} + 2>/dev/null || true
   index=0
-  for file in $(cd "$work" && find results logs reports objects -type f -printf '%f %p\n' 2>/dev/null | sort | cut -d' ' -f2); do
+  for file in $(cd "$work" && find results logs reports -type f -printf '%f %p\n' 2>/dev/null | sort | cut -d' ' -f2); do
     index=$((index + 1))
     touch -d "@$((base + index))" "$work/$file"
   done
@@ -48,10 +53,13 @@ else
   echo "$inputs" > "$work/inputs.sha"
 fi
 
+# The platform sets MAKE_TRACKS unconditionally, so ours goes on the command
+# line.
 orfs() {
   make -C "$work" -f "$FLOW_HOME/Makefile" \
     DESIGN_CONFIG="$root/flow/$master.mk" WORK_HOME="$work" VARIANT="$variant" \
-    MASTER_PARAMS="$params" PLAN_DIR="$plan_dir" NUM_CORES="${NUM_CORES:-6}" "$@"
+    MASTER_PARAMS="$params" PLAN_DIR="$plan_dir" NUM_CORES="${NUM_CORES:-6}" \
+    MAKE_TRACKS="$root/flow/hooks/tracks.tcl" "$@"
 }
 
 start=$(date +%s)
@@ -63,6 +71,12 @@ if [ $until = floorplan ]; then
     RESULTS="$results" MASTER="$master" openroad -exit -no_init -no_splash "$root/flow/floorplan_views.tcl"
   fi
   echo "harden: $arrangement/$variant/$master floorplan in $(( $(date +%s) - start )) s"
+  exit 0
+fi
+
+if [ $until = place ]; then
+  orfs place
+  echo "harden: $arrangement/$variant/$master placed in $(( $(date +%s) - start )) s"
   exit 0
 fi
 

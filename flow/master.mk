@@ -15,6 +15,7 @@ export ADDER_MAP_FILE     =
 export ABC_AREA           = 0
 export SDC_FILE           = $(PROJECT_ROOT)/constraints/$(DESIGN_NAME).sdc
 export MASTER_SDC         = $(SDC_FILE)
+export CONSTRAINTS_DIR    = $(PROJECT_ROOT)/constraints
 
 # Corners
 # The fakeram views have one typical library each, used at both corners.
@@ -30,7 +31,6 @@ export GDS_ALLOW_EMPTY = fakeram.*
 include $(PROJECT_ROOT)/flow/footprint.mk
 export DIE_AREA            = 0 0 $(FOOTPRINT_W) $(FOOTPRINT_H)
 export CORE_AREA           = $(ROW_MARGIN_X) $(ROW_MARGIN_Y) $(shell echo "$(FOOTPRINT_W) - $(ROW_MARGIN_X)" | bc) $(shell echo "$(FOOTPRINT_H) - $(ROW_MARGIN_Y)" | bc)
-export MAKE_TRACKS         = $(PROJECT_ROOT)/flow/hooks/tracks.tcl
 export PDN_TCL             = $(PROJECT_ROOT)/flow/hooks/pdn.tcl
 export MACRO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/hooks/$(DESIGN_NAME)_macros.tcl
 export MACRO_PLACE_HALO    = 2 2
