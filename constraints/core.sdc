@@ -39,7 +39,7 @@ set home_inputs [get_ports {home_req_ready home_resp_* home_phase home_slice_ali
 set_input_delay {*}$uncore_ref -max $slice_share_response $home_inputs
 set_input_delay {*}$uncore_ref -min 0 $home_inputs
 
-set home_outputs [get_ports {home_req_* home_core_alive}]
+set home_outputs [get_ports {home_req_valid home_req_write home_req_addr* home_req_wdata* home_req_wmask* home_core_alive}]
 set_output_delay {*}$uncore_ref -max [expr {$core_period - $core_share_request}] $home_outputs
 set_output_delay {*}$uncore_ref -min 0 $home_outputs
 
