@@ -2,7 +2,7 @@
 # The core clock is set near the core master's own limit at the slow corner.
 # The uncore clock is the core clock divided by two off chip, rising edges
 # aligned, so paths between the two domains are timed at one core period.
-set core_period   700
+set core_period   1100
 set uncore_period [expr {2 * $core_period}]
 
 set clock_uncertainty_setup 20

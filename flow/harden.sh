@@ -1,9 +1,12 @@
 #!/usr/bin/env bash
 # Harden one partition master through ORFS:
 #   harden.sh [-floorplan | -place] ARRANGEMENT VARIANT MASTER [PLAN_DIR]
-# With -floorplan it stops after the floorplan and writes the master's
-# floorplan DEF and LEF abstract, the planner's inputs. With -place it stops
-# after placement.
+# The master's parameters come from the arrangement, and the build folder is
+# named after the master and its parameters, so arrangements that use the
+# same master share its hardening. After the floorplan the master's
+# floorplan DEF and LEF abstract are written, the planner's inputs; -floorplan
+# and -place stop there or after placement.
+#
 # A stage is redone only when the content of its inputs changes. When the
 # stamp of a kept build matches, its results are touched in stage order so
 # that ORFS resumes where it stopped instead of trusting file dates.
@@ -26,20 +29,22 @@ if [ -n "$plan_dir" ]; then
 fi
 
 params=$(echo "source {$root/arrangements/$arrangement.tcl}; puts [dict get \$parameters $master]" | tclsh)
-work=$root/build/flow/$arrangement/$variant/$master
+name=$master$(echo "$params" | tr -d ' ')
+work=$root/build/flow/$variant/$name
 mkdir -p "$work"
 
 # Input stamp
 inputs=$( {
-  echo "$arrangement $variant $master $params"
+  echo "$variant $master $params"
   cd "$root"
   sha256sum rtl/common/*.sv rtl/$master/*.sv constraints/* flow/*.mk flow/hooks/* flow/harden.sh
-  [ -n "$plan_dir" ] && cd "$plan_dir" && sha256sum "$master.v" "$master.pins.def" "$master.budget.sdc"
-  true
+  if [ -n "$plan_dir" ]; then
+    cd "$plan_dir" && sha256sum "$master.v" "$master.pins.def" "$master.budget.sdc"
+  fi
 } | sha256sum | cut -d' ' -f1)
 
 if [ -f "$work/inputs.sha" ] && [ "$(cat "$work/inputs.sha")" = "$inputs" ]; then
-  echo "harden: $arrangement/$variant/$master inputs unchanged, resuming"
+  echo "harden: $variant/$name inputs unchanged, resuming"
   base=$(date +%s)
   find "$work/objects" -type f -exec touch -d "@$base" {} + 2>/dev/null || true
   index=0
@@ -64,21 +69,18 @@ orfs() {
 
 start=$(date +%s)
 results=$work/results/asap7/$master/$variant
+elapsed() { echo "harden: $variant/$name $1 after $(( $(date +%s) - start )) s"; }
 
-if [ $until = floorplan ]; then
-  orfs floorplan
-  if [ ! -f "$results/$master.floorplan.def" ] || [ "$results/2_floorplan.odb" -nt "$results/$master.floorplan.def" ]; then
-    RESULTS="$results" MASTER="$master" openroad -exit -no_init -no_splash "$root/flow/floorplan_views.tcl"
-  fi
-  echo "harden: $arrangement/$variant/$master floorplan in $(( $(date +%s) - start )) s"
-  exit 0
+orfs floorplan
+if [ ! -f "$results/$master.floorplan.def" ] || [ "$results/2_floorplan.odb" -nt "$results/$master.floorplan.def" ]; then
+  RESULTS="$results" MASTER="$master" openroad -exit -no_init -no_splash "$root/flow/floorplan_views.tcl"
 fi
+elapsed floorplan
+[ $until = floorplan ] && exit 0
 
-if [ $until = place ]; then
-  orfs place
-  echo "harden: $arrangement/$variant/$master placed in $(( $(date +%s) - start )) s"
-  exit 0
-fi
+orfs place
+elapsed place
+[ $until = place ] && exit 0
 
 orfs finish
 orfs gds
@@ -91,5 +93,5 @@ for corner in slow fast; do
   fi
 done
 
+elapsed finish
 echo "$(( $(date +%s) - start ))" > "$work/seconds"
-echo "harden: $arrangement/$variant/$master done in $(cat "$work/seconds") s"

@@ -2,14 +2,14 @@
 
 # Clocks
 # Both clocks rise together at time zero, the uncore clock at half the rate.
-set clock_periods {core_clk 700 uncore_clk 1400}
+set clock_periods {core_clk 1100 uncore_clk 2200}
 set uncertainty_setup 20
 set uncertainty_hold  10
 set port_driver BUFx4_ASAP7_75t_R
 set port_load   1.0
 
 # Resets are bounded by one core period and have no hold check
-set reset_max_delay 700
+set reset_max_delay 1100
 
 # Ports of each master
 # Columns: port, direction, width, clock of the port's register (or the clock
@@ -21,25 +21,25 @@ set ports(core) {
   uncore_clk        in   1  uncore_clk  -           -
   core_rst_n        in   1  core_clk    reset       -
   uncore_rst_n      in   1  uncore_clk  reset       -
-  core_halted       out  1  core_clk    core_clk    350
-  home_req_valid    out  1  core_clk    uncore_clk  525
-  home_req_write    out  1  core_clk    uncore_clk  525
-  home_req_addr     out  30 core_clk    uncore_clk  525
-  home_req_wdata    out  32 core_clk    uncore_clk  525
-  home_req_wmask    out  4  core_clk    uncore_clk  525
-  home_core_alive   out  1  core_clk    uncore_clk  525
-  home_req_ready    in   1  core_clk    uncore_clk  385
-  home_resp_valid   in   1  core_clk    uncore_clk  385
-  home_resp_last    in   1  core_clk    uncore_clk  385
-  home_resp_data    in   64 core_clk    uncore_clk  385
-  home_phase        in   1  core_clk    uncore_clk  385
-  home_slice_alive  in   1  core_clk    uncore_clk  385
-  cfg_in_shift      in   1  uncore_clk  uncore_clk  490
-  cfg_in_data       in   1  uncore_clk  uncore_clk  490
-  cfg_in_commit     in   1  uncore_clk  uncore_clk  490
-  cfg_out_shift     out  1  uncore_clk  uncore_clk  490
-  cfg_out_data      out  1  uncore_clk  uncore_clk  490
-  cfg_out_commit    out  1  uncore_clk  uncore_clk  490
+  core_halted       out  1  core_clk    core_clk    550
+  home_req_valid    out  1  core_clk    uncore_clk  825
+  home_req_write    out  1  core_clk    uncore_clk  825
+  home_req_addr     out  30 core_clk    uncore_clk  825
+  home_req_wdata    out  32 core_clk    uncore_clk  825
+  home_req_wmask    out  4  core_clk    uncore_clk  825
+  home_core_alive   out  1  core_clk    uncore_clk  825
+  home_req_ready    in   1  core_clk    uncore_clk  605
+  home_resp_valid   in   1  core_clk    uncore_clk  605
+  home_resp_last    in   1  core_clk    uncore_clk  605
+  home_resp_data    in   64 core_clk    uncore_clk  605
+  home_phase        in   1  core_clk    uncore_clk  605
+  home_slice_alive  in   1  core_clk    uncore_clk  605
+  cfg_in_shift      in   1  uncore_clk  uncore_clk  770
+  cfg_in_data       in   1  uncore_clk  uncore_clk  770
+  cfg_in_commit     in   1  uncore_clk  uncore_clk  770
+  cfg_out_shift     out  1  uncore_clk  uncore_clk  770
+  cfg_out_data      out  1  uncore_clk  uncore_clk  770
+  cfg_out_commit    out  1  uncore_clk  uncore_clk  770
 }
 
 # The home ports are listed once; with three home ports each gets home0_ to
@@ -47,45 +47,45 @@ set ports(core) {
 set ports(l2slice) {
   uncore_clk        in   1  uncore_clk  -           -
   uncore_rst_n      in   1  uncore_clk  reset       -
-  home_req_valid    in   1  uncore_clk  uncore_clk  875
-  home_req_write    in   1  uncore_clk  uncore_clk  875
-  home_req_addr     in   30 uncore_clk  uncore_clk  875
-  home_req_wdata    in   32 uncore_clk  uncore_clk  875
-  home_req_wmask    in   4  uncore_clk  uncore_clk  875
-  home_core_alive   in   1  uncore_clk  uncore_clk  875
-  home_req_ready    out  1  uncore_clk  uncore_clk  1015
-  home_resp_valid   out  1  uncore_clk  uncore_clk  1015
-  home_resp_last    out  1  uncore_clk  uncore_clk  1015
-  home_resp_data    out  64 uncore_clk  uncore_clk  1015
-  home_phase        out  1  uncore_clk  uncore_clk  1015
-  home_slice_alive  out  1  uncore_clk  uncore_clk  1015
-  east_out_valid    out  1  uncore_clk  uncore_clk  910
-  east_out_flit     out  79 uncore_clk  uncore_clk  910
-  east_out_ready    in   1  uncore_clk  uncore_clk  910
-  east_in_valid     in   1  uncore_clk  uncore_clk  910
-  east_in_flit      in   79 uncore_clk  uncore_clk  910
-  east_in_ready     out  1  uncore_clk  uncore_clk  910
-  west_out_valid    out  1  uncore_clk  uncore_clk  910
-  west_out_flit     out  79 uncore_clk  uncore_clk  910
-  west_out_ready    in   1  uncore_clk  uncore_clk  910
-  west_in_valid     in   1  uncore_clk  uncore_clk  910
-  west_in_flit      in   79 uncore_clk  uncore_clk  910
-  west_in_ready     out  1  uncore_clk  uncore_clk  910
-  mem_req_valid     out  1  uncore_clk  uncore_clk  700
-  mem_req_ready     in   1  uncore_clk  uncore_clk  700
-  mem_req_write     out  1  uncore_clk  uncore_clk  700
-  mem_req_addr      out  30 uncore_clk  uncore_clk  700
-  mem_req_wdata     out  32 uncore_clk  uncore_clk  700
-  mem_req_wmask     out  4  uncore_clk  uncore_clk  700
-  mem_resp_valid    in   1  uncore_clk  uncore_clk  700
-  mem_resp_last     in   1  uncore_clk  uncore_clk  700
-  mem_resp_data     in   64 uncore_clk  uncore_clk  700
-  cfg_in_shift      in   1  uncore_clk  uncore_clk  490
-  cfg_in_data       in   1  uncore_clk  uncore_clk  490
-  cfg_in_commit     in   1  uncore_clk  uncore_clk  490
-  cfg_out_shift     out  1  uncore_clk  uncore_clk  490
-  cfg_out_data      out  1  uncore_clk  uncore_clk  490
-  cfg_out_commit    out  1  uncore_clk  uncore_clk  490
+  home_req_valid    in   1  uncore_clk  uncore_clk  1375
+  home_req_write    in   1  uncore_clk  uncore_clk  1375
+  home_req_addr     in   30 uncore_clk  uncore_clk  1375
+  home_req_wdata    in   32 uncore_clk  uncore_clk  1375
+  home_req_wmask    in   4  uncore_clk  uncore_clk  1375
+  home_core_alive   in   1  uncore_clk  uncore_clk  1375
+  home_req_ready    out  1  uncore_clk  uncore_clk  1595
+  home_resp_valid   out  1  uncore_clk  uncore_clk  1595
+  home_resp_last    out  1  uncore_clk  uncore_clk  1595
+  home_resp_data    out  64 uncore_clk  uncore_clk  1595
+  home_phase        out  1  uncore_clk  uncore_clk  1595
+  home_slice_alive  out  1  uncore_clk  uncore_clk  1595
+  east_out_valid    out  1  uncore_clk  uncore_clk  1430
+  east_out_flit     out  79 uncore_clk  uncore_clk  1430
+  east_out_ready    in   1  uncore_clk  uncore_clk  1430
+  east_in_valid     in   1  uncore_clk  uncore_clk  1430
+  east_in_flit      in   79 uncore_clk  uncore_clk  1430
+  east_in_ready     out  1  uncore_clk  uncore_clk  1430
+  west_out_valid    out  1  uncore_clk  uncore_clk  1430
+  west_out_flit     out  79 uncore_clk  uncore_clk  1430
+  west_out_ready    in   1  uncore_clk  uncore_clk  1430
+  west_in_valid     in   1  uncore_clk  uncore_clk  1430
+  west_in_flit      in   79 uncore_clk  uncore_clk  1430
+  west_in_ready     out  1  uncore_clk  uncore_clk  1430
+  mem_req_valid     out  1  uncore_clk  uncore_clk  1100
+  mem_req_ready     in   1  uncore_clk  uncore_clk  1100
+  mem_req_write     out  1  uncore_clk  uncore_clk  1100
+  mem_req_addr      out  30 uncore_clk  uncore_clk  1100
+  mem_req_wdata     out  32 uncore_clk  uncore_clk  1100
+  mem_req_wmask     out  4  uncore_clk  uncore_clk  1100
+  mem_resp_valid    in   1  uncore_clk  uncore_clk  1100
+  mem_resp_last     in   1  uncore_clk  uncore_clk  1100
+  mem_resp_data     in   64 uncore_clk  uncore_clk  1100
+  cfg_in_shift      in   1  uncore_clk  uncore_clk  770
+  cfg_in_data       in   1  uncore_clk  uncore_clk  770
+  cfg_in_commit     in   1  uncore_clk  uncore_clk  770
+  cfg_out_shift     out  1  uncore_clk  uncore_clk  770
+  cfg_out_data      out  1  uncore_clk  uncore_clk  770
+  cfg_out_commit    out  1  uncore_clk  uncore_clk  770
 }
 
 # Chip ports of the top, by the first pattern and direction that match
@@ -95,15 +95,15 @@ set top_rules {
   *_uncore_clk      in   uncore_clk  -           -
   *_core_rst_n      in   core_clk    reset       -
   *_uncore_rst_n    in   uncore_clk  reset       -
-  *_core_halted     out  core_clk    core_clk    350
-  *                 in   uncore_clk  uncore_clk  700
-  *                 out  uncore_clk  uncore_clk  700
+  *_core_halted     out  core_clk    core_clk    550
+  *                 in   uncore_clk  uncore_clk  1100
+  *                 out  uncore_clk  uncore_clk  1100
 }
 
 # Footprint and areas of every master
 set footprint {
-  FOOTPRINT_W 62.208 FOOTPRINT_H 69.12 ROW_MARGIN_X 0.54 ROW_MARGIN_Y 0.54
-  DIE_AREA {0 0 62.208 69.12} CORE_AREA {0.54 0.54 61.668 68.58}
+  FOOTPRINT_W 76.032 FOOTPRINT_H 77.76 ROW_MARGIN_X 0.54 ROW_MARGIN_Y 0.54
+  DIE_AREA {0 0 76.032 77.76} CORE_AREA {0.54 0.54 75.492 77.22}
 }
 set footprint_step_x 1.728
 set footprint_step_y 8.64
