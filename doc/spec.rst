@@ -30,7 +30,22 @@ The data cache is write-through with no write allocation, and a store that
 hits invalidates its line. Addresses with bit 31 set are uncached for loads
 and stores, which is how cores share writable data, since the L1 caches are
 not kept coherent. Instructions are always fetched through the instruction
-cache. ``ecall`` and ``ebreak`` halt the core.
+cache. ``fence`` and ``fence.i`` do nothing, and the instruction cache does
+not see stores, so self-modifying code is not supported. Every store waits
+for its acknowledge.
+
+After a core reset the core spends 64 cycles invalidating both tag arrays and
+then fetches from ``boot_addr`` once its ``loaded`` flag is set
+(``boot_addr[1:0]`` is ignored). While ``loaded`` is clear, fetch is frozen,
+no miss is issued and ``csrr mhartid``, the only CSR, stalls. The core halts
+and raises ``core_halted`` until the next core reset when the halting
+instruction leaves the memory stage. These halt it:
+
+* ``ecall`` and ``ebreak``;
+* an illegal instruction, which includes any CSR access other than reading
+  ``mhartid``;
+* a misaligned load or store;
+* a taken jump or branch to a target with bit 1 set.
 
 The miss port sends one request at a time to the home slice: a line read
 (two beats of 64 bits back) or a word write (one acknowledge beat back).
@@ -156,6 +171,13 @@ The parameter ``NHOME`` sets the number of home ports (one in arrangement A,
 three in arrangement B). Home ports are served round-robin. Port ``k`` has the
 ports of the table below with ``home`` replaced by ``home<k>`` when ``NHOME``
 is above one. Each response goes back on the port that issued the request.
+Port names cannot follow a parameter, so the names come from the define
+``L2SLICE_NHOME`` (default 1), and elaboration stops when ``NHOME`` differs
+from it.
+
+The L2 has a single engine that serves one request at a time. A read miss
+fetches the line, fills a way and answers from it. A write hit updates the
+64-bit row by read, merge and write, and every write also goes to memory.
 
 .. list-table:: l2slice ports
    :header-rows: 1
@@ -275,6 +297,20 @@ transfer. A response has no back pressure. A read gets two beats, the second
 with ``home_resp_last``. A write gets one beat with ``home_resp_last`` and no
 data.
 
+A line read carries the address of the line's first word and a zero byte
+mask. In each beat ``data[31:0]`` is the lower-addressed word. The core takes
+a response with any latency and with idle cycles between its beats. For a
+read that hits in the home slice and is transferred at the end of uncore
+cycle n, the beats are valid in cycles n+2 and n+3. Only one home port of a
+slice holds ``home_req_ready`` high at a time, and only while the slice's
+engine is idle and that port has no request outstanding.
+
+The core keeps ``home_core_alive`` low for at least two core cycles after its
+reset is released. After an abort it may hold ``home_req_valid`` until the
+next mid edge, which is safe because the slice holds ``ready`` low while it is
+not alive. A request that has not been accepted is withdrawn at a mid edge
+when the core's ``loaded`` flag falls.
+
 Chain
 -----
 
@@ -286,12 +322,61 @@ buffer. The end slices' outer chain ports go to chip ports, which are held
 idle. Chain links join slices that never abut, so in every arrangement they
 are carried through other partitions by feedthroughs.
 
+.. list-table:: chain flit, most significant field first
+   :header-rows: 1
+
+   * - bits
+     - field
+     - meaning
+   * - 78:77
+     - ``kind``
+     - 00 read, 01 write, 10 read data, 11 write acknowledge
+   * - 76:75
+     - ``dst``
+     - destination slice (chain position)
+   * - 74:73
+     - ``src``
+     - requesting slice
+   * - 72:71
+     - ``port``
+     - home port of the requesting slice
+   * - 70
+     - ``last``
+     - last flit of a response
+   * - 69:68
+     - reserved
+     - sent as zero
+   * - 67:64
+     - ``mask``
+     - byte enables of a write
+   * - 63:0
+     - ``payload``
+     - a request carries ``{2'b00, word address, write data}``, a read
+       response one half of the line, lower half first
+
+A slice forwards a request east when its owner is above the slice's own
+identity and west otherwise. Each slice keeps at most ``4 / NSLICE`` of its
+own chain transactions in flight. With that limit the chain cannot deadlock:
+a response always leaves a receive buffer, either to a home port, which has
+no back pressure, or onwards, and a cycle of blocked engines would need more
+flits in the links than the transactions in flight can place there.
+
+Within a slice the word address is split, from bit 0 up, into the word in a
+64-bit row (1 bit), the row of the line (1 bit), the owner
+(``log2(NSLICE)`` bits), the set (6 bits) and the tag. An empty way holds an
+all-ones tag, and the tag banks are swept empty in the 64 cycles after an
+uncore reset, during which the slice takes no request. With two slices the
+tag fills all 21 bits, so the top 2 KB of the address space is never cached in
+the L2.
+
 Memory port
 -----------
 
 Each slice has one memory port at the die edge. A request is transferred in a
 cycle in which ``mem_req_valid`` and ``mem_req_ready`` are both high. Writes
-get no response. A read gets exactly two beats in order, with any latency.
+get no response. A read gets exactly two beats in order, no earlier than the
+cycle after the request is accepted. Memory serves requests in order, and it
+returns no data after an uncore reset for requests issued before it.
 
 Configuration chain
 -------------------
@@ -303,7 +388,9 @@ passes its last bit on. After the whole chain is loaded the loader raises
 so the commit pulse reaches the partitions one after another while the data
 stand still. At the commit a partition copies its shift register into its
 configuration registers and sets its ``loaded`` flag. Uncore reset clears the
-shift register, the configuration registers and ``loaded``.
+shift register, the configuration registers and ``loaded``. The loader must
+wait two uncore edges after ``uncore_rst_n`` is released, the latency of the
+reset synchronizer, before it shifts the first bit.
 
 .. list-table:: configuration fields, first shifted in goes deepest
    :header-rows: 1
@@ -317,6 +404,73 @@ shift register, the configuration registers and ``loaded``.
    * - l2slice
      - 8
      - ``slice_id[7:0]``
+
+Clocks and budgets
+==================
+
+Both clocks come from chip ports of each partition and are one clock at the
+top: every ``core_clk`` port carries ``core_clk`` and every ``uncore_clk`` port
+carries ``uncore_clk``, the core clock divided by two off chip with rising
+edges aligned. There is no clock tree at the top, so each partition's clock
+latency is its own tree's.
+
+The core period is set near the core master's own limit at the slow corner.
+We first hardened the core at 700 ps. At the floorplan it missed by 476 ps
+after the stock repair (wire-load estimate), with the two-cycle multiplier
+and the tag SRAM address among the worst paths, which puts the limit near
+1180 ps before placement. We set 1100 ps and judge the limit again from the
+start run.
+
+.. list-table:: clocks and margins (ps)
+   :header-rows: 1
+
+   * - setting
+     - value
+   * - ``core_period``
+     - 1100
+   * - ``uncore_period``
+     - 2200
+   * - setup and hold uncertainty
+     - 20 and 10
+   * - port driving cell and load
+     - ``BUFx4_ASAP7_75t_R`` and 1 fF
+
+Every interface path is split into two shares, one for each side, and each
+master's SDC gives the other side's share as its port delay, counted from
+the mean clock arrival at its own registers. A home-link path has one core
+period in all. A response starts at a slice data bank and ends in the core's
+load path, and a request starts at a core register and ends at the slice's
+bank inputs. Chain and configuration links run from uncore to uncore through
+a neighbour, and chip ports get half an uncore period outside.
+
+.. list-table:: interface shares
+   :header-rows: 1
+
+   * - path
+     - share
+     - of
+   * - home response, slice side
+     - 0.55
+     - ``core_period``
+   * - home request, core side
+     - 0.25
+     - ``core_period``
+   * - chain, other side and feedthrough
+     - 0.35
+     - ``uncore_period``
+   * - configuration chain, other side
+     - 0.35
+     - ``uncore_period``
+   * - chip ports, outside
+     - 0.50
+     - ``uncore_period``
+
+The slice has no core clock. A core edge falls on an uncore edge or one core
+period after it, so the slice writes the core's share against the next
+uncore edge with one core period added. A request launched at a mid edge and
+a response captured at one then get exactly one core period. Each reset port
+feeds only its synchronizer and is bounded by one core period with no hold
+check.
 
 Resets
 ======

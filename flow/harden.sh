@@ -7,7 +7,8 @@
 # floorplan DEF and LEF abstract are written, the planner's inputs; -floorplan
 # and -place stop there or after placement.
 #
-# A stage is redone only when the content of its inputs changes. When the
+# A stage is redone only when the content of its inputs changes: the RTL,
+# constraints, flow settings, this master's hooks and the plan's files. When the
 # stamp of a kept build matches, its results are touched in stage order so
 # that ORFS resumes where it stopped instead of trusting file dates.
 set -euo pipefail
@@ -37,7 +38,8 @@ mkdir -p "$work"
 inputs=$( {
   echo "$variant $master $params"
   cd "$root"
-  sha256sum rtl/common/*.sv rtl/$master/*.sv constraints/* flow/*.mk flow/hooks/* flow/harden.sh
+  hooks=$(ls flow/hooks/* | grep -v -E "/($(ls flow/*.mk | xargs -n1 basename | sed 's/\.mk$//' | grep -v -x -e master -e footprint -e "$master" | paste -sd'|'))_")
+  sha256sum rtl/common/*.sv rtl/$master/*.sv constraints/* flow/*.mk $hooks
   if [ -n "$plan_dir" ]; then
     cd "$plan_dir" && sha256sum "$master.v" "$master.pins.def" "$master.budget.sdc"
   fi
