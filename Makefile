@@ -9,16 +9,16 @@ export NUM_CORES
 BUILD := build
 FLOW  := $(BUILD)/flow/$(ARRANGEMENT)
 
-.PHONY: test lint tb-core tb-l2slice tb-chip planner-tests reduced start baseline planned release
+.PHONY: test lint tb-core tb-l2slice tb-chip planner-tests constraints reduced faults start baseline planned release
 
-test: lint tb-core tb-l2slice tb-chip planner-tests reduced
+test: lint constraints tb-core tb-l2slice tb-chip planner-tests reduced
 
 lint:
 	verilator --lint-only -Wall -Irtl/common rtl/common/chip_pkg.sv rtl/common/reset_sync.sv rtl/common/cfg_stage.sv \
-	  $(sort $(wildcard rtl/core/*.sv)) rtl/sram/fakeram7_64x25.sv $(FLOW_HOME)/platforms/asap7/verilog/fakeram7_256x32.v \
+	  $(sort $(wildcard rtl/core/*.sv)) rtl/sram/fakeram7_64x25.sv rtl/sram/fakeram7_256x32.sv \
 	  --top-module core -Wno-DECLFILENAME
 	verilator --lint-only -Wall rtl/common/chip_pkg.sv rtl/common/reset_sync.sv rtl/common/cfg_stage.sv \
-	  $(sort $(wildcard rtl/l2slice/*.sv)) rtl/sram/fakeram7_128x64.sv $(FLOW_HOME)/platforms/asap7/verilog/fakeram7_64x21.v \
+	  $(sort $(wildcard rtl/l2slice/*.sv)) rtl/sram/fakeram7_128x64.sv rtl/sram/fakeram7_64x21.sv \
 	  --top-module l2slice -Wno-DECLFILENAME
 
 tb-core:
@@ -32,6 +32,12 @@ tb-chip:
 
 planner-tests:
 	tests/planner/run.sh
+
+constraints:
+	tests/constraints/run.sh
+
+faults:
+	tools/faults/run.sh
 
 # Reduced chip end to end: floorplans, plan, replay, legality and proofs
 reduced:

@@ -19,7 +19,7 @@ rtl=(
   "$root/rtl/core/core_pipeline.sv"
   "$root/rtl/core/core.sv"
   "$root/rtl/sram/fakeram7_64x25.sv"
-  "$root/tb/core/fakeram7_256x32.sv"
+  "$root/rtl/sram/fakeram7_256x32.sv"
 )
 
 echo "== lint"

@@ -23,7 +23,7 @@ build() {
   verilator --binary --timing -j 4 --Mdir "$dir" -o sim --top-module "$top" \
     -DL2SLICE_NHOME="$nhome" "${params[@]}" \
     --timescale 1ns/100ps --x-assign unique --x-initial unique \
-    $(rtl_files "$rtl") "$root/tb/l2slice/fakeram7_64x21.sv" "$root/tb/l2slice/$top.sv" \
+    $(rtl_files "$rtl") "$root/rtl/sram/fakeram7_64x21.sv" "$root/tb/l2slice/$top.sv" \
     > "$dir.build.log" 2>&1 || { cat "$dir.build.log"; return 1; }
 }
 

@@ -1,4 +1,4 @@
-// Testbench model of the ASAP7 fakeram7_64x21 macro
+// Simulation model of the fakeram7_64x21 macro with whole-word writes
 module fakeram7_64x21 (
   output reg  [20:0] rd_out,
   input       [5:0]  addr_in,

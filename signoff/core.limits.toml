@@ -1,0 +1,43 @@
+# core master: the specification's limits
+kind = "block"
+kit = "asap7"
+cells = 16000
+
+[timing]
+max_delay_ns = 1.1
+
+[[timing.clock]]
+name = "core_clk"
+period_ns = 1.1
+uncertainty_ns = [0.01, 0.02]
+
+[[timing.clock]]
+name = "uncore_clk"
+period_ns = 2.2
+uncertainty_ns = [0.01, 0.02]
+
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.55]
+output_ns = [0.0, 0.55]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 1
+
+[[timing.port]]
+name = "home_*"
+input_ns = [0.0, 0.605]
+output_ns = [0.0, 0.825]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 1
+
+[[timing.port]]
+name = "cfg_*"
+input_ns = [0.0, 0.77]
+output_ns = [0.0, 0.77]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 1
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["core_rst_n", "uncore_rst_n"]
+reason = "reset ports, asserted and released through a two-stage synchronizer in their own clock"

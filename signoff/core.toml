@@ -1,0 +1,21 @@
+# core master as hardened by a flow variant (start, baseline, planned)
+include = "signoff/core.limits.toml"
+name = "core-$variant"
+design = "designs/core.json"
+
+[vars]
+variant = "start"
+build = "build/flow/$variant/core/results/asap7/core/$variant"
+
+[files]
+synth = "$build/1_2_yosys.v"
+odb = "$build/6_final.odb"
+gds = "$build/6_final.gds"
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["rtl/sram/fakeram7_256x32.sv"]
+
+[[macro]]
+name = "fakeram7_64x25"
+model = ["rtl/sram/fakeram7_64x25.sv"]

@@ -1,0 +1,52 @@
+# l2slice master: the specification's limits
+kind = "block"
+kit = "asap7"
+cells = 12000
+
+[timing]
+max_delay_ns = 1.1
+
+[[timing.clock]]
+name = "uncore_clk"
+period_ns = 2.2
+uncertainty_ns = [0.01, 0.02]
+
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 1.1]
+output_ns = [0.0, 1.1]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 1
+
+[[timing.port]]
+name = "home*"
+input_ns = [0.0, 1.375]
+output_ns = [0.0, 1.595]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 1
+
+[[timing.port]]
+name = "east_*"
+input_ns = [0.0, 1.43]
+output_ns = [0.0, 1.43]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 1
+
+[[timing.port]]
+name = "west_*"
+input_ns = [0.0, 1.43]
+output_ns = [0.0, 1.43]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 1
+
+[[timing.port]]
+name = "cfg_*"
+input_ns = [0.0, 0.77]
+output_ns = [0.0, 0.77]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 1
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["uncore_rst_n"]
+reason = "reset port, asserted and released through a two-stage synchronizer"
