@@ -86,22 +86,25 @@ where it becomes a chip port, and its output may face nothing. In the reduced
 chip ``c1`` carries the chain ports at the east end of ``s0`` out to the die
 edge in this way, so those chip ports sit on ``c1`` pins.
 
-Each master with feedthroughs gets a budget file. A chain link has the uncore
-period less the two slices' shares, so the feedthrough ports carry one chain
-share (490 ps) as input and output delay against ``uncore_clk`` and the
-feedthrough itself gets 1400 - 2 x 490 = 420 ps.
+Each master with feedthroughs gets a budget file. Each slice keeps its own
+chain share of the uncore period, so the feedthrough ports carry one chain
+share as input and output delay against ``uncore_clk``, and the feedthrough
+gets the uncore period less two shares. The numbers are taken from the
+constraints at run time. At a 1100 ps core period that is 770 ps at each port
+and 2200 - 2 x 770 = 660 ps for the feedthrough.
 
 Running it
 ==========
 
 .. code-block:: text
 
-   tclsh tools/arrange.tcl arrangements/reduced.tcl -width 62.208 -height 69.12 \
-       -out build/baseline/arrange
-   start=build/flow/reduced/start
+   eval $(sed -n 's/^\(FOOTPRINT_[WH]\) *= */\1=/p' flow/footprint.mk)
+   tclsh tools/arrange.tcl arrangements/reduced.tcl -width $FOOTPRINT_W \
+       -height $FOOTPRINT_H -out build/baseline/arrange
+   start=build/flow/start
    BASELINE_TOP=build/baseline/arrange \
    BASELINE_MASTERS="core $start/core/results/asap7/core/start
-                     l2slice $start/l2slice/results/asap7/l2slice/start" \
+       l2slice $start/l2sliceNSLICE2NHOME1/results/asap7/l2slice/start" \
    BASELINE_OUT=build/baseline/reduced \
    openroad -exit -no_init baseline/align.tcl
 
@@ -114,7 +117,9 @@ Running it
      - folder with ``chip.v`` and ``chip.def`` from ``tools/arrange.tcl``
    * - ``BASELINE_MASTERS``
      - pairs of master name and the results folder of its start hardening,
-       which holds ``1_synth.v``, ``2_floorplan.odb`` and ``3_2_place_iop.tcl``
+       which holds ``2_floorplan.odb``, ``3_2_place_iop.tcl`` and the
+       synthesized netlist (``1_synth.v``, or ``1_2_yosys.v`` where ORFS
+       keeps no other)
    * - ``BASELINE_OUT``
      - plan folder to write
 

@@ -13,6 +13,10 @@
 # that ORFS resumes where it stopped instead of trusting file dates.
 set -euo pipefail
 
+# The whole script is read before it runs, so editing it cannot break a run
+# in progress.
+main() {
+
 root=$(cd "$(dirname "$0")/.." && pwd)
 until=finish
 case "${1:-}" in
@@ -39,6 +43,7 @@ inputs=$( {
   echo "$variant $master $params"
   cd "$root"
   hooks=$(ls flow/hooks/* | grep -v -E "/($(ls flow/*.mk | xargs -n1 basename | sed 's/\.mk$//' | grep -v -x -e master -e footprint -e "$master" | paste -sd'|'))_")
+  [ -n "$plan_dir" ] || hooks=$(echo "$hooks" | tr ' ' '\n' | grep -v plan_pins.tcl)
   sha256sum rtl/common/*.sv rtl/$master/*.sv constraints/* flow/*.mk $hooks
   if [ -n "$plan_dir" ]; then
     cd "$plan_dir" && sha256sum "$master.v" "$master.pins.def" "$master.budget.sdc"
@@ -78,11 +83,11 @@ if [ ! -f "$results/$master.floorplan.def" ] || [ "$results/2_floorplan.odb" -nt
   RESULTS="$results" MASTER="$master" openroad -exit -no_init -no_splash "$root/flow/floorplan_views.tcl"
 fi
 elapsed floorplan
-[ $until = floorplan ] && exit 0
+[ $until = floorplan ] && return 0
 
 orfs place
 elapsed place
-[ $until = place ] && exit 0
+[ $until = place ] && return 0
 
 orfs finish
 orfs gds
@@ -97,3 +102,7 @@ done
 
 elapsed finish
 echo "$(( $(date +%s) - start ))" > "$work/seconds"
+}
+
+main "$@"
+exit

@@ -29,13 +29,18 @@ set ratio [expr {double($scale) / $def_scale}]
 if {![regexp {DIEAREA\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)} $def -> x1 y1 x2 y2]} {
   error "top: no DIEAREA in $::env(PLAN_DIR)/top.def"
 }
-$block setDieArea [odb::Rect [expr {round($x1 * $ratio)}] [expr {round($y1 * $ratio)}] \
+$block setDieArea [odb::new_Rect [expr {round($x1 * $ratio)}] [expr {round($y1 * $ratio)}] \
                               [expr {round($x2 * $ratio)}] [expr {round($y2 * $ratio)}]]
 
-regexp {COMPONENTS\s+\d+\s*;(.*?)END COMPONENTS} $def -> components
+set start [string first "\nCOMPONENTS " $def]
+set end   [string first "\nEND COMPONENTS" $def]
+if {$start < 0 || $end < 0} {
+  error "top: no COMPONENTS in $::env(PLAN_DIR)/top.def"
+}
+set components [string range $def [string first ";" $def $start]+1 $end]
 set placed 0
 foreach record [split $components ";"] {
-  if {![regexp {-\s+(\S+)\s+(\S+).*\+\s+(?:FIXED|PLACED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)} $record -> name master x y orient]} continue
+  if {![regexp -- {-\s+(\S+)\s+(\S+).*\+\s+(?:FIXED|PLACED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)} $record -> name master x y orient]} continue
   set inst [$block findInst $name]
   if {$inst eq "NULL"} {
     error "top: component $name is not an instance of chip"

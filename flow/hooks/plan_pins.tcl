@@ -9,9 +9,14 @@ set file [open $::env(PLAN_PINS_DEF)]
 set text [read $file]
 close $file
 
-if {![regexp {PINS\s+\d+\s*;(.*?)END PINS} $text -> pins_text]} {
+# Line-based, because a non-greedy match over a large PINS section takes
+# seconds in Tcl.
+set start [string first "\nPINS " $text]
+set end   [string first "\nEND PINS" $text]
+if {$start < 0 || $end < 0} {
   error "plan_pins: no PINS section in $::env(PLAN_PINS_DEF)"
 }
+set pins_text [string range $text [string first ";" $text $start]+1 $end]
 regexp {UNITS\s+DISTANCE\s+MICRONS\s+(\d+)} $text -> def_scale
 set ratio [expr {double($scale) / $def_scale}]
 
@@ -19,7 +24,7 @@ set placed 0
 foreach record [split $pins_text ";"] {
   set record [string trim $record]
   if {$record eq ""} continue
-  if {![regexp {^-\s+(\S+)} $record -> name]} {
+  if {![regexp -- {^-\s+(\S+)} $record -> name]} {
     error "plan_pins: unreadable record '$record'"
   }
   if {![regexp {\+\s+LAYER\s+(\S+)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)} $record -> layer_name x1 y1 x2 y2]} {
@@ -44,7 +49,7 @@ foreach record [split $pins_text ";"] {
   odb::dbBox_create $bpin $layer \
     [expr {round(($x + $x1) * $ratio)}] [expr {round(($y + $y1) * $ratio)}] \
     [expr {round(($x + $x2) * $ratio)}] [expr {round(($y + $y2) * $ratio)}]
-  $bpin setPlacementStatus FIXED
+  $bpin setPlacementStatus FIRM
   incr placed
 }
 

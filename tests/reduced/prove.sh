@@ -1,0 +1,2 @@
+#!/usr/bin/env bash
+exec tclsh "$(dirname "$0")/prove.tcl" "$@"
