@@ -45,6 +45,14 @@ reduced:
 
 # Full-size flows
 start:
-	flow/harden.sh $(ARRANGEMENT) start core & flow/harden.sh $(ARRANGEMENT) start l2slice & wait
+	flow/harden.sh $(ARRANGEMENT) start core > build/start_core.log 2>&1 & core=$$!; \
+	flow/harden.sh $(ARRANGEMENT) start l2slice > build/start_l2slice.log 2>&1 & slice=$$!; \
+	wait $$core && wait $$slice
 
-release: start baseline planned
+baseline:
+	flow/baseline.sh $(ARRANGEMENT)
+
+planned:
+	flow/planned.sh $(ARRANGEMENT)
+
+release: baseline planned

@@ -9,8 +9,8 @@
 #
 # A stage is redone only when the content of its inputs changes: the RTL,
 # constraints, flow settings, this master's hooks and the plan's files. When the
-# stamp of a kept build matches, its results are touched in stage order so
-# that ORFS resumes where it stopped instead of trusting file dates.
+# stamp of a kept build matches, its files are touched to one time so that
+# ORFS resumes where it stopped instead of trusting file dates.
 set -euo pipefail
 
 # The whole script is read before it runs, so editing it cannot break a run
@@ -52,13 +52,9 @@ inputs=$( {
 
 if [ -f "$work/inputs.sha" ] && [ "$(cat "$work/inputs.sha")" = "$inputs" ]; then
   echo "harden: $variant/$name inputs unchanged, resuming"
-  base=$(date +%s)
-  find "$work/objects" -type f -exec touch -d "@$base" {} + 2>/dev/null || true
-  index=0
-  for file in $(cd "$work" && find results logs reports -type f -printf '%f %p\n' 2>/dev/null | sort | cut -d' ' -f2); do
-    index=$((index + 1))
-    touch -d "@$((base + index))" "$work/$file"
-  done
+  # Every kept file gets one time, a minute ahead, so make rebuilds only
+  # what is missing.
+  find "$work" -path "$work/inputs.sha" -prune -o -type f -exec touch -d "@$(( $(date +%s) + 60 ))" {} +
 else
   rm -rf "$work"
   mkdir -p "$work"

@@ -35,6 +35,7 @@ pdngen
 
 write_def $out/$::env(MASTER).floorplan.def
 write_abstract_lef -bloat_occupied_layers $out/$::env(MASTER).floorplan.lef
+write_db $out/$::env(MASTER).floorplan.odb
 
 # Stock pins
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl

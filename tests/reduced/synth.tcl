@@ -22,7 +22,6 @@ dfflibmap {*}$libraries
 abc {*}$libraries
 opt_clean -purge
 hilomap -singleton -hicell TIEHIx1_ASAP7_75t_R H -locell TIELOx1_ASAP7_75t_R L
-splitnets -ports
 opt_clean -purge
 stat {*}$libraries
 write_verilog -noattr -noexpr -nohex -nodec $::env(OUT)

@@ -1,0 +1,46 @@
+#!/usr/bin/env bash
+# The baseline chip: the start hardening's stock pins lined up by the
+# owner's script, then hardened, assembled and timed: baseline.sh ARRANGEMENT
+set -euo pipefail
+
+main() {
+root=$(cd "$(dirname "$0")/.." && pwd)
+arrangement=$1
+out=$root/build/flow/$arrangement
+width=$(sed -n 's/^FOOTPRINT_W *= *//p' "$root/flow/footprint.mk")
+height=$(sed -n 's/^FOOTPRINT_H *= *//p' "$root/flow/footprint.mk")
+
+# Start hardening of each master
+masters=""
+for master in core l2slice; do
+  "$root/flow/harden.sh" "$arrangement" start "$master" > "$out.start_$master.log" 2>&1 || true
+  params=$(echo "source {$root/arrangements/$arrangement.tcl}; puts [dict get \$parameters $master]" | tclsh)
+  results=$root/build/flow/start/$master$(echo "$params" | tr -d ' ')/results/asap7/$master/start
+  [ -f "$results/3_2_place_iop.tcl" ] || { echo "baseline: no stock pins of $master" >&2; exit 1; }
+  masters="$masters $master $results"
+done
+
+# Top and the owner's plan
+mkdir -p "$out"
+rm -rf "$out/top.new"
+tclsh "$root/tools/arrange.tcl" "$root/arrangements/$arrangement.tcl" -width "$width" -height "$height" -out "$out/top.new"
+stamp=$( { cat "$out/top.new/chip.v" "$out/top.new/chip.def" "$root"/baseline/*.tcl
+  for master in core l2slice; do cat "$root/build/flow/start/$master"*/results/asap7/$master/start/3_2_place_iop.tcl; done; } | sha256sum | cut -d' ' -f1)
+if [ "$(cat "$out/baseline_plan/inputs.sha" 2>/dev/null)" != "$stamp" ]; then
+  rm -rf "$out/top" "$out/baseline_plan"
+  mv "$out/top.new" "$out/top"
+  BASELINE_TOP=$out/top BASELINE_MASTERS="$masters" BASELINE_OUT=$out/baseline_plan \
+    openroad -exit -no_init -no_splash "$root/baseline/align.tcl" > "$out/baseline_plan.log" 2>&1 \
+    || { echo "baseline: owner's script failed, see $out/baseline_plan.log" >&2; exit 1; }
+  CHECK_TOP=$out/top CHECK_PLAN=$out/baseline_plan \
+    openroad -exit -no_init -no_splash "$root/baseline/check.tcl" > "$out/baseline_check.log" 2>&1 \
+    || { echo "baseline: plan check failed, see $out/baseline_check.log" >&2; exit 1; }
+  echo "$stamp" > "$out/baseline_plan/inputs.sha"
+fi
+rm -rf "$out/top.new"
+
+"$root/flow/chip.sh" "$arrangement" baseline "$out/baseline_plan"
+}
+
+main "$@"
+exit

@@ -1,0 +1,58 @@
+#!/usr/bin/env bash
+# Harden both masters from a plan folder, assemble and route the top, and
+# time the chip flat: chip.sh ARRANGEMENT VARIANT PLAN_DIR
+# Results go to build/flow/<ARRANGEMENT>/<VARIANT>/.
+set -euo pipefail
+
+main() {
+root=$(cd "$(dirname "$0")/.." && pwd)
+arrangement=$1 variant=$2 plan_dir=$(cd "$3" && pwd)
+out=$root/build/flow/$arrangement/$variant
+mkdir -p "$out"
+
+# Masters
+masters="core l2slice"
+pids=""
+for master in $masters; do
+  "$root/flow/harden.sh" "$arrangement" "$variant" "$master" "$plan_dir" > "$out/harden_$master.log" 2>&1 &
+  pids="$pids $!"
+done
+for pid in $pids; do
+  wait $pid || { echo "chip: a master failed, see $out/harden_*.log" >&2; exit 1; }
+done
+
+# Top
+master_results=""
+for master in $masters; do
+  params=$(echo "source {$root/arrangements/$arrangement.tcl}; puts [dict get \$parameters $master]" | tclsh)
+  results=$root/build/flow/$variant/$master$(echo "$params" | tr -d ' ')/results/asap7/$master/$variant
+  master_results="$master_results {$master $results}"
+done
+stamp=$( { cat "$plan_dir/top.v" "$plan_dir/top.def" "$root/flow/top.tcl" "$root/flow/hooks/tracks.tcl" "$root/flow/hooks/plan_pins.tcl"
+  for master in $masters; do cat "$out/../../$variant"/$master*/inputs.sha 2>/dev/null || true; done; } | sha256sum | cut -d' ' -f1)
+if [ ! -f "$out/top/top.odb" ] || [ "$(cat "$out/top/inputs.sha" 2>/dev/null)" != "$stamp" ]; then
+  rm -rf "$out/top"
+  mkdir -p "$out/top"
+  PLAN_DIR=$plan_dir MASTER_RESULTS="$master_results" OUT=$out/top \
+    openroad -exit -no_init -no_splash -threads "${NUM_CORES:-6}" "$root/flow/top.tcl" > "$out/top/top.log" 2>&1 \
+    || { echo "chip: top assembly failed, see $out/top/top.log" >&2; exit 1; }
+  echo "$stamp" > "$out/top/inputs.sha"
+fi
+
+# Flat timing, one corner a session
+masters_env=""
+for master in $masters; do
+  params=$(echo "source {$root/arrangements/$arrangement.tcl}; puts [dict get \$parameters $master]" | tclsh)
+  results=$root/build/flow/$variant/$master$(echo "$params" | tr -d ' ')/results/asap7/$master/$variant
+  masters_env="$masters_env {$master $results/6_final.v $results/6_final.spef}"
+done
+for corner in slow fast; do
+  CORNER=$corner TOP_V=$plan_dir/top.v MASTERS="$masters_env" TOP_SPEF=$out/top/top.spef OUT=$out/timing \
+    sta -no_init -exit "$root/flow/flat_timing.tcl" > "$out/timing_$corner.log" 2>&1 \
+    || { echo "chip: flat timing at $corner failed, see $out/timing_$corner.log" >&2; exit 1; }
+done
+cat "$out/timing/crossing_slow.rpt" "$out/timing/crossing_fast.rpt"
+}
+
+main "$@"
+exit
