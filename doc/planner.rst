@@ -98,7 +98,12 @@ rules file. Lengths are in microns, slacks in nanoseconds.
      - no pin centre within this distance of either end of a side
    * - ``sram_keepout UM``
      - 0
-     - halo added around every obstruction before pins are checked against it
+     - halo added around every placed block (SRAM) of a master's floorplan
+       before pins are checked against it
+   * - ``strap_reach UM``
+     - 5
+     - a supply strap on a pin layer that ends within this distance of a side
+       blocks the tracks it covers on that side
    * - ``edge_blockage MASTER SIDE FROM TO ?-layers LAYERS?``
      - none
      - no pin centre in ``[FROM, TO]`` along the side, in master coordinates,
@@ -132,8 +137,9 @@ rules file. Lengths are in microns, slacks in nanoseconds.
      - routing costs of a new channel and of a filling segment
    * - ``prototype -density D ?-skip?``
      - 0.65
-     - target density of the prototype placement. With ``-skip`` there is
-       no prototype, every driver and sink is put at the centre of its
+     - target density of the prototype placement, raised to 0.05 above the
+       fullest copy's utilization where that is higher. With ``-skip`` there
+       is no prototype, every driver and sink is put at the centre of its
        instance and no net has a slack.
 
 Data
@@ -342,6 +348,11 @@ Routing
      * - ``-load DICT``
        - empty
        - segment index to ``{used free}``
+     * - ``-accept COMMAND``
+       - none
+       - a path is taken only where ``COMMAND PATH`` returns 1, with
+         ``PATH`` the dict that the procedure would return. The search goes
+         on past a rejected path.
 
 Ideal crossings
 ~~~~~~~~~~~~~~~
@@ -403,34 +414,64 @@ net that leaves an instance over the tile graph, computes the ideal
 crossings on the chosen segments, assigns sites tier by tier, and writes the
 edits.
 
-The prototype places each master once in its own floorplan with the global
-placer, blocks fixed where the master's DEF puts them and ports ignored, in
-a separate ``openroad`` process per master. Every copy then takes its
-master's placement through its orientation, and the flat chip is timed with
-the top SDC on placement parasitics (the platform's ``setRC.tcl`` gives the
-layer RC). A port's point is the mean position of the cells that drive it
-(an output) or that it drives (an input), and its slack is the worst setup
-slack on its top-level net. We place each master rather than the flat chip
-because the global placer keeps no fence, so copies would spill into each
-other, and because hardening places each master once for all its copies.
+A site is legal where its track maps onto itself in every orientation in
+which the master is placed, it keeps ``corner_keepout`` from both ends of
+the side, no edge blockage covers it, and the pin rectangle stays clear of
+the keep-outs of the master's floorplan DEF. Those are every placed block
+(an SRAM) on the layers that its LEF uses, grown by ``sram_keepout``, and
+every supply strap (a ``SPECIALNETS`` wire) on the pin's layer that ends
+within ``strap_reach`` of the side. A strap blocks each track whose pin
+would come closer to it than the layer's ``SPACING``, because a pin on such
+a track can only leave the edge on another layer. The abstract's ``OBS`` are
+not used. ``write_abstract_lef -bloat_occupied_layers`` turns every layer
+that holds a shape into one obstruction over the core, and with the SRAM
+halo on top of it no edge would keep a site.
+
+The prototype places the whole chip flat with the global placer. Each copy's
+cells are fenced to its master's rows by an exclusive region, and its SRAMs
+are fixed where the master's floorplan DEF puts them, mirrored with the
+copy. The top has no cells, so every cell belongs to a fence. The flat chip
+is then timed with the top SDC on placement parasitics (the platform's
+``setRC.tcl`` gives the layer RC). We place flat, rather than each master
+alone, so that a copy's cells are pulled towards the neighbours that its
+ports talk to. Copies of one master therefore get placements of their own,
+and their ideals can differ.
+
+A port's point is the mean position of the cells of its copy that drive it
+(an output) or that it drives (an input). Its slack is the worst setup slack
+at the sink pins of its top-level net in the other instance or at the chip
+port, and its wire delay is the latest arrival at those sinks less the
+arrival at the driver pin. A chip port has no place until the plan puts it
+on its partition pin, so it is taken to lie straight out from the other end
+of its net, and it pulls no crossing along the edge.
 
 Each master port gets one side, shared by every copy. When a net reaches
-ports that have no side yet, every combination of sides for them is tried
-over all the nets of those ports in every copy, and the cheapest total
-wins. A net is routed only over paths that agree with the sides already
-given to its ports, and when no path remains the nets that fixed the
-conflicting sides are ripped up and routed again after it (at most three
-times per port, then ``no route``). A side is also ruled out for a port
-when it would make the port face two different channels in two copies (for
-example a bare-wire and a buffered channel), and the nets of that port and
-of its partners are then routed again.
+ports that have no side yet, every combination of sides for them is tried.
+For each combination the nets of those ports are routed one after another,
+each against the ones routed before, and the combination whose nets all
+route at the least total cost wins. A bit of a bus first tries the sides of
+the bit below it and keeps them where all its nets route, which keeps a bus
+on one side and saves trying every combination for every bit. A net is
+routed only over paths that agree with the sides already given to its
+ports.
 
-An intermediate tile carries the net on a channel of its master, a new
-input and output port joined by ``-count`` buffers (a bare wire on a
-``dont_touch`` net). A channel made for one copy is reused by another copy
-where it runs between the same sides, is free there, and meets the same
-master ports of its neighbours at both ends, since facing sites must carry
-the same ports in every copy.
+Two facing sites carry the same ports in every copy. So once a port of one
+master faces a port of another across one pair of sides, it faces that same
+port wherever the two masters meet across those sides again. The planner
+keeps a table of these facings, and a path is taken only where every
+crossing agrees with it. An intermediate tile carries the net on a channel
+of its master, a new input and output port joined by ``-count`` buffers (a
+bare wire on a ``dont_touch`` net). A channel made for one copy is reused in
+another copy where it runs between the same sides, is free there, and its
+ends agree with the facing table. Where the table ties a net's port to the
+input of a bare-wire channel, a net that could take buffers rides that bare
+channel, while a ``dont_touch`` net never rides a buffered one.
+
+When no path agrees with the table, the nets whose facings stand in the way
+are ripped up and routed again after this one (at most three times for each
+net). When the sides of the net's own ports leave no path, the nets of one
+of those ports are ripped up and its side is chosen again (at most three
+times per port). If neither helps, the planner stops with ``no route``.
 
 Ports whose pins must face each other in some pair of copies are placed as
 one group, and a group is placed on a site class. A group's tier is the
@@ -478,15 +519,32 @@ channel``.
 An input of a copy that no top-level net drives (an unused channel input) is
 driven by the facing output, or, on the die boundary, by a new chip port
 ``<instance>_<port>`` that ``top.sdc`` holds at 0 by ``set_case_analysis``.
-Each one is listed in ``report.txt``. Where such an input faces no pin at
-all, the planner stops with ``no legal site``.
+Each one is listed in ``report.txt``. The router sees to it that such an
+input can be driven. It uses a channel in a tile only where, in every copy
+that the channel leaves unused, the channel's input side lies on the die
+boundary or faces a neighbour whose port is tied to that input by the
+facing table. That port drives the channel in another copy, so it is an
+output. In the arrangements of this chip every master side faces one
+master side or the die, and the rule always holds. Where no route meets it,
+the net is routed without it, and if assignment then finds no site at which
+the input faces an output or the die, the planner stops with ``no legal
+site`` and names the channel and the copy.
 
-A buffered channel's budget is a share of half the fastest clock period of
-the top SDC. The share is the fraction of the route's length that lies in
-the channel's tile, at least 0.1, and a channel used in several copies keeps
-the smallest budget. SDC times are taken in the time unit of the first
-Liberty file (ps for ASAP7), so the change list holds the budget in ns and
-``<master>.budget.sdc`` in that unit.
+A buffered channel's budget comes from the prototype where the net was
+timed there. The net may take its wire delay plus any positive slack, and
+the channel gets the fraction of that which lies in its tile by route
+length, at least 0.1 of it. For example a net with 0.6 ns of slack, 0.02 ns
+of wire delay and 40% of its length in the channel's tile gives the channel
+0.248 ns. A net with no timing (no prototype, or a sink the timer does not
+reach) gives the channel the same share of half the fastest clock period of
+the top SDC. The prototype has no buffers in the channels, so no budget is
+set below the least delay of the channel's ``-count`` buffers, taken as the
+smallest entry of the buffer cell's ``cell_rise`` and ``cell_fall`` tables in
+the Liberty files (24 ps a buffer for ``BUFx2_ASAP7_75t_R`` at the slow
+corner). A channel used in several copies keeps the smallest budget, and
+``report.txt`` counts the budgets of each kind and states the floor. SDC times are taken in the
+time unit of the first Liberty file (ps for ASAP7), so the change list holds
+the budget in ns and ``<master>.budget.sdc`` in that unit.
 
 With ``-previous``, the planner reads ``changes.tcl`` and ``pins.csv`` of
 the earlier plan. A port keeps its earlier site where, in every copy, its
@@ -497,6 +555,55 @@ before the other groups of its tier, so it moves only where its site became
 illegal, is held by a fixed pin or a group of a lower tier number, its side
 changed with the routes, or its partners cannot face it. Its reason in
 ``pins.csv`` then starts with ``moved:`` and names the cause.
+
+Run time
+~~~~~~~~
+
+The table gives the stage times of ``report.txt`` for two runs with 4 threads
+on a shared machine. The reduced chip is the one that CI plans, with its
+quickly synthesized full-size masters (a core of 17,671 cells and a slice of
+4,231). Arrangement A has not been run yet, so the second column is
+a stand-in for it, arrangement A built from the start flow's synthesized
+masters (a core of 21,022 cells and a slice of 4,638, with ``NSLICE`` 2). The
+real arrangement A has about 112,000 cells as placed.
+
+.. list-table:: stage times in seconds
+   :header-rows: 1
+
+   * - stage
+     - reduced chip, 43,804 cells
+     - stand-in for A, 102,640 cells
+   * - read
+     - 7.0
+     - 4.6
+   * - prototype floorplan
+     - 5.9
+     - 14.0
+   * - prototype placement
+     - 42.5
+     - 69.7
+   * - prototype timing
+     - 9.5
+     - 20.2
+   * - route
+     - 3.5
+     - 29.9
+   * - ideals, assign, edit, write
+     - 18.9
+     - 33.8
+   * - whole pass (wall clock)
+     - 88
+     - 174
+   * - ``check``
+     - 8
+     - 10
+   * - ``replay``
+     - 6
+     - 7
+
+The flat placement grows about linearly with the cells, so at full size the
+prototype stays near two minutes, against the eight that we allowed it, and
+the pass well inside fifteen minutes.
 
 Plan folder files
 -----------------
@@ -634,8 +741,8 @@ Check
 -----
 
 ``check`` reads the inputs that the rules name for geometry and rules, and
-from ``PLANDIR`` the pin DEFs, master netlists (for port directions),
-``top.v`` and ``top.def``. It prints one line per violation, ``violation:
+from ``PLANDIR`` the pin DEFs, master abstracts, master netlists (for port
+directions), ``top.v`` and ``top.def``. It prints one line per violation, ``violation:
 <kind>: <detail>``, then ``check: <n> violations``, and exits with 3 if
 ``n`` is above 0 or if a file or section it needs is missing.
 
@@ -656,7 +763,12 @@ from ``PLANDIR`` the pin DEFs, master netlists (for port directions),
      - two pins of one master side and layer are fewer than ``-spacing``
        tracks apart, or share a site
    * - ``keepout``
-     - a pin is in a corner keep-out, an SRAM keep-out or an edge blockage
+     - a pin is in a corner keep-out, an SRAM or strap keep-out or an edge
+       blockage
+   * - ``pin_size``
+     - a pin's rectangle in ``<master>.pins.def`` is not its layer's
+       ``-width`` across the track by ``-depth`` into the die at the edge, or
+       the pin in ``<master>.lef`` is not that one rectangle
    * - ``misaligned``
      - two facing pins of abutting instances carry different nets, or a pin
        with a top net faces no pin of that net

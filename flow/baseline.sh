@@ -1,6 +1,8 @@
 #!/usr/bin/env bash
 # The baseline chip: the start hardening's stock pins lined up by the
 # owner's script, then hardened, assembled and timed: baseline.sh ARRANGEMENT
+# It needs only the start hardening's placement, so it can run beside the
+# rest of the start flow.
 set -euo pipefail
 
 main() {
@@ -10,10 +12,9 @@ out=$root/build/flow/$arrangement
 width=$(sed -n 's/^FOOTPRINT_W *= *//p' "$root/flow/footprint.mk")
 height=$(sed -n 's/^FOOTPRINT_H *= *//p' "$root/flow/footprint.mk")
 
-# Start hardening of each master
+# Stock pins of each master's start hardening (make start)
 masters=""
 for master in core l2slice; do
-  "$root/flow/harden.sh" "$arrangement" start "$master" > "$out.start_$master.log" 2>&1 || true
   params=$(echo "source {$root/arrangements/$arrangement.tcl}; puts [dict get \$parameters $master]" | tclsh)
   results=$root/build/flow/start/$master$(echo "$params" | tr -d ' ')/results/asap7/$master/start
   [ -f "$results/3_2_place_iop.tcl" ] || { echo "baseline: no stock pins of $master" >&2; exit 1; }

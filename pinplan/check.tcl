@@ -89,6 +89,11 @@ proc pinplan::check::run {rules_path folder} {
                 continue
             }
             set site [list $name $side $layer $offset]
+            lassign [pinplan::output::layer_size $design $layer] pin_width pin_depth
+            set expected [lindex [pinplan::output::pin_shape $master $side $offset $pin_width $pin_depth] 2]
+            if {[llength [dict get $entry ports]] != 1 || [dict get $port_entry rect] ne $expected} {
+                violation pin_size "$name/$port has the rectangle {[dict get $port_entry rect]} in $name.pins.def, the rules give {$expected}"
+            }
             set grid [dict get $master tracks $layer]
             set axis [pinplan::geom::axis $side]
             set length [expr {$axis eq "x" ? $width : $height}]
@@ -108,6 +113,17 @@ proc pinplan::check::run {rules_path folder} {
         dict for {port direction} $ports {
             if {![dict exists $site_of $name $port]} {
                 violation missing "$name/$port has no pin"
+            }
+        }
+
+        # The abstract must carry the same rectangles
+        set lef_path [plan_file $folder $name.lef]
+        if {$lef_path ne ""} {
+            set macros [pinplan::lef::read_macros $lef_path]
+            if {![dict exists $macros $name]} {
+                violation missing "$name.lef has no macro $name"
+            } else {
+                check_abstract $design $name [dict get $macros $name] [expr {[dict exists $site_of $name] ? [dict get $site_of $name] : {}}]
             }
         }
 
@@ -139,6 +155,27 @@ proc pinplan::check::run {rules_path folder} {
     }
     puts "check: [llength $violations] violations"
     return [expr {[llength $violations] ? 3 : 0}]
+}
+
+proc pinplan::check::check_abstract {design name macro sites} {
+    set units [dict get $design tech units]
+    set master [dict get $design masters $name]
+    dict for {port site} $sites {
+        if {![dict exists $macro pins $port]} {
+            violation missing "$name.lef has no pin $port"
+            continue
+        }
+        lassign $site - side layer offset
+        lassign [pinplan::output::layer_size $design $layer] pin_width pin_depth
+        set expected [list $layer [pinplan::geom::pin_rect $master $side $offset $pin_width $pin_depth]]
+        set shapes [lmap shape [dict get $macro pins $port shapes] {
+            lassign $shape shape_layer rect
+            list $shape_layer [lmap value $rect {pinplan::to_dbu $value $units}]
+        }]
+        if {$shapes ne [list $expected]} {
+            violation pin_size "$name/$port has the shapes {$shapes} in $name.lef, the pin DEF gives {$expected}"
+        }
+    }
 }
 
 proc pinplan::check::check_connectivity {design top_path top_def_path directions site_of pin_at modules_of} {

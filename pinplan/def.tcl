@@ -9,7 +9,7 @@ proc pinplan::def::unescape {name} {
 proc pinplan::def::read {path} {
     set tokens [regexp -all -inline {\S+} [pinplan::read_text $path]]
     set result [dict create path $path design {} units 1000 die {} rows {} tracks {} \
-        components {} pins {} pin_order {} component_order {} header {}]
+        components {} pins {} pin_order {} component_order {} header {} special {}]
     set count [llength $tokens]
     set index 0
     while {$index < $count} {
@@ -75,13 +75,21 @@ proc pinplan::def::read {path} {
                 read_pins result [lrange $tokens [expr {$index + 3}] [expr {$end - 1}]]
                 set index [expr {$end + 2}]
             }
+            SPECIALNETS {
+                set end [lsearch -exact -start $index $tokens END]
+                while {[lindex $tokens [expr {$end + 1}]] ne "SPECIALNETS"} {
+                    set end [lsearch -exact -start [expr {$end + 1}] $tokens END]
+                }
+                dict set result special [read_special [lrange $tokens [expr {$index + 3}] [expr {$end - 1}]]]
+                set index [expr {$end + 2}]
+            }
             END {
                 if {[lindex $tokens [expr {$index + 1}]] eq "DESIGN"} break
                 incr index 2
             }
             default {
                 # Skip any other section whole
-                if {$token in {NETS SPECIALNETS BLOCKAGES REGIONS GROUPS VIAS NONDEFAULTRULES
+                if {$token in {NETS BLOCKAGES REGIONS GROUPS VIAS NONDEFAULTRULES
                                PROPERTYDEFINITIONS FILLS STYLES SCANCHAINS}} {
                     set index [lsearch -exact -start $index $tokens END]
                     while {[lindex $tokens [expr {$index + 1}]] ne $token} {
@@ -124,6 +132,62 @@ proc pinplan::def::read_components {result_name tokens} {
         dict set result components $name $entry
         dict lappend result component_order $name
     }
+}
+
+# Supply wiring as {layer {x1 y1 x2 y2}} rectangles.  Paths of zero width
+# stand for vias and are left out.
+proc pinplan::def::read_special {tokens} {
+    set result {}
+    set count [llength $tokens]
+    set index 0
+    while {$index < $count} {
+        set token [lindex $tokens $index]
+        if {$token in {ROUTED FIXED COVER NEW}} {
+            set layer [lindex $tokens [incr index]]
+            set width [lindex $tokens [incr index]]
+            incr index
+            while {[lindex $tokens $index] eq "+"} {
+                incr index 3
+            }
+            set points {}
+            set x {}
+            set y {}
+            while {[lindex $tokens $index] eq "("} {
+                set next_x [lindex $tokens [expr {$index + 1}]]
+                set next_y [lindex $tokens [expr {$index + 2}]]
+                if {$next_x ne "*"} { set x $next_x }
+                if {$next_y ne "*"} { set y $next_y }
+                lappend points [list $x $y]
+                set index [expr {[lsearch -exact -start $index $tokens ")"] + 1}]
+            }
+            if {![string is integer -strict $width] || $width <= 0} continue
+            set half [expr {$width / 2.0}]
+            for {set i 1} {$i < [llength $points]} {incr i} {
+                lassign [lindex $points [expr {$i - 1}]] x1 y1
+                lassign [lindex $points $i] x2 y2
+                if {$y1 == $y2} {
+                    lappend result [list $layer [list [expr {min($x1, $x2)}] [expr {round($y1 - $half)}] \
+                        [expr {max($x1, $x2)}] [expr {round($y1 + $half)}]]]
+                } else {
+                    lappend result [list $layer [list [expr {round($x1 - $half)}] [expr {min($y1, $y2)}] \
+                        [expr {round($x1 + $half)}] [expr {max($y1, $y2)}]]]
+                }
+            }
+            continue
+        }
+        if {$token eq "RECT" && [lindex $tokens [expr {$index - 1}]] eq "+"} {
+            set layer [lindex $tokens [incr index]]
+            set numbers [lsearch -all -inline -regexp [lrange $tokens $index [expr {$index + 12}]] {^-?\d+$}]
+            if {[lindex $tokens [expr {$index + 1}]] eq "+"} {
+                set numbers [lsearch -all -inline -regexp [lrange $tokens [expr {$index + 3}] [expr {$index + 15}]] {^-?\d+$}]
+            }
+            lassign $numbers x1 y1 x2 y2
+            lappend result [list $layer [list [expr {min($x1, $x2)}] [expr {min($y1, $y2)}] \
+                [expr {max($x1, $x2)}] [expr {max($y1, $y2)}]]]
+        }
+        incr index
+    }
+    return $result
 }
 
 proc pinplan::def::read_pins {result_name tokens} {

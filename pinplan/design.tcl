@@ -42,6 +42,15 @@ proc pinplan::design::read_sdc {path} {
             lappend clocks [list $name $period $ports]
         }
         proc unknown {args} { return {} }
+
+        # Helper files that an SDC sources may build on the timer's own
+        # commands.  Only clocks are wanted here, so their errors are
+        # dropped, and a value they fail to set stops the SDC itself.
+        rename source source_file
+        proc source {args} {
+            catch {uplevel 1 [list source_file {*}$args]}
+            return {}
+        }
     }
     set text [pinplan::read_text $path]
     if {[catch {$interp eval $text} message]} {
@@ -67,6 +76,37 @@ proc pinplan::design::time_unit {path} {
         set scale [expr {$number * [dict get {fs 1e-6 ps 1e-3 ns 1.0 us 1e3} $unit]}]
     }
     return $scale
+}
+
+# Least delay of a cell's timing tables in the Liberty files, in ns, or an
+# empty string where no file describes the cell
+proc pinplan::design::least_delay {rules cell} {
+    foreach path [dict get $rules liberty] {
+        if {[file extension $path] eq ".gz"} {
+            set channel [open "|gzip -dc [list $path]" r]
+        } else {
+            set channel [open $path r]
+        }
+        set text [::read $channel]
+        catch {close $channel}
+        if {![regexp -indices "cell\\s*\\(\\s*\"?[string map {. \\.} $cell]\"?\\s*\\)" $text found]} continue
+        set start [lindex $found 1]
+        set end [string first "\n  cell" $text $start]
+        if {$end < 0} { set end [string length $text] }
+        set body [string range $text $start $end]
+        set least {}
+        foreach {- values} [regexp -all -inline {cell_(?:rise|fall)\s*\([^)]*\)\s*\{[^\}]*?values\s*\(([^)]*)\)} $body] {
+            foreach number [regexp -all -inline {[-\d.eE+]+} $values] {
+                if {[string is double -strict $number] && ($least eq "" || $number < $least)} {
+                    set least $number
+                }
+            }
+        }
+        if {$least ne ""} {
+            return [expr {$least * [time_unit $path]}]
+        }
+    }
+    return {}
 }
 
 proc pinplan::design::read {rules} {
@@ -200,13 +240,16 @@ proc pinplan::design::read_master {design name entry} {
         dict set tracks $layer [dict get $def tracks $layer $axis]
     }
 
-    # Obstructions on pin layers, from the abstract and the placed blocks
+    # Keep-outs come from the floorplan, never from the abstract's OBS,
+    # because write_abstract_lef -bloat_occupied_layers covers every used
+    # layer whole.
+    set pin_layers [dict keys [dict get $design rules pin_layers]]
     set obstructions {}
-    foreach shape [dict get $macro obstructions] {
-        lassign $shape layer rect
-        set dbu {}
-        foreach value $rect { lappend dbu [pinplan::to_dbu $value $units] }
-        lappend obstructions [list $layer $dbu]
+    set straps {}
+    foreach shape [dict get $def special] {
+        if {[lindex $shape 0] in $pin_layers} {
+            lappend straps $shape
+        }
     }
     set cells [dict get $design cells]
     set cell_area 0.0
@@ -247,7 +290,7 @@ proc pinplan::design::read_master {design name entry} {
     return [dict create name $name width $width height $height lef_path [dict get $entry -lef] \
         def $def verilog_path [dict get $entry -verilog] sdc_path [dict get $entry -sdc] \
         ports $ports port_order [dict get $module ports] decls [dict get $module decls] \
-        tracks $tracks obstructions $obstructions blocks $blocks cell_area $cell_area \
+        tracks $tracks obstructions $obstructions straps $straps blocks $blocks cell_area $cell_area \
         clocks [read_sdc [dict get $entry -sdc]]]
 }
 

@@ -10,7 +10,7 @@ proc pinplan::lef::read_tech {path} {
         if {[regexp {^DATABASE\s+MICRONS\s+(\d+)} $line -> value]} {
             set units $value
         } elseif {$layer eq "" && [regexp {^LAYER\s+(\S+)$} $line -> layer]} {
-            set entry [dict create type {} direction {} width 0]
+            set entry [dict create type {} direction {} width 0 spacing 0]
         } elseif {$layer ne "" && $line eq "END $layer"} {
             if {[dict get $entry type] eq "ROUTING"} {
                 dict set layers $layer $entry
@@ -23,6 +23,8 @@ proc pinplan::lef::read_tech {path} {
                 dict set entry direction [string tolower $direction]
             } elseif {[regexp {^WIDTH\s+([\d.]+)\s*;} $line -> width]} {
                 dict set entry width $width
+            } elseif {[regexp {^SPACING\s+([\d.]+)\s*;} $line -> spacing] && [dict get $entry spacing] == 0} {
+                dict set entry spacing $spacing
             }
         }
     }
@@ -79,9 +81,10 @@ proc pinplan::lef::parse_macro {name lines} {
                 regexp {^DIRECTION\s+(\S+)} $entry -> direction
                 regexp {^USE\s+(\S+)} $entry -> use
             }
-            dict set macro pins $pin [dict create direction [string tolower $direction] \
+            set name [unescape $pin]
+            dict set macro pins $name [dict create direction [string tolower $direction] \
                 use [string tolower $use] shapes [shapes [join $block_lines "\n"]]]
-            dict lappend macro pin_order $pin
+            dict lappend macro pin_order $name
             set block {}
             continue
         }
@@ -110,13 +113,21 @@ proc pinplan::lef::shapes {body} {
     return $result
 }
 
+# A name as the netlist spells it.  write_abstract_lef escapes the bus
+# brackets of ports that the netlist declares one bit at a time.
+proc pinplan::lef::unescape {name} {
+    return [string map {\\\[ \[ \\\] \] \\/ /} $name]
+}
+
 # Text pieces of a master abstract: everything before the first PIN, each
-# PIN block by name, and everything after the last PIN block
+# PIN block by name, the name as written, and everything after the last PIN
+# block
 proc pinplan::lef::pieces {path macro_name} {
     set text [pinplan::read_text $path]
     set lines [split $text "\n"]
     set head {}
     set blocks {}
+    set written {}
     set order {}
     set tail {}
     set state head
@@ -136,8 +147,9 @@ proc pinplan::lef::pieces {path macro_name} {
             pin {
                 lappend block $line
                 if {$trimmed eq "END $pin"} {
-                    dict set blocks $pin [join $block "\n"]
-                    lappend order $pin
+                    dict set blocks [unescape $pin] [join $block "\n"]
+                    dict set written [unescape $pin] $pin
+                    lappend order [unescape $pin]
                     set state between
                 }
             }
@@ -156,5 +168,6 @@ proc pinplan::lef::pieces {path macro_name} {
             }
         }
     }
-    return [dict create head [join $head "\n"] blocks $blocks order $order tail [join $tail "\n"]]
+    return [dict create head [join $head "\n"] blocks $blocks written $written order $order \
+        tail [join $tail "\n"]]
 }

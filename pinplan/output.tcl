@@ -89,16 +89,19 @@ proc pinplan::output::pins_def {design plan master} {
     return $text
 }
 
-proc pinplan::output::lef_pin {design master port direction use side layer offset} {
+proc pinplan::output::lef_pin {design master port direction use side layer offset {written {}}} {
     set units [dict get $design tech units]
     lassign [layer_size $design $layer] width depth
     set rect [pinplan::geom::pin_rect [dict get $design masters $master] $side $offset $width $depth]
     set numbers [lmap value $rect {lef_number $value $units}]
-    set text "  PIN $port\n"
+    if {$written eq ""} {
+        set written $port
+    }
+    set text "  PIN $written\n"
     append text "    DIRECTION [string toupper $direction] ;\n"
     append text "    USE [string toupper $use] ;\n"
     append text "    PORT\n      LAYER $layer ;\n        RECT [join $numbers { }] ;\n    END\n"
-    append text "  END $port"
+    append text "  END $written"
     return $text
 }
 
@@ -116,7 +119,8 @@ proc pinplan::output::master_lef {design plan master} {
         if {[dict exists $pins $pin]} {
             lassign [dict get $pins $pin] side layer offset
             set use [dict get $macro pins $pin use]
-            lappend blocks [lef_pin $design $master $pin [dict get $directions $pin] $use $side $layer $offset]
+            lappend blocks [lef_pin $design $master $pin [dict get $directions $pin] $use $side $layer $offset \
+                [dict get $pieces written $pin]]
         } else {
             lappend blocks [dict get $pieces blocks $pin]
         }

@@ -6,8 +6,9 @@ namespace eval pinplan::pass {
 proc pinplan::pass::stage {name script} {
     variable times
     set start [clock milliseconds]
+    set mark [llength $times]
     uplevel 1 $script
-    lappend times [list $name [expr {([clock milliseconds] - $start) / 1000.0}]]
+    set times [linsert $times $mark [list $name [expr {([clock milliseconds] - $start) / 1000.0}]]]
 }
 
 proc pinplan::pass::dbu {microns} {
@@ -26,6 +27,7 @@ proc pinplan::pass::build_sites {} {
     set masters [dict get $design masters]
     set corner [dbu [dict get $rules corner_keepout]]
     set halo [dbu [dict get $rules sram_keepout]]
+    set reach [dbu [dict get $rules strap_reach]]
 
     set orients {}
     dict for {name instance} [dict get $design instances] {
@@ -60,6 +62,25 @@ proc pinplan::pass::build_sites {} {
                     lassign $rect x1 y1 x2 y2
                     lappend obstructions [list [expr {$x1 - $halo}] [expr {$y1 - $halo}] \
                         [expr {$x2 + $halo}] [expr {$y2 + $halo}]]
+                }
+
+                # Supply straps of this layer that run into the side block
+                # the tracks they cover, widened by the layer spacing
+                set clearance [expr {$half + [dbu [dict get $design tech layers $layer spacing]]}]
+                foreach strap [dict get $master straps] {
+                    lassign $strap strap_layer rect
+                    if {$strap_layer ne $layer} continue
+                    lassign $rect x1 y1 x2 y2
+                    if {$axis eq "x"} {
+                        set near [expr {$side eq "N" ? [dict get $master height] - $y2 : $y1}]
+                        set span [list $x1 $x2]
+                    } else {
+                        set near [expr {$side eq "E" ? [dict get $master width] - $x2 : $x1}]
+                        set span [list $y1 $y2]
+                    }
+                    if {$near > $reach} continue
+                    lassign $span low high
+                    lappend blockages [list [expr {$low - $clearance + 1}] [expr {$high + $clearance - 1}]]
                 }
 
                 set offsets {}
@@ -218,8 +239,13 @@ proc pinplan::pass::route_all {} {
     variable channel_count
     variable load
     variable ripups
-    variable bad_sides
-    array unset bad_sides
+    variable bound
+    variable bound_users
+    variable neighbour_cache
+    variable ignore_facings 0
+    array unset neighbour_cache
+    array unset bound
+    array unset bound_users
     array unset routes
     array unset side_users
     array unset load
@@ -287,8 +313,11 @@ proc pinplan::pass::request_options {request {free_sides {}}} {
     return $options
 }
 
-proc pinplan::pass::try_route {request options} {
+proc pinplan::pass::try_route {request options {index {}} {strict 1}} {
     variable design
+    if {$index ne ""} {
+        lappend options -accept [list pinplan::pass::acceptable $index $strict]
+    }
     set code [catch {pinplan::route::path [dict get $design masters] [dict get $design instances] \
         [dict get $design segments] [dict get $request from] [dict get $request to] {*}$options} result]
     if {$code} {
@@ -299,67 +328,36 @@ proc pinplan::pass::try_route {request options} {
 
 proc pinplan::pass::route_request {index} {
     variable requests
-    variable side_of
     variable side_users
     variable routes
     variable ripups
     set request [lindex $requests $index]
     decide_sides $index
-    set path [try_route $request [request_options $request]]
+    set path [try_route $request [request_options $request] $index]
+    if {$path eq ""} {
+        set path [try_route $request [request_options $request] $index 0]
+    }
     if {$path ne ""} {
-        set conflict [channel_conflict $index $path]
-        if {$conflict eq ""} {
-            commit $index $path
-            return {}
-        }
+        commit $index $path
+        return {}
+    }
 
-        # The port would face two different channels in two copies, so its
-        # side is ruled out and its nets are routed again
-        variable bad_sides
-        lappend bad_sides($conflict) $side_of($conflict)
-        if {![info exists ripups($conflict)]} { set ripups($conflict) 0 }
-        if {[incr ripups($conflict)] > 3} {
-            pinplan::refuse "no route for net [dict get $request net]: every side of $conflict makes it face two different channels"
-        }
-        variable port_requests
-        set keys [list $conflict]
-        foreach other $port_requests($conflict) {
-            foreach key [request_ports [lindex $requests $other]] {
-                if {$key ni $keys && !([info exists side_users($key)] && $side_users($key) eq "fixed")} {
-                    lappend keys $key
-                }
-            }
-        }
-        set ripped {}
-        foreach other [array names routes] {
-            foreach key [request_ports [lindex $requests $other]] {
-                if {$key in $keys} {
-                    uncommit $other
-                    lappend ripped $other
-                    break
-                }
-            }
-        }
-        foreach key $keys {
-            unset -nocomplain side_of($key) side_users($key)
-        }
-        return [lsort -integer -unique [concat $ripped $index]]
+    # Nets whose facings block every path are ripped up and routed again
+    # after this one
+    set ripped [rip_facings $index]
+    if {$ripped ne "none"} {
+        return $ripped
     }
 
     # Find the port whose side blocks every path, and rip up its nets
-    set ports {}
-    foreach {end port_key} {from from_port to to_port} {
-        set instance [dict get $request $end]
-        if {$instance eq "die"} continue
-        lappend ports "[master_of $instance]/[dict get $request $port_key]"
-    }
+    set ports [request_ports $request]
     foreach candidate [concat [lmap p $ports {list $p}] [list $ports]] {
         set free 1
         foreach key $candidate {
             if {[info exists side_users($key)] && $side_users($key) eq "fixed"} { set free 0 }
         }
         if {!$free} continue
-        set path [try_route $request [request_options $request $candidate]]
+        set path [try_route $request [request_options $request $candidate] $index 0]
         if {$path eq ""} continue
         set ripped {}
         foreach key $candidate {
@@ -373,9 +371,12 @@ proc pinplan::pass::route_request {index} {
                     lappend ripped $other
                 }
             }
-            unset -nocomplain side_of($key) side_users($key)
+            unset_side $key
         }
-        set path [try_route $request [request_options $request]]
+        set path [try_route $request [request_options $request] $index]
+        if {$path eq ""} {
+            set path [try_route $request [request_options $request] $index 0]
+        }
         if {$path eq ""} {
             pinplan::refuse "no route for net [dict get $request net] after ripping up [join $candidate {, }]"
         }
@@ -383,6 +384,57 @@ proc pinplan::pass::route_request {index} {
         return [lsort -integer -unique $ripped]
     }
     pinplan::refuse "[reason_no_route $request]"
+}
+
+proc pinplan::pass::rip_facings {index} {
+    variable requests
+    variable routes
+    variable bound
+    variable bound_users
+    variable ignore_facings
+    variable ripups
+    set request [lindex $requests $index]
+    if {![info exists ripups(net$index)]} { set ripups(net$index) 0 }
+    if {[incr ripups(net$index)] > 3} {
+        return none
+    }
+    set ignore_facings 1
+    set path [try_route $request [request_options $request] $index 0]
+    set plan [expr {$path eq "" ? "" : [assign_channels $index $path]}]
+    set ignore_facings 0
+    if {$plan eq ""} {
+        return none
+    }
+    set owners {}
+    dict for {key port} [dict get $plan facings] {
+        if {[info exists bound($key)] && $bound($key) ne $port} {
+            lappend owners {*}$bound_users($key)
+        }
+    }
+    set owners [lsort -integer -unique $owners]
+    if {![llength $owners]} {
+        return none
+    }
+    set saved {}
+    foreach other $owners {
+        dict set saved $other [dict filter $routes($other) key hops segments cost]
+        uncommit $other
+    }
+    set path [try_route $request [request_options $request] $index 0]
+    if {$path eq ""} {
+        dict for {other route} $saved {
+            commit $other $route
+        }
+        return none
+    }
+    commit $index $path
+    return $owners
+}
+
+proc pinplan::pass::unset_side {key} {
+    variable side_of
+    variable side_users
+    unset -nocomplain side_of($key) side_users($key)
 }
 
 proc pinplan::pass::reason_no_route {request} {
@@ -411,6 +463,168 @@ proc pinplan::pass::request_ports {request} {
     return $result
 }
 
+# Ports that face each other.  A master port that faces a port of another
+# master across one pair of sides faces that same port in every copy, since
+# facing sites carry the same ports everywhere.  The table maps
+# {MASTER SIDE PORT OTHER_MASTER OTHER_SIDE} to the other port.
+proc pinplan::pass::facing_port {key} {
+    variable bound
+    variable ignore_facings
+    if {!$ignore_facings && [info exists bound($key)]} {
+        return $bound($key)
+    }
+    return {}
+}
+
+# Channels a path would use, reusing a free channel where the ports around
+# it allow, and the facings it adds.  Returns an empty list when the path
+# would make some port face two different ports.
+proc pinplan::pass::assign_channels {index path {strict 0}} {
+    variable requests
+    variable channels
+    set request [lindex $requests $index]
+    set hops [dict get $path hops]
+    set buffered [expr {[dict get $request kind] ne "dont_touch"}]
+    set last [expr {[llength $hops] - 1}]
+    set from_die [expr {[dict get $request from] eq "die"}]
+    set to_die [expr {[dict get $request to] eq "die"}]
+    set chosen {}
+    set facings {}
+    set fresh 0
+    set up {}
+    for {set position 0} {$position <= $last} {incr position} {
+        lassign [lindex $hops $position] tile in_side out_side
+        set master [master_of $tile]
+        if {$position == 0 && !$from_die} {
+            set up [list $master $out_side [dict get $request from_port]]
+            continue
+        }
+        if {$position == $last && !$to_die} {
+            set down [list $master $in_side [dict get $request to_port]]
+            if {$up ne "" && ![faces_fit $up $down facings]} { return {} }
+            break
+        }
+
+        # A channel through this tile
+        set down {}
+        if {$position == $last - 1 && !$to_die} {
+            lassign [lindex $hops $last] sink sink_side
+            set down [list [master_of $sink] $sink_side [dict get $request to_port]]
+        }
+        set id {}
+        set wanted {}
+        if {$up ne ""} {
+            set wanted [facing_port [concat $up [list $master $in_side]]]
+            if {[dict exists $facings [concat $up [list $master $in_side]]]} {
+                set wanted [dict get $facings [concat $up [list $master $in_side]]]
+            }
+        }
+        if {$wanted ne ""} {
+            # A net that may take buffers can ride a bare channel that its
+            # neighbour ports are tied to, never the other way round
+            if {![regexp {^@(\d+)_in$} $wanted -> id] || ![dict exists $channels $id]} { return {} }
+            set channel [dict get $channels $id]
+            if {[dict get $channel in] ne $in_side || [dict get $channel out] ne $out_side
+                || ([dict get $channel buffered] && !$buffered) || [dict exists $channel users $tile]} {
+                return {}
+            }
+        } else {
+            dict for {candidate channel} $channels {
+                if {[dict get $channel master] ne $master || [dict get $channel in] ne $in_side
+                    || [dict get $channel out] ne $out_side || [dict get $channel buffered] != $buffered
+                    || [dict exists $channel users $tile]} continue
+                set trial $facings
+                if {$up ne "" && ![faces_fit $up [list $master $in_side [channel_port $candidate in]] trial]} continue
+                if {$down ne "" && ![faces_fit [list $master $out_side [channel_port $candidate out]] $down trial]} continue
+                set id $candidate
+                break
+            }
+            if {$id eq ""} {
+                set id new[incr fresh]
+            }
+        }
+        dict set chosen $tile $id
+        if {$up ne "" && ![faces_fit $up [list $master $in_side [channel_port $id in]] facings]} { return {} }
+        if {$strict} {
+            set users [lsearch -all -inline -exact -index 1 [lmap {key value} $chosen {list $key $value}] $id]
+            set users [lmap entry $users {lindex $entry 0}]
+            if {[dict exists $channels $id]} {
+                lappend users {*}[dict keys [dict get $channels $id users]]
+            }
+            if {[unterminated $master $in_side $id $users facings] ne ""} { return {} }
+        }
+        set up [list $master $out_side [channel_port $id out]]
+    }
+    return [dict create channels $chosen facings $facings]
+}
+
+# A copy that would leave the channel's input with nothing to drive it.
+# Where the channel carries no net, its input must lie on the die
+# boundary, where a chip port ties it, or face the port that drives the
+# channel in another copy with the same neighbour, which is an output.
+proc pinplan::pass::unterminated {master in_side id users facings_name} {
+    upvar 1 $facings_name facings
+    set port [channel_port $id in]
+    foreach copy [copies $master] {
+        if {$copy in $users} continue
+        foreach faced [neighbours $copy $in_side] {
+            if {$faced eq "die"} continue
+            set key [concat [list $master $in_side $port] $faced]
+            if {[facing_port $key] ne "" || [dict exists $facings $key]} continue
+            return $copy
+        }
+    }
+    return {}
+}
+
+# What a master side of a copy faces: die, or {MASTER SIDE} of each
+# abutting instance
+proc pinplan::pass::neighbours {instance side} {
+    variable design
+    variable neighbour_cache
+    if {[info exists neighbour_cache($instance,$side)]} {
+        return $neighbour_cache($instance,$side)
+    }
+    set chip_side [pinplan::geom::side [dict get $design instances $instance orient] $side]
+    set result {}
+    foreach segment [dict get $design segments] {
+        foreach {here there} {a b b a} {
+            if {[dict get $segment $here] ne $instance || [dict get $segment ${here}_side] ne $chip_side} continue
+            set other [dict get $segment $there]
+            if {$other eq ""} {
+                lappend result die
+            } else {
+                set other_side [pinplan::geom::side [dict get $design instances $other orient] \
+                    [dict get $segment ${there}_side]]
+                lappend result [list [master_of $other] $other_side]
+            }
+        }
+    }
+    set neighbour_cache($instance,$side) [lsort -unique $result]
+    return $neighbour_cache($instance,$side)
+}
+
+# Two ports may face each other unless either already faces another port
+# of the other's master side
+proc pinplan::pass::faces_fit {first second facings_name} {
+    upvar 1 $facings_name facings
+    foreach {one other} [list $first $second $second $first] {
+        set key [concat $one [lrange $other 0 1]]
+        set port [lindex $other 2]
+        set known [facing_port $key]
+        if {[dict exists $facings $key]} {
+            set known [dict get $facings $key]
+        }
+        if {$known ne "" && $known ne $port} { return 0 }
+        dict set facings $key $port
+    }
+    return 1
+}
+
+proc pinplan::pass::acceptable {index strict path} {
+    return [expr {[assign_channels $index $path $strict] ne ""}]
+}
+
 proc pinplan::pass::commit {index path} {
     variable requests
     variable routes
@@ -419,9 +633,15 @@ proc pinplan::pass::commit {index path} {
     variable channels
     variable channel_count
     variable load
+    variable bound
+    variable bound_users
     set request [lindex $requests $index]
     set hops [dict get $path hops]
     set buffered [expr {[dict get $request kind] ne "dont_touch"}]
+    set plan [assign_channels $index $path]
+    if {$plan eq ""} {
+        error "route of request $index makes ports face two different ports"
+    }
 
     # Sides of the driver and sink ports
     foreach {end port_key position side_index} {from from_port 0 2 to to_port end 1} {
@@ -437,57 +657,37 @@ proc pinplan::pass::commit {index path} {
         }
     }
 
-    # Channels of the tiles in between.  In every copy a channel end faces
-    # the same site of its neighbour, so a channel is reused only where it
-    # meets the same neighbour ports as before.
+    # New channels get their numbers, then every facing is recorded
+    set names {}
     set used_channels {}
-    set first [expr {[dict get $request from] eq "die" ? 0 : 1}]
-    set last [expr {[dict get $request to] eq "die" ? [llength $hops] - 1 : [llength $hops] - 2}]
-    set upstream {}
-    if {$first == 1} {
-        lassign [lindex $hops 0] driver - driver_side
-        set upstream [list "[master_of $driver] $driver_side" [dict get $request from_port]]
-    }
-    set previous {}
-    for {set position $first} {$position <= $last} {incr position} {
-        lassign [lindex $hops $position] tile in_side out_side
-        set master [master_of $tile]
-        set downstream {}
-        if {$position == [llength $hops] - 2 && [dict get $request to] ne "die"} {
-            lassign [lindex $hops end] sink sink_side
-            set downstream [list "[master_of $sink] $sink_side" [dict get $request to_port]]
-        }
-        set chosen {}
-        dict for {id channel} $channels {
-            if {[dict get $channel master] ne $master || [dict get $channel in] ne $in_side
-                || [dict get $channel out] ne $out_side || [dict get $channel buffered] != $buffered
-                || [dict exists $channel users $tile]} continue
-            if {![partner_fits $channel in $upstream] || ![partner_fits $channel out $downstream]} continue
-            set chosen $id
-            break
-        }
-        if {$chosen eq ""} {
-            set chosen [incr channel_count]
-            dict set channels $chosen [dict create master $master in $in_side out $out_side \
-                buffered $buffered users {} partners {in {} out {}}]
-        }
-        dict set channels $chosen users $tile $index
-        foreach {end partner} [list in $upstream out $downstream] {
-            if {$partner ne ""} {
-                dict set channels $chosen partners $end [lindex $partner 0] [lindex $partner 1]
+    dict for {tile id} [dict get $plan channels] {
+        if {[string match new* $id]} {
+            if {![dict exists $names $id]} {
+                set number [incr channel_count]
+                dict set names $id $number
+                lassign [lsearch -inline -index 0 $hops $tile] - in_side out_side
+                dict set channels $number [dict create master [master_of $tile] in $in_side out $out_side \
+                    buffered $buffered users {}]
             }
+            set id [dict get $names $id]
         }
-        if {$previous ne ""} {
-            dict set channels $previous partners out "$master $in_side" [channel_port $chosen in]
+        dict set channels $id users $tile $index
+        lappend used_channels $tile $id
+    }
+    set facings {}
+    dict for {key port} [dict get $plan facings] {
+        foreach {fresh number} $names {
+            set key [lmap item $key {string map [list "@${fresh}_" "@${number}_"] $item}]
+            set port [string map [list "@${fresh}_" "@${number}_"] $port]
         }
-        set upstream [list "$master $out_side" [channel_port $chosen out]]
-        set previous $chosen
-        lappend used_channels $tile $chosen
+        set bound($key) $port
+        lappend bound_users($key) $index
+        lappend facings $key
     }
     foreach segment [dict get $path segments] {
         incr load($segment)
     }
-    set routes($index) [dict merge $path [dict create channels $used_channels]]
+    set routes($index) [dict merge $path [dict create channels $used_channels facings $facings]]
 }
 
 proc pinplan::pass::uncommit {index} {
@@ -497,11 +697,19 @@ proc pinplan::pass::uncommit {index} {
     variable side_users
     variable side_of
     variable requests
+    variable bound
+    variable bound_users
     set route $routes($index)
     foreach {tile id} [dict get $route channels] {
         dict unset channels $id users $tile
         if {![dict size [dict get $channels $id users]]} {
-            dict set channels $id partners {in {} out {}}
+            dict unset channels $id
+        }
+    }
+    foreach key [dict get $route facings] {
+        set bound_users($key) [lsearch -all -inline -not -exact $bound_users($key) $index]
+        if {![llength $bound_users($key)]} {
+            unset bound($key) bound_users($key)
         }
     }
     foreach segment [dict get $route segments] {
@@ -517,55 +725,87 @@ proc pinplan::pass::uncommit {index} {
     unset routes($index)
 }
 
+# Sides of the bits just below the given ports' bits, if all have one
+proc pinplan::pass::bus_sides {keys} {
+    variable side_of
+    set result {}
+    foreach key $keys {
+        lassign [pinplan::split_bit $key] base bit
+        if {$bit eq "" || $bit == 0 || ![info exists side_of($base\[[expr {$bit - 1}]\])]} {
+            return {}
+        }
+        lappend result $side_of($base\[[expr {$bit - 1}]\])
+    }
+    return $result
+}
+
 # A master port's side is one decision for all its copies.  The undecided
 # ports of a net take the sides, together, with the cheapest routes over
-# every net that uses them.
+# every net that uses them.  Each combination is tried by routing those nets
+# one after another, so that their channels must agree with each other as
+# well as with the nets already routed.
 proc pinplan::pass::decide_sides {index} {
     variable requests
     variable side_of
     variable port_requests
-    variable bad_sides
+    variable routes
     set request [lindex $requests $index]
     set open {}
     foreach key [request_ports $request] {
         if {![info exists side_of($key)]} { lappend open $key }
     }
     if {![llength $open]} return
-    set others {}
+    set others [list $index]
     foreach key $open {
         foreach other $port_requests($key) {
-            if {$other ni $others} { lappend others $other }
+            if {$other ni $others && ![info exists routes($other)]} { lappend others $other }
         }
     }
-    set choices {{}}
+
+    # A bit of a bus first tries the sides of the bit before it, and keeps
+    # them where all its nets route, which saves trying every combination
+    # for every bit
+    set choices {}
+    set previous [bus_sides $open]
+    if {$previous ne ""} {
+        lappend choices $previous
+    }
+    set all {{}}
     foreach key $open {
         set next {}
-        foreach choice $choices {
+        foreach choice $all {
             foreach side {N E S W} {
-                if {[info exists bad_sides($key)] && $side in $bad_sides($key)} continue
                 lappend next [concat $choice [list $side]]
             }
         }
-        set choices $next
+        set all $next
     }
+    lappend choices {*}$all
     set best {}
     set best_cost {}
     foreach choice $choices {
+        if {$previous ne "" && $best ne ""} break
         foreach key $open side $choice {
             set side_of($key) $side
         }
         set total 0.0
+        set tried {}
         foreach other $others {
             set other_request [lindex $requests $other]
-            set path [try_route $other_request [request_options $other_request]]
-            if {$path eq "" || [channel_conflict $other $path] ne ""} {
+            set path [try_route $other_request [request_options $other_request] $other]
+            if {$path eq ""} {
                 set total {}
                 break
             }
+            commit $other $path
+            lappend tried $other
             set total [expr {$total + [dict get $path cost]}]
         }
+        foreach other [lreverse $tried] {
+            uncommit $other
+        }
         foreach key $open {
-            unset side_of($key)
+            unset_side $key
         }
         if {$total ne "" && ($best_cost eq "" || $total < $best_cost - 1e-9)} {
             set best $choice
@@ -579,56 +819,3 @@ proc pinplan::pass::decide_sides {index} {
     }
 }
 
-proc pinplan::pass::partner_fits {channel end partner} {
-    if {$partner eq ""} { return 1 }
-    lassign $partner key port
-    set partners [dict get $channel partners $end]
-    return [expr {![dict exists $partners $key] || [dict get $partners $key] eq $port}]
-}
-
-# A driver or sink port that would face a channel end which another
-# channel already holds for it in some copy
-proc pinplan::pass::channel_conflict {index path} {
-    variable requests
-    variable channels
-    set request [lindex $requests $index]
-    set hops [dict get $path hops]
-    set buffered [expr {[dict get $request kind] ne "dont_touch"}]
-    set first [expr {[dict get $request from] eq "die" ? 0 : 1}]
-    set last [expr {[dict get $request to] eq "die" ? [llength $hops] - 1 : [llength $hops] - 2}]
-    for {set position $first} {$position <= $last} {incr position} {
-        lassign [lindex $hops $position] tile in_side out_side
-        set master [master_of $tile]
-        set ends {}
-        if {$position == 1} {
-            lassign [lindex $hops 0] driver - driver_side
-            lappend ends in [list "[master_of $driver] $driver_side" [dict get $request from_port]] \
-                "[master_of $driver]/[dict get $request from_port]"
-        }
-        if {$position == [llength $hops] - 2 && [dict get $request to] ne "die"} {
-            lassign [lindex $hops end] sink sink_side
-            lappend ends out [list "[master_of $sink] $sink_side" [dict get $request to_port]] \
-                "[master_of $sink]/[dict get $request to_port]"
-        }
-        set fits 0
-        set claimed {}
-        dict for {id channel} $channels {
-            if {[dict get $channel master] ne $master || [dict get $channel in] ne $in_side
-                || [dict get $channel out] ne $out_side} continue
-            set usable [expr {[dict get $channel buffered] == $buffered && ![dict exists $channel users $tile]}]
-            set match 1
-            foreach {end partner key} $ends {
-                if {![partner_fits $channel $end $partner]} {
-                    set match 0
-                } elseif {[dict exists $channel partners $end [lindex $partner 0]]} {
-                    lappend claimed $key
-                }
-            }
-            if {$usable && $match} { set fits 1 }
-        }
-        if {!$fits && [llength $claimed]} {
-            return [lindex $claimed 0]
-        }
-    }
-    return {}
-}

@@ -91,11 +91,20 @@ proc pinplan::pass::build_crossings {} {
     }
 }
 
+# A chip port has no place of its own until the plan puts it on its
+# partition pin, so it sits straight out from the other end of the net and
+# pulls the crossings nowhere.
 proc pinplan::pass::endpoint_point {request end segment} {
     variable points
     set instance [dict get $request $end]
     if {$instance eq "die"} {
-        return [pinplan::route::midpoint $segment]
+        lassign [endpoint_point $request [expr {$end eq "from" ? "to" : "from"}] {}] x y
+        set low [dict get $segment from]
+        set high [dict get $segment to]
+        if {[dict get $segment axis] eq "x"} {
+            return [list [expr {max($low, min($high, $x))}] [dict get $segment at]]
+        }
+        return [list [dict get $segment at] [expr {max($low, min($high, $y))}]]
     }
     set key "$instance/[dict get $request ${end}_port]"
     if {[info exists points($key)]} {
@@ -664,6 +673,13 @@ proc pinplan::pass::place_bucket {bucket_groups tier} {
     }
     if {[llength $remaining]} {
         set names [lmap group $remaining {dict get $group anchor}]
+        foreach group $remaining {
+            set idle [idle_input $group]
+            if {$idle ne ""} {
+                lassign $idle instance port
+                pinplan::refuse "no legal site: channel input $port of $master carries no net in $instance, and no site lets it face an output or the die boundary there"
+            }
+        }
         pinplan::refuse "no legal site: side $side of $master is full for [join [lrange $names 0 9] {, }][expr {[llength $names] > 10 ? " and [expr {[llength $names] - 10}] more" : ""}]"
     }
 }
@@ -675,6 +691,11 @@ proc pinplan::pass::valid_slot {name site} {
 }
 
 proc pinplan::pass::needs_driver {group} {
+    return [expr {[idle_input $group] ne ""}]
+}
+
+# A copy and channel input of the group that carries no net, if any
+proc pinplan::pass::idle_input {group} {
     variable master_ports
     variable signal
     foreach key [dict get $group members] {
@@ -682,10 +703,12 @@ proc pinplan::pass::needs_driver {group} {
         set port [dict get $entry port]
         if {![string match @*_in $port]} continue
         foreach instance [copies [dict get $entry master]] {
-            if {![info exists signal($instance/$port)]} { return 1 }
+            if {![info exists signal($instance/$port)]} {
+                return [list $instance [final_port $port]]
+            }
         }
     }
-    return 0
+    return {}
 }
 
 # Sites of the previous plan for ports whose nets did not change

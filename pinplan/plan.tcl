@@ -143,22 +143,43 @@ proc pinplan::pass::make_plan {} {
         }
     }
 
-    # Channel budgets: a share of half the fastest clock period by length
+    # Channel budgets
+    # A net timed by the prototype may take its wire delay there plus any
+    # positive slack, and each channel gets the share of that by length
+    # through its tile.  An untimed net falls back to a share of half the
+    # fastest clock period.  No channel gets less than its own buffers'
+    # least delay, which the prototype did not see.
+    set rules [dict get $design rules]
+    set least [pinplan::design::least_delay $rules [dict get $design buffer cell]]
+    variable budget_floor [expr {$least eq "" ? "" : [dict get $rules buffer_count] * $least}]
+    set floor [expr {$least eq "" ? 0.0 : $budget_floor}]
     set periods [lmap clock [dict get $design top_clocks] {lindex $clock 1}]
     set periods [lsearch -all -inline -not -exact $periods {}]
     set period [expr {[llength $periods] ? [tcl::mathfunc::min {*}$periods] : 1.0}]
     variable budget_period $period
+    variable budget_sources
+    array unset budget_sources
     set budget {}
     foreach index [lsort -integer [array names routes]] {
         set route $routes($index)
-        set shares [tile_shares $index]
-        foreach {tile share} $shares {
+        set request [lindex $requests $index]
+        set slack [dict get $request slack]
+        set delay [wire_delay $request]
+        foreach {tile share} [tile_shares $index] {
             if {![dict exists $route channels $tile]} continue
             set id [dict get $route channels $tile]
             if {![dict get $channels $id buffered]} continue
-            set value [expr {0.5 * $period * max(0.1, $share)}]
+            set share [expr {max(0.1, $share)}]
+            if {$slack ne "" && $delay ne ""} {
+                set value [expr {max($floor, $share * ($delay + max(0.0, $slack)))}]
+                set source path
+            } else {
+                set value [expr {max($floor, 0.5 * $period * $share)}]
+                set source period
+            }
             if {![dict exists $budget $id] || $value < [dict get $budget $id]} {
                 dict set budget $id $value
+                set budget_sources($id) $source
             }
         }
     }
@@ -179,6 +200,18 @@ proc pinplan::pass::make_plan {} {
         dict lappend plan reharden [list $master $reason]
     }
     return $plan
+}
+
+# Delay of a net from its driver pin to its sink pin in the prototype
+proc pinplan::pass::wire_delay {request} {
+    variable wire_delay_of
+    foreach end {from to} {
+        set key "[dict get $request $end]/[dict get $request ${end}_port]"
+        if {[info exists wire_delay_of($key)]} {
+            return $wire_delay_of($key)
+        }
+    }
+    return {}
 }
 
 # Share of a route's length spent in each tile

@@ -4,72 +4,34 @@ proc pinplan::prototype::run {folder} {
     upvar #0 pinplan::pass::design design
     set scratch "$folder.lib"
     file mkdir $scratch
-    set code [catch {pinplan::prototype::place_and_time $design $folder $scratch} message options]
+    set code [catch {pinplan::prototype::place_and_time $design $scratch} message options]
     file delete -force $scratch
     if {$code} {
+        if {[lindex [dict get $options -errorcode] 0] eq "PINPLAN"} {
+            return -options $options $message
+        }
         pinplan::refuse "prototype: $message"
     }
 }
 
-proc pinplan::prototype::place_and_time {design folder scratch} {
+proc pinplan::prototype::place_and_time {design scratch} {
     upvar #0 pinplan::pass::points points
     upvar #0 pinplan::pass::slack_of slack_of
+    upvar #0 pinplan::pass::wire_delay_of wire_delay_of
+    upvar #0 pinplan::pass::times times
     set rules [dict get $design rules]
     set units [dict get $design tech units]
     set masters [dict get $design masters]
     set instances [dict get $design instances]
+    set start [clock milliseconds]
 
-    # Each master is placed once in its own floorplan, as its hardening
-    # will place it.  The global placer keeps no fence, so a flat
-    # placement would spill the copies into each other.  One openroad
-    # process per master, since a process holds a single design.
-    set placement {}
-    set libraries [library_paths $rules $scratch]
-    set jobs {}
-    dict for {name master} $masters {
-        set rows [dict get $master def rows]
-        if {![llength $rows]} {
-            pinplan::refuse "prototype: the floorplan DEF of $name has no ROW statements"
-        }
-        set blocks {}
-        foreach entry [dict get $master blocks] {
-            lassign $entry component model box
-            lappend blocks [list $component [lindex $box 0] [lindex $box 1] \
-                [pinplan::geom::orient [dict get $master def components $component orient]]]
-        }
-        set script [file join $scratch $name.place.tcl]
-        set result [file join $scratch $name.cells]
-        pinplan::write_text $script [string map [list \
-            @LIBRARIES@ [list $libraries] @VERILOG@ [list [dict get $master verilog_path]] \
-            @NAME@ [list $name] @SITE@ [list [lindex $rows 0 1]] \
-            @AREA@ [list [lmap value [list 0 0 [dict get $master width] [dict get $master height]] {expr {double($value) / $units}}]] \
-            @BLOCKS@ [list $blocks] @DENSITY@ [dict get $rules density] @RESULT@ [list $result]] \
-            [master_script]]
-        set log [file join $scratch $name.log]
-        lappend jobs $name [open "|openroad -exit -no_init -no_splash -threads 2 [list $script] 2>@1" r] $result $log
-    }
-    foreach {name channel result log} $jobs {
-        pinplan::write_text $log [read $channel]
-        if {[catch {close $channel} message] || ![file readable $result]} {
-            set tail [lrange [split [pinplan::read_text $log] "\n"] end-5 end]
-            error "prototype placement of $name failed: [join $tail { | }]"
-        }
-        set cells {}
-        foreach line [split [pinplan::read_text $result] "\n"] {
-            if {$line eq ""} continue
-            lassign $line cell x y orient status
-            dict set cells $cell [list $x $y $orient $status]
-        }
-        dict set placement $name $cells
-    }
-
-    # The flat chip, every copy's cells put where its master placed them
-    load_libraries $libraries
+    # Flat chip
+    load_libraries [library_paths $rules $scratch]
     dict for {name master} $masters {
         read_verilog [dict get $master verilog_path]
     }
-    # The top is read as the planner wrote it back, since the timer's
-    # reader takes no parameter overrides
+    # The timer's reader takes no parameter overrides, so the top is read
+    # as the planner writes it back.
     set connections {}
     dict for {instance ports} [dict get $design connected] {
         dict for {port net} $ports {
@@ -82,34 +44,89 @@ proc pinplan::prototype::place_and_time {design folder scratch} {
     read_verilog $top
     link_design [dict get $design top_module name]
     set block [ord::get_db_block]
-    floorplan [dict get $masters [lindex [dict keys $masters] 0]] [dict get $design die] $units
+    set rows [dict get $masters [lindex [dict keys $masters] 0] def rows]
+    if {![llength $rows]} {
+        pinplan::refuse "prototype: the floorplan DEF of [lindex [dict keys $masters] 0] has no ROW statements"
+    }
+    set die [lmap value [dict get $design die] {expr {double($value) / $units}}]
+    initialize_floorplan -die_area $die -core_area $die -site [lindex $rows 0 1]
+
+    # Fences and blocks
+    # Each copy's cells are held to its own rows by an exclusive region, and
+    # its SRAMs are fixed where the master's floorplan puts them, mirrored
+    # with the copy.  Every cell belongs to some copy, since the top has no
+    # cells of its own, so no cell is left to squeeze between the fences.
+    set groups {}
+    set fixed_area {}
+    dict for {name instance} $instances {
+        set master [dict get $masters [dict get $instance master]]
+        lassign [pinplan::geom::transform_rect $instance $master [row_box $master]] x1 y1 x2 y2
+        set region [odb::dbRegion_create $block $name]
+        $region setRegionType EXCLUSIVE
+        odb::dbBox_create $region $x1 $y1 $x2 $y2
+        dict set groups $name [odb::dbGroup_create $region $name]
+        dict set fixed_area $name 0.0
+    }
+    set block_placement {}
+    dict for {name master} $masters {
+        foreach entry [dict get $master blocks] {
+            lassign $entry component model box
+            dict set block_placement $name $component [list $box \
+                [pinplan::geom::orient [dict get $master def components $component orient]]]
+        }
+    }
+    set movable_area {}
     foreach cell [$block getInsts] {
         set full [$cell getName]
         set slash [string first / $full]
         set owner [string range $full 0 [expr {$slash - 1}]]
-        if {![dict exists $instances $owner]} continue
+        if {![dict exists $instances $owner]} {
+            pinplan::refuse "prototype: cell $full belongs to no instance"
+        }
         set instance [dict get $instances $owner]
         set master_name [dict get $instance master]
-        set local [string range $full [expr {$slash + 1}] end]
-        if {![dict exists $placement $master_name $local]} continue
-        lassign [dict get $placement $master_name $local] x y orient status
-        set master [dict get $masters $master_name]
-        lassign [pinplan::geom::point [dict get $instance orient] [dict get $master width] [dict get $master height] $x $y] x y
+        set local [string map {\\ {}} [string range $full [expr {$slash + 1}] end]]
         set cell_master [$cell getMaster]
-        $cell setOrient [compose $orient [dict get $instance orient]]
-        $cell setLocation [expr {[dict get $instance x] + $x - [$cell_master getWidth] / 2}] \
-            [expr {[dict get $instance y] + $y - [$cell_master getHeight] / 2}]
-        $cell setPlacementStatus [expr {$status eq "FIRM" ? "FIRM" : "PLACED"}]
-    }
-    set platform_rc [file join [file dirname [file dirname [dict get $rules tech_lef]]] setRC.tcl]
-    if {[file readable $platform_rc]} {
-        source $platform_rc
+        set area [expr {double([$cell_master getWidth]) * [$cell_master getHeight]}]
+        if {[dict exists $block_placement $master_name $local]} {
+            lassign [dict get $block_placement $master_name $local] box orient
+            lassign [pinplan::geom::transform_rect $instance [dict get $masters $master_name] $box] x1 y1
+            $cell setOrient [compose $orient [dict get $instance orient]]
+            $cell setLocation $x1 $y1
+            $cell setPlacementStatus FIRM
+            dict set fixed_area $owner [expr {[dict get $fixed_area $owner] + $area}]
+            continue
+        }
+        if {[$cell_master isBlock]} {
+            pinplan::refuse "prototype: block $full is not placed in the floorplan DEF of $master_name"
+        }
+        [dict get $groups $owner] addInst $cell
+        dict set movable_area $owner [expr {([dict exists $movable_area $owner] ? [dict get $movable_area $owner] : 0.0) + $area}]
     }
 
+    # The target density must stay above the fullest copy's utilization,
+    # or the placer gives up
+    set density [dict get $rules density]
+    dict for {name area} $movable_area {
+        set instance [dict get $instances $name]
+        set master [dict get $masters [dict get $instance master]]
+        lassign [row_box $master] x1 y1 x2 y2
+        set free [expr {double($x2 - $x1) * ($y2 - $y1) - [dict get $fixed_area $name]}]
+        if {$free > 0} {
+            set density [expr {max($density, min(1.0, $area / $free + 0.05))}]
+        }
+    }
+    lappend times [list "  floorplan" [expr {([clock milliseconds] - $start) / 1000.0}]]
+
+    set start [clock milliseconds]
+    global_placement -skip_io -density $density
+    lappend times [list "  placement" [expr {([clock milliseconds] - $start) / 1000.0}]]
+
     # Driver and sink positions of every instance port
+    set start [clock milliseconds]
     dict for {name ports} [dict get $design connected] {
         dict for {port net_name} $ports {
-            set net [$block findNet $net_name]
+            set net [find_net $block $net_name]
             if {$net eq "NULL"} continue
             set xs {}
             set ys {}
@@ -120,10 +137,9 @@ proc pinplan::prototype::place_and_time {design folder scratch} {
                 set io [$iterm getIoType]
                 if {$direction eq "output" && $io ne "OUTPUT"} continue
                 if {$direction eq "input" && $io ne "INPUT"} continue
-                lassign [$inst getLocation] x y
-                set master_cell [$inst getMaster]
-                lappend xs [expr {$x + [$master_cell getWidth] / 2}]
-                lappend ys [expr {$y + [$master_cell getHeight] / 2}]
+                set box [$inst getBBox]
+                lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+                lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
             }
             if {[llength $xs]} {
                 set points($name/$port) [list [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
@@ -134,26 +150,109 @@ proc pinplan::prototype::place_and_time {design folder scratch} {
 
     # Timing of the flat chip on placement parasitics
     read_sdc [dict get $rules top -sdc]
+    set platform_rc [file join [file dirname [file dirname [dict get $rules tech_lef]]] setRC.tcl]
+    if {[file readable $platform_rc]} {
+        source $platform_rc
+    }
     estimate_parasitics -placement
 
-    # Slacks in nanoseconds, whatever time unit the libraries use
+    # Slack of each top net at its sinks, and its delay from the driver pin
+    # to the latest sink pin, in ns.  The flat net also reaches the cells
+    # inside the driving copy, which are left out.
     set scale [expr {[sta::unit_scale time] / 1e-9}]
-    dict for {name ports} [dict get $design connected] {
-        dict for {port net_name} $ports {
-            set net [$block findNet $net_name]
-            if {$net eq "NULL"} continue
-            set worst {}
-            foreach iterm [$net getITerms] {
-                set slack [get_property [get_pins [$iterm getName]] slack_max]
-                if {[string is double -strict $slack] && abs($slack) < 1e20} {
-                    if {$worst eq "" || $slack < $worst} { set worst $slack }
-                }
+    dict for {net_name entry} [dict get $design nets] {
+        set net [find_net $block $net_name]
+        if {$net eq "NULL"} continue
+        set driver [lindex [dict get $entry driver] 0]
+        set sink_instances [lsort -unique [lmap sink [dict get $entry sinks] {lindex $sink 0}]]
+        set driver_pins {}
+        set sink_pins {}
+        foreach iterm [$net getITerms] {
+            set name [$iterm getName]
+            set owner [string range $name 0 [expr {[string first / $name] - 1}]]
+            if {[$iterm getIoType] eq "OUTPUT" && $owner eq $driver} {
+                lappend driver_pins [get_pins $name]
+            } elseif {[$iterm getIoType] eq "INPUT" && $owner in $sink_instances} {
+                lappend sink_pins [get_pins $name]
             }
+        }
+        foreach bterm [$net getBTerms] {
+            set pin [sta::find_pin [$bterm getName]]
+            if {[$bterm getIoType] eq "INPUT"} {
+                lappend driver_pins $pin
+            } else {
+                lappend sink_pins $pin
+            }
+        }
+        set worst {}
+        set latest {}
+        foreach pin $sink_pins {
+            set slack [get_property $pin slack_max]
+            if {[string is double -strict $slack] && abs($slack) < 1e20} {
+                if {$worst eq "" || $slack < $worst} { set worst $slack }
+            }
+            set arrival [get_property $pin arrival_max_rise]
+            if {[string is double -strict $arrival] && abs($arrival) < 1e20} {
+                if {$latest eq "" || $arrival > $latest} { set latest $arrival }
+            }
+        }
+        set launch {}
+        foreach pin $driver_pins {
+            set arrival [get_property $pin arrival_max_rise]
+            if {[string is double -strict $arrival] && abs($arrival) < 1e20} {
+                set launch $arrival
+            }
+        }
+        foreach endpoint [concat [list [dict get $entry driver]] [dict get $entry sinks]] {
+            lassign $endpoint instance port
+            if {$instance eq "die"} continue
             if {$worst ne ""} {
-                set slack_of($name/$port) [expr {$worst * $scale}]
+                set slack_of($instance/$port) [expr {$worst * $scale}]
+            }
+            if {$launch ne "" && $latest ne ""} {
+                set wire_delay_of($instance/$port) [expr {max(0.0, $latest - $launch) * $scale}]
             }
         }
     }
+    lappend times [list "  timing" [expr {([clock milliseconds] - $start) / 1000.0}]]
+}
+
+# A top net by its bit name.  The top is written one bit a net, so a bit of
+# a bus that is no chip port is one escaped name.
+proc pinplan::prototype::find_net {block name} {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+        set net [$block findNet [string map {[ \\[ ] \\]} $name]]
+    }
+    return $net
+}
+
+# Bounding box of a master's rows, where its cells may go
+proc pinplan::prototype::row_box {master} {
+    set x1 {}
+    foreach row [dict get $master def rows] {
+        lassign $row - site x y orient - columns - rows_count - step_x step_y
+        set row_x2 [expr {$x + $columns * $step_x}]
+        set row_y2 [expr {$y + [site_height $site]}]
+        if {$x1 eq ""} {
+            lassign [list $x $y $row_x2 $row_y2] x1 y1 x2 y2
+        }
+        set x1 [expr {min($x1, $x)}]
+        set y1 [expr {min($y1, $y)}]
+        set x2 [expr {max($x2, $row_x2)}]
+        set y2 [expr {max($y2, $row_y2)}]
+    }
+    return [list $x1 $y1 $x2 $y2]
+}
+
+proc pinplan::prototype::site_height {name} {
+    foreach library [[ord::get_db] getLibs] {
+        set site [$library findSite $name]
+        if {$site ne "NULL"} {
+            return [$site getHeight]
+        }
+    }
+    pinplan::refuse "prototype: site $name of the floorplan rows is in none of the LEFs"
 }
 
 # Orientation of a block placed with one orientation inside a copy placed
@@ -191,50 +290,4 @@ proc pinplan::prototype::load_libraries {paths} {
             read_liberty $path
         }
     }
-}
-
-proc pinplan::prototype::floorplan {master die units} {
-    set rows [dict get $master def rows]
-    if {![llength $rows]} {
-        pinplan::refuse "prototype: the floorplan DEF of [dict get $master name] has no ROW statements"
-    }
-    set site [lindex $rows 0 1]
-    set area [lmap value $die {expr {double($value) / $units}}]
-    initialize_floorplan -die_area $area -core_area $area -site $site
-}
-
-proc pinplan::prototype::master_script {} {
-    return {
-foreach path @LIBRARIES@ {
-    if {[file extension $path] eq ".lef"} {
-        read_lef $path
-    } else {
-        read_liberty $path
-    }
-}
-read_verilog @VERILOG@
-link_design @NAME@
-initialize_floorplan -die_area @AREA@ -core_area @AREA@ -site @SITE@
-set block [ord::get_db_block]
-foreach entry @BLOCKS@ {
-    lassign $entry name x y orient
-    set cell [$block findInst $name]
-    if {$cell eq "NULL"} {
-        puts stderr "block $name of the floorplan is not in the netlist"
-        exit 1
-    }
-    $cell setOrient $orient
-    $cell setLocation $x $y
-    $cell setPlacementStatus FIRM
-}
-global_placement -skip_io -density @DENSITY@
-set result [open @RESULT@.tmp w]
-foreach cell [$block getInsts] {
-    set box [$cell getBBox]
-    puts $result [list [$cell getName] [expr {([$box xMin] + [$box xMax]) / 2}] \
-        [expr {([$box yMin] + [$box yMax]) / 2}] [$cell getOrient] [$cell getPlacementStatus]]
-}
-close $result
-file rename @RESULT@.tmp @RESULT@
-}
 }

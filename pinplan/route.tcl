@@ -39,7 +39,7 @@ proc pinplan::route::better {cost tiles best_cost best_tiles} {
 
 proc pinplan::route::path {masters instances segments from to args} {
     set options [dict create -from_point {} -to_point {} -from_side {} -to_side {} \
-        -channels {} -channel_cost 200000 -site_cost 20000 -load {}]
+        -channels {} -channel_cost 200000 -site_cost 20000 -load {} -accept {}]
     foreach {key value} $args {
         if {![dict exists $options $key]} {
             error "pinplan::route::path: unknown option $key"
@@ -126,11 +126,13 @@ proc pinplan::route::site_term {index} {
 
 proc pinplan::route::finish {cost crossed hops tiles} {
     variable state
-    if {[better $cost $tiles [dict get $state best_cost] [dict get $state best_tiles]]} {
-        dict set state best_cost $cost
-        dict set state best_tiles $tiles
-        dict set state best [dict create hops $hops segments $crossed cost $cost]
-    }
+    if {![better $cost $tiles [dict get $state best_cost] [dict get $state best_tiles]]} return
+    set candidate [dict create hops $hops segments $crossed cost $cost]
+    set accept [dict get $state -accept]
+    if {$accept ne "" && ![{*}$accept $candidate]} return
+    dict set state best_cost $cost
+    dict set state best_tiles $tiles
+    dict set state best $candidate
 }
 
 # Depth-first search over simple paths, bounded by the best cost found

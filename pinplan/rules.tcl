@@ -5,7 +5,7 @@ namespace eval pinplan::rules {
 proc pinplan::rules::defaults {} {
     return [dict create \
         tech_lef {} lefs {} liberty {} masters {} top {} pin_layers {} \
-        corner_keepout 0 sram_keepout 0 edge_blockages {} dont_touch {} \
+        corner_keepout 0 sram_keepout 0 strap_reach 5.0 edge_blockages {} dont_touch {} \
         fixed_pins {} buffer_cell {} buffer_count 2 reset_ports {*rst*} \
         tiers {0.0 0.1} slack_weight 10 window {-tile 30 -size 3 -stride 2} \
         reason_tracks 4 channel_cost 200 site_cost 20 density 0.65 \
@@ -23,7 +23,7 @@ proc pinplan::rules::read {path} {
 
     set interp [interp create]
     foreach command {tech_lef lef liberty master top pin_layer corner_keepout sram_keepout
-                     edge_blockage dont_touch fixed_pin buffer_cell reset_ports tiers
+                     strap_reach edge_blockage dont_touch fixed_pin buffer_cell reset_ports tiers
                      slack_weight window reason_tracks route prototype} {
         interp alias $interp $command {} pinplan::rules::dispatch $interp $command
     }
@@ -172,6 +172,11 @@ proc pinplan::rules::cmd_corner_keepout {value} {
 proc pinplan::rules::cmd_sram_keepout {value} {
     variable rules
     dict set rules sram_keepout [number sram_keepout $value]
+}
+
+proc pinplan::rules::cmd_strap_reach {value} {
+    variable rules
+    dict set rules strap_reach [number strap_reach $value]
 }
 
 proc pinplan::rules::cmd_edge_blockage {master side from to args} {

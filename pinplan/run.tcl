@@ -71,11 +71,12 @@ proc pinplan::pass::collect_fixed {} {
 }
 
 proc pinplan::pass::default_points {} {
-    variable design
     variable points
     variable slack_of
+    variable wire_delay_of
     array unset points
     array unset slack_of
+    array unset wire_delay_of
 }
 
 proc pinplan::pass::run {rules_path previous folder} {
@@ -104,6 +105,7 @@ proc pinplan::pass::run {rules_path previous folder} {
     stage route {
         build_requests
         route_all
+        name_channels
     }
     stage ideals {
         build_crossings
@@ -120,7 +122,6 @@ proc pinplan::pass::run {rules_path previous folder} {
         assign_all
     }
     stage edit {
-        name_channels
         set plan [make_plan]
         pin_reasons
         net_rows
@@ -241,8 +242,20 @@ proc pinplan::pass::write_reports {plan folder} {
     }
     append report [format "chip: %.3f um2 of buffers against %.3f um2 of cells (%.2f%%)\n" $buffer_total $chip_area \
         [expr {$chip_area > 0 ? 100.0 * $buffer_total / $chip_area : 0.0}]]
-    append report "Cell areas are those of the input netlists. Channel budgets are shares of half of the\n"
-    append report "fastest top clock period ($budget_period ns), by length through each tile.\n"
+    variable budget_sources
+    set counts {path 0 period 0}
+    foreach {id source} [array get budget_sources] {
+        dict incr counts $source
+    }
+    append report "Cell areas are those of the input netlists.\n"
+    append report "[dict get $counts path] channel budgets come from the prototype's wire delay and slack,\n"
+    append report "[dict get $counts period] from half of the fastest top clock period ([format %.3f $budget_period] ns), each by length share.\n"
+    variable budget_floor
+    if {$budget_floor eq ""} {
+        append report "The buffer cell has no delay table in the Liberty files, so budgets have no floor.\n"
+    } else {
+        append report "No budget is below [format %.3f $budget_floor] ns, the least delay of the buffers of a channel.\n"
+    }
 
     append report "\nChannel use per instance\n\n"
     variable channels

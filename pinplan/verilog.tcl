@@ -98,7 +98,7 @@ proc pinplan::verilog::parse_module {tokens index_name path} {
         switch -exact -- $token {
             endmodule {
                 incr index
-                return $module
+                return [bused_ports $module]
             }
             input - output - inout - wire - reg - tri {
                 incr index
@@ -184,6 +184,28 @@ proc pinplan::verilog::parse_module {tokens index_name path} {
         }
     }
     pinplan::refuse "$path: module $name has no endmodule"
+}
+
+# A synthesized netlist may declare each bit of a bus port as its own
+# escaped name, such as "\addr[3] ".  The bus is declared as well, so that a
+# connection to the whole port finds its bits.
+proc pinplan::verilog::bused_ports {module} {
+    set decls [dict get $module decls]
+    set buses {}
+    foreach port [dict get $module ports] {
+        if {![dict exists $decls $port] || ![regexp {^(.*)\[(\d+)\]$} $port -> base bit]
+            || [dict exists $decls $base]} continue
+        dict lappend buses $base $bit
+        dict set directions $base [lindex [dict get $decls $port] 0]
+    }
+    dict for {base indices} $buses {
+        set low [tcl::mathfunc::min {*}$indices]
+        set high [tcl::mathfunc::max {*}$indices]
+        if {[llength [lsort -unique $indices]] != $high - $low + 1} continue
+        dict set decls $base [list [dict get $directions $base] [list $high $low]]
+    }
+    dict set module decls $decls
+    return $module
 }
 
 # Bits of a declared name, most significant first

@@ -1,0 +1,23 @@
+module chip(core_clk, uncore_clk, core_rst_n, uncore_rst_n, cfg_in, cfg_out, mem_req, mem_resp, west_out, west_in, east_out, east_in, c1_req, c1_resp);
+  input core_clk;
+  input uncore_clk;
+  input core_rst_n;
+  input uncore_rst_n;
+  input cfg_in;
+  output cfg_out;
+  output mem_req;
+  input mem_resp;
+  output [1:0] west_out;
+  input [1:0] west_in;
+  output [1:0] east_out;
+  input [1:0] east_in;
+  output [3:0] c1_req;
+  input [3:0] c1_resp;
+  wire [3:0] c0_req;
+  wire [3:0] c0_resp;
+  wire cfg_c0_s0;
+  wire cfg_s0_c1;
+  core c0 (.core_clk(core_clk), .uncore_clk(uncore_clk), .core_rst_n(core_rst_n), .cfg_in(cfg_in), .cfg_out(cfg_c0_s0), .home_req(c0_req), .home_resp(c0_resp));
+  l2slice s0 (.uncore_clk(uncore_clk), .uncore_rst_n(uncore_rst_n), .cfg_in(cfg_c0_s0), .cfg_out(cfg_s0_c1), .mem_req(mem_req), .mem_resp(mem_resp), .home_req(c0_req), .home_resp(c0_resp), .east_out(east_out), .east_in(east_in), .west_out(west_out), .west_in(west_in));
+  core c1 (.core_clk(core_clk), .uncore_clk(uncore_clk), .core_rst_n(core_rst_n), .cfg_in(cfg_s0_c1), .cfg_out(cfg_out), .home_req(c1_req), .home_resp(c1_resp));
+endmodule
