@@ -38,8 +38,9 @@ c1, s1, c3.
      - The planner writes the rewired top netlist, the top floorplan with
        every chip port on its partition pin, and a top SDC fragment. The
        flattened edited chip is proved equal to the flattened original.
-     - reduced chip in CI (replay, ``pinplan check``, flattened proof) and
-       the open check of the planned top, not built yet
+     - reduced chip in CI (``tests/reduced/run.sh``: replay, ``pinplan
+       check``, the flattened proof); the open check of the planned top at
+       full size is not run yet
    * - 2
      - The prototype route from s0 to s3 bends through c1, while channel
        consistency sends the link through c2. Ideals were taken on the
@@ -48,8 +49,7 @@ c1, s1, c3.
      - serious
      - Paths and channels are chosen first. The ideals are then computed on
        the chosen segments and clipped to their legal span.
-     - planner unit test with a diagonal chain link whose prototype route
-       bends the other way, not built yet
+     - planner tests ``ideal.tcl`` and ``plan_square.tcl``
    * - 3
      - Every partition-crossing path ran on ``uncore_clk`` with two core
        periods. With the core period T near the core's limit, a home or
@@ -61,7 +61,8 @@ c1, s1, c3.
        a synchronous two-to-one pair timed at one core period. The interface
        shares are set so that the baseline lands in the required band with
        no added logic.
-     - partition-crossing WNS of the baseline run, not built yet
+     - partition-crossing WNS of the baseline run on arrangement A (see
+       runs/)
    * - 4
      - Area and equivalence were judged on the planner's Verilog. The stock
        placement removes its buffers and buffers the ports, so a channel's
@@ -71,7 +72,7 @@ c1, s1, c3.
      - The area bar counts the cells on the channel paths of each final
        netlist. Each final master netlist is proved against the original
        with its channels added as wires.
-     - acceptance runs on arrangement A, not built yet
+     - acceptance runs on arrangement A, not run yet
    * - 5
      - Arrangement B could not be built. Slices enclosed by cores get no
        clock, reset or memory port from the die edge, and an R0 core above
@@ -81,8 +82,8 @@ c1, s1, c3.
        south row, its orientations avoid self-facing sides, and clock and
        reset channels are budgeted as latency. B is drawn and reviewed in
        release two.
-     - planner unit test of the ``self-facing`` refusal, not built yet, and
-       the review of B in release two
+     - planner tests ``refusals.tcl`` and ``site_classes.tcl``, and the
+       review of B in release two, not done yet
    * - 6
      - An uncore reset alone cleared the miss port while the core waited for
        its refill forever. A core reset alone left a refill for address A in
@@ -94,7 +95,7 @@ c1, s1, c3.
        responses to requests issued before it (see row 14, which replaced
        the epoch bit).
      - chip testbench tests ``core_reset_mid``, ``uncore_reset_mid`` and
-       ``first_cycle_after_reset``, not built yet
+       ``first_cycle_after_reset``
    * - 7
      - Tiles of 30 sites and windows of three tiles give 90 sites on M5 and
        M7. Forty tier 1 request bits and a 64-bit tier 2 refill, all with
@@ -104,8 +105,7 @@ c1, s1, c3.
      - A window grows into its neighbors until its free sites at least
        equal its ports. A pin pushed away gets the reason "taken by a pin of
        higher priority".
-     - planner unit test of ``pinplan::assign::match`` with an over-full
-       window, not built yet
+     - planner tests ``match.tcl`` and ``plan_crowd.tcl``
    * - 8
      - A dont_touch net from s2 to s0 crosses c0, and a buffered channel put
        cells on it in all four core copies. The wire-level proof cannot see
@@ -114,7 +114,8 @@ c1, s1, c3.
      - A dont_touch net gets a bare-wire channel, kept by
        ``set_dont_touch`` in the master's budget SDC, and ``pinplan check``
        reports any cell on it.
-     - planner unit test, not built yet
+     - planner test ``plan_row.tcl``, whose check also fails on a cell
+       placed on the dont_touch channel
    * - 9
      - The start, baseline and planned flows on B, and again after the drop,
        come to 7.5 to 9.5 hours at about 40 minutes a hardening, which is
@@ -123,14 +124,15 @@ c1, s1, c3.
      - Every flow is a chain of make targets, one a stage, that resumes in a
        later session. A master whose inputs are unchanged keeps its
        hardening, and stage times are recorded.
-     - stage times of the full-size runs in runs/, not built yet
+     - stage times of the full-size runs in runs/
    * - 10
      - c0 fixes ``core_clk`` at 12 um along its master's N side and c1 at
        30 um, but one port has one site.
      - minor
      - The first step maps every fixed pin through its orientation and stops
        with a clear error where copies disagree or the site is illegal.
-     - bad-input test of the planner, not built yet
+     - planner test ``refusals.tcl`` (copies that name different sites,
+       and a fixed pin on an illegal site)
    * - 11
      - After a drop, a tight new slice port group whose window is full of
        unchanged pins with slack lands far away, and a renamed port moves
@@ -148,7 +150,8 @@ c1, s1, c3.
      - The footprint is sized for the core at about 65% utilization, and the
        slice's SRAM views are chosen so that it lands between 60% and 70%,
        or its figure is stated.
-     - utilization in the start run, not built yet
+     - utilization in the start run on arrangement A (see runs/); the
+       slice lands at 41%, below the range, and is listed in the README
    * - 13
      - c0 is sending a write to s2 when a core reset alone asserts just
        before an uncore edge. The asynchronous clear reaches the valid and
@@ -163,8 +166,8 @@ c1, s1, c3.
        only at its clock edge and is timed as ordinary data (specification,
        chapter Resets).
      - signoff's crossings check of each master, in which a raw reset may
-       reach only synchronizers, and the tests ``core_reset_mid`` and
-       ``uncore_reset_mid``, not built yet
+       reach only synchronizers (not run yet), and the tests
+       ``core_reset_mid`` and ``uncore_reset_mid``
    * - 14
      - c0 issues miss A and memory is slow. Two core resets follow before A
        returns, so a one-bit epoch is back at its old value, and A's
@@ -176,7 +179,7 @@ c1, s1, c3.
        count is zero, the slice drops that port's responses and holds
        ``home_req_ready`` low.
      - chip testbench tests ``core_reset_twice`` and ``core_reset_mid``,
-       not built yet
+       and the slice testbench's two resets in a row
    * - 15
      - Routing s2 to s0 through c0 puts the slice's east chain output on its
        S side. If s3 to s1 is cheaper through c3 than through c1 by more than
@@ -188,8 +191,8 @@ c1, s1, c3.
        copies. A net is routed only over paths that agree with the sides
        already given, and when none remains, the nets that fixed the
        conflicting sides are ripped up and routed again after it.
-     - planner unit test with a cheaper path that disagrees with an earlier
-       side, not built yet
+     - planner test ``plan_square.tcl`` (each slice port has one side in
+       both copies)
    * - 16
      - Each core has one miss port and each slice one home port. Arrangement
        A pairs four cores with four slices, but B has six cores and two
@@ -199,7 +202,7 @@ c1, s1, c3.
      - The slice parameter ``NHOME`` sets the number of home ports (one in A,
        three in B). Home ports are served round-robin, and each response
        returns on the port that issued the request.
-     - slice testbench with ``NHOME`` of 3, not built yet
+     - slice unit and chain testbenches with ``NHOME`` of 3
    * - 17
      - An uncore reset alone in mid-traffic clears the configuration. The
        slices come out of reset and accept misses while all of them hold the
@@ -212,4 +215,4 @@ c1, s1, c3.
        ``home_req_ready`` and ``home_slice_alive`` low, and a core starts no
        fetch and no miss.
      - chip testbench tests ``uncore_reset_mid``,
-       ``first_cycle_after_reset`` and ``smoke``, not built yet
+       ``first_cycle_after_reset`` and ``smoke``

@@ -1,0 +1,57 @@
+#!/usr/bin/env bash
+# The planned chip: the planner on the start floorplans and netlists, then
+# the same hardening, assembly and flat timing as the baseline:
+# planned.sh ARRANGEMENT
+set -euo pipefail
+
+main() {
+root=$(cd "$(dirname "$0")/.." && pwd)
+arrangement=$1
+out=$root/build/flow/$arrangement
+width=$(sed -n 's/^FOOTPRINT_W *= *//p' "$root/flow/footprint.mk")
+height=$(sed -n 's/^FOOTPRINT_H *= *//p' "$root/flow/footprint.mk")
+
+# Inputs: the start flow's synthesized netlists and floorplans
+inputs=$out/planner_inputs
+mkdir -p "$inputs/lib"
+for master in core l2slice; do
+  params=$(echo "source {$root/arrangements/$arrangement.tcl}; puts [dict get \$parameters $master]" | tclsh)
+  results=$root/build/flow/start/$master$(echo "$params" | tr -d ' ')/results/asap7/$master/start
+  for file in 1_2_yosys.v $master.floorplan.def $master.floorplan.lef; do
+    [ -f "$results/$file" ] || { echo "planned: no $file of $master, run make start" >&2; exit 1; }
+  done
+  ln -sf "$results/1_2_yosys.v" "$inputs/$master.v"
+  ln -sf "$results/$master.floorplan.def" "$results/$master.floorplan.lef" "$inputs/"
+done
+for file in "$FLOW_HOME"/platforms/asap7/lib/NLDM/asap7sc7p5t_*_{L,R,SL}VT_SS_nldm_*.lib*; do
+  case $file in *FAKE*) continue ;; esac
+  name=$(basename "$file" .gz)
+  [ -f "$inputs/lib/$name" ] || { case $file in *.gz) zcat "$file" ;; *) cat "$file" ;; esac > "$inputs/lib/$name"; }
+done
+mkdir -p "$out"
+if [ ! -f "$out/top/chip.v" ]; then
+  tclsh "$root/tools/arrange.tcl" "$root/arrangements/$arrangement.tcl" -width "$width" -height "$height" -out "$out/top"
+fi
+
+# Plan
+stamp=$( { cat "$out/top/chip.v" "$out/top/chip.def" "$inputs"/*.v "$inputs"/*.def "$root"/flow/rules.tcl "$root"/pinplan/*.tcl "$root"/constraints/*; } | sha256sum | cut -d' ' -f1)
+if [ "$(cat "$out/plan.sha" 2>/dev/null)" != "$stamp" ]; then
+  rm -rf "$out/plan"
+  start=$(date +%s)
+  PLAN_INPUTS=$inputs PLAN_TOP=$out/top "$root/bin/pinplan" plan "$root/flow/rules.tcl" "$out/plan" > "$out/plan.log" 2>&1 \
+    || { echo "planned: planner failed, see $out/plan.log" >&2; exit 1; }
+  echo "planned: plan in $(( $(date +%s) - start )) s"
+  PLAN_INPUTS=$inputs PLAN_TOP=$out/top "$root/bin/pinplan" check "$root/flow/rules.tcl" "$out/plan" > "$out/plan_check.log" 2>&1 \
+    || { echo "planned: plan check failed, see $out/plan_check.log" >&2; exit 1; }
+  CHECK_TOP=$out/top CHECK_PLAN=$out/plan \
+    openroad -exit -no_init -no_splash "$root/baseline/check.tcl" > "$out/plan_owner_check.log" 2>&1 \
+    || { echo "planned: independent plan check failed, see $out/plan_owner_check.log" >&2; exit 1; }
+  echo "$stamp" > "$out/plan.sha"
+fi
+
+[ "${PLAN_ONLY:-0}" = 1 ] && return 0
+"$root/flow/chip.sh" "$arrangement" planned "$out/plan"
+}
+
+main "$@"
+exit

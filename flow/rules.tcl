@@ -1,0 +1,35 @@
+# Planner rules of a full-size arrangement
+# flow/planned.sh exports PLAN_INPUTS, a folder with each master's
+# synthesized netlist, floorplan DEF and LEF and the slow libraries, and
+# PLAN_TOP, the folder of the arrangement's chip.v and chip.def.
+set inputs $env(PLAN_INPUTS)
+set root [file normalize [file join [file dirname [info script]] ..]]
+set platform $env(FLOW_HOME)/platforms/asap7
+set env(CONSTRAINTS_DIR) [file join $root constraints]
+set srams {256x32 64x25 128x64 64x21}
+
+tech_lef $platform/lef/asap7_tech_1x_201209.lef
+lef {*}[lmap vt {R L SL} {file join $platform lef asap7sc7p5t_28_${vt}_1x_220121a.lef}] \
+    {*}[lmap ram $srams {file join $platform lef fakeram7_$ram.lef}]
+liberty {*}[lsort [glob [file join $inputs lib *.lib]]] \
+    {*}[lmap ram $srams {file join $platform lib NLDM fakeram7_$ram.lib}]
+
+foreach master {core l2slice} {
+    master $master -lef [file join $inputs $master.floorplan.lef] -def [file join $inputs $master.floorplan.def] \
+        -verilog [file join $inputs $master.v] -sdc [file join $root constraints $master.sdc]
+}
+top chip -verilog [file join $env(PLAN_TOP) chip.v] -def [file join $env(PLAN_TOP) chip.def] \
+    -sdc [file join $root constraints top.sdc]
+
+# Pins
+pin_layer M4 -sides {E W} -width 0.024 -depth 0.096 -spacing 2
+pin_layer M6 -sides {E W} -width 0.032 -depth 0.128 -spacing 2
+pin_layer M5 -sides {N S} -width 0.024 -depth 0.096 -spacing 2
+pin_layer M7 -sides {N S} -width 0.032 -depth 0.128 -spacing 2
+corner_keepout 1.0
+sram_keepout 2.0
+strap_reach 5.0
+
+# Nets
+buffer_cell BUFx2_ASAP7_75t_R -count 2
+reset_ports *rst_n
