@@ -56,8 +56,8 @@ baseline's figures mean something.
 
 The baseline also sets the pressure on the chip. Its partition-crossing
 setup WNS at the slow corner must lie between 5% and 10% of the core period
-below zero. With the present core period of 700 ps (``core_period``) that is
-from -70 ps to -35 ps. A baseline outside this band is no reference. The
+below zero. With the present core period of 1100 ps (``core_period``) that is
+from -110 ps to -55 ps. A baseline outside this band is no reference. The
 interface shares and periods are then derived again, never padded with
 logic, and the start and baseline flows are run again. Once the baseline is
 in the band, the chip's sources, clocks, budgets and flow settings are

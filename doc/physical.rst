@@ -20,8 +20,15 @@ at 64 nm) and of rows (0.27 um), and 8.64 um is the least common multiple of
 48, 64 and 270 nm. Every tile origin in the top is then a whole number of
 pitches of each pin layer, and of sites and rows, from the die origin.
 
-The footprint is sized for the core at about 65% utilization, and the
-slice's SRAM views are chosen so that the slice lands between 60% and 70%.
+The footprint is sized for the core at about 65% utilization, counted as
+standard-cell and SRAM area over the footprint. The core's first
+placement (flow settings of the start run, 700 ps) had 3026 um2 of standard
+cells after floorplan repair and 822 um2 of SRAMs, so (3026 + 822) / 0.65 =
+5920 um2, and the nearest footprint on the grid is 76.032 um (44 x 1.728) by
+77.76 um (9 x 8.64), 5912 um2. The slice's SRAMs take 1691 um2 and its
+standard cells about 750 um2, so it lands at 41%. No offered fakeram7 view
+brings it into 60% to 70% without outgrowing the footprint (a 64x256 data
+bank is 1556 um2 alone), so the figure is stated and listed as open.
 
 .. list-table:: footprint
    :header-rows: 1
@@ -30,11 +37,11 @@ slice's SRAM views are chosen so that the slice lands between 60% and 70%.
      - value
      - derivation
    * - ``FOOTPRINT_W``
-     - 62.208 um
-     - 36 x 1.728 um
+     - 76.032 um
+     - 44 x 1.728 um
    * - ``FOOTPRINT_H``
-     - 69.12 um
-     - 8 x 8.64 um
+     - 77.76 um
+     - 9 x 8.64 um
    * - ``ROW_MARGIN_X``
      - 0.54 um
      - 10 sites
@@ -42,10 +49,10 @@ slice's SRAM views are chosen so that the slice lands between 60% and 70%.
      - 0.54 um
      - 2 rows
    * - core area
-     - 61.128 um by 68.04 um
-     - 1132 sites by 252 rows
+     - 74.952 um by 76.68 um
+     - 1388 sites by 284 rows
 
-The die area is 4299.8 um2 and the core area 4159.1 um2.
+The die area is 5912.3 um2 and the core area 5747.3 um2.
 
 Tracks under mirroring
 ----------------------
@@ -69,9 +76,9 @@ We therefore put every pin layer's tracks half a pitch off the origin (24 nm
 for M4 and M5, 32 nm for M6 and M7, in the ``MAKE_TRACKS`` hook). ``W - 2o``
 is then ``W - 48 nm`` or ``W - 64 nm``, and ``H - 2o`` likewise, which are
 multiples of the pitch for any footprint of the rule above. For example, on
-the 62.208 um width the M5 track at 24 nm maps under MY to 62.184 um, which
-is track 1295 (24 nm + 1295 x 48 nm). With the stock 12 nm offset it would
-map to 62.196 um, 24 nm off the grid.
+the 76.032 um width the M5 track at 24 nm maps under MY to 76.008 um, which
+is track 1583 (24 nm + 1583 x 48 nm). With the stock 12 nm offset it would
+map to 76.020 um, 24 nm off the grid.
 
 The top uses the same offsets, and every tile origin is a multiple of the
 footprint, so a pin on a master track is on the top's track in every copy.
@@ -98,22 +105,22 @@ corners, keep-outs and spacing are taken off.
      - M5
      - 48
      - 24
-     - 1296
+     - 1584
    * - N, S
      - M7
      - 64
      - 32
-     - 972
+     - 1188
    * - E, W
      - M4
      - 48
      - 24
-     - 1440
+     - 1620
    * - E, W
      - M6
      - 64
      - 32
-     - 1080
+     - 1215
 
 Power
 -----

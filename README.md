@@ -9,7 +9,9 @@ the affected masters are edited and marked for hardening again.
 The repository also holds the test chip that the planner is judged on: a
 RISC-V core master and an L2 slice master, written here as compact
 parameterized RTL, with their constraints, the flows that harden the masters
-and assemble the top, and the owner's script that makes the baseline.
+and assemble the top, and the owner's script that makes the baseline. The
+specification is `doc/spec.rst`, and the design review table is
+`doc/design_review.rst`.
 
 ## Layout
 
@@ -19,11 +21,12 @@ and assemble the top, and the owner's script that makes the baseline.
 | `rtl/` | the `core` and `l2slice` masters, shared modules and SRAM simulation models |
 | `arrangements/`, `tools/arrange.tcl` | tile arrangements and the top generator |
 | `constraints/` | master and top SDCs, clock periods and interface shares |
-| `flow/` | master hardening (ORFS), top assembly, flat timing |
-| `baseline/` | the owner's script that lines up stock pins and adds feedthroughs |
+| `flow/` | master hardening (ORFS), top assembly, flat timing, planner rules of a full-size chip |
+| `baseline/` | the owner's script that lines up stock pins and adds feedthroughs, and its independent plan checker |
 | `tb/` | testbenches of each master and of the whole chip |
 | `tests/` | planner tests, the reduced chip end to end, constraint checks, planted faults |
-| `doc/` | specification (`spec.rst`), design review, baseline and fault notes |
+| `signoff/`, `designs/` | signoff configurations of the masters |
+| `doc/` | specification, design review, baseline and fault notes |
 | `runs/` | records of the runs that decided something |
 
 ## Use
@@ -34,23 +37,64 @@ bin/pinplan check RULES OUTDIR       # legality of a written plan
 bin/pinplan replay RULES OUTDIR/changes.tcl NEWDIR
 ```
 
-The rules file is described in the specification's planner chapter.
+The rules file is described in the planner chapter of the specification;
+`flow/rules.tcl` is the one used on the full-size chip.
 
 ## Tests
 
-`make test` is the test command, and CI runs it through `.ci/run`. It lints
-the RTL, runs the master and chip testbenches on the reduced arrangement, the
-planner's unit and refusal tests, and the planner end to end on the reduced
-chip.
+`make test` is the test command, and CI runs it through `.ci/run`, followed by
+`make faults`, the planted-fault run. `make test` lints the RTL, checks the
+constraints against the specification, runs the master testbenches and the
+chip testbench on the reduced arrangement, the planner's unit and refusal
+tests, and the planner end to end on the reduced chip (plan, replay, both
+legality checks, equivalence proofs and the owner's script).
 
-The full-size flows are make targets outside CI: `make start`, `make
-baseline` and `make planned` for arrangement A.
+The full-size flows run outside CI, for arrangement A by default:
+
+```
+make start       # each master hardened alone with the stock pin placer
+make baseline    # owner's script on the start pins, masters hardened again, top, flat timing
+make planned     # the planner on the start floorplans, the same hardening, top and timing
+```
+
+Each stage is redone only when the content of its inputs changes, so a run
+resumes in a later session. `build/` is best a link to a cache folder.
 
 ## Status
 
-See "Known issues" below; every figure names the run and commit it comes
-from.
+The figures below name the run records in `runs/` and the commits they
+come from.
+
+| item | state | figure and source |
+|---|---|---|
+| planner unit and refusal tests | pass | 140 of 140 (`tests/planner/run.sh`, commit 795d661) |
+| reduced chip end to end | pass | plan, replay, checks, three proofs (`runs/2026-12-21-reduced.md`) |
+| full planning pass under fifteen minutes, arrangement A | met | 413 s (`runs/2026-12-21-plan-A.md`) |
+| start run, l2slice | done | setup +2 ps, hold +8 ps, 41% utilization (`runs/2026-12-21-start-A.md`) |
+| start run, core | in progress | see the known issues |
+| baseline on arrangement A | in progress | not frozen yet |
+| planned chip on arrangement A | in progress | no acceptance figure yet |
+| arrangement B and the netlist drop (release two) | not started | |
 
 ## Known issues
 
-- Nothing at full size has been judged yet.
+- No acceptance bar has been judged on the full-size chip yet: the baseline
+  and planned hardenings of arrangement A were still running when this was
+  written, and the baseline is not frozen.
+- The slice lands at 41% utilization in the shared footprint, below the
+  specification's 60% to 70%. The footprint is sized for the core, and no
+  offered fakeram7 view raises the slice's SRAM area enough without
+  outgrowing the footprint.
+- The cell counts differ from the estimates: the core synthesizes to about
+  17,700 cells and the slice to about 4,200 (6,456 with taps and repair
+  buffers after hardening), against about 16,000 and 12,000. Nothing was
+  padded or cut.
+- Synthesis of the core in ORFS takes about 14 minutes, so CI synthesizes the
+  reduced chip with a plain yosys script and one threshold voltage instead.
+- The planner tags nearly every displaced pin "copies disagree", because the
+  flat prototype gives mirrored copies different ideals; pin quality has not
+  been tuned yet.
+- Signoff of the masters and the top has not been run; the master
+  configurations exist in `signoff/`.
+- The "rerun with no edits" flow, the reference for other violations, is not
+  built yet.
