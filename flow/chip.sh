@@ -46,8 +46,11 @@ for master in $masters; do
   results=$root/build/flow/$variant/$master$(echo "$params" | tr -d ' ')/results/asap7/$master/$variant
   masters_env="$masters_env {$master $results/6_final.v $results/6_final.spef}"
 done
+# Abutted pins leave the top with no wire to extract, and then no SPEF.
+top_spef=""
+[ -f "$out/top/top.spef" ] && top_spef=$out/top/top.spef
 for corner in slow fast; do
-  CORNER=$corner TOP_V=$plan_dir/top.v MASTERS="$masters_env" TOP_SPEF=$out/top/top.spef OUT=$out/timing \
+  CORNER=$corner TOP_V=$plan_dir/top.v MASTERS="$masters_env" TOP_SPEF=$top_spef OUT=$out/timing \
     sta -no_init -exit "$root/flow/flat_timing.tcl" > "$out/timing_$corner.log" 2>&1 \
     || { echo "chip: flat timing at $corner failed, see $out/timing_$corner.log" >&2; exit 1; }
 done

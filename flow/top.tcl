@@ -10,10 +10,12 @@ file mkdir $out
 
 # Views
 read_lef $platform/lef/asap7_tech_1x_201209.lef
+read_lef $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef
 foreach {master results} [join $::env(MASTER_RESULTS)] {
   read_lef $results/$master.lef
-  read_liberty $results/${master}_slow.lib
 }
+# Units for the grid and RC settings come from a cell library
+read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
 read_verilog $::env(PLAN_DIR)/top.v
 link_design chip
 
@@ -29,8 +31,13 @@ set ratio [expr {double($scale) / $def_scale}]
 if {![regexp {DIEAREA\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)} $def -> x1 y1 x2 y2]} {
   error "top: no DIEAREA in $::env(PLAN_DIR)/top.def"
 }
-$block setDieArea [odb::new_Rect [expr {round($x1 * $ratio)}] [expr {round($y1 * $ratio)}] \
-                              [expr {round($x2 * $ratio)}] [expr {round($y2 * $ratio)}]]
+# The top has no cells. Rows are made only to give pdngen a core area, and
+# are removed again.
+set die_um [lmap value [list $x1 $y1 $x2 $y2] {expr {$value / double($def_scale)}}]
+initialize_floorplan -die_area $die_um -core_area $die_um -site asap7sc7p5t
+foreach row [$block getRows] {
+  odb::dbRow_destroy $row
+}
 
 set start [string first "\nCOMPONENTS " $def]
 set end   [string first "\nEND COMPONENTS" $def]

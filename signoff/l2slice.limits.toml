@@ -13,8 +13,8 @@ uncertainty_ns = [0.01, 0.02]
 
 [[timing.port]]
 name = "*"
-input_ns = [0.0, 1.1]
-output_ns = [0.0, 1.1]
+input_ns = [0.0, 0.77]
+output_ns = [0.0, 0.77]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 1
 
