@@ -2,12 +2,12 @@
 # Usage: sta -exit flat_timing.tcl, with the environment
 #   CORNER      slow or fast
 #   TOP_V       top netlist
-#   MASTERS     list of {master final_netlist spef}
+#   MASTERS     list of {master final_netlist spef}, spef "-" for none
 #   TOP_SPEF    top parasitics, may be empty
 #   OUT         report folder
 # Partition-crossing paths launch at a register or SRAM of one instance and
 # end at one of another. Setup is judged at the slow corner, hold at the fast
-# one, with a 5% derate on cells and nets.
+# one, with a 5% derate on cells and nets and 10% on the SRAMs.
 set root   [file normalize [file join [file dirname [info script]] ..]]
 set corner $::env(CORNER)
 set out    $::env(OUT)
@@ -34,7 +34,9 @@ foreach cell [get_cells *] {
   set master [get_property $cell ref_name]
   foreach {name netlist spef} [join $::env(MASTERS)] {
     if {$name eq $master} {
-      read_spef -path [get_name $cell] $spef
+      if {$spef ne "-"} {
+        read_spef -path [get_name $cell] $spef
+      }
       lappend instances [get_name $cell]
     }
   }
@@ -46,6 +48,13 @@ if {[info exists ::env(TOP_SPEF)] && $::env(TOP_SPEF) ne ""} {
 read_sdc $root/constraints/top.sdc
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
+
+# The SRAMs have a typical view only, so they take 10% each way.
+set srams [get_cells -hierarchical -filter "ref_name =~ fakeram7_*"]
+if {[llength $srams]} {
+  set_timing_derate -early -cell_delay 0.90 $srams
+  set_timing_derate -late -cell_delay 1.10 $srams
+}
 
 # Crossing paths
 # For each instance, the worst path to each of its endpoints from every
