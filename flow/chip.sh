@@ -55,6 +55,11 @@ for corner in slow fast; do
     || { echo "chip: flat timing at $corner failed, see $out/timing_$corner.log" >&2; exit 1; }
 done
 cat "$out/timing/crossing_slow.rpt" "$out/timing/crossing_fast.rpt"
+
+# Picture of the top
+QT_QPA_PLATFORM=offscreen ODB=$out/top/top.odb PNG=$out/top/top.png \
+  openroad -exit -no_init -no_splash "$root/flow/image.tcl" > "$out/top/image.log" 2>&1 \
+  || { echo "chip: top picture failed, see $out/top/image.log" >&2; exit 1; }
 }
 
 main "$@"
