@@ -14,8 +14,8 @@ FLOW  := $(BUILD)/flow/$(ARRANGEMENT)
 test: lint constraints tb-core tb-l2slice tb-chip planner-tests reduced
 
 lint:
-	verilator --lint-only -Wall -Irtl/common rtl/common/chip_pkg.sv rtl/common/reset_sync.sv rtl/common/cfg_stage.sv \
-	  $(sort $(wildcard rtl/core/*.sv)) rtl/sram/fakeram7_64x25.sv rtl/sram/fakeram7_256x32.sv \
+	verilator --lint-only -Wall rtl/common/reset_sync.sv rtl/common/cfg_stage.sv \
+	  rtl/core/core_pkg.sv $(filter-out rtl/core/core_pkg.sv,$(sort $(wildcard rtl/core/*.sv))) rtl/sram/fakeram7_64x25.sv rtl/sram/fakeram7_256x32.sv \
 	  --top-module core -Wno-DECLFILENAME
 	verilator --lint-only -Wall rtl/common/chip_pkg.sv rtl/common/reset_sync.sv rtl/common/cfg_stage.sv \
 	  $(sort $(wildcard rtl/l2slice/*.sv)) rtl/sram/fakeram7_128x64.sv rtl/sram/fakeram7_64x21.sv \
