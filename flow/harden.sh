@@ -61,17 +61,25 @@ else
   echo "$inputs" > "$work/inputs.sha"
 fi
 
+results=$work/results/asap7/$master/$variant
+
 # The platform sets MAKE_TRACKS unconditionally, so ours goes on the command
 # line.
+# With a plan ORFS copies the netlist, keeping its date, and writes no
+# canonical RTLIL, which every later make call would then rebuild with the
+# whole flow behind it. An empty one, a second older than the netlist, stands
+# in for it.
 orfs() {
   make -C "$work" -f "$FLOW_HOME/Makefile" \
     DESIGN_CONFIG="$root/flow/$master.mk" WORK_HOME="$work" VARIANT="$variant" \
     MASTER_PARAMS="$params" PLAN_DIR="$plan_dir" NUM_CORES="${NUM_CORES:-6}" \
     MAKE_TRACKS="$root/flow/hooks/tracks.tcl" "$@"
+  if [ -n "$plan_dir" ] && [ -f "$results/1_2_yosys.v" ] && [ ! -f "$results/1_1_yosys_canonicalize.rtlil" ]; then
+    touch -d "@$(( $(stat -c %Y "$results/1_2_yosys.v") - 1 ))" "$results/1_1_yosys_canonicalize.rtlil"
+  fi
 }
 
 start=$(date +%s)
-results=$work/results/asap7/$master/$variant
 elapsed() { echo "harden: $variant/$name $1 after $(( $(date +%s) - start )) s"; }
 
 orfs floorplan
@@ -86,7 +94,11 @@ elapsed place
 [ $until = place ] && return 0
 
 orfs finish
-orfs gds
+
+# The GDS by its do- target: with a plan, ORFS copies the netlist keeping its
+# date, so the file target would find it older than its canonical form and
+# rebuild the whole flow.
+orfs do-gds
 
 # Timing views, one corner a session
 # With both corners loaded the fast view would get the slow clock-to-output.
