@@ -62,25 +62,36 @@ resumes in a later session. `build/` is best a link to a cache folder.
 
 ## Status
 
-The figures below name the run records in `runs/` and the commits they
-come from.
+The figures below come from the run records in `runs/`, each of which names
+its commit.
 
 | item | state | figure and source |
 |---|---|---|
-| planner unit and refusal tests | pass | 140 of 140 (`tests/planner/run.sh`, commit 795d661) |
-| reduced chip end to end | pass | plan, replay, checks, three proofs (`runs/2026-12-21-reduced.md`) |
+| `make test` (lint, constraints, testbenches, planner tests, reduced chip) | pass | 824 s on a loaded machine, commit 5a2e5f6 |
+| planted faults | pass | five caught, one shown equivalent (`runs/2026-12-21-faults.md`) |
+| planner unit and refusal tests | pass | 140 of 140 |
+| reduced chip end to end | pass | plan, replay, two checks, three proofs (`runs/2026-12-21-reduced.md`) |
 | full planning pass under fifteen minutes, arrangement A | met | 413 s (`runs/2026-12-21-plan-A.md`) |
 | start run, l2slice | done | setup +2 ps, hold +8 ps, 41% utilization (`runs/2026-12-21-start-A.md`) |
-| start run, core | in progress | see the known issues |
-| baseline on arrangement A | in progress | not frozen yet |
-| planned chip on arrangement A | in progress | no acceptance figure yet |
+| start run, core | see record | setup WNS about -125 ps at 1100 ps after the tree (`runs/2026-12-21-start-A.md`) |
+| baseline on arrangement A, in the 5% to 10% band | open | see `runs/2026-12-21-baseline-A.md` |
+| acceptance bars on the planned chip | open | no bar judged yet |
 | arrangement B and the netlist drop (release two) | not started | |
 
 ## Known issues
 
-- No acceptance bar has been judged on the full-size chip yet: the baseline
-  and planned hardenings of arrangement A were still running when this was
-  written, and the baseline is not frozen.
+- No acceptance bar has been judged on the full-size chip yet, and the
+  baseline is not frozen.
+- The core period of 1100 ps is below the core master's own limit (about
+  1230 ps): after the tree the core misses by about 125 ps on its two-cycle
+  multiplier, and the stock repair then runs 40 to 55 minutes in each of the
+  clock tree and global route steps. The period is to be set at the measured
+  limit before the baseline is frozen.
+- Signoff of the start slice found the master SDCs without the 5% derates,
+  the 10% derate of the typical-only SRAMs and a driving cell on the clock
+  ports. Fixing them changes every hardening, so it goes with the period.
+  Power and drop need the chip testbench as the masters' bench, which is not
+  set up.
 - The slice lands at 41% utilization in the shared footprint, below the
   specification's 60% to 70%. The footprint is sized for the core, and no
   offered fakeram7 view raises the slice's SRAM area enough without
