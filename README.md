@@ -67,7 +67,7 @@ its commit.
 
 | item | state | figure and source |
 |---|---|---|
-| `make test` (lint, constraints, testbenches, planner tests, reduced chip) | pass | 824 s on a loaded machine, commit 5a2e5f6 |
+| `.ci/run` from a clean clone with an empty HOME (`make test`, then `make faults`) | pass | 1229 s on a loaded machine, commit a00b785 |
 | planted faults | pass | five caught, one shown equivalent (`runs/2026-12-21-faults.md`) |
 | planner unit and refusal tests | pass | 140 of 140 |
 | reduced chip end to end | pass | plan, replay, two checks, three proofs (`runs/2026-12-21-reduced.md`) |
