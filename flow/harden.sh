@@ -64,8 +64,7 @@ fi
 results=$work/results/asap7/$master/$variant
 
 # The platform sets MAKE_TRACKS unconditionally, so ours goes on the command
-# line.
-# With a plan ORFS copies the netlist, keeping its date, and writes no
+# line. With a plan ORFS copies the netlist, keeping its date, and writes no
 # canonical RTLIL, which every later make call would then rebuild with the
 # whole flow behind it. An empty one, a second older than the netlist, stands
 # in for it.
@@ -95,9 +94,7 @@ elapsed place
 
 orfs finish
 
-# The GDS by its do- target: with a plan, ORFS copies the netlist keeping its
-# date, so the file target would find it older than its canonical form and
-# rebuild the whole flow.
+# The GDS by its do- target, which checks no dates
 orfs do-gds
 
 # Timing views, one corner a session
