@@ -22,5 +22,4 @@ seed 3 and committed before it ran.
 
 F004 and F005 are caught by the Verilator warning that the flit struct no
 longer fills `FLIT_W`, not by a functional miss: with two slices one bit
-still holds every slice number. They stand as catches, and the table notes
-nothing more about them.
+still holds every slice number. They stand as catches.

@@ -37,7 +37,26 @@ follow them.
 
 ## core
 
-The core was still in the clock tree step's repair when this record was
-written: after the tree, setup WNS was -129 ps at 1100 ps on 220 endpoints,
-all on the two-cycle multiplier's product registers, so the master's own
-limit is near 1230 ps.
+| figure | value |
+|---|---|
+| standard cells (taps and repair buffers included) | 24,630, 2982 um2 |
+| SRAMs | 4, 822 um2 |
+| utilization, cells and SRAMs over the footprint | 65% |
+| setup worst slack, slow corner (ORFS final report) | -126.7 ps |
+| setup TNS | -2808 ps |
+| hold worst slack | +2.7 ps |
+| wall time over the session | 8776 s, see below |
+
+![core placement](img/start_core_placement.png)
+
+After the tree the core missed by 124.5 ps on 220 endpoints, all on the
+two-cycle multiplier's product registers, and the stock repair ran 54
+minutes in the clock tree step and about as long after global routing
+before it gave up. The master's own limit is therefore near 1230 ps, above
+the 1100 ps that the probe's wire-load estimate suggested. The wall time
+includes a lost synthesis (the driver was edited under a running run, and
+resuming by file names re-ran synthesis), so it is no stage time.
+
+Arrangement A holds 124,344 standard cells as placed (four copies of each
+master, taps and repair buffers included), against the estimate of about
+112,000.
