@@ -94,8 +94,9 @@ elapsed place
 
 orfs finish
 
-# The GDS by its do- target, which checks no dates
-orfs do-gds
+# The GDS by its do- target, which checks no dates. It is made only once,
+# since the merge later trips over the abstract's LEF in the same folder.
+[ -f "$results/6_final.gds" ] || orfs do-gds
 
 # Timing views, one corner a session
 # With both corners loaded the fast view would get the slow clock-to-output.
