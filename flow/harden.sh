@@ -92,11 +92,10 @@ orfs place
 elapsed place
 [ $until = place ] && return 0
 
-orfs finish
-
-# The GDS by its do- target, which checks no dates. It is made only once,
-# since the merge later trips over the abstract's LEF in the same folder.
-[ -f "$results/6_final.gds" ] || orfs do-gds
+# The final stage ends with the merged GDS. KLayout reads every LEF beside
+# the DEF, and once the abstract is written the master is defined twice, so
+# a finished master is not sent through the stage again.
+[ -f "$results/6_final.gds" ] || orfs finish
 
 # Timing views, one corner a session
 # With both corners loaded the fast view would get the slow clock-to-output.
