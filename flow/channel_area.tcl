@@ -24,7 +24,7 @@ proc area_of {cells} {
 
 set channel_cells {}
 set channels 0
-foreach port [get_ports $::env(PATTERN)] {
+foreach port [get_ports -filter "direction == input" $::env(PATTERN)] {
   set name [get_full_name $port]
   set twin [get_ports [regsub {_in(\[\d+\])?$} $name {_out\1}]]
   if {$twin eq ""} {
@@ -36,7 +36,7 @@ foreach port [get_ports $::env(PATTERN)] {
   # Walk forward from the input port through single-output cells until the
   # output port's net is reached; a channel is a chain of buffers, so no
   # branch is expected.
-  set target [get_full_name $twin]
+  set target [get_full_name [get_nets [get_full_name $twin]]]
   set net [get_nets $name]
   set path {}
   for {set step 0} {$step < 64} {incr step} {
