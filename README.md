@@ -73,25 +73,28 @@ its commit.
 | reduced chip end to end | pass | plan, replay, two checks, three proofs (`runs/2026-12-21-reduced.md`) |
 | full planning pass under fifteen minutes, arrangement A | met | 413 s (`runs/2026-12-21-plan-A.md`) |
 | start run, l2slice | done | setup +2 ps, hold +8 ps, 41% utilization (`runs/2026-12-21-start-A.md`) |
-| start run, core | see record | setup WNS about -125 ps at 1100 ps after the tree (`runs/2026-12-21-start-A.md`) |
-| baseline on arrangement A, in the 5% to 10% band | open | see `runs/2026-12-21-baseline-A.md` |
+| start run, core | done | setup WNS -127 ps at 1100 ps, 65% utilization (`runs/2026-12-21-start-A.md`) |
+| baseline on arrangement A, in the 5% to 10% band | met, frozen at 04d969e (tag `chip-frozen-A`) | crossing setup WNS -67.6 ps (6.1% of 1100 ps), TNS -3526 ps, no hold failure (`runs/2026-12-21-baseline-A.md`) |
 | acceptance bars on the planned chip | open | no bar judged yet |
 | arrangement B and the netlist drop (release two) | not started | |
 
 ## Known issues
 
-- No acceptance bar has been judged on the full-size chip yet, and the
-  baseline is not frozen.
-- The core period of 1100 ps is below the core master's own limit (about
-  1230 ps): after the tree the core misses by about 125 ps on its two-cycle
-  multiplier, and the stock repair then runs 40 to 55 minutes in each of the
-  clock tree and global route steps. The period is to be set at the measured
-  limit before the baseline is frozen.
+- No acceptance bar has been judged on the planned chip yet.
+- The chip is frozen with a core period of 1100 ps, about 10% below the core
+  master's own limit (about 1230 ps): the core misses its own constraints by
+  about 120 ps on its two-cycle multiplier in every hardening, and the stock
+  repair then runs 40 to 55 minutes in each of the clock tree and global
+  route steps. The baseline landed in the band at this period, so it stays.
 - Signoff of the start slice found the master SDCs without the 5% derates,
   the 10% derate of the typical-only SRAMs and a driving cell on the clock
-  ports. Fixing them changes every hardening, so it goes with the period.
-  Power and drop need the chip testbench as the masters' bench, which is not
-  set up.
+  ports, so the masters fail signoff's sdc check. The flow repairs without
+  derates in the baseline and the planned runs alike; flat timing applies
+  them. Power and drop need the chip testbench as the masters' bench, which
+  is not set up.
+- Signoff of the baseline masters and of the top has not been run, so the
+  first bar (pin legality, opens) rests so far on the owner's checker and the
+  router's zero violations.
 - The slice lands at 41% utilization in the shared footprint, below the
   specification's 60% to 70%. The footprint is sized for the core, and no
   offered fakeram7 view raises the slice's SRAM area enough without
