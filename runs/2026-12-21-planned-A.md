@@ -1,0 +1,44 @@
+# Planned chip on arrangement A, first run
+
+`flow/chip.sh A planned build/flow/A/plan` on the plan of
+`runs/2026-12-21-plan-A.md` (planner of 795d661), same flow and settings as
+the baseline, frozen chip of 04d969e. The plan was made before the freeze
+and was not tuned on the chip.
+
+The run failed: the planned core stopped in global routing. The first
+global route had no overflow on any layer and 7% less wire than the
+baseline core's, but after the stock post-route repair (1504 s, 66 hold
+buffers) the incremental global route ended with congestion and ORFS
+stopped:
+
+```
+M6               95832           777            0.81%             0 /  0 /  0
+M7               96390           581            0.60%             0 /  0 /  0
+Total           767014        178223           23.24%             0 /  0 /  0
+[INFO GRT-0018] Total wirelength: 139036 um
+...
+global_route -end_incremental -congestion_report_file .../congestion_post_repair_timing.rpt
+[ERROR GRT-0116] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
+```
+
+| figure | baseline core | planned core |
+|---|---|---|
+| first global route wire length | 149,240 um | 139,036 um |
+| first global route overflow | 0 | 0 |
+| pins on M4 and M5 | 473 | 294 |
+| pins on M6 and M7 | 0 | 179 |
+| after post-route repair | routed | GRT-0116, stopped |
+
+The planned slice finished (setup worst slack +7.4 ps, TNS 0, hold +10.1 ps,
+6,493 cells), but with the core missing there is no top, no flat timing and
+no acceptance figure from this run.
+
+The congestion report named in the error was not written, so where the
+congestion lies is not known. The difference that stands out is the pin
+layers: the planner put 179 of the core's 473 pins on M6 and M7, where every
+pin needs a via stack down through the layers the core routes on, while the
+owner kept the stock M4 and M5. That is a suspicion, not a finding. What
+comes next: run the core's global-route step once more with the congestion
+kept as a diagnostic (not as the judged flow) to find the hot spots, and
+then change the planner, not the flow, for instance by charging a site on an
+upper layer for the routing it takes at the edge.
