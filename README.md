@@ -75,12 +75,16 @@ its commit.
 | start run, l2slice | done | setup +2 ps, hold +8 ps, 41% utilization (`runs/2026-12-21-start-A.md`) |
 | start run, core | done | setup WNS -127 ps at 1100 ps, 65% utilization (`runs/2026-12-21-start-A.md`) |
 | baseline on arrangement A, in the 5% to 10% band | met, frozen at 04d969e (tag `chip-frozen-A`) | crossing setup WNS -67.6 ps (6.1% of 1100 ps), TNS -3526 ps, no hold failure (`runs/2026-12-21-baseline-A.md`) |
-| acceptance bars on the planned chip | open | no bar judged yet |
+| planned chip on arrangement A | failed, open | the planned core stops in global routing after the stock repair (GRT-0116); no top or timing yet (`runs/2026-12-21-planned-A.md`) |
 | arrangement B and the netlist drop (release two) | not started | |
 
 ## Known issues
 
-- No acceptance bar has been judged on the planned chip yet.
+- No acceptance bar has been judged on the planned chip yet: in its first
+  run the planned core stopped in global routing (GRT-0116) after the stock
+  repair, although its first global route was clean and 7% shorter than
+  the baseline core's. The cause is being found; the planner put 179 of the
+  core's 473 pins on M6 and M7, where the owner kept M4 and M5.
 - The chip is frozen with a core period of 1100 ps, about 10% below the core
   master's own limit (about 1230 ps): the core misses its own constraints by
   about 120 ps on its two-cycle multiplier in every hardening, and the stock
