@@ -37,8 +37,24 @@ The congestion report named in the error was not written, so where the
 congestion lies is not known. The difference that stands out is the pin
 layers: the planner put 179 of the core's 473 pins on M6 and M7, where every
 pin needs a via stack down through the layers the core routes on, while the
-owner kept the stock M4 and M5. That is a suspicion, not a finding. What
-comes next: run the core's global-route step once more with the congestion
-kept as a diagnostic (not as the judged flow) to find the hot spots, and
-then change the planner, not the flow, for instance by charging a site on an
-upper layer for the routing it takes at the edge.
+owner kept the stock M4 and M5. That is a suspicion, not a finding.
+
+A diagnostic rerun of the step, in a copy of the build and with a copy of
+the ORFS scripts that adds `-allow_congestion` to the post-repair
+incremental route (not the judged flow), repeated the repair (20 min) and
+got past that call with a warning, then stopped at the next incremental
+route, after power recovery, with the same GRT-0116. Neither call wrote its
+congestion report file, so the hot spots are still not located:
+
+```
+global_route -end_incremental -congestion_report_file .../congestion_post_repair_timing.rpt -allow_congestion
+[WARNING GRT-0115] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
+global_route -end_incremental -congestion_report_file .../congestion_post_recover_power.rpt
+[ERROR GRT-0116] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
+```
+
+What comes next: locate the overflow from the routing grid itself (for
+example by a full `global_route -allow_congestion` on the repaired
+database and a per-layer scan of its usage near the edges), then change the
+planner, not the flow, for instance by charging a site on an upper layer
+for the routing it takes at the edge.
