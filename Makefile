@@ -55,4 +55,9 @@ baseline:
 planned:
 	flow/planned.sh $(ARRANGEMENT)
 
-release: baseline planned
+# Every full-size result from committed files: start, then baseline and
+# planned, which both start from the start run's floorplans and pins
+release:
+	$(MAKE) start
+	$(MAKE) baseline
+	$(MAKE) planned
