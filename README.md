@@ -55,6 +55,7 @@ The full-size flows run outside CI, for arrangement A by default:
 make start       # each master hardened alone with the stock pin placer
 make baseline    # owner's script on the start pins, masters hardened again, top, flat timing
 make planned     # the planner on the start floorplans, the same hardening, top and timing
+make release     # all three in order
 ```
 
 Each stage is redone only when the content of its inputs changes, so a run
