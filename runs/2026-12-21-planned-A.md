@@ -53,6 +53,18 @@ global_route -end_incremental -congestion_report_file .../congestion_post_recove
 [ERROR GRT-0116] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
 ```
 
+The core's pins by side and layer (from the two plans' pin DEFs) show where
+the plans differ. The owner kept every channel on S and E; the planner sends
+part of the chain through the core's W side, which faces a slice's empty E
+side in arrangement A, and moves 115 of the 303 S pins up to M7.
+
+| side | baseline | planned |
+|---|---|---|
+| S | 303 on M5 | 188 on M5, 115 on M7 |
+| E | 165 on M4 | 51 on M4, 33 on M6 |
+| W | none | 51 on M4, 30 on M6 |
+| N | 5 on M5 | 4 on M5, 1 on M7 |
+
 What comes next: locate the overflow from the routing grid itself (for
 example by a full `global_route -allow_congestion` on the repaired
 database and a per-layer scan of its usage near the edges), then change the
