@@ -13,10 +13,12 @@ width=$(sed -n 's/^FOOTPRINT_W *= *//p' "$root/flow/footprint.mk")
 height=$(sed -n 's/^FOOTPRINT_H *= *//p' "$root/flow/footprint.mk")
 
 # Stock pins of each master's start hardening (make start)
+source "$root/flow/master_build.sh"
 masters=""
+stock_pins=""
 for master in core l2slice; do
-  params=$(echo "source {$root/arrangements/$arrangement.tcl}; puts [dict get \$parameters $master]" | tclsh)
-  results=$root/build/flow/start/$master$(echo "$params" | tr -d ' ')/results/asap7/$master/start
+  results=$(master_results "$root" "$arrangement" start "$master")
+  stock_pins="$stock_pins $results/3_2_place_iop.tcl"
   [ -f "$results/3_2_place_iop.tcl" ] || { echo "baseline: no stock pins of $master" >&2; exit 1; }
   masters="$masters $master $results"
 done
@@ -25,8 +27,7 @@ done
 mkdir -p "$out"
 rm -rf "$out/top.new"
 tclsh "$root/tools/arrange.tcl" "$root/arrangements/$arrangement.tcl" -width "$width" -height "$height" -out "$out/top.new"
-stamp=$( { cat "$out/top.new/chip.v" "$out/top.new/chip.def" "$root"/baseline/*.tcl
-  for master in core l2slice; do cat "$root/build/flow/start/$master"*/results/asap7/$master/start/3_2_place_iop.tcl; done; } | sha256sum | cut -d' ' -f1)
+stamp=$(cat "$out/top.new/chip.v" "$out/top.new/chip.def" "$root"/baseline/*.tcl $stock_pins | sha256sum | cut -d' ' -f1)
 if [ "$(cat "$out/baseline_plan/inputs.sha" 2>/dev/null)" != "$stamp" ]; then
   rm -rf "$out/top" "$out/baseline_plan"
   mv "$out/top.new" "$out/top"

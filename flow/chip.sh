@@ -22,14 +22,18 @@ for pid in $pids; do
 done
 
 # Top
+source "$root/flow/master_build.sh"
 master_results=""
+masters_env=""
+stamps=""
 for master in $masters; do
-  params=$(echo "source {$root/arrangements/$arrangement.tcl}; puts [dict get \$parameters $master]" | tclsh)
-  results=$root/build/flow/$variant/$master$(echo "$params" | tr -d ' ')/results/asap7/$master/$variant
+  results=$(master_results "$root" "$arrangement" "$variant" "$master")
   master_results="$master_results {$master $results}"
+  masters_env="$masters_env {$master $results/6_final.v $results/6_final.spef}"
+  stamps="$stamps $(master_build "$root" "$arrangement" "$variant" "$master")/inputs.sha"
 done
-stamp=$( { cat "$plan_dir/top.v" "$plan_dir/top.def" "$root/flow/top.tcl" "$root/flow/hooks/tracks.tcl" "$root/flow/hooks/plan_pins.tcl"
-  for master in $masters; do cat "$out/../../$variant"/$master*/inputs.sha 2>/dev/null || true; done; } | sha256sum | cut -d' ' -f1)
+stamp=$( cat "$plan_dir/top.v" "$plan_dir/top.def" "$root/flow/top.tcl" "$root/flow/hooks/tracks.tcl" "$root/flow/hooks/plan_pins.tcl" \
+  $stamps | sha256sum | cut -d' ' -f1)
 if [ ! -f "$out/top/top.odb" ] || [ "$(cat "$out/top/inputs.sha" 2>/dev/null)" != "$stamp" ]; then
   rm -rf "$out/top"
   mkdir -p "$out/top"
@@ -40,12 +44,6 @@ if [ ! -f "$out/top/top.odb" ] || [ "$(cat "$out/top/inputs.sha" 2>/dev/null)" !
 fi
 
 # Flat timing, one corner a session
-masters_env=""
-for master in $masters; do
-  params=$(echo "source {$root/arrangements/$arrangement.tcl}; puts [dict get \$parameters $master]" | tclsh)
-  results=$root/build/flow/$variant/$master$(echo "$params" | tr -d ' ')/results/asap7/$master/$variant
-  masters_env="$masters_env {$master $results/6_final.v $results/6_final.spef}"
-done
 # Abutted pins leave the top with no wire to extract, and then no SPEF.
 top_spef=""
 [ -f "$out/top/top.spef" ] && top_spef=$out/top/top.spef

@@ -33,9 +33,10 @@ if [ -n "$plan_dir" ]; then
   done
 fi
 
-params=$(echo "source {$root/arrangements/$arrangement.tcl}; puts [dict get \$parameters $master]" | tclsh)
-name=$master$(echo "$params" | tr -d ' ')
-work=$root/build/flow/$variant/$name
+source "$root/flow/master_build.sh"
+params=$(master_params "$root" "$arrangement" "$master")
+work=$(master_build "$root" "$arrangement" "$variant" "$master")
+name=$(basename "$work")
 mkdir -p "$work"
 
 # Input stamp
@@ -61,7 +62,7 @@ else
   echo "$inputs" > "$work/inputs.sha"
 fi
 
-results=$work/results/asap7/$master/$variant
+results=$(master_results "$root" "$arrangement" "$variant" "$master")
 
 # The platform sets MAKE_TRACKS unconditionally, so ours goes on the command
 # line. With a plan ORFS copies the netlist, keeping its date, and writes no

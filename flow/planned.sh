@@ -14,9 +14,9 @@ height=$(sed -n 's/^FOOTPRINT_H *= *//p' "$root/flow/footprint.mk")
 # Inputs: the start flow's synthesized netlists and floorplans
 inputs=$out/planner_inputs
 mkdir -p "$inputs/lib"
+source "$root/flow/master_build.sh"
 for master in core l2slice; do
-  params=$(echo "source {$root/arrangements/$arrangement.tcl}; puts [dict get \$parameters $master]" | tclsh)
-  results=$root/build/flow/start/$master$(echo "$params" | tr -d ' ')/results/asap7/$master/start
+  results=$(master_results "$root" "$arrangement" start "$master")
   for file in 1_2_yosys.v $master.floorplan.def $master.floorplan.lef; do
     [ -f "$results/$file" ] || { echo "planned: no $file of $master, run make start" >&2; exit 1; }
   done

@@ -4,12 +4,13 @@ set -euo pipefail
 root=$(cd "$(dirname "$0")/.." && pwd)
 arrangement=$1 variant=$2 pattern=${3:-}
 out=$root/build/flow/$arrangement/$variant
+source "$root/flow/master_build.sh"
+status=0
 
 echo "| master | std cells | std area um2 | utilization | setup WS ps | setup TNS ps | hold WS ps | seconds |"
 echo "|---|---|---|---|---|---|---|---|"
 for master in core l2slice; do
-  params=$(echo "source {$root/arrangements/$arrangement.tcl}; puts [dict get \$parameters $master]" | tclsh)
-  work=$root/build/flow/$variant/$master$(echo "$params" | tr -d ' ')
+  work=$(master_build "$root" "$arrangement" "$variant" "$master")
   report=$work/logs/asap7/$master/$variant/6_report.json
   [ -f "$report" ] || { echo "| $master | not finished | | | | | | |"; continue; }
   python3 - "$report" "$master" "$(cat "$work/seconds" 2>/dev/null || echo -)" <<'PY'
@@ -21,11 +22,13 @@ print(f"| {sys.argv[2]} | {get('finish__design__instance__count__stdcell')} | {g
       f"| {get('finish__timing__setup__ws'):.1f} | {get('finish__timing__setup__tns'):.1f} | {get('finish__timing__hold__ws'):.1f} | {sys.argv[3]} |")
 PY
   if [ -n "$pattern" ] && [ -f "$work/results/asap7/$master/$variant/6_final.v" ]; then
-    echo "  $master channels: $(NETLIST=$work/results/asap7/$master/$variant/6_final.v MASTER=$master PATTERN="$pattern" \
-      sta -no_init -exit "$root/flow/channel_area.tcl" 2>/dev/null | grep '^channels' || echo none)"
+    count=$(NETLIST=$work/results/asap7/$master/$variant/6_final.v MASTER=$master PATTERN="$pattern" \
+      sta -no_init -exit "$root/flow/channel_area.tcl" 2>/dev/null | grep -E '^(channels|channel_area:)' || echo "channel_area: no result")
+    echo "  $master $count"
+    case $count in channels*) ;; *) status=1 ;; esac
   fi
 done
 for corner in slow fast; do
   [ -f "$out/timing/crossing_$corner.rpt" ] && sed 's/^/  /' "$out/timing/crossing_$corner.rpt"
 done
-true
+exit $status
