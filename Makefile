@@ -1,6 +1,7 @@
 # sawfish-pa: planner, test chip and flows
 # `make test` is what CI runs. The full-size flows are `make start`,
-# `make baseline` and `make planned` for arrangement A (ARRANGEMENT=A).
+# `make baseline`, `make noedit` and `make planned` for arrangement A
+# (ARRANGEMENT=A).
 
 ARRANGEMENT ?= A
 NUM_CORES   ?= 6
@@ -9,7 +10,7 @@ export NUM_CORES
 BUILD := build
 FLOW  := $(BUILD)/flow/$(ARRANGEMENT)
 
-.PHONY: test lint tb-core tb-l2slice tb-chip planner-tests constraints reduced faults start baseline planned release
+.PHONY: test lint tb-core tb-l2slice tb-chip planner-tests constraints reduced faults start baseline noedit planned release
 
 test: lint constraints tb-core tb-l2slice tb-chip planner-tests reduced
 
@@ -52,12 +53,17 @@ start:
 baseline:
 	flow/baseline.sh $(ARRANGEMENT)
 
+# Each master hardened again from its start netlist and stock pins, no edits
+noedit:
+	flow/noedit.sh $(ARRANGEMENT)
+
 planned:
 	flow/planned.sh $(ARRANGEMENT)
 
-# Every full-size result from committed files: start, then baseline and
-# planned, which both start from the start run's floorplans and pins
+# Every full-size result from committed files: start, then baseline, noedit
+# and planned, which all start from the start run's floorplans and pins
 release:
 	$(MAKE) start
 	$(MAKE) baseline
+	$(MAKE) noedit
 	$(MAKE) planned

@@ -91,7 +91,12 @@ Pin layers
 
 Pins on the N and S sides use the vertical layers, and pins on the E and W
 sides the horizontal ones. The track counts are for the whole side, before
-corners, keep-outs and spacing are taken off.
+corners, keep-outs and spacing are taken off. M4 and M5 are the pin layers
+proper; the planner's rules give M6 and M7 a cost of 20 um, so a pin goes up
+only where M4 or M5 has no legal site left on its side. A pin on M6 or M7
+needs a via stack down through the layers that the partition routes on, at
+its edge, and the first planned run of arrangement A, with 179 of the core's
+473 pins on M6 and M7, stopped in the core's global routing after repair.
 
 .. list-table:: pin layers
    :header-rows: 1

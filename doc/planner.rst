@@ -88,11 +88,13 @@ rules file. Lengths are in microns, slacks in nanoseconds.
    * - ``top NAME -verilog PATH -def PATH -sdc PATH``
      - required
      - top netlist (module ``NAME``), top floorplan and top SDC
-   * - ``pin_layer LAYER -sides SIDES -width UM -depth UM -spacing TRACKS``
-     - at least one per side
+   * - ``pin_layer LAYER -sides SIDES -width UM -depth UM -spacing TRACKS ?-cost UM?``
+     - at least one per side; ``-cost`` 0
      - a pin layer for the listed sides, its pin width across the track, its
-       depth into the die, and the least distance between two pins on that
-       layer and side, in tracks
+       depth into the die, the least distance between two pins on that
+       layer and side, in tracks, and its cost: layers are filled in order
+       of cost, and the cost counts like that much displacement in each use
+       of a pin on the layer
    * - ``corner_keepout UM``
      - 0
      - no pin centre within this distance of either end of a side
@@ -479,9 +481,13 @@ lowest tier of its nets. Fixed pins are placed first. Within a tier, groups
 whose first member (by master, then side) lies on the same master side are
 matched together by ``pinplan::assign::match``, with the ideals of all
 member ports in all copies mapped to the first member's side, and in order
-of their worst slack. The first round uses every ``-spacing``-th track of
-each layer (the phase with the most free tracks), a second round any free
-track. A placed pin removes the tracks within ``-spacing`` of it on its
+of their worst slack. The layers of the side are taken in order of their
+``-cost``: the rounds below first use only the cheapest layers, and the ports
+left over go on to the layers of the next cost, and so on. A window holds a
+few micrometres of sites, too few for the cost alone to keep a crowded
+window's ports off a costlier layer, hence the order. Within one cost, the
+first round uses every ``-spacing``-th track of each layer (the phase with
+the most free tracks), a second round any free track. A placed pin removes the tracks within ``-spacing`` of it on its
 layer and side. A slot is valid for a group only where, in every copy, each
 input faces an output of its own net or a chip port on the die boundary, no
 two outputs face each other, and each crossing of a routed net faces its

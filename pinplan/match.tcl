@@ -19,10 +19,12 @@ proc pinplan::assign::tier {kind slack thresholds} {
     return [expr {2 + $below}]
 }
 
-proc pinplan::assign::port_cost {ideals weights offset} {
+# A site's extra cost (its layer's) counts like that many micrometres of
+# displacement in every use of the port
+proc pinplan::assign::port_cost {ideals weights offset {extra 0.0}} {
     set cost 0.0
     foreach ideal $ideals weight $weights {
-        set cost [expr {$cost + $weight * abs($offset - $ideal)}]
+        set cost [expr {$cost + $weight * (abs($offset - $ideal) + $extra)}]
     }
     return $cost
 }
@@ -110,8 +112,11 @@ proc pinplan::assign::match {ports sites args} {
     set sites [lsort -integer -index 1 [lsort -index 0 $sites]]
     set site_count [llength $sites]
     set offsets {}
+    set extras {}
     foreach site $sites {
         lappend offsets [lindex $site 1]
+        set extra [lindex $site 2]
+        lappend extras [expr {$extra eq "" ? 0.0 : $extra}]
     }
 
     # Drop the ports of least priority that cannot get a site
@@ -131,8 +136,8 @@ proc pinplan::assign::match {ports sites args} {
         set best 0
         set best_cost {}
         set index 0
-        foreach offset $offsets {
-            set cost [port_cost $ideals $weights $offset]
+        foreach offset $offsets extra $extras {
+            set cost [port_cost $ideals $weights $offset $extra]
             if {$best_cost eq "" || $cost < $best_cost} {
                 set best_cost $cost
                 set best $index
@@ -195,7 +200,7 @@ proc pinplan::assign::match {ports sites args} {
                 if {$valid ne "" && ![{*}$valid $name [lindex $sites $index 0]]} {
                     lappend row $forbidden
                 } else {
-                    lappend row [port_cost $ideals $weights [lindex $offsets $index]]
+                    lappend row [port_cost $ideals $weights [lindex $offsets $index] [lindex $extras $index]]
                 }
             }
             lappend costs $row
@@ -244,7 +249,7 @@ proc pinplan::assign::match {ports sites args} {
         }
         set index [dict get $placed $number]
         dict set assignment $name [lindex $sites $index 0]
-        set total [expr {$total + [port_cost $ideals $weights [lindex $offsets $index]]}]
+        set total [expr {$total + [port_cost $ideals $weights [lindex $offsets $index] [lindex $extras $index]]}]
         incr number
     }
     return [dict create assignment $assignment cost $total unplaced $unplaced]

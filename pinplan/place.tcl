@@ -606,10 +606,23 @@ proc pinplan::pass::place_bucket {bucket_groups tier} {
     set ordered [lsort -real -index 0 [lsort -index 1 $ordered]]
     set remaining [lmap entry $ordered {lindex $entry 2}]
 
-    foreach attempt {phase all} {
+    # Layers are tried in order of their cost: a port goes to a costlier
+    # layer only when the cheaper ones have no legal site left for it, since
+    # a window holds too few sites for the cost alone to keep its ports off
+    # a costlier layer that lies closer.
+    set levels [lsort -real -unique [lmap layer [pinplan::design::side_layers $rules $side] {
+        dict get $rules pin_layers $layer cost
+    }]]
+    set attempts {}
+    foreach level $levels {
+        lappend attempts [list phase $level] [list all $level]
+    }
+    foreach attempt_level $attempts {
+        lassign $attempt_level attempt level
         if {![llength $remaining]} break
         set slots {}
         foreach layer [pinplan::design::side_layers $rules $side] {
+            if {[dict get $rules pin_layers $layer cost] > $level} continue
             set spacing [dict get $rules pin_layers $layer spacing]
             set offsets {}
             foreach offset $lattice($master,$side,$layer) {
@@ -635,8 +648,9 @@ proc pinplan::pass::place_bucket {bucket_groups tier} {
                     expr {[pinplan::geom::track_index $grid $offset] % $spacing == $best_phase ? $offset : [continue]}
                 }]
             }
+            set layer_cost [dict get $rules pin_layers $layer cost]
             foreach offset $offsets {
-                lappend slots [list "$layer:$offset" $offset]
+                lappend slots [list "$layer:$offset" $offset $layer_cost]
             }
         }
 

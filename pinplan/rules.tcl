@@ -144,7 +144,7 @@ proc pinplan::rules::cmd_top {name args} {
 
 proc pinplan::rules::cmd_pin_layer {layer args} {
     variable rules
-    set entry [options pin_layer $args {-sides -width -depth -spacing}]
+    set entry [options pin_layer $args {-sides -width -depth -spacing -cost}]
     foreach key {-sides -width -depth -spacing} {
         if {![dict exists $entry $key]} {
             error "pin_layer $layer: $key is required"
@@ -159,9 +159,16 @@ proc pinplan::rules::cmd_pin_layer {layer args} {
     if {![string is integer -strict $spacing] || $spacing < 1} {
         error "pin_layer $layer: -spacing must be a whole number of tracks"
     }
+    set cost 0.0
+    if {[dict exists $entry -cost]} {
+        set cost [number pin_layer [dict get $entry -cost]]
+        if {$cost < 0} {
+            error "pin_layer $layer: -cost must not be negative"
+        }
+    }
     dict set rules pin_layers $layer [dict create sides [dict get $entry -sides] \
         width [number pin_layer [dict get $entry -width]] \
-        depth [number pin_layer [dict get $entry -depth]] spacing $spacing]
+        depth [number pin_layer [dict get $entry -depth]] spacing $spacing cost $cost]
 }
 
 proc pinplan::rules::cmd_corner_keepout {value} {
