@@ -377,8 +377,10 @@ Site assignment
 ``pinplan::assign::match PORTS SITES ?-tile N? ?-size N? ?-stride N? ?-valid COMMAND?``
   Assigns ports to sites along one side. ``PORTS`` is a list of ``{NAME
   IDEALS WEIGHTS}``, with one ideal offset and one weight per instance, and
-  ``SITES`` a list of ``{NAME OFFSET}`` of free sites. The cost of a port on
-  a site is the sum over its instances of ``weight * |offset - ideal|``. It
+  ``SITES`` a list of ``{NAME OFFSET ?EXTRA?}`` of free sites, offsets and
+  extras in database units. The cost of a port on a site is the sum over its
+  instances of ``weight * (|offset - ideal| + extra)``, the extra being 0
+  when not given (the planner passes the layer's ``-cost``). It
   returns a dict with ``assignment`` (port name to site name, in the order of
   ``PORTS``), ``cost`` (the sum over assigned ports) and ``unplaced`` (port
   names). Defaults are a tile of 30 sites, windows of 3 tiles and a stride of

@@ -43,6 +43,15 @@ if [ ! -f "$out/top/top.odb" ] || [ "$(cat "$out/top/inputs.sha" 2>/dev/null)" !
   echo "$stamp" > "$out/top/inputs.sha"
 fi
 
+# Top GDS, with the masters' merged in
+gds_stamp=$( { cat "$out/top/top.def" "$root/flow/top_gds.sh"
+  for master in $masters; do cat "$(master_results "$root" "$arrangement" "$variant" "$master")/6_final.gds"; done; } | sha256sum | cut -d' ' -f1)
+if [ ! -f "$out/top/top.gds" ] || [ "$(cat "$out/top/gds.sha" 2>/dev/null)" != "$gds_stamp" ]; then
+  "$root/flow/top_gds.sh" "$arrangement" "$variant" > "$out/top/gds.log" 2>&1 \
+    || { echo "chip: top GDS not written, see $out/top/gds.log" >&2; exit 1; }
+  echo "$gds_stamp" > "$out/top/gds.sha"
+fi
+
 # Flat timing, one corner a session
 # Abutted pins leave the top with no wire to extract, and then no SPEF.
 top_spef=""

@@ -46,6 +46,8 @@ if [ "$(cat "$out/plan.sha" 2>/dev/null)" != "$stamp" ]; then
   CHECK_TOP=$out/top CHECK_PLAN=$out/plan \
     openroad -exit -no_init -no_splash "$root/baseline/check.tcl" > "$out/plan_owner_check.log" 2>&1 \
     || { echo "planned: independent plan check failed, see $out/plan_owner_check.log" >&2; exit 1; }
+  "$root/flow/prove.sh" "$arrangement" "$out/plan" > "$out/plan_proofs.log" 2>&1 \
+    || { echo "planned: equivalence proofs failed, see $out/plan_proofs.log" >&2; exit 1; }
   echo "$stamp" > "$out/plan.sha"
 fi
 

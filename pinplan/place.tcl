@@ -648,7 +648,7 @@ proc pinplan::pass::place_bucket {bucket_groups tier} {
                     expr {[pinplan::geom::track_index $grid $offset] % $spacing == $best_phase ? $offset : [continue]}
                 }]
             }
-            set layer_cost [dict get $rules pin_layers $layer cost]
+            set layer_cost [dbu [dict get $rules pin_layers $layer cost]]
             foreach offset $offsets {
                 lappend slots [list "$layer:$offset" $offset $layer_cost]
             }

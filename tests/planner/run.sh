@@ -59,4 +59,7 @@ for name in refusals plan_row plan_square plan_crowd; do
     run_file tclsh 1800 $name
 done
 
+# Pin layer costs, from the matching up to plans
+run_file openroad 1800 layer_cost
+
 finish

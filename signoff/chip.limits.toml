@@ -1,0 +1,36 @@
+# chip top of arrangement A: the specification's limits
+kind = "block"
+kit = "asap7"
+# The whole chip as placed. The top itself holds no cell.
+cells = 112000
+
+[timing]
+max_delay_ns = 1.1
+
+[[timing.clock]]
+name = "core_clk"
+period_ns = 1.1
+uncertainty_ns = [0.01, 0.02]
+
+[[timing.clock]]
+name = "uncore_clk"
+period_ns = 2.2
+uncertainty_ns = [0.01, 0.02]
+
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 1.1]
+output_ns = [0.0, 1.1]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 1
+
+[[timing.port]]
+name = "*_core_halted"
+output_ns = [0.0, 0.55]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 1
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["*_core_rst_n", "*_uncore_rst_n"]
+reason = "reset ports, each asserted and released through a two-stage synchronizer inside its partition"
