@@ -10,9 +10,9 @@ export NUM_CORES
 BUILD := build
 FLOW  := $(BUILD)/flow/$(ARRANGEMENT)
 
-.PHONY: test lint tb-core tb-l2slice tb-chip planner-tests constraints reduced faults start baseline noedit planned release
+.PHONY: test lint flow-tests tb-core tb-l2slice tb-chip planner-tests constraints reduced faults start baseline noedit planned release
 
-test: lint constraints tb-core tb-l2slice tb-chip planner-tests reduced
+test: lint constraints flow-tests tb-core tb-l2slice tb-chip planner-tests reduced
 
 lint:
 	verilator --lint-only -Wall rtl/common/reset_sync.sv rtl/common/cfg_stage.sv \
@@ -36,6 +36,9 @@ planner-tests:
 
 constraints:
 	tests/constraints/run.sh
+
+flow-tests:
+	tclsh tests/flow/electrical.tcl
 
 faults:
 	tools/faults/run.sh

@@ -122,6 +122,9 @@ rules file. Lengths are in microns, slacks in nanoseconds.
    * - ``reset_ports PATTERN ...``
      - ``*rst*``
      - glob patterns of master ports that carry resets
+   * - ``transition_budget NS``
+     - none
+     - transition limit written into every master's budget fragment
    * - ``tiers SLACK ...``
      - ``0.0 0.1``
      - ascending slack thresholds of the interface tiers
@@ -639,9 +642,17 @@ instances by name) so that equal inputs give equal bytes.
   counted from 0 in the order the channels were made.
 
 ``<master>.budget.sdc``
-  For each buffered channel, ``set_max_delay`` from its input port to its
-  output port, the smallest budget over the copies that use it. For each
-  bare-wire channel, ``set_dont_touch`` on its ports' nets.
+  With ``transition_budget``, ``set_max_transition`` on the master. For each
+  buffered channel, ``set_max_delay`` from its input port to its output
+  port, the smallest budget over the copies that use it. For each bare-wire
+  channel, ``set_dont_touch`` on its ports' nets.
+
+  The transition limit gives the master's own repair room for the slews
+  that extraction adds. The stock flow repairs slews on estimated and
+  global-route parasitics, and on the frozen baseline of arrangement A the
+  extracted slews of the slice copies came out up to 11% above the
+  library's 320 ps, on 19 pins of each slice, all on partition-crossing
+  paths. The full-size rules set 0.28 ns, 12.5% inside the library's limit.
 
 ``top.v``
   The top module with its original chip ports, every through net split at

@@ -104,5 +104,11 @@ puts $report "crossing_tns_ps [format %.1f $total]"
 close $report
 puts [exec cat $out/crossing_$corner.rpt]
 
-# Slew and capacitance on crossing nets
+# Slew and capacitance, on the whole chip and on crossing paths
 report_check_types -max_slew -max_capacitance -violators > $out/electrical_$corner.rpt
+source $root/flow/electrical.tcl
+set file [open $out/electrical_$corner.rpt]
+set violators [electrical_violators [read $file]]
+close $file
+write_electrical_crossing $violators [crossing_pins] $corner $out/electrical_crossing_$corner.rpt
+puts [exec cat $out/electrical_crossing_$corner.rpt]

@@ -33,3 +33,8 @@ strap_reach 5.0
 # Nets
 buffer_cell BUFx2_ASAP7_75t_R -count 2
 reset_ports *rst_n
+
+# Budgets
+# Extracted slews ran up to 11% above what the master flow saw at global
+# route, so the masters repair to 12.5% inside the library's 320 ps.
+transition_budget 0.28

@@ -58,7 +58,7 @@ proc pinplan::output::write_all {design plan folder} {
         pinplan::write_text [file join $folder $master.pins.def] [pins_def $design $plan $master]
         pinplan::write_text [file join $folder $master.lef] [master_lef $design $plan $master]
         pinplan::write_text [file join $folder $master.v] [master_verilog $design $plan $master]
-        pinplan::write_text [file join $folder $master.budget.sdc] [budget_sdc $plan $master [dict get $design time_unit]]
+        pinplan::write_text [file join $folder $master.budget.sdc] [budget_sdc $plan $master [dict get $design time_unit] [dict get $design rules transition_budget]]
     }
     pinplan::write_text [file join $folder top.v] [top_verilog $design $plan]
     pinplan::write_text [file join $folder top.def] [top_def $design $plan]
@@ -191,8 +191,11 @@ proc pinplan::output::master_verilog {design plan master} {
     return $result
 }
 
-proc pinplan::output::budget_sdc {plan master {unit 1.0}} {
+proc pinplan::output::budget_sdc {plan master {unit 1.0} {transition {}}} {
     set text "# Feedthrough budgets of $master\n"
+    if {$transition ne ""} {
+        append text "set_max_transition [format %.3f [expr {$transition / $unit}]] \[current_design\]\n"
+    }
     foreach channel [master_channels $plan $master] {
         lassign $channel - index - - buffered
         if {$buffered} {

@@ -9,7 +9,7 @@ proc pinplan::rules::defaults {} {
         fixed_pins {} buffer_cell {} buffer_count 2 reset_ports {*rst*} \
         tiers {0.0 0.1} slack_weight 10 window {-tile 30 -size 3 -stride 2} \
         reason_tracks 4 channel_cost 200 site_cost 20 density 0.65 \
-        skip_prototype 0]
+        skip_prototype 0 transition_budget {}]
 }
 
 proc pinplan::rules::read {path} {
@@ -24,7 +24,7 @@ proc pinplan::rules::read {path} {
     set interp [interp create]
     foreach command {tech_lef lef liberty master top pin_layer corner_keepout sram_keepout
                      strap_reach edge_blockage dont_touch fixed_pin buffer_cell reset_ports tiers
-                     slack_weight window reason_tracks route prototype} {
+                     slack_weight window reason_tracks route prototype transition_budget} {
         interp alias $interp $command {} pinplan::rules::dispatch $interp $command
     }
     $interp eval [list set ::rules_folder $folder]
@@ -179,6 +179,15 @@ proc pinplan::rules::cmd_corner_keepout {value} {
 proc pinplan::rules::cmd_sram_keepout {value} {
     variable rules
     dict set rules sram_keepout [number sram_keepout $value]
+}
+
+proc pinplan::rules::cmd_transition_budget {value} {
+    variable rules
+    set value [number transition_budget $value]
+    if {$value <= 0} {
+        error "transition_budget must be positive"
+    }
+    dict set rules transition_budget $value
 }
 
 proc pinplan::rules::cmd_strap_reach {value} {
