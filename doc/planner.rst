@@ -124,7 +124,8 @@ rules file. Lengths are in microns, slacks in nanoseconds.
      - glob patterns of master ports that carry resets
    * - ``transition_budget NS``
      - none
-     - transition limit written into every master's budget fragment
+     - transition limit written into every master's budget fragment, a
+       positive number of ns, written with three decimals in the SDC time unit
    * - ``tiers SLACK ...``
      - ``0.0 0.1``
      - ascending slack thresholds of the interface tiers

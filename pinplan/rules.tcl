@@ -80,7 +80,7 @@ proc pinplan::rules::existing {name} {
 }
 
 proc pinplan::rules::number {command value} {
-    if {![string is double -strict $value]} {
+    if {![string is double -strict $value] || [string match -nocase *inf* $value] || [string match -nocase *nan* $value]} {
         error "$command expects a number, got \"$value\""
     }
     return $value

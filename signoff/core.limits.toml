@@ -3,6 +3,10 @@ kind = "block"
 kit = "asap7"
 cells = 16000
 
+# The home link and the configuration stage are synchronous two-to-one
+# crossings: uncore_clk is core_clk divided by two, edge aligned
+related_clocks = [["core_clk", "uncore_clk"]]
+
 [timing]
 max_delay_ns = 1.1
 

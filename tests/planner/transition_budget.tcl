@@ -1,0 +1,151 @@
+# Transition limit in the budget fragments of the row case
+source [file join [file dirname [info script]] common.tcl]
+
+set plain_rules [file join $cases planner_unit row rules.tcl]
+set rules [file join $cases planner_unit transition_budget rules.tcl]
+set ns_rules [file join $cases planner_unit transition_budget rules_ns.tcl]
+set plain [file join $work transition_plain]
+set limited [file join $work transition_limited]
+set limited_ns [file join $work transition_limited_ns]
+file mkdir $work
+
+foreach {name rules_path plan} [list plain $plain_rules $plain limited $rules $limited \
+        "limited ns" $ns_rules $limited_ns] {
+    if {[catch {plan_or_fail $rules_path $plan} message]} {
+        puts "FAIL transition $name plan: $message"
+        exit 1
+    }
+    puts "PASS transition $name plan"
+}
+
+proc budget_files {plan} {
+    lsort [lmap path [glob -nocomplain -directory $plan *.budget.sdc] {file tail $path}]
+}
+
+proc transition_lines {text} {
+    regexp -all -inline -line {^.*set_max_transition.*$} $text
+}
+
+# Returns the limit of the one set_max_transition line on the current design
+proc transition_value {plan name} {
+    set lines [transition_lines [read_text [file join $plan $name]]]
+    if {[llength $lines] != 1} {
+        error "$name has [llength $lines] set_max_transition lines"
+    }
+    set line [lindex $lines 0]
+    if {![regexp {^\s*set_max_transition\s+(\S+)\s+\[current_design\]\s*$} $line whole value]} {
+        error "$name limits no current design: $line"
+    }
+    return $value
+}
+
+# Budget fragments
+
+test "every master has a budget fragment" {
+    expect [budget_files $plain] {bridge.budget.sdc leaf.budget.sdc} "budget fragments without the rule"
+    expect [budget_files $limited] {bridge.budget.sdc leaf.budget.sdc} "budget fragments with the rule"
+}
+
+# Without this the comparison below would cover little more than a title line
+test "bridge fragment holds its channel constraints" {
+    set text [read_text [file join $plain bridge.budget.sdc]]
+    expect_true {[regexp -line {^set_max_delay } $text]} "bridge.budget.sdc has no set_max_delay"
+    expect_true {[regexp -line {^set_dont_touch } $text]} "bridge.budget.sdc has no set_dont_touch"
+}
+
+test "no transition limit without the rule" {
+    foreach name [budget_files $plain] {
+        set lines [transition_lines [read_text [file join $plain $name]]]
+        expect $lines {} "set_max_transition lines of $name"
+    }
+}
+
+test "one transition limit in each budget fragment" {
+    foreach name [budget_files $limited] {
+        set lines [transition_lines [read_text [file join $limited $name]]]
+        expect [llength $lines] 1 "set_max_transition lines of $name"
+    }
+}
+
+test "transition limit is on the current design" {
+    foreach name [budget_files $limited] {
+        transition_value $limited $name
+    }
+}
+
+# ASAP7 Liberty times are in ps, so 0.28 ns is written as 280
+test "transition limit is in the Liberty time unit" {
+    foreach name [budget_files $limited] {
+        expect [transition_value $limited $name] 280 "limit in $name"
+    }
+}
+
+test "transition limit follows the first Liberty file" {
+    foreach name [budget_files $limited_ns] {
+        expect [transition_value $limited_ns $name] 0.28 "limit in $name with a first Liberty file in ns"
+    }
+}
+
+test "rest of each budget fragment is unchanged" {
+    foreach name [budget_files $limited] {
+        set rest {}
+        foreach line [split [read_text [file join $limited $name]] \n] {
+            if {[string first set_max_transition $line] < 0} {
+                lappend rest $line
+            }
+        }
+        set expected [read_text [file join $plain $name]]
+        expect_true {[join $rest \n] eq $expected} "$name without its limit differs from the plan without the rule"
+    }
+}
+
+# The run times in report.txt differ from run to run
+test "other plan files are unchanged" {
+    set names {}
+    foreach path [glob -directory $plain *] {
+        set name [file tail $path]
+        if {$name ne "report.txt" && ![string match *.budget.sdc $name]} {
+            lappend names $name
+        }
+    }
+    foreach name [lsort $names] {
+        expect_true {[read_text [file join $limited $name]] eq [read_text [file join $plain $name]]} \
+            "$name differs with the rule"
+    }
+}
+
+# Replay
+
+test "replay writes the same budget fragments" {
+    set replayed [file join $work transition_replay]
+    file delete -force $replayed
+    set run [pinplan replay $rules [file join $limited changes.tcl] $replayed]
+    expect [dict get $run status] 0 "replay exit status, [run_detail $run]"
+    expect [budget_files $replayed] [budget_files $limited] "replayed budget fragments"
+    foreach name [budget_files $limited] {
+        expect_true {[read_text [file join $replayed $name]] eq [read_text [file join $limited $name]]} \
+            "replayed $name differs"
+    }
+}
+
+# Refusals
+
+set bad [file join $cases planner_bad]
+
+foreach {name value} {zero 0 negative -0.28 word 0.28ns} {
+    test "refuses a transition limit of $value" {
+        set outdir [file join $work refused_transition_$name]
+        file delete -force $outdir
+        set run [pinplan plan [file join $bad transition_budget_$name.tcl] $outdir]
+        expect [dict get $run status] 1 "exit status, [run_detail $run]"
+        set errors [regexp -all -inline -line {^pinplan: error:.*$} [dict get $run err]]
+        expect_true {[llength $errors] > 0} "no 'pinplan: error:' line on standard error, [run_detail $run]"
+        set line [lindex $errors 0]
+        expect_true {[string first "rules:" $line] >= 0 && [string first "transition_budget" $line] >= 0} \
+            "error line names no rules transition_budget: $line"
+        expect_true {![file exists $outdir]} "the refused run wrote $outdir"
+        expect [glob -nocomplain -directory $work refused_transition_$name.tmp-*] {} "temporary folders left"
+    }
+}
+
+finish
