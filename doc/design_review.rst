@@ -166,8 +166,9 @@ c1, s1, c3.
        only at its clock edge and is timed as ordinary data (specification,
        chapter Resets).
      - signoff's crossings check of each master, in which a raw reset may
-       reach only synchronizers (not run yet), and the tests
-       ``core_reset_mid`` and ``uncore_reset_mid``
+       reach only synchronizers (passed on both baseline masters of
+       arrangement A), and the tests ``core_reset_mid`` and
+       ``uncore_reset_mid``
    * - 14
      - c0 issues miss A and memory is slow. Two core resets follow before A
        returns, so a one-bit epoch is back at its old value, and A's

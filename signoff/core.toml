@@ -19,3 +19,4 @@ model = ["rtl/sram/fakeram7_256x32.sv"]
 [[macro]]
 name = "fakeram7_64x25"
 model = ["rtl/sram/fakeram7_64x25.sv"]
+
