@@ -490,8 +490,9 @@ member ports in all copies mapped to the first member's side, and in order
 of their worst slack. The layers of the side are taken in order of their
 ``-cost``: the rounds below first use only the cheapest layers, and the ports
 left over go on to the layers of the next cost, and so on. A window holds a
-few micrometres of sites, too few for the cost alone to keep a crowded
-window's ports off a costlier layer, hence the order. Within one cost, the
+few micrometres of sites, so a cost alone could not keep a crowded window's
+ports off a costlier layer that lies closer; the order makes the choice
+independent of the window size. Within one cost, the
 first round uses every ``-spacing``-th track of each layer (the phase with
 the most free tracks), a second round any free track. A placed pin removes the tracks within ``-spacing`` of it on its
 layer and side. A slot is valid for a group only where, in every copy, each

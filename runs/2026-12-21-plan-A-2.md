@@ -7,9 +7,11 @@ Two changes since the first plan, both from the first planned run:
 - The pin layers are filled in order of cost, and the full-size rules give
   M6 and M7 a cost of 20 um. The first plan had put 179 of the core's 473
   pins on M6 and M7, and that core stopped in global routing after repair.
-  A cost alone was not enough: with the cost in the matching but no order,
-  a crowded window still took 79 core pins up, because a window holds only
-  a few micrometres of sites. With the order, every pin is on M4 or M5.
+  A first try with the cost in the matching alone left 79 core pins on M6
+  and M7, but that cost reached the matching in the wrong unit (20 database
+  units, 0.02 um, fixed in dbae7f4), so it does not show whether a cost
+  alone would serve. The order makes the choice independent of the window
+  size. With it, every pin is on M4 or M5.
 - Each master's budget fragment now holds `set_max_transition 280`
   (`transition_budget 0.28`), since the baseline's extracted slews came out
   up to 11% over the library's 320 ps on the slice copies, all on crossing
