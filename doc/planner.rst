@@ -141,12 +141,13 @@ rules file. Lengths are in microns, slacks in nanoseconds.
    * - ``route -channel_cost UM -site_cost UM``
      - 200, 20
      - routing costs of a new channel and of a filling segment
-   * - ``prototype -density D ?-skip?``
-     - 0.65
+   * - ``prototype -density D ?-points copy|master? ?-skip?``
+     - 0.65, ``copy``
      - target density of the prototype placement, raised to 0.05 above the
-       fullest copy's utilization where that is higher. With ``-skip`` there
-       is no prototype, every driver and sink is put at the centre of its
-       instance and no net has a slack.
+       fullest copy's utilization where that is higher. With ``-points
+       master`` a port's point is the mean over its master's copies (see
+       below). With ``-skip`` there is no prototype, every driver and sink is
+       put at the centre of its instance and no net has a slack.
 
 Data
 ----
@@ -446,7 +447,12 @@ ports talk to. Copies of one master therefore get placements of their own,
 and their ideals can differ.
 
 A port's point is the mean position of the cells of its copy that drive it
-(an output) or that it drives (an input). Its slack is the worst setup slack
+(an output) or that it drives (an input). With ``-points master`` the points
+of one master port are averaged over the copies in master coordinates and
+mapped back into each copy, so every copy sees the same logic position. The
+hardening places one master for all copies, so the mean is the better guess
+of where the logic will sit, and placement noise between copies no longer
+pulls a shared pin apart. Its slack is the worst setup slack
 at the sink pins of its top-level net in the other instance or at the chip
 port, and its wire delay is the latest arrival at those sinks less the
 arrival at the driver pin. A chip port has no place until the plan puts it

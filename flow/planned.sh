@@ -1,13 +1,17 @@
 #!/usr/bin/env bash
 # The planned chip: the planner on the start floorplans and netlists, then
 # the same hardening, assembly and flat timing as the baseline:
-# planned.sh ARRANGEMENT
+# planned.sh ARRANGEMENT [VARIANT]
+# A variant other than "planned" keeps its plan in plan_<VARIANT>, so that a
+# later plan can be hardened beside an earlier one.
 set -euo pipefail
 
 main() {
 root=$(cd "$(dirname "$0")/.." && pwd)
-arrangement=$1
+arrangement=$1 variant=${2:-planned}
 out=$root/build/flow/$arrangement
+plan=$out/plan
+[ "$variant" = planned ] || plan=$out/plan_$variant
 width=$(sed -n 's/^FOOTPRINT_W *= *//p' "$root/flow/footprint.mk")
 height=$(sed -n 's/^FOOTPRINT_H *= *//p' "$root/flow/footprint.mk")
 
@@ -35,24 +39,24 @@ fi
 
 # Plan
 stamp=$( { cat "$out/top/chip.v" "$out/top/chip.def" "$inputs"/*.v "$inputs"/*.def "$root"/flow/rules.tcl "$root"/pinplan/*.tcl "$root"/constraints/*; } | sha256sum | cut -d' ' -f1)
-if [ "$(cat "$out/plan.sha" 2>/dev/null)" != "$stamp" ]; then
-  rm -rf "$out/plan"
+if [ "$(cat "$plan.sha" 2>/dev/null)" != "$stamp" ]; then
+  rm -rf "$plan"
   start=$(date +%s)
-  PLAN_INPUTS=$inputs PLAN_TOP=$out/top "$root/bin/pinplan" plan "$root/flow/rules.tcl" "$out/plan" > "$out/plan.log" 2>&1 \
-    || { echo "planned: planner failed, see $out/plan.log" >&2; exit 1; }
+  PLAN_INPUTS=$inputs PLAN_TOP=$out/top "$root/bin/pinplan" plan "$root/flow/rules.tcl" "$plan" > "$plan.log" 2>&1 \
+    || { echo "planned: planner failed, see $plan.log" >&2; exit 1; }
   echo "planned: plan in $(( $(date +%s) - start )) s"
-  PLAN_INPUTS=$inputs PLAN_TOP=$out/top "$root/bin/pinplan" check "$root/flow/rules.tcl" "$out/plan" > "$out/plan_check.log" 2>&1 \
-    || { echo "planned: plan check failed, see $out/plan_check.log" >&2; exit 1; }
-  CHECK_TOP=$out/top CHECK_PLAN=$out/plan \
-    openroad -exit -no_init -no_splash "$root/baseline/check.tcl" > "$out/plan_owner_check.log" 2>&1 \
-    || { echo "planned: independent plan check failed, see $out/plan_owner_check.log" >&2; exit 1; }
-  "$root/flow/prove.sh" "$arrangement" "$out/plan" > "$out/plan_proofs.log" 2>&1 \
-    || { echo "planned: equivalence proofs failed, see $out/plan_proofs.log" >&2; exit 1; }
-  echo "$stamp" > "$out/plan.sha"
+  PLAN_INPUTS=$inputs PLAN_TOP=$out/top "$root/bin/pinplan" check "$root/flow/rules.tcl" "$plan" > "${plan}_check.log" 2>&1 \
+    || { echo "planned: plan check failed, see ${plan}_check.log" >&2; exit 1; }
+  CHECK_TOP=$out/top CHECK_PLAN=$plan \
+    openroad -exit -no_init -no_splash "$root/baseline/check.tcl" > "${plan}_owner_check.log" 2>&1 \
+    || { echo "planned: independent plan check failed, see ${plan}_owner_check.log" >&2; exit 1; }
+  "$root/flow/prove.sh" "$arrangement" "$plan" > "${plan}_proofs.log" 2>&1 \
+    || { echo "planned: equivalence proofs failed, see ${plan}_proofs.log" >&2; exit 1; }
+  echo "$stamp" > "$plan.sha"
 fi
 
 [ "${PLAN_ONLY:-0}" = 1 ] && return 0
-"$root/flow/chip.sh" "$arrangement" planned "$out/plan"
+"$root/flow/chip.sh" "$arrangement" "$variant" "$plan"
 }
 
 main "$@"

@@ -30,6 +30,11 @@ corner_keepout 1.0
 sram_keepout 2.0
 strap_reach 5.0
 
+# Prototype
+# Each copy's cells are placed on their own, so the copies' logic positions
+# differ; the hardening keeps one placement for all of them.
+prototype -points master
+
 # Nets
 buffer_cell BUFx2_ASAP7_75t_R -count 2
 reset_ports *rst_n

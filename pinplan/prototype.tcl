@@ -148,6 +148,38 @@ proc pinplan::prototype::place_and_time {design scratch} {
         }
     }
 
+    # Points of a master port, one for all copies
+    # The mean over the copies, in master coordinates, is mapped back into
+    # each copy, so that placement noise between copies does not pull one
+    # shared pin apart.
+    if {[dict get $rules point_mode] eq "master"} {
+        set local_points {}
+        foreach key [array names points] {
+            set slash [string first / $key]
+            set name [string range $key 0 [expr {$slash - 1}]]
+            set port [string range $key [expr {$slash + 1}] end]
+            set instance [dict get $instances $name]
+            set master [dict get $masters [dict get $instance master]]
+            lassign $points($key) x y
+            dict lappend local_points [list [dict get $instance master] $port] \
+                [pinplan::geom::point [dict get $instance orient] [dict get $master width] [dict get $master height] \
+                    [expr {$x - [dict get $instance x]}] [expr {$y - [dict get $instance y]}]]
+        }
+        foreach key [array names points] {
+            set slash [string first / $key]
+            set name [string range $key 0 [expr {$slash - 1}]]
+            set port [string range $key [expr {$slash + 1}] end]
+            set instance [dict get $instances $name]
+            set master [dict get $masters [dict get $instance master]]
+            set copies [dict get $local_points [list [dict get $instance master] $port]]
+            set mean_x [expr {[tcl::mathop::+ {*}[lmap point $copies {lindex $point 0}]] / double([llength $copies])}]
+            set mean_y [expr {[tcl::mathop::+ {*}[lmap point $copies {lindex $point 1}]] / double([llength $copies])}]
+            lassign [pinplan::geom::point [dict get $instance orient] [dict get $master width] [dict get $master height] \
+                $mean_x $mean_y] x y
+            set points($key) [list [expr {round($x + [dict get $instance x])}] [expr {round($y + [dict get $instance y])}]]
+        }
+    }
+
     # Timing of the flat chip on placement parasitics
     read_sdc [dict get $rules top -sdc]
     set platform_rc [file join [file dirname [file dirname [dict get $rules tech_lef]]] setRC.tcl]

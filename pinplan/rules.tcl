@@ -9,7 +9,7 @@ proc pinplan::rules::defaults {} {
         fixed_pins {} buffer_cell {} buffer_count 2 reset_ports {*rst*} \
         tiers {0.0 0.1} slack_weight 10 window {-tile 30 -size 3 -stride 2} \
         reason_tracks 4 channel_cost 200 site_cost 20 density 0.65 \
-        skip_prototype 0 transition_budget {}]
+        skip_prototype 0 point_mode copy transition_budget {}]
 }
 
 proc pinplan::rules::read {path} {
@@ -287,8 +287,14 @@ proc pinplan::rules::cmd_prototype {args} {
         dict set rules skip_prototype 1
         set args [lsearch -all -inline -not -exact $args -skip]
     }
-    set entry [options prototype $args {-density}]
+    set entry [options prototype $args {-density -points}]
     if {[dict exists $entry -density]} {
         dict set rules density [number prototype [dict get $entry -density]]
+    }
+    if {[dict exists $entry -points]} {
+        if {[dict get $entry -points] ni {copy master}} {
+            error "prototype: -points must be copy or master"
+        }
+        dict set rules point_mode [dict get $entry -points]
     }
 }

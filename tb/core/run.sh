@@ -37,7 +37,7 @@ run() {
   local name=$1
   shift
   if "$out/obj/Vtb_core" "$@" > "$out/$name.log" 2>&1 && grep -q '^PASS' "$out/$name.log"; then
-    echo "pass  $name: $(grep '^halted' "$out/$name.log")"
+    echo "pass  $name: $(grep '^halted' "$out/$name.log" | tail -n 1)"
     passed=$((passed + 1))
   else
     echo "FAIL  $name (see build/core_rtl/$name.log)"
@@ -51,6 +51,12 @@ for source in "$root"/tests/cases/core/*.S; do
   hex=$out/programs/$program.hex
   "$root/tb/core/build_program.sh" "$source" "$hex"
 
+  # The signoff bench reads the committed image, which must match its source
+  if ! cmp -s "$hex" "$root/tests/cases/core/programs/$program.hex"; then
+    echo "FAIL  $program: tests/cases/core/programs/$program.hex differs from $program.S (rebuild it with tb/core/build_program.sh)"
+    failed=$((failed + 1))
+  fi
+
   for seed in 1 2 3; do
     run "$program.seed$seed" +program="$hex" +seed=$seed +verilator+seed+$seed +verilator+rand+reset+2
   done
@@ -61,6 +67,19 @@ for source in "$root"/tests/cases/core/*.S; do
     +verilator+seed+4 +verilator+rand+reset+2
   run "$program.uncore_reset" +program="$hex" +seed=5 +uncore_resets=2 +reset_after=8 \
     +verilator+seed+5 +verilator+rand+reset+2
+done
+
+# One program over another after a core reset, which must leave no line valid
+run "cache.after_isa" +program="$out/programs/isa.hex" +second_program="$out/programs/cache.hex" \
+  +seed=6 +verilator+seed+6 +verilator+rand+reset+2
+run "isa.after_cache" +program="$out/programs/cache.hex" +second_program="$out/programs/isa.hex" \
+  +seed=7 +verilator+seed+7 +verilator+rand+reset+2
+
+for image in "$root"/tests/cases/core/programs/*.hex; do
+  if [ ! -e "$root/tests/cases/core/$(basename "$image" .hex).S" ]; then
+    echo "FAIL  tests/cases/core/programs/$(basename "$image") has no source in tests/cases/core"
+    failed=$((failed + 1))
+  fi
 done
 
 echo "$passed passed, $failed failed"

@@ -1,4 +1,8 @@
 // Unit testbench of the core against a behavioural home slice and memory
+
+// Delays follow the period plusarg, which Verilator cannot see at build time
+/* verilator lint_off ZERODLY */
+
 module tb_core;
 
   localparam int          MEMORY_WORDS = 16384;
@@ -9,14 +13,20 @@ module tb_core;
   localparam int          TIMEOUT      = 400000;
 
   // clocks, rising edges aligned
+  real  period;
   logic core_clk   = 1'b0;
   logic uncore_clk = 1'b0;
 
-  always #5 core_clk = !core_clk;
-
   initial begin
-    #5 uncore_clk = 1'b1;
-    forever #10 uncore_clk = !uncore_clk;
+    if (!$value$plusargs("period_ns=%f", period))
+      period = 1.1;
+    forever begin
+      #(period / 2);
+      core_clk   = 1'b1;
+      uncore_clk = !uncore_clk;
+      #(period / 2);
+      core_clk   = 1'b0;
+    end
   end
 
   logic        core_rst_n;
@@ -56,7 +66,7 @@ module tb_core;
   endfunction
 
   task automatic fail(string message);
-    $display("FAIL %0t: %s", $time, message);
+    $display("FAIL %0t: %s", $realtime, message);
     $fatal(1, "core testbench failed");
   endtask
 
@@ -79,6 +89,7 @@ module tb_core;
   int          dropped_beats;
   int          lost_requests;
   bit          next_latency_long;
+  bit          withhold_ready;
 
   always @(posedge uncore_clk)
     slice_reset_sync <= {slice_reset_sync[0], uncore_rst_n};
@@ -170,8 +181,25 @@ module tb_core;
       if (home_core_alive && !pending)
         draining = 1'b0;
 
-      home_req_ready <= slice_loaded && !draining && random_below(4) != 0;
+      home_req_ready <= slice_loaded && !draining && random_below(4) != 0 && !withhold_ready;
     end
+  end
+
+  // Models of the core's reset synchronizers and configuration flag, so the
+  // monitors can judge the ports without looking inside the core
+  logic [1:0] core_sync;
+  logic [1:0] uncore_sync;
+  logic       config_loaded;
+
+  always @(posedge core_clk)
+    core_sync <= {core_sync[0], core_rst_n};
+
+  always @(posedge uncore_clk) begin
+    uncore_sync <= {uncore_sync[0], uncore_rst_n};
+    if (!uncore_sync[1])
+      config_loaded <= 1'b0;
+    else if (cfg_in_commit)
+      config_loaded <= 1'b1;
   end
 
   // monitors
@@ -182,16 +210,16 @@ module tb_core;
   bit          loaded_before;
   bit          valid_before;
   int          alive_low_cycles;
-  time         core_release_time;
+  real         core_release_time;
 
   always @(posedge core_rst_n)
-    core_release_time = $time;
+    core_release_time = $realtime;
 
   bit monitor_enable;
 
   always @(posedge core_clk) begin
     logic [97:0] request_now;
-    #1;
+    #(period / 10);
     request_now = {home_req_valid, home_req_write, home_req_addr, home_req_wdata, home_req_wmask};
 
     if (monitor_enable) begin
@@ -209,22 +237,25 @@ module tb_core;
       end else if (alive_low_cycles > 0) begin
         if (alive_low_cycles < 2)
           fail("home_core_alive was low for less than two core cycles");
-        if ($time - core_release_time < 20)
+        if ($realtime - core_release_time < 2 * period)
           fail("home_core_alive rose less than two core cycles after the reset ended");
         alive_low_cycles = 0;
       end
     end
 
     request_before = request_now;
-    reset_before   = !dut.rst_n;
+    reset_before   = !core_sync[1];
     alive_before   = home_slice_alive;
-    loaded_before  = dut.cfg_loaded;
+    loaded_before  = config_loaded;
     valid_before   = home_req_valid;
   end
 
-  // miss port priority and coverage
+  // Miss port priority and coverage. These probes look inside the core, so a
+  // build with TB_PORTS_ONLY, which gate-level runs need, leaves them out.
   int both_requests;
   int aborts;
+
+`ifndef TB_PORTS_ONLY
   bit both_waiting;
   bit port_idle;
 
@@ -235,10 +266,11 @@ module tb_core;
       aborts++;
     both_waiting = dut.icache_req && dut.dcache_req && dut.rst_n;
     port_idle    = dut.miss_port.state == 2'd0;
-    #1;
+    #(period / 10);
     if (both_waiting && port_idle && dut.miss_port.state != 2'd0 && dut.miss_port.owner_data)
       fail("a data miss was issued ahead of an instruction miss");
   end
+`endif
 
   // stimulus
 
@@ -260,26 +292,26 @@ module tb_core;
     int          commits_before;
     bits = {NEXT_PARTITION, BOOT_ADDR, HART_ID};
     // the stage leaves reset two uncore edges after the port is released
-    wait (dut.uncore_rst_sync_n);
+    wait (uncore_sync[1]);
     chain_out.delete();
     commits_before = commits_out;
     for (int i = 79; i >= 0; i--) begin
       @(posedge uncore_clk);
-      #1;
+      #(period / 10);
       cfg_in_shift = 1'b1;
       cfg_in_data  = bits[i];
     end
     @(posedge uncore_clk);
-    #1;
+    #(period / 10);
     cfg_in_shift  = 1'b0;
     cfg_in_commit = 1'b1;
     @(posedge uncore_clk);
-    #1;
+    #(period / 10);
     cfg_in_commit = 1'b0;
     @(posedge uncore_clk);
     slice_loaded = 1'b1;
     @(posedge uncore_clk);
-    #1;
+    #(period / 10);
     if (chain_out.size() != 80)
       fail($sformatf("%0d bits left the configuration stage, expected 80", chain_out.size()));
     for (int i = 0; i < 40; i++)
@@ -299,28 +331,55 @@ module tb_core;
       @(posedge uncore_clk);
     repeat (1 + random_below(4))
       @(posedge core_clk);
-    #3;
+    #(period * 0.3);
+  endtask
+
+  task automatic load_memory(string file);
+    for (int i = 0; i < MEMORY_WORDS; i++)
+      memory[i] = 32'hDEAD_0000 | i;
+    $readmemh(file, memory, BOOT_ADDR / 4);
+    memory[RESULT_WORD] = '0;
+  endtask
+
+  // Ready is held low until a request waits, so the uncore reset finds it
+  // offered and not taken. The reset is timed so that the slice's last phase
+  // toggle is a mid edge, where the core withdraws the request.
+  task automatic wait_offer(int count);
+    while (accepted_count < count)
+      @(posedge uncore_clk);
+    withhold_ready = 1'b1;
+    do
+      @(posedge uncore_clk);
+    while (!home_req_valid);
+    repeat (random_below(4))
+      @(posedge uncore_clk);
+    do begin
+      @(posedge uncore_clk);
+      #(period / 10);
+    end while (!home_phase);
   endtask
 
   task automatic core_reset(bit shortest);
     core_rst_n = 1'b0;
     repeat (shortest ? 1 : 1 + random_below(6))
       @(posedge core_clk);
-    #2 core_rst_n = 1'b1;
+    #(period / 5) core_rst_n = 1'b1;
   endtask
 
   task automatic uncore_reset();
-    uncore_rst_n = 1'b0;
-    slice_loaded = 1'b0;
+    uncore_rst_n   = 1'b0;
+    slice_loaded   = 1'b0;
+    withhold_ready = 1'b0;
     repeat (2 + random_below(6))
       @(posedge uncore_clk);
-    #4 uncore_rst_n = 1'b1;
+    #(period * 0.4) uncore_rst_n = 1'b1;
     repeat (random_below(8))
       @(posedge uncore_clk);
     load_config();
   endtask
 
   string program_file;
+  string second_program;
   int    seed;
   int    core_resets;
   int    uncore_resets;
@@ -331,6 +390,8 @@ module tb_core;
   initial begin
     if (!$value$plusargs("program=%s", program_file))
       fail("no +program given");
+    if (!$value$plusargs("second_program=%s", second_program))
+      second_program = "";
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
     if (!$value$plusargs("core_resets=%d", core_resets))
@@ -341,10 +402,7 @@ module tb_core;
       reset_after = 20;
     random_state = 32'h9E37_79B9 ^ seed;
 
-    for (int i = 0; i < MEMORY_WORDS; i++)
-      memory[i] = 32'hDEAD_0000 | i;
-    $readmemh(program_file, memory, BOOT_ADDR / 4);
-    memory[RESULT_WORD] = '0;
+    load_memory(program_file);
 
     core_rst_n     = 1'b0;
     uncore_rst_n   = 1'b0;
@@ -352,6 +410,7 @@ module tb_core;
     cfg_in_data    = 1'b0;
     cfg_in_commit  = 1'b0;
     slice_loaded   = 1'b0;
+    withhold_ready = 1'b0;
     epoch          = 0;
     resets_done    = 0;
     injection_done = 1'b0;
@@ -370,7 +429,7 @@ module tb_core;
     slice_reset_sync = '0;
     repeat (4)
       @(posedge uncore_clk);
-    #3;
+    #(period * 0.3);
     core_rst_n   = 1'b1;
     uncore_rst_n = 1'b1;
     @(posedge core_clk);
@@ -387,13 +446,17 @@ module tb_core;
         wait (home_core_alive);
         repeat (1 + random_below(8))
           @(posedge core_clk);
-        #1;
+        #(period / 10);
         core_reset(1'b0);
         resets_done++;
       end
     end
+    // uncore resets with a request taken, then with one offered
     for (int i = 0; i < uncore_resets; i++) begin
-      wait_requests(accepted_count + reset_after + int'(random_below(10)));
+      if (i % 2 == 0)
+        wait_requests(accepted_count + reset_after + int'(random_below(10)));
+      else
+        wait_offer(accepted_count + reset_after + int'(random_below(10)));
       uncore_reset();
     end
     injection_done = 1'b1;
@@ -405,11 +468,11 @@ module tb_core;
   always @(posedge core_clk) begin
     cycles++;
     if (cycles > TIMEOUT)
-      fail($sformatf("timeout, pc %h", {dut.pipeline.fetch_pc, 2'b00}));
+      fail("timeout");
   end
 
-  initial begin
-    @(posedge core_rst_n);
+  task automatic run_to_halt(string file);
+    wait (!core_halted);
     forever begin
       @(posedge core_clk);
       if (core_halted && injection_done) begin
@@ -422,15 +485,37 @@ module tb_core;
     $display("halted after %0d cycles: %0d requests, %0d beats, %0d dropped, %0d lost, %0d aborts, %0d core resets, %0d cycles with both caches waiting",
              cycles, accepted_count, delivered_beats, dropped_beats, lost_requests, aborts, epoch, both_requests);
     if (memory[RESULT_WORD] != 32'h1)
-      fail($sformatf("program result %h, check %0d failed", memory[RESULT_WORD],
+      fail($sformatf("%s: program result %h, check %0d failed", file, memory[RESULT_WORD],
                      memory[RESULT_WORD][15:0]));
+  endtask
+
+  initial begin
+    @(posedge core_rst_n);
+    run_to_halt(program_file);
+
+    // The second program is loaded over the first during a core reset, so a
+    // line that the reset left valid in either cache runs or reads old data.
+    if (second_program != "") begin
+      #(period / 10);
+      core_rst_n = 1'b0;
+      load_memory(second_program);
+      core_reset(1'b0);
+      resets_done++;
+      run_to_halt(second_program);
+    end
+
     if (core_resets > 0 && dropped_beats == 0)
       fail("no response was dropped, so the stale-response case was not exercised");
-    if (uncore_resets > 0 && (lost_requests == 0 || aborts == 0))
+    if (uncore_resets > 0 && lost_requests == 0)
       fail("no request was open at an uncore reset, so the abort was not exercised");
+`ifndef TB_PORTS_ONLY
+    if (uncore_resets > 0 && aborts == 0)
+      fail("the miss port was never busy while the slice was down");
+`endif
     if (epoch != resets_done)
       fail($sformatf("%0d core resets applied but the slice saw %0d", resets_done, epoch));
-    $display("PASS %s", program_file);
+    $display("PASS %s%s", program_file, second_program == "" ? "" : {" then ", second_program});
+    $display("BENCH PASS");
     $finish;
   end
 

@@ -76,7 +76,7 @@ mutants=(
   "owner_last_early#a#l2slice/l2slice_core.sv#owner#eng_flit.last     = state_q != BEAT0;#eng_flit.last     = 1'b1;"
   "ack_before_memory#a#l2slice/l2slice_core.sv#home#(state_q == MEM_WRITE && mem_go));#(state_q == MEM_WRITE));"
   "short_sweep#a#l2slice/l2slice_core.sv#data#SWEEP:     if (sweep_q == 6'd63)#SWEEP:     if (sweep_q == 6'd0)"
-  "ignore_mem_ready#a#l2slice/l2slice_core.sv#home,timeout#assign mem_go        = mem_req_valid && mem_req_ready;#assign mem_go        = mem_req_valid;"
+  "ignore_mem_ready#a#l2slice/l2slice_core.sv#home,owner,timeout#assign mem_go        = mem_req_valid && mem_req_ready;#assign mem_go        = mem_req_valid;"
   "credit_off_by_one#b#l2slice/l2slice_core.sv#credit#chain_busy_q < CHAIN_MAX;#chain_busy_q <= CHAIN_MAX;"
   "phase_stuck#a#l2slice/l2slice_core.sv#phase#phase_q   <= !phase_q;#phase_q   <= 1'b1;"
   "reserved_tag_hits#d#l2slice/l2slice_core.sv#data,hit#tag_rd[w] == eng_tag && eng_tag != TAG_NONE;#tag_rd[w] == eng_tag;"

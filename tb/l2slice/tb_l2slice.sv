@@ -1,5 +1,8 @@
 // Unit testbench of one L2 slice
-`timescale 1ns / 100ps
+`timescale 1ns / 1ps
+
+// Delays follow the period plusarg, which Verilator cannot see at build time
+/* verilator lint_off ZERODLY */
 
 `define TB_HOME(p, k) \
   .p``_req_valid   (req_valid[k]), \
@@ -34,17 +37,21 @@ module tb_l2slice;
   localparam int WEST      = 0;
   localparam int EAST      = 1;
   localparam int TIMEOUT   = 4000;
+  localparam int WATCHDOG  = 100000;
 
-  // Clocks, rising edges aligned
+  // Clocks, rising edges aligned. The core clock only marks the mid edges.
+  real  period;
   logic core_clk   = 1'b0;
   logic uncore_clk = 1'b0;
 
-  initial forever #1 core_clk = !core_clk;
   initial begin
-    #1;
+    if (!$value$plusargs("period_ns=%f", period)) period = 2.2;
     forever begin
+      #(period / 4);
+      core_clk   = 1'b1;
       uncore_clk = !uncore_clk;
-      #2;
+      #(period / 4);
+      core_clk   = 1'b0;
     end
   end
 
@@ -85,7 +92,13 @@ module tb_l2slice;
   logic cfg_in_commit = 1'b0;
   logic cfg_out_shift, cfg_out_data, cfg_out_commit;
 
+  // A build with TB_DEFAULT_PARAMETERS tests the master as it is hardened,
+  // whose defaults equal this testbench's NSLICE and ME defaults.
+`ifdef TB_DEFAULT_PARAMETERS
+  l2slice dut (
+`else
   l2slice #(.NSLICE(NSLICE), .NHOME(NHOME)) dut (
+`endif
     .uncore_clk     (uncore_clk),
     .uncore_rst_n   (uncore_rst_n),
     `TB_PORTS(`L2SLICE_NHOME)
@@ -591,6 +604,7 @@ module tb_l2slice;
     bit take;
     now++;
     live = sync2_q && loaded_q;
+    if (now > longint'(WATCHDOG)) fail("timeout", "the test sequence did not finish");
 
     // Nothing is taken or sent while the slice is in reset or not loaded.
     // The reset synchronizer holds no defined value in the first cycles.
@@ -731,18 +745,43 @@ module tb_l2slice;
     repeat (n) @(posedge uncore_clk);
   endtask
 
-  // Configuration inputs change at falling edges, away from the sampling edge
+  // Configuration chain out of the slice
+  localparam logic [15:0] NEXT_PARTITION = 16'hC3A5;
+
+  bit config_out [$];
+  int commits_out;
+
+  always @(posedge uncore_clk) begin
+    if (cfg_out_shift) config_out.push_back(cfg_out_data);
+    if (cfg_out_commit) commits_out++;
+  end
+
+  // Configuration inputs change at falling edges, away from the sampling edge.
+  // The chain carries a word for the next partition through the slice first.
   task automatic load_config();
-    for (int i = 7; i >= 0; i--) begin
+    logic [23:0] bits;
+    int          commits_before;
+    bits = {NEXT_PARTITION, 8'(ME)};
+    config_out.delete();
+    commits_before = commits_out;
+    for (int i = 23; i >= 0; i--) begin
       @(negedge uncore_clk);
       cfg_in_shift = 1'b1;
-      cfg_in_data  = 1'((ME >> i) & 1);
+      cfg_in_data  = bits[i];
     end
     @(negedge uncore_clk);
     cfg_in_shift  = 1'b0;
     cfg_in_commit = 1'b1;
     @(negedge uncore_clk);
     cfg_in_commit = 1'b0;
+    @(negedge uncore_clk);
+    if (config_out.size() != 24)
+      fail("config", $sformatf("%0d bits left the configuration stage, expected 24", config_out.size()));
+    for (int i = 0; i < 16; i++)
+      if (config_out[8 + i] != NEXT_PARTITION[15 - i])
+        fail("config", "the configuration chain did not pass the next partition's bits on");
+    if (commits_out != commits_before + 1)
+      fail("config", "the configuration commit was not passed on once");
   endtask
 
   task automatic home(int k, order_t order);
@@ -771,13 +810,13 @@ module tb_l2slice;
   endtask
 
   task automatic uncore_reset();
-    #0.3 uncore_rst_n = 1'b0;
+    #(period / 16) uncore_rst_n = 1'b0;
     uncore_resets++;
     cycles(3);
   endtask
 
   task automatic uncore_release();
-    #0.3 uncore_rst_n = 1'b1;
+    #(period / 16) uncore_rst_n = 1'b1;
     cycles(6);
     load_config();
   endtask
@@ -791,6 +830,10 @@ module tb_l2slice;
     int        k;
     int        remote;
     bit [29:0] line;
+    int        seed;
+
+    // A run's own seed replaces the simulator's
+    if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
 
     // Power-up, with a request and chain flits waiting from the first cycle
     // after the reset
@@ -800,7 +843,7 @@ module tb_l2slice;
     pass_flit(WEST);
     pass_flit(EAST);
     cycles(4);
-    #0.3 uncore_rst_n = 1'b1;
+    #(period / 16) uncore_rst_n = 1'b1;
 
     // A chip loads its configuration chain for far longer than the tag sweep
     cycles(100);
@@ -938,7 +981,7 @@ module tb_l2slice;
     // A core reset on an idle port, starting and ending at mid edges, and a
     // request at the first mid edge after it
     @(posedge uncore_clk);
-    #0.5 reset_request[k] = 2;
+    #(period / 8) reset_request[k] = 2;
     directed[k].push_back('{1'b0, make_addr(23, 11, ME, 0), 32'h0, 4'h0});
     quiesce();
 
@@ -988,6 +1031,7 @@ module tb_l2slice;
 
     $display("PASS NSLICE=%0d NHOME=%0d ME=%0d: %0d home and %0d chain requests answered, %0d flits passed, %0d memory reads, %0d core resets, %0d uncore resets",
              NSLICE, NHOME, ME, home_done, chain_done, passed_flits, mem_reads, core_resets, uncore_resets);
+    $display("BENCH PASS");
     $finish;
   end
 
