@@ -39,8 +39,9 @@ c1, s1, c3.
        every chip port on its partition pin, and a top SDC fragment. The
        flattened edited chip is proved equal to the flattened original.
      - reduced chip in CI (``tests/reduced/run.sh``: replay, ``pinplan
-       check``, the flattened proof); the open check of the planned top at
-       full size is not run yet
+       check``, the flattened proof); at full size, the flattened proof of
+       each plan and signoff's routing check of the planned top of
+       arrangement A (0 open nets of 2,605)
    * - 2
      - The prototype route from s0 to s3 bends through c1, while channel
        consistency sends the link through c2. Ideals were taken on the
@@ -72,7 +73,9 @@ c1, s1, c3.
      - The area bar counts the cells on the channel paths of each final
        netlist. Each final master netlist is proved against the original
        with its channels added as wires.
-     - acceptance runs on arrangement A, not run yet
+     - planned run of arrangement A: channel cells counted in the final
+       core netlist (none were left), the plan's proofs at full size, and
+       signoff's equiv of each final master against the plan's netlist
    * - 5
      - Arrangement B could not be built. Slices enclosed by cores get no
        clock, reset or memory port from the die edge, and an R0 core above
