@@ -652,8 +652,13 @@ instances by name) so that equal inputs give equal bytes.
 ``<master>.budget.sdc``
   With ``transition_budget``, ``set_max_transition`` on the master. For each
   buffered channel, ``set_max_delay`` from its input port to its output
-  port, the smallest budget over the copies that use it. For each bare-wire
-  channel, ``set_dont_touch`` on its ports' nets.
+  port, the smallest budget over the copies that use it, with a comment as
+  its written reason. Then ``set_dont_touch`` on every channel buffer and on
+  the ports' nets of every bare-wire channel, guarded so that a timer
+  without the command skips it. The stock flow's placement removes buffers
+  it did not place: in the first whole planned run of arrangement A it
+  removed all 324 channel buffers of the core, which left every channel
+  port facing another port with no buffer between.
 
   The transition limit gives the master's own repair room for the slews
   that extraction adds. The stock flow repairs slews on estimated and

@@ -58,7 +58,7 @@ proc pinplan::output::write_all {design plan folder} {
         pinplan::write_text [file join $folder $master.pins.def] [pins_def $design $plan $master]
         pinplan::write_text [file join $folder $master.lef] [master_lef $design $plan $master]
         pinplan::write_text [file join $folder $master.v] [master_verilog $design $plan $master]
-        pinplan::write_text [file join $folder $master.budget.sdc] [budget_sdc $plan $master [dict get $design time_unit] [dict get $design rules transition_budget]]
+        pinplan::write_text [file join $folder $master.budget.sdc] [budget_sdc $plan $master [dict get $design time_unit] [dict get $design rules transition_budget] [dict get $design rules buffer_count]]
     }
     pinplan::write_text [file join $folder top.v] [top_verilog $design $plan]
     pinplan::write_text [file join $folder top.def] [top_def $design $plan]
@@ -191,11 +191,13 @@ proc pinplan::output::master_verilog {design plan master} {
     return $result
 }
 
-proc pinplan::output::budget_sdc {plan master {unit 1.0} {transition {}}} {
+proc pinplan::output::budget_sdc {plan master {unit 1.0} {transition {}} {buffers 0}} {
     set text "# Feedthrough budgets of $master\n"
     if {$transition ne ""} {
         append text "set_max_transition [format %.3f [expr {$transition / $unit}]] \[current_design\]\n"
     }
+    set kept_cells {}
+    set kept_nets {}
     foreach channel [master_channels $plan $master] {
         lassign $channel - index - - buffered
         if {$buffered} {
@@ -203,12 +205,30 @@ proc pinplan::output::budget_sdc {plan master {unit 1.0} {transition {}}} {
                 lassign $budget budget_master budget_index delay
                 if {$budget_master eq $master && $budget_index == $index} {
                     set value [format %.3f [expr {$delay / $unit}]]
+                    append text "# Channel feedthrough$index, its share of the crossing\n"
                     append text "set_max_delay $value -from \[get_ports feedthrough${index}_in\] -to \[get_ports feedthrough${index}_out\]\n"
                 }
             }
+            for {set buffer 0} {$buffer < $buffers} {incr buffer} {
+                lappend kept_cells feedthrough${index}_buffer$buffer
+            }
         } else {
-            append text "set_dont_touch \[get_nets {feedthrough${index}_in feedthrough${index}_out}\]\n"
+            lappend kept_nets feedthrough${index}_in feedthrough${index}_out
         }
+    }
+
+    # Channels kept as planned
+    # The hardening flow removes buffers it did not place, and a timer
+    # without the command skips this.
+    if {[llength $kept_cells] || [llength $kept_nets]} {
+        append text "if {\[info commands set_dont_touch\] ne \"\"} {\n"
+        if {[llength $kept_cells]} {
+            append text "  set_dont_touch \[get_cells {$kept_cells}\]\n"
+        }
+        if {[llength $kept_nets]} {
+            append text "  set_dont_touch \[get_nets {$kept_nets}\]\n"
+        }
+        append text "}\n"
     }
     return $text
 }

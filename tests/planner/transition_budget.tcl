@@ -50,7 +50,7 @@ test "every master has a budget fragment" {
 test "bridge fragment holds its channel constraints" {
     set text [read_text [file join $plain bridge.budget.sdc]]
     expect_true {[regexp -line {^set_max_delay } $text]} "bridge.budget.sdc has no set_max_delay"
-    expect_true {[regexp -line {^set_dont_touch } $text]} "bridge.budget.sdc has no set_dont_touch"
+    expect_true {[regexp -line {^\s*set_dont_touch } $text]} "bridge.budget.sdc has no set_dont_touch"
 }
 
 test "no transition limit without the rule" {
