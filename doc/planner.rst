@@ -652,8 +652,8 @@ instances by name) so that equal inputs give equal bytes.
 ``<master>.budget.sdc``
   With ``transition_budget``, ``set_max_transition`` on the master. For each
   buffered channel, ``set_max_delay`` from its input port to its output
-  port, the smallest budget over the copies that use it, with a comment as
-  its written reason. Then ``set_dont_touch`` on every channel buffer and on
+  port, the smallest budget over the copies that use it, with a comment
+  line of its own right above it as its written reason. Then ``set_dont_touch`` on every channel buffer and on
   the ports' nets of every bare-wire channel, guarded so that a timer
   without the command skips it. The stock flow's placement removes buffers
   it did not place: in the first whole planned run of arrangement A it
