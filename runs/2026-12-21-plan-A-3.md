@@ -43,6 +43,7 @@ PASS equivalence of chip
 ```
 
 With the copies agreeing, other reasons show: a side's slots filled by
-ports of higher priority, and keep-outs. The remaining "copies disagree"
-pins are on nets whose partner differs between copies (the chain runs
-west to east through copies that face different neighbours).
+ports of higher priority, and keep-outs. By `pins.csv`, the remaining
+"copies disagree" pins are the slices' chain ports (east and west flits,
+824 pins) and the core's channel ports, whose partners differ from copy to
+copy along the chain.
