@@ -72,6 +72,31 @@ pin plan. This is listed as open.
 
 ![third planned core](img/planned2_core_placement.png) ![third planned slice](img/planned2_l2slice_placement.png)
 
+## Signoff of the third masters
+
+A whole signoff run of each master, with the plan's budget fragment read
+(`signoff/core_plan.toml` for the core):
+
+| group | no-edit core | third core | no-edit slice | third slice |
+|---|---|---|---|---|
+| grid | pass | fail: 648 supply pins of the channel buffers on no net | pass | pass |
+| ir | pass | error: the channel buffers' current cannot be counted | error (run before the benches were set up) | pass |
+| slack | fail (-126.7 ps) | fail (-135.5 ps; feedthrough0 3.9 ps over its budget) | pass | fail (1 fs) |
+| electrical | fail (17 slews over 320 ps) | pass (against 280 ps) | pass | pass |
+| exceptions | pass | pass | pass | pass |
+| sdc | fail | fail | fail | fail |
+| bench, coverage, gatesim, mutants, power | pass | pass | error (as for ir) | pass |
+| placement, routing, macros, lvs, drc, equiv, rtl, crossings, constrained, clocks | pass | pass | pass | pass |
+
+Keeping the channel buffers with `set_dont_touch` on the cells left them
+unpowered: `global_connect` skips a dont_touch cell. On this run's own
+floorplan database, a script that held the channel nets instead of the
+cells, then ran `global_connect` and `remove_buffers`, kept all 324 channel
+buffers with every supply pin connected, while holding the cells left all
+324 unpowered and holding nothing lost all 324. The planner now holds the
+nets (the commit after this record). That change has not been through a
+hardening yet, so the bar on other violations is missed for this run and
+open for the next.
+
 Not checked: the DRC deck on this top was still running when this record
-was written; the signoff runs of the third masters are in
-`runs/2026-12-21-signoff.md`.
+was written.

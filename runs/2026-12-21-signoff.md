@@ -1,7 +1,8 @@
 # Signoff of the baseline masters and top, arrangement A
 
 signoff 1.6d on the frozen baseline (`build/flow/baseline/`, chip of
-04d969e), configurations of 65099b6 and later as noted. Whole runs of both
+04d969e), configurations of 65099b6 and later as noted. The planned runs'
+signoff is in their own records. Whole runs of both
 masters (`signoff run signoff/MASTER.toml -D variant=baseline -j 2`), then
 `--only` runs for the items changed since, and the layout groups of the top
 (`signoff run signoff/chip.toml --only placement,macros,grid,routing,levels`).
@@ -47,6 +48,7 @@ copies they lie on partition-crossing paths.
 | routing | error | opens 0 of 2,605 signal nets, shorts 0; the rules item cannot run |
 | macros | fail | inside, on grid, no overlap, LEF, Liberty and supply pass; model/core fails |
 | levels | fail | no whole passing run of either master on this GDS |
+| drc | pass | on 100 of the die's 496 windows, as signoff draws them (33 min at 4 cores); markers of 17 rules that stock blocks break too are not judged |
 
 Abutted pins join nets with no top wire, and signoff's trace counts shapes
 that share an edge as joined. A copy of the top with s0 moved by one M5
@@ -56,8 +58,9 @@ Not judged, with reasons:
 
 - routing's rules item builds its input from routed signal nets, and the
   top has none (tool limit). Pin spacing across the abutment lines and the
-  M8 and M9 straps are left to the DRC deck on the top's GDS, which has
-  not been run.
+  M8 and M9 straps are left to the DRC deck on the top's GDS, which passed
+  on a fifth of the windows; whether those windows cover every abutment
+  line was not checked.
 - macros' model/core compares the core's LEF with the core's RTL, which has
   no channel ports; the edited core exists only as the plan's netlist.
 - levels needs whole passing runs of the masters, which fail slack, sdc and
