@@ -653,12 +653,16 @@ instances by name) so that equal inputs give equal bytes.
   With ``transition_budget``, ``set_max_transition`` on the master. For each
   buffered channel, ``set_max_delay`` from its input port to its output
   port, the smallest budget over the copies that use it, with a comment
-  line of its own right above it as its written reason. Then ``set_dont_touch`` on every channel buffer and on
-  the ports' nets of every bare-wire channel, guarded so that a timer
-  without the command skips it. The stock flow's placement removes buffers
-  it did not place: in the first whole planned run of arrangement A it
-  removed all 324 channel buffers of the core, which left every channel
-  port facing another port with no buffer between.
+  line of its own right above it as its written reason. Then
+  ``set_dont_touch`` on every net of every channel (for a buffered channel
+  ``feedthrough<k>_in``, ``feedthrough<k>_net<j>`` and ``feedthrough<k>_out``,
+  for a bare wire its two ports' nets), guarded so that a timer without the
+  command skips it. The stock flow's placement removes buffers it did not
+  place: in the first whole planned run of arrangement A it removed all 324
+  channel buffers of the core. The nets are held rather than the buffers,
+  because ``global_connect`` skips a ``dont_touch`` cell: with the buffers
+  held, the third run's 324 channel buffers were left with open supply
+  pins.
 
   The transition limit gives the master's own repair room for the slews
   that extraction adds. The stock flow repairs slews on estimated and

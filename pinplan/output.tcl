@@ -196,7 +196,6 @@ proc pinplan::output::budget_sdc {plan master {unit 1.0} {transition {}} {buffer
     if {$transition ne ""} {
         append text "set_max_transition [format %.3f [expr {$transition / $unit}]] \[current_design\]\n"
     }
-    set kept_cells {}
     set kept_nets {}
     foreach channel [master_channels $plan $master] {
         lassign $channel - index - - buffered
@@ -209,25 +208,24 @@ proc pinplan::output::budget_sdc {plan master {unit 1.0} {transition {}} {buffer
                     append text "set_max_delay $value -from \[get_ports feedthrough${index}_in\] -to \[get_ports feedthrough${index}_out\]\n"
                 }
             }
-            for {set buffer 0} {$buffer < $buffers} {incr buffer} {
-                lappend kept_cells feedthrough${index}_buffer$buffer
+            lappend kept_nets feedthrough${index}_in
+            for {set buffer 0} {$buffer < $buffers - 1} {incr buffer} {
+                lappend kept_nets feedthrough${index}_net$buffer
             }
+            lappend kept_nets feedthrough${index}_out
         } else {
             lappend kept_nets feedthrough${index}_in feedthrough${index}_out
         }
     }
 
     # Channels kept as planned
-    # The hardening flow removes buffers it did not place, and a timer
-    # without the command skips this.
-    if {[llength $kept_cells] || [llength $kept_nets]} {
+    # The hardening flow removes buffers it did not place. Their nets are
+    # held, not the buffers, since global_connect skips a dont_touch cell
+    # and would leave its supply pins open. A timer without the command
+    # skips this.
+    if {[llength $kept_nets]} {
         append text "if {\[info commands set_dont_touch\] ne \"\"} {\n"
-        if {[llength $kept_cells]} {
-            append text "  set_dont_touch \[get_cells {$kept_cells}\]\n"
-        }
-        if {[llength $kept_nets]} {
-            append text "  set_dont_touch \[get_nets {$kept_nets}\]\n"
-        }
+        append text "  set_dont_touch \[get_nets {$kept_nets}\]\n"
         append text "}\n"
     }
     return $text

@@ -64,15 +64,27 @@ proc expected_buffers {plan master} {
     return [lsort $names]
 }
 
-proc expected_nets {plan master} {
+proc expected_ports {plan master} {
     set names {}
-    foreach index [channel_indices $plan $master 0] {
+    foreach index [concat [channel_indices $plan $master 0] [channel_indices $plan $master 1]] {
         lappend names feedthrough${index}_in feedthrough${index}_out
     }
     return [lsort $names]
 }
 
-# Ports, nets and cell instances of the master module
+# Channel nets as the netlist section names them
+proc expected_nets {plan master} {
+    global buffer_count
+    set names [expected_ports $plan $master]
+    foreach index [channel_indices $plan $master 1] {
+        for {set j 0} {$j < $buffer_count - 1} {incr j} {
+            lappend names feedthrough${index}_net$j
+        }
+    }
+    return [lsort $names]
+}
+
+# Ports, nets, cell instances and their connected nets of the master module
 proc netlist_names {path master} {
     set text [read_text $path]
     regsub -all {//[^\n]*} $text "" text
@@ -85,7 +97,7 @@ proc netlist_names {path master} {
         error "[file tail $path] module $master has no endmodule"
     }
     set body [string range $text [lindex $start 1]+1 $end-1]
-    set names [dict create ports {} nets {} cells {}]
+    set names [dict create ports {} nets {} cells {} connections {}]
     foreach statement [lrange [split $body \;] 1 end] {
         set statement [string trim $statement]
         if {[regexp {^(input|output|inout|wire)\s+(\[[^\]]*\]\s*)?(.*)$} $statement whole kind range list]} {
@@ -98,8 +110,15 @@ proc netlist_names {path master} {
             }
         } elseif {[regexp {^assign\M} $statement]} {
             continue
-        } elseif {[regexp {^\S+\s+(#\s*\(.*\)\s*)?([^\s(]+)\s*\(} $statement whole parameters instance]} {
+        } elseif {[regexp -indices {^\S+\s+(#\s*\(.*\)\s*)?([^\s(]+)\s*\(} $statement whole parameters instance]} {
+            set pins [string range $statement [lindex $whole 1]+1 end]
+            set instance [string range $statement {*}$instance]
             dict lappend names cells $instance
+            set nets {}
+            foreach {pin net} [regexp -all -inline {\.[^\s(]+\s*\(\s*([^()]*?)\s*\)} $pins] {
+                lappend nets $net
+            }
+            dict set names connections $instance $nets
         } elseif {$statement ne ""} {
             error "[file tail $path] statement not understood: [string range $statement 0 60]"
         }
@@ -109,6 +128,25 @@ proc netlist_names {path master} {
 
 proc buffer_instances {names} {
     lsort [lsearch -all -inline -regexp [dict get $names cells] {^feedthrough\d+_buffer\d+$}]
+}
+
+proc channel_ports {names} {
+    lsort [lsearch -all -inline -regexp [dict get $names ports] {^feedthrough\d+_(in|out)$}]
+}
+
+# Nets of the channels, read from the netlist: the channel ports' nets and
+# every net on a channel buffer pin
+proc netlist_channel_nets {names} {
+    set nets [channel_ports $names]
+    foreach instance [buffer_instances $names] {
+        foreach net [dict get $names connections $instance] {
+            if {$net ni [dict get $names nets]} {
+                error "channel buffer $instance connects $net, which is no declared net"
+            }
+            lappend nets $net
+        }
+    }
+    return [lsort -unique $nets]
 }
 
 # Stub timer
@@ -242,21 +280,21 @@ proc check_comments {plan master} {
 
 proc check_dont_touch_names {plan master} {
     set names [master_netlist $plan $master]
-    set netlist_buffers [buffer_instances $names]
-    expect $netlist_buffers [expected_buffers $plan $master] "channel buffers in $master.v"
-    set cells {}
+    expect [buffer_instances $names] [expected_buffers $plan $master] "channel buffers in $master.v"
+    expect [channel_ports $names] [expected_ports $plan $master] "channel ports in $master.v"
+    set channel_nets [netlist_channel_nets $names]
+    expect $channel_nets [expected_nets $plan $master] "channel nets in $master.v"
     set nets {}
     foreach object [dont_touch_objects [sourced $plan $master 1]] {
         if {[regexp {^cell:(.*)$} $object whole name]} {
-            lappend cells $name
+            error "$master.budget.sdc holds cell $name"
         } elseif {[regexp {^net:(.*)$} $object whole name]} {
             lappend nets $name
         } else {
-            error "$master.budget.sdc marks $object, neither a cell nor a net"
+            error "$master.budget.sdc marks $object, which is not a net"
         }
     }
-    expect [lsort $cells] $netlist_buffers "dont_touch cells of $master"
-    expect [lsort $nets] [expected_nets $plan $master] "dont_touch nets of $master"
+    expect [lsort $nets] $channel_nets "dont_touch nets of $master"
 }
 
 # Without the command every other constraint must still be applied
@@ -273,13 +311,12 @@ proc check_guard {plan master} {
         }
         foreach object [lindex $call 1] {
             if {$object ni [dict get $stubbed handed]} {
-                error "$master.budget.sdc marks $object, which no get_cells or get_nets returned"
+                error "$master.budget.sdc marks $object, which no get_nets returned"
             }
             lappend objects $object
         }
     }
-    set expected [concat [lmap name [expected_buffers $plan $master] {string cat cell: $name}] \
-        [lmap name [expected_nets $plan $master] {string cat net: $name}]]
+    set expected [lmap name [netlist_channel_nets [master_netlist $plan $master]] {string cat net: $name}]
     expect [lsort $objects] [lsort $expected] "set_dont_touch objects of $master"
 }
 
@@ -366,7 +403,7 @@ test "every exception has a comment above it" {
     }
 }
 
-test "dont_touch covers exactly the channel buffers and bare-wire nets" {
+test "dont_touch covers exactly the channel nets and no cell" {
     foreach master $masters {
         check_dont_touch_names $plan $master
     }
@@ -410,14 +447,19 @@ test "comment check catches a two-word comment" {
     expect_error {check_comments $copy core} "comment of 2 words" "comment check"
 }
 
-test "dont_touch check catches a missing buffer" {
-    set copy [broken missing_buffer {(get_cells \{[^\}]*) feedthrough\d+_buffer\d+\}} "\\1\}"]
-    expect_error {check_dont_touch_names $copy core} "dont_touch cells of core" "dont_touch check"
+test "dont_touch check catches a dropped net between buffers" {
+    set copy [broken dropped_net {(get_nets \{[^\}]*) feedthrough\d+_net\d+} "\\1"]
+    expect_error {check_dont_touch_names $copy core} "dont_touch nets of core" "dont_touch check"
 }
 
 test "dont_touch check catches a wrong net" {
-    set copy [broken wrong_net {(get_nets \{[^\}]*) feedthrough\d+_out\}} "\\1 feedthrough2_out\}"]
+    set copy [broken wrong_net {(get_nets \{[^\}]*) feedthrough\d+_out\}} "\\1 d0\}"]
     expect_error {check_dont_touch_names $copy core} "dont_touch nets of core" "dont_touch check"
+}
+
+test "dont_touch check catches a held buffer" {
+    set copy [broken held_cell {^(\s*set_dont_touch \[get_nets .*)$} "\\1\n  set_dont_touch \[get_cells feedthrough*_buffer*\]"]
+    expect_error {check_dont_touch_names $copy core} "holds cell feedthrough" "dont_touch check"
 }
 
 test "guard check catches an unguarded set_dont_touch" {
@@ -432,8 +474,8 @@ test "guard check catches a guard that skips other constraints" {
 }
 
 test "guard check catches names given for objects" {
-    set copy [broken bare_names {set_dont_touch \[get_cells (\{[^\}]*\})\]} {set_dont_touch \1}]
-    expect_error {check_guard $copy core} "which no get_cells or get_nets returned" "guard check"
+    set copy [broken bare_names {set_dont_touch \[get_nets (\{[^\}]*\})\]} {set_dont_touch \1}]
+    expect_error {check_guard $copy core} "which no get_nets returned" "guard check"
 }
 
 test "guard check catches a guard that never runs" {
