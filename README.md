@@ -74,7 +74,7 @@ its commit and run.
 
 | item | state | figure and source |
 |---|---|---|
-| `.ci/run` from a clean clone with an empty HOME (`make test`, then `make faults`) | CI_STATE | CI_FIGURE |
+| `.ci/run` from a clean clone with an empty HOME (`make test`, then `make faults`) | pass | 978 s at f6eabb0, on a machine shared with signoff runs |
 | planted faults | pass | five caught, one shown equivalent (`runs/2026-12-21-faults.md`) |
 | planner unit and refusal tests | pass | 182 of 182 |
 | reduced chip end to end | pass | plan, replay, two checks, three proofs (`runs/2026-12-21-reduced.md`) |
@@ -93,7 +93,7 @@ planned runs that built the whole chip:
 
 | bar | second run (65099b6) | third run (f97cdd5) |
 |---|---|---|
-| no pin overlap, off-track pin, spacing violation or misaligned abutment pin; no top-level open | met as far as judged: plan checks pass, 0 opens and 0 shorts of 2,605 top nets (signoff), 0 router violations | same, and the DRC deck on the top: TOP_DRC |
+| no pin overlap, off-track pin, spacing violation or misaligned abutment pin; no top-level open | met as far as judged: plan checks pass, 0 opens and 0 shorts of 2,605 top nets (signoff), 0 router violations | same, and the DRC deck on the top passed on 100 of 496 windows (signoff's sample) |
 | crossing setup TNS at least 25% below the baseline's -3525.7 ps | missed: -3538.2 ps | missed: -6918.0 ps |
 | no hold, slew or capacitance violation on crossing paths | met: hold WNS +20.2 ps, 0 slew, 0 capacitance | met: hold WNS +4.9 ps, 0 slew, 0 capacitance |
 | each re-hardened master no worse against its own constraints | missed for the core (WS -140.0 against -118.1 ps), met for the slice | missed for the core (-135.5 ps) and, by 1 fs, for the slice |

@@ -98,5 +98,7 @@ nets (the commit after this record). That change has not been through a
 hardening yet, so the bar on other violations is missed for this run and
 open for the next.
 
-Not checked: the DRC deck on this top was still running when this record
-was written.
+The DRC deck on this top's GDS passed on 100 of the die's 496 windows,
+as signoff draws them (33 min); markers of 17 rules that stock blocks
+break too are not judged. Whether the sample covers every abutment line
+was not checked.
