@@ -76,9 +76,9 @@ its commit and run.
 |---|---|---|
 | `.ci/run` from a clean clone with an empty HOME (`make test`, then `make faults`) | pass | 978 s at f6eabb0, on a machine shared with signoff runs |
 | planted faults | pass | five caught, one shown equivalent (`runs/2026-12-21-faults.md`) |
-| planner unit and refusal tests | pass | 182 of 182 |
+| planner unit and refusal tests | pass | 204 of 204 |
 | reduced chip end to end | pass | plan, replay, two checks, three proofs (`runs/2026-12-21-reduced.md`) |
-| full planning pass under fifteen minutes, arrangement A | met | 182 s for the third plan (`runs/2026-12-21-plan-A-2.md` gives 183 s for the second) |
+| full planning pass under fifteen minutes, arrangement A | met | 151 s for the third plan, 183 s for the second (`runs/2026-12-21-plan-A-3.md`, `runs/2026-12-21-plan-A-2.md`) |
 | start run | done | core setup WNS -127 ps at 1100 ps, 65% utilization; slice 41% (`runs/2026-12-21-start-A.md`) |
 | baseline in the 5% to 10% band | met, frozen at 04d969e (tag `chip-frozen-A`) | crossing setup WNS -67.6 ps (6.1%), TNS -3525.7 ps (`runs/2026-12-21-baseline-A.md`) |
 | no-edit rerun of both masters | done | core WS -126.7 ps, slice +2.4 ps (`runs/2026-12-21-planned-A-2.md`) |
@@ -87,7 +87,9 @@ its commit and run.
 | second planned run, whole chip | done | crossing TNS -3538.2 ps (`runs/2026-12-21-planned-A-2.md`, 65099b6) |
 | third planned run, copies' points averaged | done | crossing TNS -6918.0 ps (`runs/2026-12-21-planned-A-3.md`, f97cdd5) |
 
-`make planned` at the current commit runs the third plan's settings.
+`make planned` at the current commit runs the third plan's settings, with
+the channel nets held instead of the channel buffers, which has not been
+hardened yet.
 Acceptance on arrangement A against the frozen baseline, from the two
 planned runs that built the whole chip:
 
@@ -137,7 +139,9 @@ planned runs that built the whole chip:
 - Signoff of the top: the routing rules item cannot run, because the top
   holds no routed signal net (all pins abut), so pin spacing across the
   abutment lines and the M8 and M9 straps are left to the DRC deck on the
-  top's GDS, which has not been run. macros fails on the core, whose LEF
+  top's GDS. It passed on signoff's sample of 100 of 496 windows for the
+  baseline and the third planned top; whether the sample covers every
+  abutment line was not checked. macros fails on the core, whose LEF
   has channel ports that its RTL lacks, and levels fails because no master
   passes a whole run. The top has no typical timing corner or bench for the
   timing, power and drop groups.
