@@ -134,6 +134,17 @@ proc pinplan::output::master_lef {design plan master} {
     return "[string trimright $text]\n"
 }
 
+# Nets of a channel from its input port to its output port, through
+# feedthrough<k>_net<j> between its buffers
+proc pinplan::output::channel_nets {index buffers} {
+    set nets [list feedthrough${index}_in]
+    for {set j 0} {$j < $buffers - 1} {incr j} {
+        lappend nets feedthrough${index}_net$j
+    }
+    lappend nets feedthrough${index}_out
+    return $nets
+}
+
 proc pinplan::output::master_verilog {design plan master} {
     set entry [dict get $design masters $master]
     set text [pinplan::read_text [dict get $entry verilog_path]]
@@ -168,17 +179,12 @@ proc pinplan::output::master_verilog {design plan master} {
             append cells "  assign $out = $in;\n"
             continue
         }
-        set count [dict get $design rules buffer_count]
-        set from $in
-        for {set j 0} {$j < $count} {incr j} {
-            if {$j == $count - 1} {
-                set to $out
-            } else {
-                set to feedthrough${index}_net$j
-                append declarations "  wire $to;\n"
-            }
-            append cells "  [dict get $buffer cell] feedthrough${index}_buffer$j (.[dict get $buffer input]($from), .[dict get $buffer output]($to));\n"
-            set from $to
+        set nets [channel_nets $index [dict get $design rules buffer_count]]
+        foreach wire [lrange $nets 1 end-1] {
+            append declarations "  wire $wire;\n"
+        }
+        for {set j 0} {$j < [llength $nets] - 1} {incr j} {
+            append cells "  [dict get $buffer cell] feedthrough${index}_buffer$j (.[dict get $buffer input]([lindex $nets $j]), .[dict get $buffer output]([lindex $nets $j+1]));\n"
         }
     }
     set result [string range $text 0 [expr {$close - 1}]]
@@ -208,13 +214,9 @@ proc pinplan::output::budget_sdc {plan master {unit 1.0} {transition {}} {buffer
                     append text "set_max_delay $value -from \[get_ports feedthrough${index}_in\] -to \[get_ports feedthrough${index}_out\]\n"
                 }
             }
-            lappend kept_nets feedthrough${index}_in
-            for {set buffer 0} {$buffer < $buffers - 1} {incr buffer} {
-                lappend kept_nets feedthrough${index}_net$buffer
-            }
-            lappend kept_nets feedthrough${index}_out
+            lappend kept_nets {*}[channel_nets $index $buffers]
         } else {
-            lappend kept_nets feedthrough${index}_in feedthrough${index}_out
+            lappend kept_nets {*}[channel_nets $index 1]
         }
     }
 

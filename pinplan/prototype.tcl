@@ -153,30 +153,26 @@ proc pinplan::prototype::place_and_time {design scratch} {
     # each copy, so that placement noise between copies does not pull one
     # shared pin apart.
     if {[dict get $rules point_mode] eq "master"} {
-        set local_points {}
+        set copies {}
         foreach key [array names points] {
             set slash [string first / $key]
-            set name [string range $key 0 [expr {$slash - 1}]]
-            set port [string range $key [expr {$slash + 1}] end]
-            set instance [dict get $instances $name]
+            set instance [dict get $instances [string range $key 0 [expr {$slash - 1}]]]
             set master [dict get $masters [dict get $instance master]]
+            set port_of($key) [list [dict get $instance master] [string range $key [expr {$slash + 1}] end]]
+            set frame($key) [list [dict get $instance orient] [dict get $master width] [dict get $master height] \
+                [dict get $instance x] [dict get $instance y]]
             lassign $points($key) x y
-            dict lappend local_points [list [dict get $instance master] $port] \
-                [pinplan::geom::point [dict get $instance orient] [dict get $master width] [dict get $master height] \
-                    [expr {$x - [dict get $instance x]}] [expr {$y - [dict get $instance y]}]]
+            lassign $frame($key) orient width height origin_x origin_y
+            dict lappend copies $port_of($key) \
+                [pinplan::geom::point $orient $width $height [expr {$x - $origin_x}] [expr {$y - $origin_y}]]
         }
         foreach key [array names points] {
-            set slash [string first / $key]
-            set name [string range $key 0 [expr {$slash - 1}]]
-            set port [string range $key [expr {$slash + 1}] end]
-            set instance [dict get $instances $name]
-            set master [dict get $masters [dict get $instance master]]
-            set copies [dict get $local_points [list [dict get $instance master] $port]]
-            set mean_x [expr {[tcl::mathop::+ {*}[lmap point $copies {lindex $point 0}]] / double([llength $copies])}]
-            set mean_y [expr {[tcl::mathop::+ {*}[lmap point $copies {lindex $point 1}]] / double([llength $copies])}]
-            lassign [pinplan::geom::point [dict get $instance orient] [dict get $master width] [dict get $master height] \
-                $mean_x $mean_y] x y
-            set points($key) [list [expr {round($x + [dict get $instance x])}] [expr {round($y + [dict get $instance y])}]]
+            set local [dict get $copies $port_of($key)]
+            set mean_x [expr {[tcl::mathop::+ {*}[lmap point $local {lindex $point 0}]] / double([llength $local])}]
+            set mean_y [expr {[tcl::mathop::+ {*}[lmap point $local {lindex $point 1}]] / double([llength $local])}]
+            lassign $frame($key) orient width height origin_x origin_y
+            lassign [pinplan::geom::point $orient $width $height $mean_x $mean_y] x y
+            set points($key) [list [expr {round($x + $origin_x)}] [expr {round($y + $origin_y)}]]
         }
     }
 
