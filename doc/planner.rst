@@ -141,6 +141,20 @@ rules file. Lengths are in microns, slacks in nanoseconds.
    * - ``route -channel_cost UM -site_cost UM``
      - 200, 20
      - routing costs of a new channel and of a filling segment
+   * - ``hold_liberty PATH ...``
+     - none
+     - Liberty files of the fast corner. With them the prototype is also
+       timed at that corner, for the earliest arrivals of the interface
+       budgets below.
+   * - ``timing_derate -early F -late F ?-cells PATTERN?``
+     - none
+     - derates of the prototype timing, on every cell and net, or with
+       ``-cells`` on the cell delays of the cells whose library cell matches
+       the glob. Give the derates that the chip is judged with.
+   * - ``interface_budget ?-setup_margin NS? ?-hold_margin NS?``
+     - off; 0 and 0.1
+     - writes interface budgets for the ports of nets between instances
+       into each master's budget fragment (see Interface budgets)
    * - ``prototype -density D ?-points copy|master? ?-skip?``
      - 0.65, ``copy``
      - target density of the prototype placement, raised to 0.05 above the
@@ -565,6 +579,149 @@ corner). A channel used in several copies keeps the smallest budget, and
 time unit of the first Liberty file (ps for ASAP7), so the change list holds
 the budget in ns and ``<master>.budget.sdc`` in that unit.
 
+Interface budgets
+~~~~~~~~~~~~~~~~~
+
+Each master is hardened against its own SDC, whose port delays are an
+estimate of its neighbours written before any of them was built. Where the
+prototype shows a crossing path that the estimate misses, ``interface_budget``
+writes port delays into the master's budget fragment that describe the
+neighbours as the prototype sees them. One netlist and one pin set serve
+every copy, so each port takes the worst of its copies. A budget comes only
+from the prototype's timing, never from a judged layout or from the name of
+a block or port.
+
+The prototype is timed with ideal clocks, since no tree is built, and with
+the derates of ``timing_derate``. A path is measured from the clock pin of
+its launching register (or SRAM) to its endpoint and split at the driver pin
+of the top-level net: the *output share* runs from the launch to the driver
+pin, the *input share* from the driver pin to the endpoint. Only nets
+between two instances get interface budgets, and only at the net's driver
+port and its sink port. A net through channels counts the channels in its
+input share, and the channel ports keep their channel budgets. Chip ports
+keep the SDC's budgets. Budgets are computed afresh in every pass, with
+``-previous`` too, so a drop that changes a port's neighbour changes its
+budget.
+
+Setup. A net whose worst setup slack ``S`` at its sinks (slow corner) is
+below ``-setup_margin`` has a deficit ``D = setup_margin - S``. The margin
+stands for what the masters' SDCs get wrong about the chip even when both
+sides close exactly to them, which the prototype cannot show because it
+times the chip, not the masters. ``D`` is
+shared between the two sides in proportion to their shares of the worst
+path through the net's worst sink: the driving copy's output port is
+tightened by ``D * output / (output + input)`` and the sink copy's input port
+by the rest. The fragment adds that amount to every maximum delay that the
+master's SDC gives the port (``set_output_delay -max`` or
+``set_input_delay -max``), so a budget is never looser than the SDC. A port
+with several copies or nets takes the largest amount.
+
+Hold. With ``hold_liberty``, the earliest arrival ``A`` at the driver pin of
+each net is read at the fast corner, with the early derates, from the
+launch, over every copy. A sink port's minimum input delay on the launching
+clock is raised to ``A - U - hold_margin``, where ``U`` is the largest hold
+uncertainty of the top SDC. The fragment applies it only to the minimum
+input delays of that port that the SDC gives on a clock of the same name,
+and only where it is above the SDC's figure. A port that several nets or
+copies reach takes the smallest value, and a copy without a floor (a sink
+of a chip port, a net that the timer does not reach, a driver pin whose
+earliest arrival raises nothing) counts as 0, so that port is not raised.
+Copies launched from clocks of different names also leave the port as the
+SDC gives it. A port whose launching clock has no delay of that name in the
+master's SDC (a core-clock request into the slice, whose SDC knows only the
+uncore clock) keeps the SDC's figure as well.
+
+The margin covers what the prototype cannot see. The input delay counts
+from the capturing master's clock at its registers, while the data leaves
+the launching master at that master's own clock arrival, so a launching tree
+shorter than the capturing one brings the data earlier by the difference.
+The launching side's repair can also make its logic faster than the
+unrepaired prototype. The full-size rules derive 0.12 ns: the start
+hardenings of arrangement A put register clock arrivals between 59 and
+140 ps at the slow corner (uncore clock in the core, 59 to 73 ps; in the
+slice, 114 to 140 ps), so a launching tree can be up to 81 ps shorter than
+a capturing one, and 40 ps is left for the launching logic.
+
+The full-size rules derive a setup margin of 0.12 ns from the home
+response, the longest crossing. The slice closes its output to 585 ps
+after its own mean clock arrival (127 ps in the start hardening), and the
+core counts its input from 605 ps after its own (66 ps), so data that meet
+both SDCs exactly arrive 127 + 585 - 66 - 605 = 41 ps later than the core
+assumes. The derates that the masters' SDCs leave out add about 75 ps on
+that path (10% of the SRAM's 240 ps, and 5% of about 840 ps of logic and
+both trees), 116 ps in all.
+
+Every budget line of the fragment carries its reason in a comment, and
+``report.txt`` lists every port whose minimum delay was raised and every
+port that was tightened, with its amount.
+
+For example, a core input ``home_resp_data[5]`` is driven from slice
+``s2`` in copy ``c0`` and from ``s0`` in the mirrored copy ``c2``. With a
+setup margin of 0.02 ns the prototype gives:
+
+.. list-table:: worked example
+   :header-rows: 1
+
+   * - copy
+     - slack ``S``
+     - output share
+     - input share
+     - deficit ``D``
+     - output port
+     - input port
+     - earliest arrival ``A``
+   * - c0
+     - 0.010 ns
+     - 0.620 ns
+     - 0.410 ns
+     - 0.010 ns
+     - 0.006 ns
+     - 0.004 ns
+     - 0.301 ns
+   * - c2
+     - -0.040 ns
+     - 0.640 ns
+     - 0.400 ns
+     - 0.060 ns
+     - 0.037 ns
+     - 0.023 ns
+     - 0.287 ns
+
+The slice's ``home_resp_data[5]`` output is tightened by 0.037 ns and the
+core's input by 0.023 ns, both from ``c2``. With a hold uncertainty of
+0.010 ns and a margin of 0.12 ns, the core's minimum input delay on the
+uncore clock is raised to 0.287 - 0.010 - 0.12 = 0.157 ns, unless the SDC
+already gives more.
+
+Three procedures do the arithmetic, on values in ns:
+
+``pinplan::budget::split SLACK OUTPUT INPUT MARGIN``
+  The list ``{OUTPUT_AMOUNT INPUT_AMOUNT}`` of a net's setup deficit, both
+  0.0 when ``SLACK`` is not below ``MARGIN``. When ``OUTPUT + INPUT`` is not
+  positive the deficit is split evenly.
+
+``pinplan::budget::hold_floor ARRIVAL UNCERTAINTY MARGIN``
+  ``ARRIVAL - UNCERTAINTY - MARGIN``, or an empty string when that is not
+  above 0, since a minimum delay of 0 or less raises nothing.
+
+``pinplan::budget::merge ENTRIES``
+  ``ENTRIES`` is a list of ``{MASTER PORT DIRECTION BOUND VALUE CLOCK
+  REASON}``. The result keeps one entry for each master, port and bound:
+  the largest value for ``max``, the smallest for ``min``, with the entry
+  that gave it (the first in list order on a tie). Two ``min`` entries
+  above 0 on clocks of different names give a ``min`` entry of 0.0 on the
+  first one's clock. The result is sorted by master, port (dictionary
+  order) and bound. Entries of 0 are kept here, and the plan leaves them
+  out.
+
+The master is judged against its own constraints with the fragment that
+``<master>.judge.sdc`` holds: the channel budgets, the transition budget
+and the raised minimum delays, without the setup budgets, so a port whose
+setup budget the plan tightened is judged at the SDC's figure. A raised
+minimum delay is looser than the SDC's own figure on hold, which is why
+every such port is listed, its paths must show no hold violation in flat
+timing, and each master is shown against its SDC alone as well.
+
 With ``-previous``, the planner reads ``changes.tcl`` and ``pins.csv`` of
 the earlier plan. A port keeps its earlier site where, in every copy, its
 net joins the same instance ports as before. A port whose name is new but
@@ -671,6 +828,31 @@ instances by name) so that equal inputs give equal bytes.
   library's 320 ps, on 19 pins of each slice, all on partition-crossing
   paths. The full-size rules set 0.28 ns, 12.5% inside the library's limit.
 
+  With ``interface_budget``, the fragment then defines the procedure
+  ``pinplan_port_budgets`` and calls it once with every port budget, each
+  list entry ``{DIRECTION BOUND PORT VALUE CLOCK}`` in the SDC time unit and
+  with its reason in a comment line above it. For ``max`` the procedure adds
+  ``VALUE`` to each maximum delay of the port, for ``min`` it raises each
+  minimum input delay on ``CLOCK`` to ``VALUE``. It finds the port's delays
+  with ``write_sdc`` and issues them again with the same clock, edge and
+  reference pin, so the fragment works with any SDC that sets them. Nothing
+  is unset, since OpenSTA can fail after an input delay with a reference
+  pin is deleted. A maximum goes in with ``-add_delay``, which keeps the
+  larger of the two. A minimum goes in without it, which replaces the
+  minimum of its clock edge but would drop the delays of every other edge,
+  so a port with delays on more than one clock edge keeps its minimum, and
+  the fragment prints a line saying so. A line that ``write_sdc`` writes
+  without ``-min`` or ``-max`` holds both. The SDC sets its own figures
+  again each time it is read, so a second reading gives the same result.
+  ``pinplan::output::budget_sdc PLAN MASTER ?UNIT? ?TRANSITION? ?BUFFERS?
+  ?JUDGE?`` writes it, with the merged port budgets in the plan's
+  ``port_budgets`` list (entries as for ``pinplan::budget::merge``, values
+  in ns). With ``JUDGE`` 1 it leaves the ``max`` entries out.
+
+``<master>.judge.sdc``
+  The same fragment without the setup budgets, for judging the master
+  against its own constraints.
+
 ``top.v``
   The top module with its original chip ports, every through net split at
   its channels, and nets written one bit each. The driver's piece keeps the
@@ -770,6 +952,10 @@ from it and the inputs, byte for byte equal to the plan that wrote it.
      - adds a chip port on a net
    * - ``budget MASTER INDEX DELAY``
      - channel budget in ns
+   * - ``port_budget MASTER PORT DIRECTION BOUND VALUE CLOCK REASON``
+     - interface budget in ns: ``max`` adds ``VALUE`` to the port's maximum
+       delays, ``min`` raises its minimum input delays on ``CLOCK`` (``*``
+       for ``max``) to ``VALUE``
    * - ``reharden MASTER REASON``
      - a line of ``reharden.txt``
 

@@ -43,3 +43,14 @@ reset_ports *rst_n
 # Extracted slews ran up to 11% above what the master flow saw at global
 # route, so the masters repair to 12.5% inside the library's 320 ps.
 transition_budget 0.28
+
+# Interface budgets
+# The chip is judged with these derates, which the master SDCs leave out.
+timing_derate -early 0.95 -late 1.05
+timing_derate -cells fakeram7_* -early 0.90 -late 1.10
+set fast {}
+foreach path [lsort [glob [file join $inputs lib *.lib]]] {
+    lappend fast {*}[glob [file join $platform lib NLDM [string map {_SS_ _FF_} [file tail $path]]]*]
+}
+hold_liberty {*}$fast {*}[lmap ram $srams {file join $platform lib NLDM fakeram7_$ram.lib}]
+interface_budget -setup_margin 0.12 -hold_margin 0.12

@@ -58,7 +58,10 @@ proc pinplan::output::write_all {design plan folder} {
         pinplan::write_text [file join $folder $master.pins.def] [pins_def $design $plan $master]
         pinplan::write_text [file join $folder $master.lef] [master_lef $design $plan $master]
         pinplan::write_text [file join $folder $master.v] [master_verilog $design $plan $master]
-        pinplan::write_text [file join $folder $master.budget.sdc] [budget_sdc $plan $master [dict get $design time_unit] [dict get $design rules transition_budget] [dict get $design rules buffer_count]]
+        foreach {file judge} {budget.sdc 0 judge.sdc 1} {
+            pinplan::write_text [file join $folder $master.$file] [budget_sdc $plan $master [dict get $design time_unit] \
+                [dict get $design rules transition_budget] [dict get $design rules buffer_count] $judge]
+        }
     }
     pinplan::write_text [file join $folder top.v] [top_verilog $design $plan]
     pinplan::write_text [file join $folder top.def] [top_def $design $plan]
@@ -197,7 +200,7 @@ proc pinplan::output::master_verilog {design plan master} {
     return $result
 }
 
-proc pinplan::output::budget_sdc {plan master {unit 1.0} {transition {}} {buffers 0}} {
+proc pinplan::output::budget_sdc {plan master {unit 1.0} {transition {}} {buffers 0} {judge 0}} {
     set text "# Feedthrough budgets of $master\n"
     if {$transition ne ""} {
         append text "set_max_transition [format %.3f [expr {$transition / $unit}]] \[current_design\]\n"
@@ -229,6 +232,23 @@ proc pinplan::output::budget_sdc {plan master {unit 1.0} {transition {}} {buffer
         append text "if {\[info commands set_dont_touch\] ne \"\"} {\n"
         append text "  set_dont_touch \[get_nets {$kept_nets}\]\n"
         append text "}\n"
+    }
+
+    # Interface budgets
+    set calls {}
+    if {[dict exists $plan port_budgets]} {
+        foreach entry [dict get $plan port_budgets] {
+            lassign $entry budget_master port direction bound value clock reason
+            if {$budget_master ne $master || ($judge && $bound eq "max")} continue
+            append calls "# $port: [string map {\n { }} $reason]\n"
+            append calls "[list lappend pinplan_budgets [list $direction $bound $port [format %.3f [expr {$value / $unit}]] $clock]]\n"
+        }
+    }
+    if {$calls ne ""} {
+        append text "\n# Interface budgets\n"
+        append text [pinplan::budget::sdc_procedure]
+        append text "set pinplan_budgets {}\n$calls"
+        append text "pinplan_port_budgets \$pinplan_budgets\n"
     }
     return $text
 }
@@ -420,6 +440,9 @@ proc pinplan::output::changes {plan} {
     foreach entry [dict get $plan budgets] {
         append text "[list budget {*}$entry]\n"
     }
+    foreach entry [dict get $plan port_budgets] {
+        append text "[list port_budget {*}$entry]\n"
+    }
     foreach entry [dict get $plan reharden] {
         append text "[list reharden {*}$entry]\n"
     }
@@ -428,7 +451,7 @@ proc pinplan::output::changes {plan} {
 
 # Read a change list back into a plan
 proc pinplan::output::read_changes {path} {
-    set plan [dict create channels {} pins {} connections {} chip_ports {} budgets {} reharden {}]
+    set plan [dict create channels {} pins {} connections {} chip_ports {} budgets {} port_budgets {} reharden {}]
     set text [pinplan::read_text $path]
     set number 0
     foreach line [split $text "\n"] {
@@ -438,7 +461,7 @@ proc pinplan::output::read_changes {path} {
             pinplan::refuse "$path line $number: not a Tcl list"
         }
         set arguments [lassign $line command]
-        set expected [dict create pinplan_changes 1 channel 5 pin 5 connect 3 chip_port 3 budget 3 reharden 2]
+        set expected [dict create pinplan_changes 1 channel 5 pin 5 connect 3 chip_port 3 budget 3 port_budget 7 reharden 2]
         if {![dict exists $expected $command]} {
             pinplan::refuse "$path line $number: unknown change \"$command\""
         }
@@ -456,6 +479,7 @@ proc pinplan::output::read_changes {path} {
             connect { dict lappend plan connections $arguments }
             chip_port { dict lappend plan chip_ports $arguments }
             budget { dict lappend plan budgets $arguments }
+            port_budget { dict lappend plan port_budgets $arguments }
             reharden { dict lappend plan reharden $arguments }
         }
     }

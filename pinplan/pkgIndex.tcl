@@ -1,5 +1,5 @@
 package ifneeded pinplan 1.0 [list apply {{folder} {
-    foreach file {util geom topo sites route ideal match rules lef def verilog design
+    foreach file {util geom topo sites route ideal match rules lef def verilog design budget
                   pass place plan output run check prototype} {
         uplevel #0 [list source [file join $folder $file.tcl]]
     }

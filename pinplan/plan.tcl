@@ -36,7 +36,7 @@ proc pinplan::pass::make_plan {} {
     variable crossings
     variable master_ports
     variable tie_ports
-    set plan [dict create channels {} pins {} connections {} chip_ports {} budgets {} reharden {}]
+    set plan [dict create channels {} pins {} connections {} chip_ports {} budgets {} port_budgets {} reharden {}]
 
     foreach id [lsort -integer [array names channel_name]] {
         set channel [dict get $channels $id]
@@ -186,6 +186,15 @@ proc pinplan::pass::make_plan {} {
     foreach id [lsort -integer [dict keys $budget]] {
         set master [dict get $channels $id master]
         dict lappend plan budgets [list $master $channel_name($id) [format %.3f [dict get $budget $id]]]
+    }
+
+    # Interface budgets, one per master port and bound
+    variable port_budget_entries
+    foreach entry [pinplan::budget::merge $port_budget_entries] {
+        lassign $entry master port direction bound value clock reason
+        set value [format %.3f $value]
+        if {$value <= 0} continue
+        dict lappend plan port_budgets [list $master $port $direction $bound $value $clock $reason]
     }
 
     foreach master [lsort [dict keys $masters]] {

@@ -26,7 +26,16 @@ proc pinplan::prototype::place_and_time {design scratch} {
     set start [clock milliseconds]
 
     # Flat chip
-    load_libraries [library_paths $rules $scratch]
+    # With fast-corner Liberty the chip is timed at both corners: setup
+    # figures come from the slow one, earliest arrivals from the fast one.
+    set hold_paths [lmap path [dict get $rules hold_liberty] {unzipped $path $scratch}]
+    if {[llength $hold_paths]} {
+        define_corners slow fast
+        load_libraries [library_paths $rules $scratch] slow
+        load_libraries $hold_paths fast
+    } else {
+        load_libraries [library_paths $rules $scratch]
+    }
     dict for {name master} $masters {
         read_verilog [dict get $master verilog_path]
     }
@@ -178,6 +187,22 @@ proc pinplan::prototype::place_and_time {design scratch} {
 
     # Timing of the flat chip on placement parasitics
     read_sdc [dict get $rules top -sdc]
+    # No tree is built, so clocks are ideal
+    unset_propagated_clock [all_clocks]
+    foreach derate [dict get $rules derates] {
+        lassign $derate cells early late
+        if {$cells eq ""} {
+            set_timing_derate -early $early
+            set_timing_derate -late $late
+            continue
+        }
+        set library_cells [get_lib_cells -quiet */$cells]
+        if {![llength $library_cells]} {
+            pinplan::refuse "prototype: timing_derate -cells $cells matches no library cell"
+        }
+        set_timing_derate -early -cell_delay $early $library_cells
+        set_timing_derate -late -cell_delay $late $library_cells
+    }
     set platform_rc [file join [file dirname [file dirname [dict get $rules tech_lef]]] setRC.tcl]
     if {[file readable $platform_rc]} {
         source $platform_rc
@@ -242,6 +267,7 @@ proc pinplan::prototype::place_and_time {design scratch} {
             }
         }
     }
+    interface_budgets $design $block $scratch $scale
     lappend times [list "  timing" [expr {([clock milliseconds] - $start) / 1000.0}]]
 }
 
@@ -310,12 +336,214 @@ proc pinplan::prototype::library_paths {rules scratch} {
     return $result
 }
 
-proc pinplan::prototype::load_libraries {paths} {
+proc pinplan::prototype::load_libraries {paths {corner {}}} {
     foreach path $paths {
         if {[file extension $path] eq ".lef"} {
             read_lef $path
+        } elseif {$corner ne ""} {
+            read_liberty -corner $corner $path
         } else {
             read_liberty $path
         }
     }
+}
+
+proc pinplan::prototype::unzipped {path scratch} {
+    if {[file extension $path] ne ".gz"} {
+        return $path
+    }
+    set copy [file join $scratch fast_[file rootname [file tail $path]]]
+    exec gzip -dc $path > $copy
+    return $copy
+}
+
+# Clock edges and the largest hold uncertainty of the SDC read, in SDC units
+proc pinplan::prototype::sdc_facts {scratch} {
+    set path [file join $scratch facts.sdc]
+    write_sdc $path
+    set edges {}
+    set uncertainty 0.0
+    foreach line [split [pinplan::read_text $path] "\n"] {
+        if {[regexp {^create_(generated_)?clock .*-name (\S+) .*-period (\S+)} $line -> - name period]} {
+            # write_sdc leaves out the default waveform
+            if {![regexp {\-waveform \{(\S+) (\S+)\}} $line -> rise fall]} {
+                lassign [list 0.0 [expr {$period / 2.0}]] rise fall
+            }
+            dict set edges $name [list $rise $fall]
+        } elseif {[regexp {^set_clock_uncertainty (.*)$} $line -> words]} {
+            if {[string match *-setup* $words] && ![string match *-hold* $words]} continue
+            foreach word $words {
+                if {[string is double -strict $word]} {
+                    set uncertainty [expr {max($uncertainty, $word)}]
+                    break
+                }
+            }
+        }
+    }
+    return [list $edges $uncertainty]
+}
+
+# Launch edge time and clock of a path end, from its tag
+proc pinplan::prototype::launch {path_end edges} {
+    set tag [[$path_end path] tag]
+    set clock [lindex $tag 3]
+    set edge [lindex $tag 4]
+    if {![dict exists $edges $clock] || $edge ni {^ v}} {
+        return {}
+    }
+    lassign [dict get $edges $clock] rise fall
+    return [list $clock [expr {$edge eq "^" ? $rise : $fall}]]
+}
+
+# Arrivals along a path end: at its first point, at the first of PINS it
+# passes, and at its endpoint
+proc pinplan::prototype::path_arrivals {path_end pins} {
+    set names [lmap pin $pins {get_full_name $pin}]
+    set at_pin {}
+    set last {}
+    foreach point [get_property $path_end points] {
+        set arrival [get_property $point arrival]
+        if {$at_pin eq "" && [get_full_name [get_property $point pin]] in $names} {
+            set at_pin $arrival
+        }
+        set last $arrival
+    }
+    return [list $at_pin $last]
+}
+
+# Interface budgets of every net between two instances
+proc pinplan::prototype::interface_budgets {design block scratch scale} {
+    upvar #0 pinplan::pass::port_budget_entries entries
+    set entries {}
+    set rules [dict get $design rules]
+    if {![dict get $rules interface_budget]} return
+    set instances [dict get $design instances]
+    set setup_margin [dict get $rules setup_margin]
+    set hold_margin [dict get $rules hold_margin]
+    set hold [expr {[llength [dict get $rules hold_liberty]] > 0}]
+    lassign [sdc_facts $scratch] edges uncertainty
+    set uncertainty [expr {$uncertainty * $scale}]
+
+    dict for {net_name entry} [dict get $design nets] {
+        lassign [dict get $entry driver] driver driver_port
+
+        # A sink copy with no floor enters the merge at 0, so that no copy
+        # of its port is raised
+        set no_floor {}
+        foreach sink [dict get $entry sinks] {
+            lassign $sink sink_instance sink_port
+            if {$sink_instance eq "die"} continue
+            lappend no_floor [list [dict get $instances $sink_instance master] $sink_port input min 0.0 {} \
+                "no floor at $sink_instance from $driver"]
+        }
+        set net [find_net $block $net_name]
+        if {$driver eq "die" || [pinplan::pass::net_kind $net_name] ne "signal" || $net eq "NULL"} {
+            lappend entries {*}$no_floor
+            continue
+        }
+        set sink_instances [lsort -unique [lmap sink [dict get $entry sinks] {lindex $sink 0}]]
+        set driver_pins {}
+        set sink_pins {}
+        foreach iterm [$net getITerms] {
+            set name [$iterm getName]
+            set owner [string range $name 0 [expr {[string first / $name] - 1}]]
+            if {[$iterm getIoType] eq "OUTPUT" && $owner eq $driver} {
+                lappend driver_pins [get_pins $name]
+            } elseif {[$iterm getIoType] eq "INPUT" && $owner ne $driver && $owner in $sink_instances} {
+                dict lappend sink_pins $owner [get_pins $name]
+            }
+        }
+        if {![llength $driver_pins]} {
+            lappend entries {*}$no_floor
+            continue
+        }
+        set driver_master [dict get $instances $driver master]
+
+        # Earliest arrival at the driver, from its launch edge.  Any driver
+        # pin that cannot be timed, or whose absolute arrival (never earlier
+        # than the one from its launch edge) raises nothing, leaves the net
+        # without a floor.
+        set floor {}
+        if {$hold} {
+            set earliest {}
+            set clock {}
+            foreach pin $driver_pins {
+                set absolute [min_arrival $pin]
+                if {$absolute eq "" || [pinplan::budget::hold_floor [expr {$absolute * $scale}] $uncertainty $hold_margin] eq ""} {
+                    set earliest {}
+                    break
+                }
+                set path_end [lindex [find_timing_paths -through $pin -path_delay min -group_path_count 1] 0]
+                set launch [expr {$path_end eq "" ? "" : [launch $path_end $edges]}]
+                set at_pin [expr {$launch eq "" ? "" : [lindex [path_arrivals $path_end [list $pin]] 0]}]
+                if {$at_pin eq "" || ($clock ne "" && [lindex $launch 0] ne $clock)} {
+                    set earliest {}
+                    break
+                }
+                set arrival [expr {($at_pin - [lindex $launch 1]) * $scale}]
+                if {$earliest eq "" || $arrival < $earliest} {
+                    set earliest $arrival
+                }
+                set clock [lindex $launch 0]
+            }
+            if {$earliest ne ""} {
+                set value [pinplan::budget::hold_floor $earliest $uncertainty $hold_margin]
+                if {$value ne ""} {
+                    set floor [list $value $clock $earliest]
+                }
+            }
+        }
+
+        foreach sink [dict get $entry sinks] {
+            lassign $sink sink_instance sink_port
+            if {$sink_instance eq "die"} continue
+            set sink_master [dict get $instances $sink_instance master]
+            if {$floor eq "" || ![dict exists $sink_pins $sink_instance]} {
+                lappend entries [list $sink_master $sink_port input min 0.0 {} "no floor at $sink_instance from $driver"]
+                if {![dict exists $sink_pins $sink_instance]} continue
+            } else {
+                lassign $floor value clock earliest
+                lappend entries [list $sink_master $sink_port input min $value $clock \
+                    [format "earliest arrival %.3f ns at %s from %s on %s, less %.3f uncertainty and %.3f margin" \
+                        $earliest $sink_instance $driver $clock $uncertainty $hold_margin]]
+            }
+
+            # Setup deficit at the worst sink pin of this copy
+            set worst {}
+            set worst_pin {}
+            foreach pin [dict get $sink_pins $sink_instance] {
+                set slack [get_property $pin slack_max]
+                if {[string is double -strict $slack] && abs($slack) < 1e20 && ($worst eq "" || $slack < $worst)} {
+                    set worst $slack
+                    set worst_pin $pin
+                }
+            }
+            if {$worst eq "" || $worst * $scale >= $setup_margin} continue
+            set path_end [lindex [find_timing_paths -through $worst_pin -path_delay max -group_path_count 1] 0]
+            if {$path_end eq ""} continue
+            set launch [launch $path_end $edges]
+            if {$launch eq ""} continue
+            lassign [path_arrivals $path_end $driver_pins] at_driver at_end
+            if {$at_driver eq ""} continue
+            set output [expr {($at_driver - [lindex $launch 1]) * $scale}]
+            set input [expr {($at_end - $at_driver) * $scale}]
+            set slack [expr {$worst * $scale}]
+            lassign [pinplan::budget::split $slack $output $input $setup_margin] out in
+            set reason [format "%s from %s short by %.3f ns at the prototype (slack %.3f, margin %.3f), shares %.3f and %.3f ns" \
+                $sink_instance $driver [expr {$setup_margin - $slack}] $slack $setup_margin $output $input]
+            lappend entries [list $driver_master $driver_port output max $out * $reason]
+            lappend entries [list $sink_master $sink_port input max $in * $reason]
+        }
+    }
+}
+
+proc pinplan::prototype::min_arrival {pin} {
+    set result {}
+    foreach property {arrival_min_rise arrival_min_fall} {
+        set value [get_property $pin $property]
+        if {[string is double -strict $value] && abs($value) < 1e20 && ($result eq "" || $value < $result)} {
+            set result $value
+        }
+    }
+    return $result
 }

@@ -9,7 +9,8 @@ proc pinplan::rules::defaults {} {
         fixed_pins {} buffer_cell {} buffer_count 2 reset_ports {*rst*} \
         tiers {0.0 0.1} slack_weight 10 window {-tile 30 -size 3 -stride 2} \
         reason_tracks 4 channel_cost 200 site_cost 20 density 0.65 \
-        skip_prototype 0 point_mode copy transition_budget {}]
+        skip_prototype 0 point_mode copy transition_budget {} \
+        hold_liberty {} derates {} interface_budget 0 setup_margin 0.0 hold_margin 0.1]
 }
 
 proc pinplan::rules::read {path} {
@@ -24,7 +25,8 @@ proc pinplan::rules::read {path} {
     set interp [interp create]
     foreach command {tech_lef lef liberty master top pin_layer corner_keepout sram_keepout
                      strap_reach edge_blockage dont_touch fixed_pin buffer_cell reset_ports tiers
-                     slack_weight window reason_tracks route prototype transition_budget} {
+                     slack_weight window reason_tracks route prototype transition_budget
+                     hold_liberty timing_derate interface_budget} {
         interp alias $interp $command {} pinplan::rules::dispatch $interp $command
     }
     $interp eval [list set ::rules_folder $folder]
@@ -296,5 +298,50 @@ proc pinplan::rules::cmd_prototype {args} {
             error "prototype: -points must be copy or master"
         }
         dict set rules point_mode [dict get $entry -points]
+    }
+}
+
+proc pinplan::rules::cmd_hold_liberty {args} {
+    variable rules
+    if {![llength $args]} {
+        error "hold_liberty needs at least one file"
+    }
+    foreach path $args {
+        dict lappend rules hold_liberty [existing $path]
+    }
+}
+
+proc pinplan::rules::cmd_timing_derate {args} {
+    variable rules
+    set entry [options timing_derate $args {-early -late -cells}]
+    foreach key {-early -late} {
+        if {![dict exists $entry $key]} {
+            error "timing_derate needs $key"
+        }
+        set value [number timing_derate [dict get $entry $key]]
+        if {$value <= 0} {
+            error "timing_derate $key must be positive"
+        }
+        dict set entry $key $value
+    }
+    if {[dict get $entry -early] > 1.0 || [dict get $entry -late] < 1.0} {
+        error "timing_derate: -early must be at most 1 and -late at least 1"
+    }
+    set cells [expr {[dict exists $entry -cells] ? [dict get $entry -cells] : ""}]
+    dict lappend rules derates [list $cells [dict get $entry -early] [dict get $entry -late]]
+}
+
+proc pinplan::rules::cmd_interface_budget {args} {
+    variable rules
+    set entry [options interface_budget $args {-setup_margin -hold_margin}]
+    dict set rules interface_budget 1
+    foreach {key name} {-setup_margin setup_margin -hold_margin hold_margin} {
+        if {[dict exists $entry $key]} {
+            set value [number interface_budget [dict get $entry $key]]
+            if {$value < 0} {
+                error "interface_budget $key must not be negative"
+            }
+            dict set rules $name $value
+        }
     }
 }

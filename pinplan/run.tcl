@@ -97,6 +97,7 @@ proc pinplan::pass::run {rules_path previous folder} {
         collect_fixed
     }
     stage prototype {
+        variable port_budget_entries {}
         default_points
         if {![dict get $rules skip_prototype]} {
             pinplan::prototype::run $folder
@@ -255,6 +256,33 @@ proc pinplan::pass::write_reports {plan folder} {
         append report "The buffer cell has no delay table in the Liberty files, so budgets have no floor.\n"
     } else {
         append report "No budget is below [format %.3f $budget_floor] ns, the least delay of the buffers of a channel.\n"
+    }
+
+    append report "\nInterface budgets\n\n"
+    if {![dict get $design rules interface_budget]} {
+        append report "none asked for\n"
+    } else {
+        set counts {}
+        foreach entry [dict get $plan port_budgets] {
+            dict incr counts "[lindex $entry 0] [lindex $entry 3]"
+        }
+        if {![dict size $counts]} { append report "no port needs one\n" }
+        foreach key [lsort [dict keys $counts]] {
+            lassign $key master bound
+            append report [format "%-12s %4d ports %s\n" $master [dict get $counts $key] \
+                [expr {$bound eq "max" ? "tightened for setup" : "with a raised minimum input delay"}]]
+        }
+        if {![llength [dict get $design rules hold_liberty]]} {
+            append report "No fast-corner Liberty, so no minimum delay is raised.\n"
+        }
+        foreach entry [dict get $plan port_budgets] {
+            lassign $entry master port direction bound value clock reason
+            if {$bound eq "max"} {
+                append report [format "%-12s %-28s %-6s max +%s ns  %s\n" $master $port $direction $value $reason]
+            } else {
+                append report [format "%-12s %-28s %-6s min %s ns on %s  %s\n" $master $port $direction $value $clock $reason]
+            }
+        }
     }
 
     append report "\nChannel use per instance\n\n"
