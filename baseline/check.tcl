@@ -329,12 +329,19 @@ foreach pin [array names pin_info] {
 
 # Connections of chip.v
 # A feedthrough is taken as a wire. It is found as an input port that reaches
-# an output port through two buffers.
+# an output port through a chain of buffers or assigns. The plan writes two
+# buffers, and a hardening may swap them for one hold buffer or none.
 foreach master $masters {
     set text [netlist::strip [read_text [file join $plan $master.v]]]
     set module [netlist::read_module $text $master ports_only]
     set driver_of {}
-    foreach {- name from to} [regexp -all -inline {BUFx2_ASAP7_75t_R\s+(\S+)\s*\(\s*\.A\s*\(\s*([^()\s]+)\s*\)\s*,\s*\.Y\s*\(\s*([^()\s]+)\s*\)\s*\)\s*;} $text] {
+    foreach {- cell name pins} [regexp -all -inline {\m((?:BUF|HB)[A-Za-z0-9]*_ASAP7_75t_[A-Z]+)\s+(\S+)\s*\(([^;]*)\)\s*;} $text] {
+        if {[regexp {^\s*\.A\s*\(\s*([^()\s]+)\s*\)\s*,\s*\.Y\s*\(\s*([^()\s]+)\s*\)\s*$} $pins -> from to]
+            || [regexp {^\s*\.Y\s*\(\s*([^()\s]+)\s*\)\s*,\s*\.A\s*\(\s*([^()\s]+)\s*\)\s*$} $pins -> to from]} {
+            dict set driver_of [netlist::identifier $to] [netlist::identifier $from]
+        }
+    }
+    foreach {- to from} [regexp -all -inline {\massign\s+([^=;]+?)\s*=\s*([^;]+?)\s*;} $text] {
         dict set driver_of [netlist::identifier $to] [netlist::identifier $from]
     }
     set inputs {}
@@ -351,11 +358,12 @@ foreach master $masters {
         lassign $port base direction port_bits
         if {$direction ne "out"} continue
         foreach bit $port_bits {
-            if {![dict exists $driver_of $bit]} continue
-            set middle [dict get $driver_of $bit]
-            if {![dict exists $driver_of $middle]} continue
-            set start [dict get $driver_of $middle]
-            if {[dict exists $inputs $start]} {
+            set start $bit
+            for {set step 0} {$step < 16 && [dict exists $driver_of $start]} {incr step} {
+                set start [dict get $driver_of $start]
+                if {[dict exists $inputs $start]} break
+            }
+            if {$start ne $bit && [dict exists $inputs $start]} {
                 set feedthrough($master,$start) $bit
                 set feedthrough_output($master,$bit) $start
             }

@@ -167,7 +167,12 @@ corner, facing pins on different nets, nets whose pins do not touch, pins on
 the die edge without a chip port, chip ports not on a partition pin of their
 net, inputs with no driver, pin DEF and abstract that disagree, and any
 ``chip.v`` net that the top no longer joins when each feedthrough is taken as
-a wire.
+a wire. A feedthrough is any chain of buffers (``BUF*`` and ``HB*`` cells) or
+``assign`` statements from an input port to an output port, since the
+hardening may trade the plan's two buffers for one hold buffer or none. The
+check is also run on the hardened masters: ``flow/final_pins.sh`` writes the
+pins of each master's final database, its abstract and final netlist into a
+folder laid out like a plan, and checks that folder with the plan's top.
 
 ``tests/baseline/run.sh`` builds two small masters with the stock pin placer,
 plans a two-by-two chip of them and checks the plan. It also shows the script

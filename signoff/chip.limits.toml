@@ -34,3 +34,7 @@ load_ff = 1
 scheme = "synchroniser"
 from = ["*_core_rst_n", "*_uncore_rst_n"]
 reason = "reset ports, each asserted and released through a two-stage synchronizer inside its partition"
+
+# Static drop, the top's share (specification, Physical design, Power)
+[limits]
+ir_drop_pct = 3

@@ -45,3 +45,7 @@ load_ff = 1
 scheme = "synchroniser"
 from = ["core_rst_n", "uncore_rst_n"]
 reason = "reset ports, asserted and released through a two-stage synchronizer in their own clock"
+
+# Static drop, a partition's share (specification, Physical design, Power)
+[limits]
+ir_drop_pct = 2

@@ -50,3 +50,7 @@ load_ff = 1
 scheme = "synchroniser"
 from = ["uncore_rst_n"]
 reason = "reset port, asserted and released through a two-stage synchronizer"
+
+# Static drop, a partition's share (specification, Physical design, Power)
+[limits]
+ir_drop_pct = 2

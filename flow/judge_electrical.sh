@@ -1,0 +1,89 @@
+#!/usr/bin/env bash
+# Slews of the baseline masters and a variant's masters, judged at the
+# library's 320 ps and at the plan's 280 ps: judge_electrical.sh VARIANT PLAN_DIR
+set -euo pipefail
+
+main() {
+[ $# -eq 2 ] || { echo "usage: judge_electrical.sh VARIANT PLAN_DIR" >&2; exit 2; }
+root=$(cd "$(dirname "$0")/.." && pwd)
+variant=$1
+plan_dir=$(realpath -s --relative-to="$root" "$2")
+cd "$root"
+baseline_plan=$(dirname "$plan_dir")/baseline_plan
+fragments=build/signoff/judge_${variant}_fragments
+
+# Budget fragments
+# Every fragment keeps the plan's own channel budgets. Only the transition
+# limit changes: none gives the library's 320 ps, the line gives 280 ps.
+rm -rf "$fragments"
+mkdir -p "$fragments"
+for run in baseline:$baseline_plan "$variant:$plan_dir"; do
+  for master in core l2slice; do
+    source_fragment=${run#*:}/$master.budget.sdc
+    name=${run%%:*}_$master
+    [ -f "$source_fragment" ] || { echo "judge_electrical: no $source_fragment" >&2; exit 1; }
+    grep -v '^[[:space:]]*set_max_transition' "$source_fragment" > "$fragments/${name}_320.sdc" || true
+    cp "$fragments/${name}_320.sdc" "$fragments/${name}_280.sdc"
+    echo "set_max_transition 280.000 [current_design]" >> "$fragments/${name}_280.sdc"
+  done
+done
+
+# Signoff runs, two at a time
+for run in baseline "$variant"; do
+  channels='feedthrough*'
+  [ "$run" = baseline ] && channels='through_*'
+  for limit in 320 280; do
+    PLAN_BUDGET_SDC=$fragments/${run}_core_$limit.sdc \
+      signoff run signoff/core_plan.toml -D variant="$run" -D "channel_ports=$channels" \
+      --only electrical -j 3 --out "build/signoff/judge_${run}_core_$limit" \
+      > "$fragments/${run}_core_$limit.log" 2>&1 &
+    core=$!
+    PLAN_BUDGET_SDC=$fragments/${run}_l2slice_$limit.sdc \
+      signoff run signoff/l2slice.toml -D variant="$run" \
+      --only electrical -j 3 --out "build/signoff/judge_${run}_l2slice_$limit" \
+      > "$fragments/${run}_l2slice_$limit.log" 2>&1 &
+    slice=$!
+    # A failed check exits 1 and is a result; only the reports decide below
+    wait $core || true
+    wait $slice || true
+  done
+done
+
+# Slew table
+python3 - "$variant" <<'PY'
+import json, re, sys
+variant = sys.argv[1]
+status = 0
+print("| master | limit ps | corner | pins over | worst slew ps | check |")
+print("|---|---|---|---|---|---|")
+for run in ("baseline", variant):
+    for master in ("core", "l2slice"):
+        for limit in (320, 280):
+            out = f"build/signoff/judge_{run}_{master}_{limit}"
+            try:
+                check = json.load(open(f"{out}/report.json"))["checks"]["electrical"]
+            except (OSError, KeyError, ValueError) as error:
+                print(f"| {run} {master} | {limit} | | | | no report ({error}) |")
+                status = 1
+                continue
+            slews = [item for item in check["items"] if item["name"].startswith("slew/")]
+            if check["status"] not in ("pass", "fail") or not slews:
+                print(f"| {run} {master} | {limit} | | | | {check['status']} |")
+                status = 1
+                continue
+            for item in slews:
+                found = re.match(r"(\d+) pins over; worst \S+ ([\d.]+) ns \(at most ([\d.]+)\)", item["text"])
+                # The limit read must be the one asked for, or the fragment was not read
+                if not found or abs(float(found.group(3)) * 1000 - limit) > 0.5:
+                    print(f"| {run} {master} | {limit} | {item['name']} | | | unread: {item['text']} |")
+                    status = 1
+                    continue
+                corner = item["name"].split("/")[-1]
+                print(f"| {run} {master} | {limit} | {corner} | {found.group(1)} "
+                      f"| {float(found.group(2)) * 1000:.1f} | {item['status']} |")
+sys.exit(status)
+PY
+}
+
+main "$@"
+exit
