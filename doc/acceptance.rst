@@ -113,11 +113,14 @@ Bars
        fixed
    * - each re-hardened master no worse against its own constraints than
        its baseline hardening
-     - signoff of each master with its SDC and budget fragment, at both
-       corners
+     - signoff of each master with its SDC and the plan's judge fragment
+       (channel budgets, transition budget and raised minimum input
+       delays, with every setup budget at the SDC's own figure), at both
+       corners, and once more with its SDC alone
      - the final layouts of the planned and baseline masters
      - setup and hold WNS and TNS, and the counts of slew, capacitance and
-       fanout violations, are each no worse than the baseline's
+       fanout violations, are each no worse than the baseline's, with slews
+       of both counted against the same limit
    * - other violations no worse than a rerun with no edits
      - every other signoff check of each master
      - the final layouts of the planned and rerun masters
@@ -145,5 +148,5 @@ dont_touch channel carries no cell at all. The original netlists of the
 equivalence proofs are the master gate netlists and the top netlist that the
 planner read.
 
-No acceptance run has been made yet. Each run's figures and a short record
-of it go into runs/.
+Each acceptance run's figures and a short record of it are in runs/, and the
+README's acceptance table names the run and commit of every figure.

@@ -840,8 +840,11 @@ instances by name) so that equal inputs give equal bytes.
   pin is deleted. A maximum goes in with ``-add_delay``, which keeps the
   larger of the two. A minimum goes in without it, which replaces the
   minimum of its clock edge but would drop the delays of every other edge,
-  so a port with delays on more than one clock edge keeps its minimum, and
-  the fragment prints a line saying so. A line that ``write_sdc`` writes
+  so a port with delays on more than one clock edge keeps its own delays,
+  and the fragment prints a line saying so. (On such a port the SDC's own
+  delays, read again after the clock tree, are added rather than replaced
+  under the signoff SDC helper, so a maximum budget would be applied
+  twice.) A line that ``write_sdc`` writes
   without ``-min`` or ``-max`` holds both. The SDC sets its own figures
   again each time it is read, so a second reading gives the same result.
   ``pinplan::output::budget_sdc PLAN MASTER ?UNIT? ?TRANSITION? ?BUFFERS?

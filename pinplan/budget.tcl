@@ -57,8 +57,9 @@ proc pinplan::budget::merge {entries} {
 # OpenSTA can fail after an input delay with a reference pin is deleted.  A
 # larger maximum goes in with -add_delay, which keeps the larger value.  A
 # minimum goes in without it, which replaces the minimum of that clock edge
-# but drops the delays of any other edge, so a port with more than one is
-# left alone.
+# but drops the delays of any other edge.  A port with delays on more than
+# one edge is left alone: its SDC's own delays, read again after the tree,
+# turn into adds under signoff's wrapper, so a budget would be added twice.
 proc pinplan::budget::sdc_procedure {} {
     return {proc pinplan_port_budgets {budgets} {
   close [file tempfile path .sdc]
@@ -77,16 +78,6 @@ proc pinplan::budget::sdc_procedure {} {
     lassign $budget direction bound port amount clock
     if {![dict exists $lines "$direction $port"]} continue
     set entries [dict get $lines "$direction $port"]
-    if {$bound eq "max"} {
-      foreach entry $entries {
-        lassign $entry value options
-        if {[regexp {(^| )-min( |$)} $options]} continue
-        if {![regexp {(^| )-max( |$)} $options]} { append options " -max" }
-        if {![regexp {(^| )-add_delay( |$)} $options]} { append options " -add_delay" }
-        eval "set_${direction}_delay [expr {$value + $amount}] $options \[get_ports {$port}\]"
-      }
-      continue
-    }
     set edges {}
     foreach entry $entries {
       lassign $entry value options
@@ -95,7 +86,17 @@ proc pinplan::budget::sdc_procedure {} {
       if {"$name $edge" ni $edges} { lappend edges "$name $edge" }
     }
     if {[llength $edges] != 1} {
-      puts "pinplan: minimum input delay of $port kept, its delays are on [llength $edges] clock edges"
+      puts "pinplan: $bound delay of $port kept, its delays are on [llength $edges] clock edges"
+      continue
+    }
+    if {$bound eq "max"} {
+      foreach entry $entries {
+        lassign $entry value options
+        if {[regexp {(^| )-min( |$)} $options]} continue
+        if {![regexp {(^| )-max( |$)} $options]} { append options " -max" }
+        if {![regexp {(^| )-add_delay( |$)} $options]} { append options " -add_delay" }
+        eval "set_${direction}_delay [expr {$value + $amount}] $options \[get_ports {$port}\]"
+      }
       continue
     }
     foreach entry $entries {

@@ -190,9 +190,14 @@ proc pinplan::pass::make_plan {} {
 
     # Interface budgets, one per master port and bound
     variable port_budget_entries
+    variable unraised
+    set unraised {}
     foreach entry [pinplan::budget::merge $port_budget_entries] {
         lassign $entry master port direction bound value clock reason
         set value [format %.3f $value]
+        if {$bound eq "min" && $value <= 0} {
+            dict incr unraised $master
+        }
         if {$value <= 0} continue
         dict lappend plan port_budgets [list $master $port $direction $bound $value $clock $reason]
     }

@@ -274,6 +274,11 @@ proc pinplan::pass::write_reports {plan folder} {
         }
         if {![llength [dict get $design rules hold_liberty]]} {
             append report "No fast-corner Liberty, so no minimum delay is raised.\n"
+        } else {
+            variable unraised
+            dict for {master count} $unraised {
+                append report [format "%-12s %4d input ports keep their minimum delay (a copy with no floor)\n" $master $count]
+            }
         }
         foreach entry [dict get $plan port_budgets] {
             lassign $entry master port direction bound value clock reason
