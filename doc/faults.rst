@@ -78,21 +78,25 @@ then an operator that applies to it, then one of that operator's rewrites.
 Lines that already have a row are not drawn again. Comment lines and the
 comment part of a line are never changed.
 
-The first rows were drawn with these commands, one draw over constraints and
-flow settings and one over the common RTL.
+The rows were drawn with these commands, one draw over constraints and flow
+settings, one over the common RTL and one over the planner. Seeds 3 and 5
+drew the replacements for F002 and F007, which are equivalent, over the files
+of the draw that had given them.
 
 .. code-block:: text
 
    tclsh tools/faults/draw.tcl -seed 1 -count 3 'constraints/*' 'flow/*.mk' 'flow/hooks/*.tcl'
    tclsh tools/faults/draw.tcl -seed 2 -count 2 'rtl/common/*.sv'
+   tclsh tools/faults/draw.tcl -seed 3 -count 1 'constraints/*' 'flow/*.mk' 'flow/hooks/*.tcl'
+   tclsh tools/faults/draw.tcl -seed 4 -count 3 'pinplan/*.tcl'
+   tclsh tools/faults/draw.tcl -seed 5 -count 1 'pinplan/*.tcl'
 
-Later rows over the masters' RTL and the planner are drawn the same way with
-a seed that the table has not used yet, for example:
+Later rows, for example over the masters' RTL, are drawn the same way with a
+seed that the table has not used yet.
 
 .. code-block:: text
 
-   tclsh tools/faults/draw.tcl -seed 3 -count 2 'rtl/core/*.sv' 'rtl/l2slice/*.sv'
-   tclsh tools/faults/draw.tcl -seed 4 -count 2 'pinplan/*.tcl'
+   tclsh tools/faults/draw.tcl -seed 6 -count 2 'rtl/core/*.sv' 'rtl/l2slice/*.sv'
 
 ``-dry`` prints a draw without adding it, and ``-list`` prints every
 eligible line with its rewrites. The new rows are committed before they are
@@ -258,4 +262,75 @@ M5 track offset, and fails unless each copy fails with the expected message.
 Results
 =======
 
-No fault has been run yet.
+.. list-table:: planted faults and their results
+   :header-rows: 1
+
+   * - row
+     - fault
+     - check
+     - result
+   * - F001
+     - the uncore chip outputs lose their ``-max`` delay in the top SDC
+     - constraints
+     - caught
+   * - F002
+     - macro halo ``2 2`` becomes ``2.4 2``
+     - constraints
+     - equivalent
+   * - F003
+     - the M4 tracks are made on M5
+     - constraints
+     - caught
+   * - F004
+     - flit field ``dst`` one bit wide
+     - chip testbench
+     - caught
+   * - F005
+     - flit field ``src`` one bit wide
+     - chip testbench
+     - caught
+   * - F006
+     - stock pin placer's vertical layer M5 becomes M6
+     - constraints
+     - caught
+   * - F007
+     - the router lists a path's first tile before its driver
+     - planner tests
+     - equivalent
+   * - F008
+     - ``request_ports`` skips a net's instance ends and keeps its die end
+     - planner tests
+     - caught, every plan with a chip port stops with an internal error
+   * - F009
+     - ``hop_count`` turns every abutment into a link to the die
+     - planner tests
+     - caught by ``plan_square``, a chip net sent around gets no reason
+   * - F010
+     - the DEF reader also skips the section after one it skips
+     - planner tests
+     - caught by ``floorplan_sections``, missed before that test
+
+F007 is equivalent. The router keeps a path's list of tiles only to test
+whether a tile is already on the path and to break ties between paths of
+equal cost and length. Every path out of one driver holds the driver and its
+first tile in its first two places, so swapping them leaves the order of the
+paths as it was. The pins, nets, change lists and pin DEFs of every planner
+test plan came out byte-identical with the fault. F010 was drawn in its place.
+
+F010 was missed at first. The DEF reader skips the sections it has no use
+for, such as ``VIAS`` and ``NETS``, and with the fault it skips the next
+section as well. None of the planner test floorplans had such a section, but
+a master floorplan of the stock flow has ``VIAS`` right before
+``COMPONENTS``, so the fault drops every SRAM keep-out of such a floorplan.
+``pinplan check`` reads the floorplan the same way and passes those plans. ``floorplan_sections`` now
+plans the row case with a block against the leaf's E side twice, once with
+the ``VIAS`` and ``NETS`` that the stock flow writes, and requires the same
+plan, with every pin clear of the keep-out, from both.
+
+The planner rows were not judged by ``tools/faults/run.sh``. When they were
+run, the planner tests failed ``transition_budget`` on the unmodified
+project, so the runner could only report that the check could not run. Each
+fault was planted by ``apply.tcl`` in a copy and ``tests/planner/run.sh`` run
+there, and a row is counted as caught only by the failures that its fault
+added. The planner tests take about a minute, against 13 minutes for the
+reduced chip end to end.

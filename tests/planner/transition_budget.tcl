@@ -99,12 +99,13 @@ test "rest of each budget fragment is unchanged" {
     }
 }
 
-# The run times in report.txt differ from run to run
+# The run times in report.txt differ from run to run, and the judge
+# fragment carries the transition limit as the budget fragment does
 test "other plan files are unchanged" {
     set names {}
     foreach path [glob -directory $plain *] {
         set name [file tail $path]
-        if {$name ne "report.txt" && ![string match *.budget.sdc $name]} {
+        if {$name ne "report.txt" && ![string match *.budget.sdc $name] && ![string match *.judge.sdc $name]} {
             lappend names $name
         }
     }
@@ -115,6 +116,14 @@ test "other plan files are unchanged" {
 }
 
 # Replay
+
+# With no interface budget the judge fragment has nothing to leave out
+test "judge fragment equals the budget fragment" {
+    foreach master {bridge leaf} {
+        expect_true {[read_text [file join $limited $master.judge.sdc]] eq [read_text [file join $limited $master.budget.sdc]]} \
+            "$master.judge.sdc differs from $master.budget.sdc"
+    }
+}
 
 test "replay writes the same budget fragments" {
     set replayed [file join $work transition_replay]
