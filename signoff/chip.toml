@@ -33,16 +33,16 @@ lib = { slow = "$l2slice/l2slice_slow.lib", fast = "$l2slice/l2slice_fast.lib" }
 # SRAMs inside the masters
 [[macro]]
 name = "fakeram7_256x32"
-model = ["rtl/sram/fakeram7_256x32.sv"]
+model = ["rtl/sram/fakeram7_model.sv", "rtl/sram/fakeram7_256x32.sv"]
 
 [[macro]]
 name = "fakeram7_64x25"
-model = ["rtl/sram/fakeram7_64x25.sv"]
+model = ["rtl/sram/fakeram7_model.sv", "rtl/sram/fakeram7_64x25.sv"]
 
 [[macro]]
 name = "fakeram7_128x64"
-model = ["rtl/sram/fakeram7_128x64.sv"]
+model = ["rtl/sram/fakeram7_model.sv", "rtl/sram/fakeram7_128x64.sv"]
 
 [[macro]]
 name = "fakeram7_64x21"
-model = ["rtl/sram/fakeram7_64x21.sv"]
+model = ["rtl/sram/fakeram7_model.sv", "rtl/sram/fakeram7_64x21.sv"]

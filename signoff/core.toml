@@ -14,9 +14,9 @@ gds = "$build/6_final.gds"
 
 [[macro]]
 name = "fakeram7_256x32"
-model = ["rtl/sram/fakeram7_256x32.sv"]
+model = ["rtl/sram/fakeram7_model.sv", "rtl/sram/fakeram7_256x32.sv"]
 
 [[macro]]
 name = "fakeram7_64x25"
-model = ["rtl/sram/fakeram7_64x25.sv"]
+model = ["rtl/sram/fakeram7_model.sv", "rtl/sram/fakeram7_64x25.sv"]
 

@@ -14,8 +14,8 @@ gds = "$build/6_final.gds"
 
 [[macro]]
 name = "fakeram7_128x64"
-model = ["rtl/sram/fakeram7_128x64.sv"]
+model = ["rtl/sram/fakeram7_model.sv", "rtl/sram/fakeram7_128x64.sv"]
 
 [[macro]]
 name = "fakeram7_64x21"
-model = ["rtl/sram/fakeram7_64x21.sv"]
+model = ["rtl/sram/fakeram7_model.sv", "rtl/sram/fakeram7_64x21.sv"]

@@ -1,24 +1,23 @@
-// Behavioural model of the ASAP7 fakeram7_128x64 macro
+// Simulation model of the fakeram7_128x64 macro
 module fakeram7_128x64 (
-  output reg  [63:0] rd_out,
-  input       [6:0]  addr_in,
-  input              we_in,
-  input       [63:0] wd_in,
-  input              clk,
-  input              ce_in
+  output logic [63:0] rd_out,
+  input  logic [6:0]  addr_in,
+  input  logic        we_in,
+  input  logic [63:0] wd_in,
+  input  logic        clk,
+  input  logic        ce_in
 );
 
-  reg [63:0] mem [0:127];
-
-  // A write replaces the whole row. The platform's other fakeram7 models OR
-  // the new word into the old one, which would leave stale bits in a row.
-  always @(posedge clk) begin
-    if (ce_in) begin
-      if (we_in) mem[addr_in] <= wd_in;
-      rd_out <= mem[addr_in];
-    end else begin
-      rd_out <= 'x;
-    end
-  end
+  fakeram7_model #(
+    .WIDTH (64),
+    .DEPTH (128)
+  ) model (
+    .rd_out  (rd_out),
+    .addr_in (addr_in),
+    .we_in   (we_in),
+    .wd_in   (wd_in),
+    .clk     (clk),
+    .ce_in   (ce_in)
+  );
 
 endmodule

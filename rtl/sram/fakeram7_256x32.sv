@@ -1,4 +1,4 @@
-// Simulation model of the fakeram7_256x32 macro with whole-word writes
+// Simulation model of the fakeram7_256x32 macro
 module fakeram7_256x32 (
   output logic [31:0] rd_out,
   input  logic [7:0]  addr_in,
@@ -8,18 +8,16 @@ module fakeram7_256x32 (
   input  logic        ce_in
 );
 
-  logic [31:0] mem [256];
-
-  // The platform model ORs the write data into the row, which no cache can
-  // live with, so we replace the word as the macro does.
-  always_ff @(posedge clk) begin
-    if (ce_in) begin
-      if (we_in)
-        mem[addr_in] <= wd_in;
-      rd_out <= mem[addr_in];
-    end else begin
-      rd_out <= 'x;
-    end
-  end
+  fakeram7_model #(
+    .WIDTH (32),
+    .DEPTH (256)
+  ) model (
+    .rd_out  (rd_out),
+    .addr_in (addr_in),
+    .we_in   (we_in),
+    .wd_in   (wd_in),
+    .clk     (clk),
+    .ce_in   (ce_in)
+  );
 
 endmodule

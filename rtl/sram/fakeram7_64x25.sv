@@ -1,4 +1,4 @@
-// Behavioural model of the fakeram7_64x25 macro: synchronous read and whole-word write
+// Simulation model of the fakeram7_64x25 macro
 module fakeram7_64x25 (
   output logic [24:0] rd_out,
   input  logic [5:0]  addr_in,
@@ -8,18 +8,16 @@ module fakeram7_64x25 (
   input  logic        ce_in
 );
 
-  logic [24:0] mem [64];
-
-  // The read returns the old word during a write, as in the platform models.
-  // A read without ce_in returns unknown data.
-  always_ff @(posedge clk) begin
-    if (ce_in) begin
-      if (we_in)
-        mem[addr_in] <= wd_in;
-      rd_out <= mem[addr_in];
-    end else begin
-      rd_out <= 'x;
-    end
-  end
+  fakeram7_model #(
+    .WIDTH (25),
+    .DEPTH (64)
+  ) model (
+    .rd_out  (rd_out),
+    .addr_in (addr_in),
+    .we_in   (we_in),
+    .wd_in   (wd_in),
+    .clk     (clk),
+    .ce_in   (ce_in)
+  );
 
 endmodule

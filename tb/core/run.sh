@@ -18,6 +18,7 @@ rtl=(
   "$root/rtl/core/core_dcache.sv"
   "$root/rtl/core/core_pipeline.sv"
   "$root/rtl/core/core.sv"
+  "$root/rtl/sram/fakeram7_model.sv"
   "$root/rtl/sram/fakeram7_64x25.sv"
   "$root/rtl/sram/fakeram7_256x32.sv"
 )

@@ -10,7 +10,7 @@ rtl_files() {
   local rtl=$1
   echo "$rtl/common/chip_pkg.sv $rtl/common/reset_sync.sv $rtl/common/cfg_stage.sv"
   echo "$rtl"/l2slice/*.sv
-  echo "$rtl/sram/fakeram7_128x64.sv"
+  echo "$rtl/sram/fakeram7_model.sv $rtl/sram/fakeram7_128x64.sv"
 }
 
 # build NAME RTL_DIR TOP NSLICE NHOME ME
@@ -88,6 +88,12 @@ mutants=(
   "unaligned_line_read#a#l2slice/l2slice_core.sv#memory#eng_write_q ? eng_addr_q : {eng_addr_q[29:2], 2'b00};#eng_write_q ? eng_addr_q : eng_addr_q;"
   "east_answers_lost#a#l2slice/l2slice_core.sv#timeout#assign deliver[EAST] = head_response[EAST] && !head_response[WEST];#assign deliver[EAST] = 1'b0;"
   "alive_before_load#a#l2slice/l2slice_core.sv#alive#assign home_slice_alive = {NHOME{live}};#assign home_slice_alive = {NHOME{rst_n}};"
+  "chain_turn_kept#a#l2slice/l2slice_core.sv#turn#take_chain ? 1'b1 : home_first_q;#take_chain ? 1'b1 : 1'b0;"
+  "home_turn_kept#a#l2slice/l2slice_core.sv#turn#home_first_q <= home_first_next;#home_first_q <= 1'b1;"
+  "turn_repeats#a#l2slice/l2slice_core.sv#turn#take_chain ? 1'b1 : home_first_q;#take_chain ? 1'b1 : !home_first_q;"
+  "turn_reset_to_chain#c#l2slice/l2slice_core.sv#turn#home_first_q <= 1'b1;#home_first_q <= 1'b0;"
+  "ready_ignores_turn#b#l2slice/l2slice_core.sv#turn#!send_valid_next && !chain_turn)#!send_valid_next)"
+  "west_side_kept#c#l2slice/l2slice_core.sv#turn#(!head_request[WEST] || chain_east_q)#(!head_request[WEST])"
 )
 
 shift

@@ -740,6 +740,177 @@ module tb_l2slice;
     end
   end
 
+  // Turn-taking between home and chain requests. While turn_check is set,
+  // this model follows the slice from its ports from an uncore reset on and
+  // predicts, every cycle, which home port holds ready and which request the
+  // engine takes. The test keeps to writes of this slice's own lines, which
+  // show at the memory port two cycles after they are taken, and to home
+  // requests for other slices, which use no engine.
+  typedef struct {
+    flit_t  f;
+    longint from;
+  } held_t;
+
+  typedef struct {
+    longint    due;
+    bit [29:0] addr;
+  } expected_write_t;
+
+  bit              turn_check = 1'b0;
+  longint          turn_cycle = 0;
+  longint          sweep_end;
+  bit              home_turn;
+  bit              east_turn;
+  int              turn_ptr;
+  int              engine_user;
+  flit_t           engine_flit;
+  bit              port_open [NHOME];
+  bit              send_waiting;
+  bit              chain_turn_before;
+  bit [NHOME-1:0]  valid_before;
+  bit [NHOME-1:0]  alive_before;
+  bit [1:0]        out_valid_before;
+  bit [1:0]        out_ready_before;
+  bit              mem_waiting_before;
+  held_t           held [2][$];
+  expected_write_t turn_writes [$];
+  string           turn_order;
+  int              contests;
+
+  function automatic void turn_reset();
+    sweep_end          = -1;
+    home_turn          = 1'b1;
+    east_turn          = 1'b0;
+    turn_ptr           = 0;
+    engine_user        = -1;
+    send_waiting       = 1'b0;
+    chain_turn_before  = 1'b0;
+    mem_waiting_before = 1'b0;
+    out_valid_before   = '0;
+    for (int k = 0; k < NHOME; k++) port_open[k] = 1'b0;
+    for (int s = 0; s < 2; s++) held[s].delete();
+    turn_writes.delete();
+  endfunction
+
+  // Round-robin pick: a port that showed valid first, else any free port
+  function automatic bit [NHOME-1:0] turn_pick(bit [NHOME-1:0] valid, bit [NHOME-1:0] free);
+    for (int round = 0; round < 2; round++)
+      for (int i = 1; i <= NHOME; i++) begin
+        int k;
+        k = (turn_ptr + i) % NHOME;
+        if (free[k] && (round == 1 || valid[k])) return NHOME'(1) << k;
+      end
+    return '0;
+  endfunction
+
+  always @(posedge uncore_clk) begin : b_turn
+    bit             idle;
+    bit [NHOME-1:0] free;
+    bit [NHOME-1:0] ready;
+    int             home_take;
+    bit [1:0]       request_head;
+    bit [1:0]       answer_head;
+    bit             side;
+    flit_t          f;
+    turn_cycle++;
+
+    if (!turn_check || !sync2_q) begin
+      turn_reset();
+    end else begin
+      if (sweep_end < 0) sweep_end = turn_cycle + 64;
+
+      // Acknowledges seen in this cycle
+      for (int d = 0; d < 2; d++) begin
+        if (out_valid[d] && (!out_valid_before[d] || out_ready_before[d])) begin
+          f = out_flit[d];
+          if (f.src == 2'(ME) && !f.kind[1]) send_waiting = 1'b0;
+          else if (engine_user == NHOME && f.kind[1] && f.last && f.dst == engine_flit.src
+                   && f.port == engine_flit.port) engine_user = -1;
+        end
+      end
+      for (int k = 0; k < NHOME; k++) begin
+        if (resp_valid[k] && resp_last[k]) begin
+          port_open[k] = 1'b0;
+          if (engine_user == k) engine_user = -1;
+        end
+      end
+      idle = engine_user < 0 && turn_cycle >= sweep_end;
+
+      // Ready of this cycle, decided in the cycle before
+      for (int k = 0; k < NHOME; k++) free[k] = alive_before[k] && !port_open[k];
+      ready = (idle && !send_waiting && !chain_turn_before) ? turn_pick(valid_before, free) : '0;
+      if (!slice_alive[0]) ready = '0;
+      if (req_ready !== ready)
+        fail("turn", $sformatf("cycle %0d after the tag sweep: home ready %b, expected %b (home turn %0b, chain request waiting %0b, engine idle %0b, served %s)",
+                               turn_cycle - sweep_end, req_ready, ready, home_turn, chain_turn_before, idle, turn_order));
+
+      // Home request taken in this cycle
+      home_take = -1;
+      for (int k = 0; k < NHOME; k++) if (req_valid[k] && req_ready[k]) home_take = k;
+      if (home_take >= 0) begin
+        port_open[home_take] = 1'b1;
+        home_turn            = 1'b0;
+        turn_ptr             = home_take;
+        if (owner_of(req_addr[home_take]) == ME) begin
+          engine_user = home_take;
+          turn_writes.push_back('{turn_cycle + 2, req_addr[home_take]});
+          turn_order  = {turn_order, "H"};
+        end else begin
+          send_waiting = 1'b1;
+          turn_order   = {turn_order, "R"};
+        end
+      end
+
+      // Chain heads: answers go straight to their port, requests wait for the engine
+      for (int s = 0; s < 2; s++) begin
+        bit at_head;
+        at_head = held[s].size() > 0 && held[s][0].from <= turn_cycle;
+        if (at_head && !held[s][0].f.kind[1] && held[s][0].f.dst != 2'(ME))
+          fail("testbench", "a flit for another slice in the turn test");
+        request_head[s] = at_head && !held[s][0].f.kind[1];
+        answer_head[s]  = at_head && held[s][0].f.kind[1];
+      end
+      if (idle && |request_head && |req_valid) contests++;
+      if (answer_head[WEST]) void'(held[WEST].pop_front());
+      if (answer_head[EAST] && !answer_head[WEST]) void'(held[EAST].pop_front());
+
+      if (idle && home_take < 0 && |request_head) begin
+        side        = request_head[EAST] && (!request_head[WEST] || east_turn);
+        engine_flit = held[side][0].f;
+        void'(held[side].pop_front());
+        engine_user = NHOME;
+        home_turn   = 1'b1;
+        east_turn   = !side;
+        turn_writes.push_back('{turn_cycle + 2, engine_flit.payload[61:32]});
+        turn_order  = {turn_order, side ? "E" : "W"};
+      end
+      chain_turn_before = |request_head && !home_turn;
+
+      // Flits taken into the receive buffers
+      for (int s = 0; s < 2; s++)
+        if (in_valid[s] && in_ready[s]) held[s].push_back('{in_flit[s], turn_cycle + 1});
+
+      // Each engine request shows at the memory port two cycles after it was taken
+      if (mem_req_valid && !mem_waiting_before) begin
+        if (turn_writes.size() == 0 || turn_writes[0].due != turn_cycle || turn_writes[0].addr != mem_req_addr)
+          fail("turn", $sformatf("cycle %0d after the tag sweep: memory request %h, expected %s (served %s)",
+                                 turn_cycle - sweep_end, mem_req_addr, turn_writes.size() == 0 ? "none"
+                                 : $sformatf("%h in cycle %0d", turn_writes[0].addr, turn_writes[0].due - sweep_end),
+                                 turn_order));
+        void'(turn_writes.pop_front());
+      end
+      if (turn_writes.size() > 0 && turn_writes[0].due < turn_cycle)
+        fail("turn", $sformatf("no memory request for %h, taken in cycle %0d after the tag sweep", turn_writes[0].addr,
+                               turn_writes[0].due - 2 - sweep_end));
+    end
+
+    valid_before       = req_valid;
+    alive_before       = core_alive;
+    out_valid_before   = out_valid;
+    out_ready_before   = out_ready;
+    mem_waiting_before = mem_req_valid && !mem_req_ready;
+  end
+
   // Test sequence
   task automatic cycles(int n);
     repeat (n) @(posedge uncore_clk);
@@ -824,6 +995,164 @@ module tb_l2slice;
   function automatic void expect_reads(int count, string what);
     if (mem_reads != count) fail("hit", $sformatf("%s: %0d memory reads, expected %0d", what, mem_reads, count));
   endfunction
+
+  // Turn-taking test. Stimulus changes an eighth of a cycle after an uncore
+  // edge, so a home request pushed then is valid from the mid edge of the
+  // same cycle, and a chain flit ordered then reaches its head two cycles on.
+  int turn_index;
+
+  task automatic turn_edge();
+    @(posedge uncore_clk);
+    #(period / 8);
+  endtask
+
+  function automatic order_t turn_write(int owner);
+    turn_index++;
+    return '{1'b1, make_addr(40 + turn_index, 48 + turn_index % 8, owner, turn_index % 4),
+             32'h7100_0000 | 32'(turn_index), 4'b1111};
+  endfunction
+
+  // A chain write from a requester with nothing outstanding, on the given side if it has one
+  function automatic void turn_chain(int side);
+    for (int round = 0; round < 2; round++)
+      for (int src = 0; src < NSLICE; src++)
+        for (int port = 0; port < NHOME; port++)
+          if (src != ME && (round == 1 || (src > ME) == (side == EAST)) && !rq[src * NHOME + port].active) begin
+            chain_order(src, port, turn_write(ME));
+            return;
+          end
+    fail("testbench", "no free chain requester");
+  endfunction
+
+  // The order of service, with both chain sides written as C
+  task automatic turn_expect(string name, string expected, int contests_before);
+    string served;
+    quiesce();
+    served = turn_order;
+    foreach (served[i]) if (served[i] == "W" || served[i] == "E") served[i] = "C";
+    if (served != expected)
+      fail("turn", $sformatf("%s: served %s (%s), expected %s", name, served, turn_order, expected));
+    if (contests == contests_before)
+      fail("turn", $sformatf("%s: no cycle had both a home and a chain request waiting", name));
+    turn_order = "";
+  endtask
+
+  task automatic turn_test();
+    int    requesters;
+    int    start;
+    int    port;
+    int    chains;
+    string expected;
+
+    requesters    = (NSLICE - 1) * NHOME;
+    mem_ready_pct = 100;
+    out_ready_pct = 100;
+    in_rate       = 100;
+    contests      = 0;
+    turn_order    = "";
+
+    // After an uncore reset the home ports have the turn. The configuration is
+    // loaded before the tag sweep ends, so both requests wait for its end.
+    start = contests;
+    uncore_reset();
+    #(period / 8) turn_check = 1'b1;
+    uncore_release();
+    if (turn_cycle + 8 >= sweep_end) fail("testbench", "the configuration took longer than the tag sweep");
+    turn_edge();
+    directed[0].push_back(turn_write(ME));
+    turn_chain(WEST);
+    if (requesters > 1) turn_chain(EAST);
+    turn_expect("after an uncore reset", requesters > 1 ? "HCC" : "HC", start);
+
+    // The chain has the turn after a home request, also when the memory port
+    // holds that request up
+    start = contests;
+    turn_edge();
+    directed[0].push_back(turn_write(ME));
+    directed[0].push_back(turn_write(ME));
+    turn_chain(WEST);
+    mem_ready_pct = 0;
+    cycles(8);
+    mem_ready_pct = 100;
+    turn_expect("chain turn, memory stalled", "HCH", start);
+
+    // The home ports have the turn after a chain request, also when the next
+    // slice holds up its acknowledge
+    if (requesters > 1) begin
+      start = contests;
+      turn_edge();
+      turn_chain(WEST);
+      mem_ready_pct = 0;
+      cycles(4);
+      turn_edge();
+      directed[0].push_back(turn_write(ME));
+      turn_chain(EAST);
+      cycles(6);
+      out_ready_pct = 0;
+      mem_ready_pct = 100;
+      cycles(6);
+      out_ready_pct = 100;
+      turn_expect("home turn, chain output stalled", "CHC", start);
+    end
+
+    // A port that already holds ready is served although the chain has the
+    // turn, since ready was decided before the chain request arrived
+    start = contests;
+    turn_edge();
+    directed[0].push_back(turn_write(ME));
+    cycles(12);
+    port = -1;
+    for (int k = 0; k < NHOME; k++) if (req_ready[k]) port = k;
+    if (port < 0) fail("turn", "no home port holds ready on an idle slice");
+    turn_edge();
+    turn_chain(WEST);
+    turn_edge();
+    turn_edge();
+    directed[port].push_back(turn_write(ME));
+    turn_expect("ready already held", "HHC", start);
+
+    // Both sides keep requests waiting: the engine alternates
+    start    = contests;
+    chains   = requesters < 3 ? requesters : 3;
+    expected = "H";
+    for (int i = 0; i < 3; i++) begin
+      if (i < chains) expected = {expected, "C"};
+      if (i < 2) expected = {expected, "H"};
+    end
+    turn_edge();
+    for (int i = 0; i < 3; i++) directed[0].push_back(turn_write(ME));
+    for (int i = 0; i < chains; i++) turn_chain(i % 2 == 0 ? WEST : EAST);
+    turn_expect("both sides busy", expected, start);
+
+    // A home request for another slice takes the home turn without the engine
+    start = contests;
+    port  = -1;
+    for (int k = 0; k < NHOME; k++) if (req_ready[k]) port = k;
+    if (port < 0) fail("turn", "no home port holds ready on an idle slice");
+    turn_edge();
+    turn_chain(WEST);
+    turn_edge();
+    turn_edge();
+    directed[port].push_back(turn_write(other_slice()));
+    turn_expect("home request for another slice", "RC", start);
+
+    // Home ports share one turn
+    if (NHOME > 1 && requesters > 1) begin
+      start = contests;
+      turn_edge();
+      directed[0].push_back(turn_write(ME));
+      directed[NHOME - 1].push_back(turn_write(ME));
+      turn_chain(WEST);
+      turn_chain(EAST);
+      turn_expect("two home ports", "HCHC", start);
+    end
+
+    turn_check    = 1'b0;
+    mem_ready_pct = 80;
+    out_ready_pct = 80;
+    in_rate       = 80;
+    $display("turn test: %0d cycles with home and chain requests waiting together", contests);
+  endtask
 
   initial begin
     int        reads;
@@ -1023,6 +1352,9 @@ module tb_l2slice;
     traffic       = 1'b0;
     chain_traffic = 1'b0;
     quiesce();
+
+    // Turn-taking between home and chain requests, from an uncore reset on
+    turn_test();
 
     // Every part of the test must have run
     if (ME != 0 && ME != NSLICE - 1 && passed_flits == 0) fail("coverage", "no flit passed through");

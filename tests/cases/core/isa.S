@@ -328,6 +328,159 @@ loads:
   addi t0, t0, 5
   CHECK t0, 15
 
+  # jalr on a base that the instruction just before loads or multiplies.
+  # Both finish in the memory stage, so the jump must wait a cycle. The base
+  # register holds the address of fail until then, so a stale base ends the
+  # program there. The first load misses and the second hits the line it
+  # filled.
+  addi s11, s11, 1
+  li   s2, DATA + 0x40
+  la   t1, jalr_after_miss
+  sw   t1, 0(s2)
+  la   t1, jalr_after_hit
+  sw   t1, 4(s2)
+  la   t1, fail
+  lw   t1, 0(s2)
+  jalr ra, 0(t1)
+  j    fail
+jalr_after_miss:
+  la   t1, fail
+  lw   t1, 4(s2)
+  jalr ra, 0(t1)
+  j    fail
+jalr_after_hit:
+  la   t2, jalr_after_mul
+  li   t3, 1
+  la   t1, fail
+  mul  t1, t2, t3
+  jalr ra, 0(t1)
+  j    fail
+jalr_after_mul:
+  # the upper word of x * 0xFFFFFFFF is x - 1
+  la   t2, jalr_after_mulhu
+  li   t3, -1
+  la   t1, fail
+  mulhu t1, t2, t3
+  jalr ra, 1(t1)
+  j    fail
+jalr_after_mulhu:
+  la   t1, jalr_after_mulhu
+  sub  t0, ra, t1
+  CHECK t0, -4
+
+  # branches on a value just loaded, which also wait a cycle
+  li   t1, 0x80000000
+  sw   t1, 8(s2)
+  addi s11, s11, 1
+  li   t2, 0x7FFFFFFF
+  lw   t0, 8(s2)
+  bltu t0, t2, fail
+  lw   t0, 8(s2)
+  bltu t2, t0, 1f
+  j    fail
+1:
+  lw   t0, 8(s2)
+  blt  t2, t0, fail
+  lw   t0, 8(s2)
+  blt  t0, t2, 1f
+  j    fail
+1:
+  lw   t0, 8(s2)
+  sltu t3, t2, t0
+  CHECK t3, 1
+
+  # Compares decided by one upper bit against every bit below it: x is
+  # 1 << k and y is x - 1, for k from 0 to 30. Bit 31 follows below.
+  li   s3, 1
+  li   s4, 31
+compare_bit:
+  addi s5, s3, -1
+  sltu t0, s5, s3
+  CHECK t0, 1
+  sltu t0, s3, s5
+  CHECK t0, 0
+  slt  t0, s5, s3
+  CHECK t0, 1
+  slt  t0, s3, s5
+  CHECK t0, 0
+  addi s11, s11, 1
+  bltu s5, s3, 1f
+  j    fail
+1:
+  bltu s3, s5, fail
+  bgeu s3, s5, 1f
+  j    fail
+1:
+  bgeu s5, s3, fail
+  blt  s5, s3, 1f
+  j    fail
+1:
+  blt  s3, s5, fail
+  bge  s3, s5, 1f
+  j    fail
+1:
+  bge  s5, s3, fail
+  slli s3, s3, 1
+  addi s4, s4, -1
+  bnez s4, compare_bit
+
+  # bit 31 decides the other way round when signed
+  li   s3, 0x80000000
+  li   s5, 0x7FFFFFFF
+  sltu t0, s5, s3
+  CHECK t0, 1
+  sltu t0, s3, s5
+  CHECK t0, 0
+  slt  t0, s5, s3
+  CHECK t0, 0
+  slt  t0, s3, s5
+  CHECK t0, 1
+  addi s11, s11, 1
+  bltu s5, s3, 1f
+  j    fail
+1:
+  bltu s3, s5, fail
+  blt  s3, s5, 1f
+  j    fail
+1:
+  blt  s5, s3, fail
+  bgeu s3, s5, 1f
+  j    fail
+1:
+  bge  s5, s3, 1f
+  j    fail
+1:
+
+  # equal low halves, upper halves differing in one bit
+  li   a0, 0x00015678
+  li   a1, 0x00025678
+  sltu t0, a0, a1
+  CHECK t0, 1
+  sltu t0, a1, a0
+  CHECK t0, 0
+  li   a0, 0x40000000
+  li   a1, 0x3FFFFFFF
+  slt  t0, a1, a0
+  CHECK t0, 1
+
+  # sltiu and slti against an immediate that sign-extends into the upper bits
+  li   a0, 0xFFFFF7FF
+  sltiu t0, a0, -2048
+  CHECK t0, 1
+  li   a0, 0xFFFFF800
+  sltiu t0, a0, -2048
+  CHECK t0, 0
+  li   a0, 0x7FFFFFFF
+  sltiu t0, a0, -2048
+  CHECK t0, 1
+  slti  t0, a0, -2048
+  CHECK t0, 0
+  li   a0, 0x80000000
+  slti  t0, a0, -2048
+  CHECK t0, 1
+  sltiu t0, a0, 2047
+  CHECK t0, 0
+
 pass:
   li   t0, RESULT
   li   t1, 1
