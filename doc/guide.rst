@@ -179,15 +179,27 @@ arrivals of an earlier hardening.
 After a netlist drop
 --------------------
 
-When a master's netlist changes, plan again with the earlier plan folder, so
-that pins of nets that did not change keep their sites:
+When a netlist changes after the plan went into hardening, plan the new
+netlists as a drop against the earlier plan folder, so that every connection
+whose driver and sink are the same ports as before keeps its route, its
+channels and its pins, even if the net was renamed:
 
 .. code-block:: sh
 
-   bin/pinplan plan rules.tcl plan2 -previous plan
+   bin/pinplan drop rules.tcl plan plan2      # rules name the new netlists
+   bin/pinplan check rules.tcl plan2
+   bin/pinplan replay rules.tcl plan2/drop.tcl again -previous plan
 
-A pin that had to move says so in ``pins.csv``, its reason starting with
-``moved:``. ``reharden.txt`` lists the masters to harden again.
+Only new and changed nets go through the matching. ``reharden.txt`` then
+lists only the masters whose netlist, pins or channels changed, and says
+what changed, so a master that is not listed keeps its hardening. A pin that
+had to move carries a reason that starts with ``moved:`` in ``pins.csv``,
+with its earlier site in the ``previous`` column, and the report lists every
+moved pin in its ``Netlist drop`` section. ``drop.tcl`` is the drop as a
+difference from the earlier change list; ``replay -previous`` applies it to
+the earlier plan and gives the same files again. A drop that changes a
+master's footprint, moves an instance or frees a fixed pin is refused: plan
+it afresh with ``plan``.
 
 When the planner refuses
 ------------------------

@@ -25,19 +25,25 @@ of threads is taken from ``PINPLAN_THREADS`` (default 4).
      - what it does
    * - ``bin/pinplan plan RULES OUTDIR``
      - runs the planning pass and writes the plan folder ``OUTDIR``
-   * - ``bin/pinplan plan RULES OUTDIR -previous PLANDIR``
-     - the same after a netlist drop, keeping the pins of unchanged nets of
-       the earlier plan ``PLANDIR``
+   * - ``bin/pinplan drop RULES PLANDIR OUTDIR``
+     - plans the netlists that ``RULES`` names as a drop against the earlier
+       plan folder ``PLANDIR`` (see `Netlist drops`_) and writes the plan
+       folder ``OUTDIR``, with the drop change list ``drop.tcl``
    * - ``bin/pinplan check RULES PLANDIR``
      - checks the legality of a written plan against every instance
    * - ``bin/pinplan replay RULES CHANGES OUTDIR``
      - applies the change list ``CHANGES`` to the inputs named in ``RULES``
        and writes the design files of a plan folder
+   * - ``bin/pinplan replay RULES DROP OUTDIR -previous PLANDIR``
+     - applies the drop change list ``DROP`` to the change list of the
+       earlier plan folder ``PLANDIR`` and writes the design files of the
+       drop from the result and the inputs named in ``RULES``
 
-``plan`` and ``replay`` refuse an ``OUTDIR`` that already exists. They write
-into ``OUTDIR.tmp-PID`` beside it and rename it to ``OUTDIR`` only when the
-run has completed, so a refused or failed run leaves no ``OUTDIR``. The
-temporary folder is removed on failure.
+``plan``, ``drop`` and ``replay`` refuse an ``OUTDIR`` that already exists.
+They write into ``OUTDIR.tmp-PID`` beside it and rename it to ``OUTDIR``
+only when the run has completed, so a refused or failed run leaves no
+``OUTDIR``. The temporary folder is removed on failure. ``drop`` and
+``replay -previous`` change no file of ``PLANDIR``.
 
 .. list-table:: exit codes
    :header-rows: 1
@@ -599,9 +605,9 @@ pin, the *input share* from the driver pin to the endpoint. Only nets
 between two instances get interface budgets, and only at the net's driver
 port and its sink port. A net through channels counts the channels in its
 input share, and the channel ports keep their channel budgets. Chip ports
-keep the SDC's budgets. Budgets are computed afresh in every pass, with
-``-previous`` too, so a drop that changes a port's neighbour changes its
-budget.
+keep the SDC's budgets. Budgets are computed afresh in every pass, so a
+drop that changes a port's neighbour changes its budget, unless the drop
+leaves the port's master alone (see `Netlist drops`_).
 
 Setup. A net whose worst setup slack ``S`` at its sinks (slow corner) is
 below ``-setup_margin`` has a deficit ``D = setup_margin - S``. The margin
@@ -722,15 +728,155 @@ minimum delay is looser than the SDC's own figure on hold, which is why
 every such port is listed, its paths must show no hold violation in flat
 timing, and each master is shown against its SDC alone as well.
 
-With ``-previous``, the planner reads ``changes.tcl`` and ``pins.csv`` of
-the earlier plan. A port keeps its earlier site where, in every copy, its
-net joins the same instance ports as before. A port whose name is new but
-whose net joins the same other ports as an earlier net takes the site of
-the port it replaces. Channel ports are planned afresh. A kept pin is placed
-before the other groups of its tier, so it moves only where its site became
-illegal, is held by a fixed pin or a group of a lower tier number, its side
-changed with the routes, or its partners cannot face it. Its reason in
-``pins.csv`` then starts with ``moved:`` and names the cause.
+Netlist drops
+~~~~~~~~~~~~~
+
+A drop is a new set of netlists for a chip that has been planned already.
+``drop`` plans it against the earlier plan folder, so that what did not
+change stays as it was and only the masters that did change need hardening
+again. The rules name the new netlists and the earlier floorplan. The pass
+is the one of ``plan``, prototype and budgets included, except that routes,
+channels and pins of unchanged connections are taken from the earlier change
+list. ``drop`` reads ``changes.tcl``, ``top.def`` and every
+``<master>.pins.def`` of the earlier folder, so a folder written by
+``replay`` serves as well as one written by ``plan``.
+
+A *connection* is one route of the pass, from a driver to one of its sinks,
+each written ``instance/port``, or ``die/port`` for a chip port (as in
+``nets.csv``). A connection of the drop is *unchanged* when the earlier
+change list holds a ``route`` line with the same driver and the same sink.
+Net names play no part, so a net that was only renamed keeps its route and
+its pins. There are two exceptions, which make the connection *new*: a
+connection on a ``dont_touch`` net whose earlier route passes a buffered
+channel, and one with an end port that the rules or the top floorplan now
+fix on another side than its earlier pin. Every connection that is not
+unchanged is new, and an earlier ``route`` line that no connection matches
+is *removed*.
+
+Routes and channels
+  An unchanged connection keeps its route: the same tiles, the same channel
+  in each of them, and the sides of the earlier pins of its ports. These
+  kept routes are committed before anything else is routed and are never
+  ripped up, and the sides of their end ports are held like those of fixed
+  pins. New connections are then routed as in ``plan``, against the kept
+  routes. They may take an earlier channel in a copy where it carries
+  nothing. A new connection that finds no route that agrees with the kept
+  ones stops the drop with ``no route``, and the net can then only be
+  planned afresh with ``plan``.
+
+  Every earlier channel keeps its index, sides and buffering. One that
+  carries no connection when routing is done is removed. New channels of a
+  master are numbered on from one above the highest index that the master
+  has in the earlier change list, in the order they are made, so an index
+  never names two different channels in a plan and its drop.
+
+Kept pins
+  A port of a master *keeps* its earlier site when it is still a port of
+  the master and either ends a kept route in some copy, or carries no
+  connection in any copy, in the drop and in the earlier plan. A channel
+  port keeps its earlier site when its channel carries a kept route in some
+  copy. Fixed pins are placed first, as always. Then every group that holds
+  a kept port (a *kept group*) is placed with one of its kept ports on that
+  port's earlier site, which puts the other members where they face it. A
+  group is named by its first port, and its *key* is the name
+  ``master/port`` of its first kept port, with ports sorted by master and
+  then by port name in dictionary order (channel ports under their final
+  names). Kept groups are placed in order of tier and then of key (in
+  dictionary order), and each tries its kept ports in that order until the
+  placement is valid by the slot rule of the planning pass above. A kept
+  group that holds a channel input which some copy leaves unused comes
+  after every other kept group.
+  If it is not valid yet, but all its sites are legal and free, its sites
+  are held, because the output that it must face may not be placed yet,
+  and it is tried again first in the last round, the one of the groups
+  with an unused channel input.
+
+  The remaining groups, new ones and kept ones that could not stay, are
+  placed tier by tier on the free sites with the windowed matching, as in
+  ``plan``. A *free site* is a legal site that no placed or held pin of the
+  same master, side and layer comes within ``-spacing - 1`` tracks of.
+
+Displacement
+  A new net of a higher priority (a lower tier number) may take the site of
+  a kept pin only where no free site serves it. A group that is still
+  without a site after every layer of its side has been tried may displace
+  one kept group. The candidates are the kept groups that sit on their
+  earlier sites, have their anchor on the same master side and have a
+  higher tier number (a group with an unused channel input counts as tier
+  100, as it does in ``pins.csv``). They are tried in order of the distance
+  along the side from their anchor's offset to the weighted median of the
+  group's ideals, and then of key. For each, its pins are lifted and the
+  matching is run for the group alone over the free sites of the side, with
+  the layers again in order of cost. The first candidate that lets the
+  group be placed stays lifted, and it is placed in its own tier by the
+  matching like a new group. Where no candidate helps, the drop stops with
+  ``no legal site``, as ``plan`` does. Displacement helps where the group
+  cannot use the free sites that are left, for example because its
+  partners in another copy would face taken sites there, and a kept group
+  with fewer ties can.
+
+Reasons
+  A port that had a pin in the earlier plan and ends on another site gets a
+  reason that starts with ``moved:``, in ``pins.csv`` and in the drop
+  section of ``report.txt``. It replaces the reason of the pin reasons
+  table. ``pins.csv`` gives the earlier site in its ``previous`` column and
+  the new one in ``side``, ``layer`` and ``offset``. The reason is the cause
+  found when the port left its site:
+
+  .. list-table:: reasons of moved pins
+     :header-rows: 1
+
+     * - reason
+       - when
+     * - ``moved: its fixed site changed``
+       - the rules or the top floorplan now fix the pin on another site
+     * - ``moved: its site is no longer legal``
+       - the earlier site of the group's first kept port is not a legal
+         site in the drop
+     * - ``moved: its site is held by a fixed pin``
+       - a fixed pin lies within ``-spacing - 1`` tracks of that site
+     * - ``moved: its site is held by a kept pin``
+       - a kept group placed before it lies within ``-spacing - 1`` tracks
+         of that site
+     * - ``moved: its partners cannot face it``
+       - the site is free, but the placement is not valid, for example
+         because a new port of the group finds its own site taken, or an
+         input faces no output in some copy
+     * - ``moved: displaced by MASTER/PORT of tier N``
+       - the group named ``MASTER/PORT``, of tier ``N``, found no free site
+         and displaced this one
+     * - ``moved: its net changed``
+       - the port does not keep its site, since none of its connections is
+         unchanged
+
+  A kept port that stays on its earlier site more than ``reason_tracks``
+  tracks from its new ideal gets the reason ``kept from the earlier plan``,
+  unless it is fixed.
+
+Hardening and budgets
+  A master is listed in ``reharden.txt`` only when its netlist, its pins or
+  its channels changed, and the line says what changed, in this order and
+  joined by ``", "``: ``netlist changed`` when the netlist file differs from
+  the one that the earlier ``netlist`` line describes, then those of
+  ``<n> pins moved``, ``<n> pins added``, ``<n> pins removed``, ``<n>
+  feedthrough channels added`` and ``<n> feedthrough channels removed``
+  whose count is above zero. Pins and channels are compared by their
+  ``pin`` and ``channel`` lines, channel ports included. A master that is
+  not listed keeps every ``budget`` and ``port_budget`` line of the earlier
+  change list, so with the same rules and abstract all its files are the
+  earlier ones byte for byte, and the hardening that they went into still
+  stands. A listed master gets its budgets afresh. The top files are always
+  written anew.
+
+A drop that cannot be taken is refused before anything is written (see
+`Errors`_): the earlier folder lacks a file or holds a change list of
+format 1, which records no routes, the masters or a footprint changed, an
+instance was added, removed, moved or turned, or a pin that the earlier plan
+fixed is no longer fixed. For example, when a drop adds a port group
+between the slice and the core, every connection of the home link stays
+unchanged, so their pins and the chain's channels stay where they were, and
+only the new ports go through the matching. Both masters are listed with
+``netlist changed`` and the count of their new pins.
 
 Run time
 ~~~~~~~~
@@ -804,7 +950,8 @@ instances by name) so that equal inputs give equal bytes.
   channel, ``-count`` buffers named ``feedthrough<k>_buffer<j>`` on nets
   ``feedthrough<k>_net<j>``, or an ``assign`` for a bare wire. Channel ports
   are named ``feedthrough<k>_in`` and ``feedthrough<k>_out``, with ``k``
-  counted from 0 in the order the channels were made.
+  counted from 0 in the order the channels were made (on from the earlier
+  plan's indices in a drop).
 
 ``<master>.budget.sdc``
   With ``transition_budget``, ``set_max_transition`` on the master. For each
@@ -878,14 +1025,24 @@ instances by name) so that equal inputs give equal bytes.
 ``changes.tcl``
   The change list, see below.
 
+``drop.tcl``
+  Written by ``drop`` only: the change list of the drop as its difference
+  from the earlier one, see below.
+
 ``reharden.txt``
-  One line per master, ``<master> <reason>``, sorted by master.
+  One line per master, ``<master> <reason>``, sorted by master. A plan lists
+  every master. A drop lists only the masters that changed (see `Netlist
+  drops`_), so the file can be empty.
 
 ``report.txt``
   Counts, worst and average displacement per master and tier, through nets,
   channel use per instance, buffer area against each master's and the chip's
   cell area, unused channel inputs and how they are driven, and run time per
-  stage.
+  stage. A drop adds the section ``Netlist drop``, with the numbers of
+  connections kept, routed afresh and removed, of pins on their earlier
+  site, moved, added and removed, and of channels kept, added and removed,
+  and then one line per moved pin, ``<master>/<port> <earlier site> ->
+  <site> <reason>``, each site written ``SIDE LAYER OFFSET`` in microns.
 
 .. list-table:: pins.csv, one row per instance port
    :header-rows: 1
@@ -911,6 +1068,10 @@ instances by name) so that equal inputs give equal bytes.
      - ``|offset - ideal|`` in microns and in tracks of the layer
    * - ``reason``
      - as in the pin reasons table, or empty
+   * - ``previous``
+     - in a drop, the port's site in the earlier plan, ``SIDE LAYER
+       OFFSET`` with the offset in microns, or empty for a new port. Always
+       empty in a plan.
 
 .. list-table:: nets.csv, one row per net between instances or to a chip port
    :header-rows: 1
@@ -933,22 +1094,35 @@ instances by name) so that equal inputs give equal bytes.
 Change list
 ~~~~~~~~~~~
 
-``changes.tcl`` holds one command per line, in this order, and ``replay``
-writes every plan file except ``report.txt``, ``pins.csv`` and ``nets.csv``
-from it and the inputs, byte for byte equal to the plan that wrote it.
+``changes.tcl`` holds one command per line, in the order of the table below,
+and ``replay`` writes every plan file except ``report.txt``, ``pins.csv``,
+``nets.csv`` and ``drop.tcl`` from it and the inputs, byte for byte equal to
+the plan that wrote it. The ``netlist``, ``fixed`` and ``route`` lines
+change no file. They record what a later drop needs to know.
 
 .. list-table:: change commands
    :header-rows: 1
 
    * - command
      - meaning
-   * - ``pinplan_changes 1``
-     - format version, first line
+   * - ``pinplan_changes 2``
+     - format version, first line. ``replay`` also takes format 1, which
+       has no ``netlist``, ``fixed`` or ``route`` lines, and ``drop``
+       refuses it.
+   * - ``netlist MASTER LENGTH CRC``
+     - the master's input netlist file, by its length in bytes and its
+       CRC-32 in decimal (as Tcl's ``zlib crc32`` gives it)
    * - ``channel MASTER INDEX IN_SIDE OUT_SIDE BUFFERED``
      - adds ``feedthrough<INDEX>_in`` and ``_out`` (``BUFFERED`` 0 for a bare
        wire)
    * - ``pin MASTER PORT SIDE LAYER OFFSET``
      - places a pin, offset in DBU
+   * - ``fixed MASTER PORT``
+     - the port's pin is fixed by the rules or the top floorplan
+   * - ``route DRIVER SINK CHANNELS``
+     - one connection, with ``DRIVER`` and ``SINK`` as in ``nets.csv``, and
+       ``CHANNELS`` the list ``{INSTANCE INDEX ...}`` of the channels that
+       it passes, in path order
    * - ``connect INSTANCE PORT NET``
      - connects an instance port to a top net, creating the net
    * - ``chip_port NAME DIRECTION NET``
@@ -961,6 +1135,46 @@ from it and the inputs, byte for byte equal to the plan that wrote it.
        for ``max``) to ``VALUE``
    * - ``reharden MASTER REASON``
      - a line of ``reharden.txt``
+
+Within one command the lines are sorted: ``netlist`` and ``reharden`` by
+master, ``channel`` and ``budget`` by master and then index, ``pin`` and
+``fixed`` by master and then port, ``route`` by driver and then sink,
+``connect`` by instance and then port, ``chip_port`` by name, and
+``port_budget`` by master, port and bound. Masters, instances and bounds
+sort as plain strings, indices as integers, and ports, drivers, sinks and
+chip port names in dictionary order (``bus[9]`` before ``bus[10]``).
+``replay`` puts what it reads in this order before it writes anything, so a
+list whose lines were shuffled gives the same files.
+
+Drop change list
+~~~~~~~~~~~~~~~~
+
+``drop.tcl`` holds the change list of a drop as its difference from the
+change list of the earlier plan. Both lists are compared line by line as
+text, without their first lines.
+
+.. list-table:: drop change commands
+   :header-rows: 1
+
+   * - command
+     - meaning
+   * - ``pinplan_drop 1``
+     - format version, first line
+   * - ``base LENGTH CRC``
+     - the earlier ``changes.tcl``, by its length in bytes and its CRC-32
+   * - ``remove COMMAND ARGUMENTS``
+     - a line of the earlier change list that the drop's lacks
+   * - ``add COMMAND ARGUMENTS``
+     - a line of the drop's change list that the earlier one lacks
+
+The ``remove`` lines come first, in the order of the earlier list, then
+the ``add`` lines in the order of the drop's list. A moved pin, for
+example, gives a ``remove`` of its earlier ``pin`` line and an ``add`` of
+its new one. ``replay RULES DROP OUTDIR -previous PLANDIR`` checks ``base``
+against ``PLANDIR/changes.tcl``, deletes each removed line from that list,
+adds the added lines, sorts the result as above and writes the plan files
+from it. These equal the drop's own files byte for byte, ``changes.tcl``
+and ``reharden.txt`` included.
 
 Check
 -----
@@ -1060,3 +1274,26 @@ that contains the text of the second column.
      - ``prototype:``
    * - ``OUTDIR`` exists
      - ``exists``
+   * - ``drop`` or ``replay -previous`` cannot read a file of the earlier
+       plan folder
+     - ``cannot read``
+   * - the earlier change list is of format 1
+     - ``format 1``
+   * - the earlier change list contradicts itself, for example a ``route``
+       line names a channel or a pin that the list does not hold
+     - ``earlier change list``
+   * - the rules name a master that the earlier plan lacks, or lack one
+     - ``masters differ``
+   * - a master's footprint differs from its earlier ``<master>.pins.def``
+     - ``footprint``
+   * - an instance was added, removed, moved or turned, or given another
+       master, against the earlier ``top.def``
+     - ``floorplan changed``
+   * - a pin that the earlier plan fixed is not fixed in the drop
+     - ``removed fixed pin``
+   * - a drop change list was made against another plan, or removes a line
+       that the earlier change list does not hold
+     - ``does not apply``
+   * - ``replay`` gets a drop change list without ``-previous``, or a full
+       change list with it
+     - ``drop change list``

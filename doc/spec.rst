@@ -179,6 +179,66 @@ The L2 has a single engine that serves one request at a time. A read miss
 fetches the line, fills a way and answers from it. A write hit updates the
 64-bit row by read, merge and write, and every write also goes to memory.
 
+The engine takes at most one request, at the end of a cycle in which it is
+idle, and the home ports' ``home_req_ready`` decides between a home request
+and a chain request. Ready for cycle n+1 is decided in cycle n. If a home port
+holds ready and shows valid in an idle cycle, its request is taken, and
+otherwise the engine takes a chain request that is at the head of a receive
+buffer in that cycle. Every home port's ready is withheld while the chain has
+the turn. The chain has the turn in cycle n when a chain request waits at a
+head in cycle n and the last request taken up to the end of cycle n came from
+a home port. Taking a chain request gives the turn back to the home ports, as
+does an uncore reset. So when both sides keep requests waiting the engine
+alternates between them, home first after an uncore reset. The home ports
+share one turn. Counting on from the port served last, ready goes to the
+first port that shows valid in cycle n, or failing that to the first port at
+all, among the ports whose core is out of reset and that have no request
+outstanding. Between the two chain sides the engine takes west first after an
+uncore reset, and after each chain request it prefers the other side.
+
+Because ready is decided a cycle ahead, a port that already holds ready is
+served even when a chain request reaches its head in the same cycle and the
+chain has the turn. That chain request is taken next. A home request for
+another slice's line takes the home turn but leaves the engine idle. No home
+port gets ready until its flit has entered the chain, so a waiting chain
+request is taken in the next cycle, and while the flit waits for a chain
+credit only chain requests are served. Back pressure at the memory port or
+on a chain output keeps the engine busy and leaves the turn as it was. When
+no port can take ready, because its core is in reset or it has a request
+outstanding, a waiting chain request is taken even if the home ports have
+the turn. Answers that arrive on the chain go straight to their home port and
+do not use the engine.
+
+At the ports, a request that the engine takes at the end of cycle n raises
+``mem_req_valid`` in cycle n+2 if it is a write or a read miss. A write
+leaves the engine idle again in the cycle in which its acknowledge appears,
+on ``home_resp_valid`` or as the acknowledge flit on the chain. The slice
+testbench checks the rule cycle by cycle in these cases:
+
+.. list-table:: order of service when home and chain requests meet
+   :header-rows: 1
+
+   * - case
+     - served
+   * - a home and a chain request wait for the end of the tag sweep
+     - home, then chain
+   * - a chain request arrives while a home request is held up by the memory
+       port, and the port asks again once answered
+     - home, chain, home
+   * - a home request and a second chain request arrive while a chain request
+       is held up by the memory port and then by the chain output
+     - chain, home, chain
+   * - after a home request, a port that holds ready shows valid in the cycle
+       in which a chain request reaches its head
+     - home, home, chain
+   * - three home and three chain requests wait together
+     - home and chain alternately, home first
+   * - a home request for another slice meets a chain request
+     - home request sent on, chain request taken in the next cycle
+   * - two home ports and two chain requests wait together (``NHOME`` above
+       one)
+     - home, chain, home, chain
+
 .. list-table:: l2slice ports
    :header-rows: 1
 
@@ -544,6 +604,85 @@ masters and ``NSLICE`` of 2.
 
 Its home slices are c0 to s1 and c1 to s0, its chain is s1, s0 and its
 configuration chain is s1, c0, s0, c1.
+
+The release-two drop
+--------------------
+
+Release two is judged on arrangement B and again after a netlist drop that
+adds a port group to the slice. The group is the *event port*: with each
+response, a slice tells the requesting core how its request was served, and
+the core counts the kinds in four counters that software reads. This is
+what the cores lack today for any study of the shared L2, since a core sees
+only the latency of its misses. The drop changes both masters, the slice
+that sends the events and the core that counts them, so both are hardened
+again, and every other net of the chip stays as it was.
+
+Each home port ``k`` of the slice gets the two ports below, named like the
+other home ports (``home_event_*`` with one home port, ``home<k>_event_*``
+with more), and the core gets the same two ports as inputs.
+
+.. list-table:: event port, per home port
+   :header-rows: 1
+
+   * - port
+     - dir (slice)
+     - width
+     - clock
+     - meaning
+   * - ``home_event_valid``
+     - out
+     - 1
+     - uncore_clk
+     - high for one uncore cycle, together with the first beat of each
+       response on this port
+   * - ``home_event_kind``
+     - out
+     - 2
+     - uncore_clk
+     - 00 a read that hit in this slice, 01 a read that missed in this slice
+       and was refilled from memory, 10 a write, 11 a request served by
+       another slice over the chain
+
+Both outputs come from registers beside the response registers, so an event
+is valid exactly when ``home_resp_valid`` rises for a new response, and it
+follows the response rules: while a slice drops the responses of a port
+after a core reset, it drops their events too, and no event leaves a slice
+in reset or not loaded. The core reads the event port at mid edges, as it
+reads the response, and adds one to the counter of the event's kind. The
+four 32-bit counters are read by ``csrr`` from ``hpmcounter3`` to
+``hpmcounter6`` (``0xC03`` to ``0xC06``) in the order of the kinds. They are
+cleared by a core reset and wrap around. A core in reset, or with its
+``loaded`` flag clear, counts nothing. An uncore reset leaves the counters
+alone, since the responses that it loses never count. The chip testbench's
+reset tests will check this: after a core reset alone in mid-traffic all
+four counters read zero and then count only responses to requests issued
+after it, and after an uncore reset alone they keep their values.
+
+The event port is timed like the home link, at one core period from the
+slice's register to the core's counter. Its slice share is 0.30 of
+``core_period`` (330 ps), since the path starts at a register rather than at
+a data bank, and the core's share is the rest (770 ps), which covers a
+32-bit increment. In arrangement B each slice's event group ``k`` joins the
+core at the other end of home link ``k``, which abuts the slice or reaches
+it through a neighbour core, as that home link does.
+
+The RTL is later work, and it must leave arrangement A's netlists as they
+are frozen. SystemVerilog cannot remove a port with a parameter, and tying
+the ports off in A would put three idle pins on every slice and every core,
+which changes the frozen pin sets and hardenings. A wrapper around the
+partition could not reach the engine's state without new ports on the
+inner module either, and it would change the name and hierarchy of the
+hardened master. So the event port follows the home port names: the define
+``L2SLICE_EVENTS`` (default 0) adds the ports to the slice's port list and
+the define ``CORE_L2_EVENTS`` (default 0) to the core's, and the parameters
+``EVENTS`` of the slice and ``L2_EVENTS`` of the core turn the logic on.
+Elaboration stops when a parameter differs from its define. With both
+defines unset the preprocessed sources of arrangement A are the ones frozen
+today, so its netlists, pins and hardenings stay exactly as they are, and
+``hpmcounter3`` to ``hpmcounter6`` remain illegal CSRs that halt the core.
+
+CI takes the reduced chip through a stand-in for this drop, made by a
+script from the synthesized netlists, since the RTL does not exist yet.
 
 .. include:: physical.rst
 

@@ -5,9 +5,10 @@ package require pinplan
 
 proc usage {} {
     set channel [open /dev/stderr w]
-    puts $channel "usage: pinplan plan RULES OUTDIR ?-previous PLANDIR?"
+    puts $channel "usage: pinplan plan RULES OUTDIR"
+    puts $channel "       pinplan drop RULES PLANDIR OUTDIR"
     puts $channel "       pinplan check RULES PLANDIR"
-    puts $channel "       pinplan replay RULES CHANGES OUTDIR"
+    puts $channel "       pinplan replay RULES CHANGES OUTDIR ?-previous PLANDIR?"
     close $channel
     exit 2
 }
@@ -47,14 +48,15 @@ set command [lindex $arguments 0]
 set code [catch {
     switch -exact -- $command {
         plan {
-            set previous {}
-            if {[llength $arguments] == 5 && [lindex $arguments 3] eq "-previous"} {
-                set previous [file normalize [lindex $arguments 4]]
-            } elseif {[llength $arguments] != 3} {
-                usage
-            }
+            if {[llength $arguments] != 3} usage
             lassign $arguments - rules folder
-            into_folder $folder [list pinplan::pass::run [file normalize $rules] $previous]
+            into_folder $folder [list pinplan::pass::run [file normalize $rules] {}]
+            set status 0
+        }
+        drop {
+            if {[llength $arguments] != 4} usage
+            lassign $arguments - rules previous folder
+            into_folder $folder [list pinplan::pass::run [file normalize $rules] [file normalize $previous]]
             set status 0
         }
         check {
@@ -63,9 +65,14 @@ set code [catch {
             set status [pinplan::check::run [file normalize $rules] [file normalize $folder]]
         }
         replay {
-            if {[llength $arguments] != 4} usage
+            set previous {}
+            if {[llength $arguments] == 6 && [lindex $arguments 4] eq "-previous"} {
+                set previous [file normalize [lindex $arguments 5]]
+            } elseif {[llength $arguments] != 4} {
+                usage
+            }
             lassign $arguments - rules changes folder
-            into_folder $folder [list pinplan::pass::replay [file normalize $rules] [file normalize $changes]]
+            into_folder $folder [list pinplan::pass::replay [file normalize $rules] [file normalize $changes] $previous]
             set status 0
         }
         default usage

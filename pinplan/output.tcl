@@ -423,36 +423,82 @@ proc pinplan::output::top_sdc {plan} {
     return $text
 }
 
+# Change commands in file order, their plan keys and argument counts
+namespace eval pinplan::output {
+    variable commands {
+        netlist     netlists     3
+        channel     channels     5
+        pin         pins         5
+        fixed       fixed        2
+        route       routes       3
+        connect     connections  3
+        chip_port   chip_ports   3
+        budget      budgets      3
+        port_budget port_budgets 7
+        reharden    reharden     2
+    }
+}
+
+proc pinplan::output::empty_plan {} {
+    variable commands
+    set plan {}
+    foreach {command key count} $commands {
+        dict set plan $key {}
+    }
+    return $plan
+}
+
+# Lines of every command sorted, so that a plan and its replay agree
+proc pinplan::output::canonical {plan} {
+    foreach key {netlists reharden} {
+        dict set plan $key [lsort -index 0 [dict get $plan $key]]
+    }
+    foreach key {channels budgets} {
+        dict set plan $key [lsort -index 0 [lsort -integer -index 1 [dict get $plan $key]]]
+    }
+    foreach key {pins fixed connections} {
+        dict set plan $key [lsort -index 0 [lsort -dictionary -index 1 [dict get $plan $key]]]
+    }
+    dict set plan routes [lsort -dictionary -index 0 [lsort -dictionary -index 1 [dict get $plan routes]]]
+    dict set plan chip_ports [lsort -dictionary -index 0 [dict get $plan chip_ports]]
+    dict set plan port_budgets [lsort -index 0 [lsort -dictionary -index 1 \
+        [lsort -index 3 [dict get $plan port_budgets]]]]
+    return $plan
+}
+
 proc pinplan::output::changes {plan} {
-    set text "pinplan_changes 1\n"
-    foreach channel [dict get $plan channels] {
-        append text "[list channel {*}$channel]\n"
-    }
-    foreach pin [dict get $plan pins] {
-        append text "[list pin {*}$pin]\n"
-    }
-    foreach entry [dict get $plan connections] {
-        append text "[list connect {*}$entry]\n"
-    }
-    foreach entry [dict get $plan chip_ports] {
-        append text "[list chip_port {*}$entry]\n"
-    }
-    foreach entry [dict get $plan budgets] {
-        append text "[list budget {*}$entry]\n"
-    }
-    foreach entry [dict get $plan port_budgets] {
-        append text "[list port_budget {*}$entry]\n"
-    }
-    foreach entry [dict get $plan reharden] {
-        append text "[list reharden {*}$entry]\n"
+    variable commands
+    set text "pinplan_changes 2\n"
+    foreach {command key count} $commands {
+        if {![dict exists $plan $key]} continue
+        foreach entry [dict get $plan $key] {
+            append text "[list $command {*}$entry]\n"
+        }
     }
     return $text
 }
 
 # Read a change list back into a plan
 proc pinplan::output::read_changes {path} {
-    set plan [dict create channels {} pins {} connections {} chip_ports {} budgets {} port_budgets {} reharden {}]
-    set text [pinplan::read_text $path]
+    return [parse_changes [pinplan::read_text $path] $path]
+}
+
+proc pinplan::output::parse_changes {text path} {
+    variable commands
+    set plan [empty_plan]
+    set first [lindex [split $text "\n"] 0]
+    if {[string match "pinplan_drop *" $first]} {
+        pinplan::refuse "$path is a drop change list, which replay applies only with -previous PLANDIR"
+    }
+    if {![string match "pinplan_changes *" $first]} {
+        pinplan::refuse "$path does not start with pinplan_changes"
+    }
+    set expected [dict create pinplan_changes 1]
+    set key_of {}
+    foreach {command key count} $commands {
+        dict set expected $command $count
+        dict set key_of $command $key
+    }
     set number 0
     foreach line [split $text "\n"] {
         incr number
@@ -461,30 +507,23 @@ proc pinplan::output::read_changes {path} {
             pinplan::refuse "$path line $number: not a Tcl list"
         }
         set arguments [lassign $line command]
-        set expected [dict create pinplan_changes 1 channel 5 pin 5 connect 3 chip_port 3 budget 3 port_budget 7 reharden 2]
         if {![dict exists $expected $command]} {
             pinplan::refuse "$path line $number: unknown change \"$command\""
         }
         if {[llength $arguments] != [dict get $expected $command]} {
             pinplan::refuse "$path line $number: $command takes [dict get $expected $command] arguments"
         }
-        switch -exact -- $command {
-            pinplan_changes {
-                if {$arguments ne "1"} {
-                    pinplan::refuse "$path: change list format $arguments is not supported"
-                }
+        if {$command eq "pinplan_changes"} {
+            if {$number != 1 || $arguments ni {1 2}} {
+                pinplan::refuse "$path line $number: change list format $arguments is not supported"
             }
-            channel { dict lappend plan channels $arguments }
-            pin { dict lappend plan pins $arguments }
-            connect { dict lappend plan connections $arguments }
-            chip_port { dict lappend plan chip_ports $arguments }
-            budget { dict lappend plan budgets $arguments }
-            port_budget { dict lappend plan port_budgets $arguments }
-            reharden { dict lappend plan reharden $arguments }
+            dict set plan format $arguments
+            continue
         }
-    }
-    if {$number == 0 || ![string match "pinplan_changes *" [lindex [split $text "\n"] 0]]} {
-        pinplan::refuse "$path does not start with pinplan_changes"
+        if {[dict get $plan format] == 1 && $command in {netlist fixed route}} {
+            pinplan::refuse "$path line $number: $command is not a change of format 1"
+        }
+        dict lappend plan [dict get $key_of $command] $arguments
     }
     return $plan
 }

@@ -1,6 +1,7 @@
 namespace eval pinplan::pass {
     variable design
     variable times
+    variable earlier {}
 }
 
 proc pinplan::pass::stage {name script} {
@@ -264,6 +265,19 @@ proc pinplan::pass::route_all {} {
             lappend port_requests($key) $index
         }
     }
+
+    # A drop commits the routes of its unchanged connections first
+    variable earlier
+    variable kept_route
+    variable kept_ends
+    variable carried_name
+    array unset kept_route
+    array unset kept_ends
+    array unset carried_name
+    if {$earlier ne ""} {
+        commit_earlier
+        set queue [lmap index $queue {expr {[info exists kept_route($index)] ? [continue] : $index}}]
+    }
     while {[llength $queue]} {
         set queue [lassign $queue index]
         set ripped [route_request $index]
@@ -415,6 +429,10 @@ proc pinplan::pass::rip_facings {index} {
     if {![llength $owners]} {
         return none
     }
+    variable kept_route
+    foreach other $owners {
+        if {[info exists kept_route($other)]} { return none }
+    }
     set saved {}
     foreach other $owners {
         dict set saved $other [dict filter $routes($other) key hops segments cost]
@@ -449,6 +467,10 @@ proc pinplan::pass::reason_no_route {request} {
                 return "self-facing: net [dict get $request net] between $from and $to can only cross side [dict get $segment a_side] of [dict get $segment a], which faces its own copy"
             }
         }
+    }
+    variable earlier
+    if {$earlier ne ""} {
+        return "no route for net [dict get $request net] from $from to $to that agrees with the routes kept from the earlier plan"
     }
     return "no route for net [dict get $request net] from $from to $to"
 }
@@ -702,7 +724,7 @@ proc pinplan::pass::uncommit {index} {
     set route $routes($index)
     foreach {tile id} [dict get $route channels] {
         dict unset channels $id users $tile
-        if {![dict size [dict get $channels $id users]]} {
+        if {![dict size [dict get $channels $id users]] && ![dict exists $channels $id carried]} {
             dict unset channels $id
         }
     }

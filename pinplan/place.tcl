@@ -324,9 +324,17 @@ proc pinplan::pass::is_free {site} {
 }
 
 proc pinplan::pass::occupy {site port} {
-    variable taken
     variable pin_at
     variable placed
+    lassign $site master
+    mark_tracks $site $port
+    set pin_at($site) $port
+    set placed($master/$port) $site
+}
+
+# A pin takes its own track and those within -spacing - 1 of it
+proc pinplan::pass::mark_tracks {site port} {
+    variable taken
     variable design
     lassign $site master side layer offset
     set grid [dict get $design masters $master tracks $layer]
@@ -335,8 +343,34 @@ proc pinplan::pass::occupy {site port} {
     for {set j [expr {$k - $spacing + 1}]} {$j < $k + $spacing} {incr j} {
         set taken($master,$side,$layer,$j) $port
     }
-    set pin_at($site) $port
-    set placed($master/$port) $site
+}
+
+# Take a group's pins off their sites again
+proc pinplan::pass::lift_group {group} {
+    variable taken
+    variable pin_at
+    variable placed
+    variable group_layer
+    set lines {}
+    foreach key [dict get $group members] {
+        if {![info exists placed($key)]} continue
+        set site $placed($key)
+        unset pin_at($site) placed($key)
+        dict set lines [lrange $site 0 2] 1
+    }
+    unset -nocomplain group_layer([dict get $group anchor])
+    foreach line [dict keys $lines] {
+        lassign $line master side layer
+        set prefix "$master,$side,$layer,"
+        foreach name [array names taken] {
+            if {[string first $prefix $name] == 0} { unset taken($name) }
+        }
+        foreach site [array names pin_at] {
+            if {[lrange $site 0 2] eq $line} {
+                mark_tracks $site $pin_at($site)
+            }
+        }
+    }
 }
 
 # Sites of a group's members when its anchor is at an offset on a layer
@@ -528,36 +562,164 @@ proc pinplan::pass::assign_all {} {
         dict set master_ports($anchor) side $best
     }
 
+    variable kept
+    variable kept_placed
+    variable requeued
+    variable fixed_anchor
+    array unset kept_placed
+    array unset fixed_anchor
     set pending {}
+    set kept_groups {}
     foreach group $groups {
         set anchor [dict get $group anchor]
         if {[info exists fixed($anchor)] || [group_has_fixed $group]} {
             place_fixed $group
             continue
         }
-        lappend pending [list [group_tier $group] $group]
+        if {[array size kept] && [kept_members $group] ne ""} {
+            lappend kept_groups [list [needs_driver $group] [group_tier $group] [group_key $group 1] $group]
+            continue
+        }
+        lappend pending [list [pending_tier $group] $group]
     }
 
-    # A channel input that a copy leaves unused must face an output, so its
-    # group waits until every other pin is placed.
-    set pending [lmap entry $pending {
-        lassign $entry tier group
-        list [expr {[needs_driver $group] ? 100 : $tier}] $group
-    }]
-    set tiers [lsort -integer -unique [lmap entry $pending {lindex $entry 0}]]
-    foreach tier $tiers {
+    # Kept groups first, on their earlier sites. One that must face an
+    # output in some copy comes last, and where that output is not placed
+    # yet its sites are held until the last round.
+    set kept_groups [lsort -integer -index 0 [lsort -integer -index 1 [lsort -dictionary -index 2 $kept_groups]]]
+    foreach entry $kept_groups {
+        lassign $entry idle tier key group
+        set result [place_kept $group [pending_tier $group] $idle]
+        if {$result eq "held"} {
+            lappend pending [list 100 $group held]
+        } elseif {$result ne "placed"} {
+            lappend pending [list [pending_tier $group] $group]
+        }
+    }
+
+    # Tier by tier, lowest number first. A group displaced by the matching
+    # joins the pending list at its own, later tier.
+    while {[llength $pending]} {
+        set tier [tcl::mathfunc::min {*}[lmap entry $pending {lindex $entry 0}]]
+        set now [lmap entry $pending {expr {[lindex $entry 0] == $tier ? $entry : [continue]}}]
+        set pending [lmap entry $pending {expr {[lindex $entry 0] != $tier ? $entry : [continue]}}]
         set buckets {}
-        foreach entry $pending {
-            if {[lindex $entry 0] != $tier} continue
-            set group [lindex $entry 1]
-            if {[place_kept $group $tier]} continue
+        foreach entry $now {
+            lassign $entry - group state
+            if {$state eq "held"} {
+                lift_group $group
+                if {[place_kept $group $tier] eq "placed"} continue
+            }
             set anchor $master_ports([dict get $group anchor])
             dict lappend buckets "[dict get $anchor master] [dict get $anchor side]" $group
         }
         foreach bucket [lsort [dict keys $buckets]] {
+            set requeued {}
             place_bucket [dict get $buckets $bucket] $tier
+            foreach group $requeued {
+                lappend pending [list [pending_tier $group] $group]
+            }
         }
     }
+}
+
+# A channel input that a copy leaves unused must face an output, so its
+# group waits until every other pin is placed.
+proc pinplan::pass::pending_tier {group} {
+    return [expr {[needs_driver $group] ? 100 : [group_tier $group]}]
+}
+
+# Members of a group sorted by master and final port name, or only those
+# that keep an earlier site
+proc pinplan::pass::kept_members {group {only_kept 1}} {
+    variable kept
+    set list {}
+    foreach key [dict get $group members] {
+        if {$only_kept && ![info exists kept($key)]} continue
+        lassign [split $key /] master
+        lappend list [list $master [final_port [string range $key [string length $master/] end]] $key]
+    }
+    return [lmap entry [lsort -index 0 [lsort -dictionary -index 1 $list]] {lindex $entry 2}]
+}
+
+# A group's name in reasons and orderings: its first port, or its first
+# kept port
+proc pinplan::pass::group_key {group {only_kept 0}} {
+    set key [lindex [kept_members $group $only_kept] 0]
+    lassign [split $key /] master
+    return "$master/[final_port [string range $key [string length $master/] end]]"
+}
+
+# Place a kept group with one of its kept ports on its earlier site.
+# Returns placed, held or failed, and records why the pins left.
+proc pinplan::pass::place_kept {group tier {may_hold 0}} {
+    variable kept
+    variable master_ports
+    variable group_layer
+    variable kept_placed
+    variable moved
+    set keys [kept_members $group]
+    set cause {}
+    set first {}
+    foreach key $keys {
+        lassign $kept($key) side layer offset
+        if {[dict get $master_ports($key) side] ne $side} continue
+        lassign [dict get $group function $key] a b
+        set t [expr {$a * ($offset - $b)}]
+        if {[valid $group $layer $t]} {
+            place_group $group $layer $t $tier
+            set group_layer([dict get $group anchor]) [list $layer $t]
+            set kept_placed([dict get $group anchor]) [list $group $tier]
+            return placed
+        }
+        if {$cause eq ""} {
+            set cause [kept_cause [list [dict get $master_ports($key) master] $side $layer $offset]]
+            set first [list $layer $t]
+        }
+    }
+    if {$cause eq ""} {
+        set cause "moved: its partners cannot face it"
+    }
+
+    # Hold the sites until the outputs it must face are placed
+    if {$may_hold && $first ne ""} {
+        lassign $first layer t
+        set free 1
+        set seen {}
+        foreach {member site} [member_sites $group $layer $t] {
+            if {![is_free $site] || [dict exists $seen $site]} { set free 0 }
+            dict set seen $site 1
+        }
+        if {$free} {
+            place_group $group $layer $t $tier
+            return held
+        }
+    }
+    foreach key $keys {
+        set moved($key) $cause
+    }
+    return failed
+}
+
+proc pinplan::pass::kept_cause {site} {
+    variable legal
+    variable taken
+    variable design
+    variable group_of
+    variable fixed_anchor
+    if {![info exists legal($site)]} {
+        return "moved: its site is no longer legal"
+    }
+    if {![is_free $site]} {
+        lassign $site master side layer offset
+        set k [pinplan::geom::track_index [dict get $design masters $master tracks $layer] $offset]
+        set holder $master/$taken($master,$side,$layer,$k)
+        if {[info exists group_of($holder)] && [info exists fixed_anchor($group_of($holder))]} {
+            return "moved: its site is held by a fixed pin"
+        }
+        return "moved: its site is held by a kept pin"
+    }
+    return "moved: its partners cannot face it"
 }
 
 proc pinplan::pass::group_has_fixed {group} {
@@ -582,6 +744,8 @@ proc pinplan::pass::place_fixed {group} {
         }
         place_group $group $layer $t 0
         set group_layer([dict get $group anchor]) [list $layer $t]
+        variable fixed_anchor
+        set fixed_anchor([dict get $group anchor]) 1
         return
     }
 }
@@ -589,9 +753,7 @@ proc pinplan::pass::place_fixed {group} {
 proc pinplan::pass::place_bucket {bucket_groups tier} {
     variable design
     variable master_ports
-    variable lattice
-    variable group_layer
-    variable unplaced_reason
+    variable earlier
     set rules [dict get $design rules]
     set first $master_ports([dict get [lindex $bucket_groups 0] anchor])
     set master [dict get $first master]
@@ -610,80 +772,16 @@ proc pinplan::pass::place_bucket {bucket_groups tier} {
     # layer only when the cheaper ones have no legal site left for it, since
     # a window holds too few sites for the cost alone to keep its ports off
     # a costlier layer that lies closer.
-    set levels [lsort -real -unique [lmap layer [pinplan::design::side_layers $rules $side] {
-        dict get $rules pin_layers $layer cost
-    }]]
-    set attempts {}
-    foreach level $levels {
-        lappend attempts [list phase $level] [list all $level]
+    foreach level [cost_levels $side] {
+        foreach attempt {phase all} {
+            if {![llength $remaining]} break
+            set remaining [match_round $remaining $tier $master $side $attempt $level]
+        }
     }
-    foreach attempt_level $attempts {
-        lassign $attempt_level attempt level
-        if {![llength $remaining]} break
-        set slots {}
-        foreach layer [pinplan::design::side_layers $rules $side] {
-            if {[dict get $rules pin_layers $layer cost] > $level} continue
-            set spacing [dict get $rules pin_layers $layer spacing]
-            set offsets {}
-            foreach offset $lattice($master,$side,$layer) {
-                if {[is_free [list $master $side $layer $offset]]} {
-                    lappend offsets $offset
-                }
-            }
-            if {$attempt eq "phase" && $spacing > 1} {
-                set grid [dict get $design masters $master tracks $layer]
-                set best_phase 0
-                set best_count -1
-                for {set phase 0} {$phase < $spacing} {incr phase} {
-                    set count 0
-                    foreach offset $offsets {
-                        if {[pinplan::geom::track_index $grid $offset] % $spacing == $phase} { incr count }
-                    }
-                    if {$count > $best_count} {
-                        set best_count $count
-                        set best_phase $phase
-                    }
-                }
-                set offsets [lmap offset $offsets {
-                    expr {[pinplan::geom::track_index $grid $offset] % $spacing == $best_phase ? $offset : [continue]}
-                }]
-            }
-            set layer_cost [dbu [dict get $rules pin_layers $layer cost]]
-            foreach offset $offsets {
-                lappend slots [list "$layer:$offset" $offset $layer_cost]
-            }
-        }
 
-        set ports {}
-        set by_name {}
-        foreach group $remaining {
-            lassign [group_targets $group] ideals weights
-            set name [dict get $group anchor]
-            lappend ports [list $name $ideals $weights]
-            dict set by_name $name $group
-        }
-        variable match_groups $by_name
-        set window [dict get $rules window]
-        set result [pinplan::assign::match $ports $slots {*}$window -valid pinplan::pass::valid_slot]
-
-        # Place one by one, in priority order, rechecking against pins
-        # placed just before
-        set next {}
-        foreach group $remaining {
-            set name [dict get $group anchor]
-            if {![dict exists $result assignment $name]} {
-                lappend next $group
-                continue
-            }
-            lassign [split [dict get $result assignment $name] :] layer t
-            if {![valid $group $layer $t]} {
-                lappend next $group
-                continue
-            }
-            place_group $group $layer $t $tier
-            set group_layer($name) [list $layer $t]
-        }
-        set remaining $next
+    # In a drop, a group with no free site left may take a kept group's
+    if {[llength $remaining] && $earlier ne ""} {
+        set remaining [lmap group $remaining {expr {[displace $group $tier $master $side] ? [continue] : $group}}]
     }
     if {[llength $remaining]} {
         set names [lmap group $remaining {dict get $group anchor}]
@@ -696,6 +794,135 @@ proc pinplan::pass::place_bucket {bucket_groups tier} {
         }
         pinplan::refuse "no legal site: side $side of $master is full for [join [lrange $names 0 9] {, }][expr {[llength $names] > 10 ? " and [expr {[llength $names] - 10}] more" : ""}]"
     }
+}
+
+proc pinplan::pass::cost_levels {side} {
+    variable design
+    set rules [dict get $design rules]
+    return [lsort -real -unique [lmap layer [pinplan::design::side_layers $rules $side] {
+        dict get $rules pin_layers $layer cost
+    }]]
+}
+
+# One round of matching for groups on a master side: the free sites of the
+# layers up to a cost, every -spacing-th track (phase) or all of them.
+# Returns the groups left without a site.
+proc pinplan::pass::match_round {remaining tier master side attempt level} {
+    variable design
+    variable lattice
+    variable group_layer
+    set rules [dict get $design rules]
+    set slots {}
+    foreach layer [pinplan::design::side_layers $rules $side] {
+        if {[dict get $rules pin_layers $layer cost] > $level} continue
+        set spacing [dict get $rules pin_layers $layer spacing]
+        set offsets {}
+        foreach offset $lattice($master,$side,$layer) {
+            if {[is_free [list $master $side $layer $offset]]} {
+                lappend offsets $offset
+            }
+        }
+        if {$attempt eq "phase" && $spacing > 1} {
+            set grid [dict get $design masters $master tracks $layer]
+            set best_phase 0
+            set best_count -1
+            for {set phase 0} {$phase < $spacing} {incr phase} {
+                set count 0
+                foreach offset $offsets {
+                    if {[pinplan::geom::track_index $grid $offset] % $spacing == $phase} { incr count }
+                }
+                if {$count > $best_count} {
+                    set best_count $count
+                    set best_phase $phase
+                }
+            }
+            set offsets [lmap offset $offsets {
+                expr {[pinplan::geom::track_index $grid $offset] % $spacing == $best_phase ? $offset : [continue]}
+            }]
+        }
+        set layer_cost [dbu [dict get $rules pin_layers $layer cost]]
+        foreach offset $offsets {
+            lappend slots [list "$layer:$offset" $offset $layer_cost]
+        }
+    }
+
+    set ports {}
+    set by_name {}
+    foreach group $remaining {
+        lassign [group_targets $group] ideals weights
+        set name [dict get $group anchor]
+        lappend ports [list $name $ideals $weights]
+        dict set by_name $name $group
+    }
+    variable match_groups $by_name
+    set window [dict get $rules window]
+    set result [pinplan::assign::match $ports $slots {*}$window -valid pinplan::pass::valid_slot]
+
+    # Place one by one, in priority order, rechecking against pins placed
+    # just before
+    set next {}
+    foreach group $remaining {
+        set name [dict get $group anchor]
+        if {![dict exists $result assignment $name]} {
+            lappend next $group
+            continue
+        }
+        lassign [split [dict get $result assignment $name] :] layer t
+        if {![valid $group $layer $t]} {
+            lappend next $group
+            continue
+        }
+        place_group $group $layer $t $tier
+        set group_layer($name) [list $layer $t]
+    }
+    return $next
+}
+
+# Lift the kept group nearest the group's ideals, of a higher tier number
+# and on the same master side, where that lets the matching place the
+# group. The lifted group is placed again later, in its own tier.
+proc pinplan::pass::displace {group tier master side} {
+    variable kept_placed
+    variable master_ports
+    variable placed
+    variable group_layer
+    variable moved
+    variable requeued
+    lassign [group_targets $group] ideals weights
+    set median [weighted_median $ideals $weights]
+    set candidates {}
+    foreach anchor [array names kept_placed] {
+        lassign $kept_placed($anchor) other other_tier
+        if {$other_tier <= $tier} continue
+        set entry $master_ports($anchor)
+        if {[dict get $entry master] ne $master || [dict get $entry side] ne $side} continue
+        set offset [lindex $placed($anchor) 3]
+        lappend candidates [list [expr {abs($offset - $median)}] [group_key $other 1] $other $other_tier]
+    }
+    set candidates [lsort -real -index 0 [lsort -dictionary -index 1 $candidates]]
+    foreach candidate $candidates {
+        lassign $candidate - key other other_tier
+        set anchor [dict get $other anchor]
+        lassign $group_layer($anchor) layer t
+        lift_group $other
+        set left [list $group]
+        foreach level [cost_levels $side] {
+            if {[llength $left]} {
+                set left [match_round $left $tier $master $side all $level]
+            }
+        }
+        if {![llength $left]} {
+            unset kept_placed($anchor)
+            foreach member [kept_members $other] {
+                set moved($member) "moved: displaced by [group_key $group] of tier $tier"
+            }
+            lappend requeued $other
+            return 1
+        }
+        place_group $other $layer $t $other_tier
+        set group_layer($anchor) [list $layer $t]
+    }
+    return 0
 }
 
 proc pinplan::pass::valid_slot {name site} {
@@ -723,122 +950,4 @@ proc pinplan::pass::idle_input {group} {
         }
     }
     return {}
-}
-
-# Sites of the previous plan for ports whose nets did not change
-proc pinplan::pass::keep_previous {folder} {
-    variable design
-    variable kept
-    variable master_ports
-    array unset kept
-    foreach name {changes.tcl pins.csv} {
-        if {![file readable [file join $folder $name]]} {
-            pinplan::refuse "cannot read [file join $folder $name] of the previous plan"
-        }
-    }
-    set plan [pinplan::output::read_changes [file join $folder changes.tcl]]
-    set sites {}
-    foreach pin [dict get $plan pins] {
-        lassign $pin master port side layer offset
-        if {[string match feedthrough* $port]} continue
-        dict set sites $master $port [list $side $layer $offset]
-    }
-
-    # Earlier endpoints of each net, as instance/port
-    package require csv
-    set lines [split [string trim [pinplan::read_text [file join $folder pins.csv]]] "\n"]
-    set header [csv::split [lindex $lines 0]]
-    set net_column [lsearch -exact $header net]
-    set instance_column [lsearch -exact $header instance]
-    set port_column [lsearch -exact $header port]
-    set old_net {}
-    set old_members {}
-    foreach line [lrange $lines 1 end] {
-        set row [csv::split $line]
-        set net [lindex $row $net_column]
-        if {$net eq "" || [string match feedthrough* [lindex $row $port_column]]} continue
-        dict set old_net "[lindex $row $instance_column]/[lindex $row $port_column]" $net
-        dict lappend old_members $net "[lindex $row $instance_column]/[lindex $row $port_column]"
-    }
-
-    # Endpoints of each net now
-    set new_members {}
-    dict for {net entry} [dict get $design nets] {
-        foreach endpoint [concat [list [dict get $entry driver]] [dict get $entry sinks]] {
-            if {[lindex $endpoint 0] eq "die"} continue
-            dict lappend new_members $net [join $endpoint /]
-        }
-    }
-    set new_net {}
-    dict for {net list} $new_members {
-        foreach member $list { dict set new_net $member $net }
-    }
-
-    # A port keeps its site when its net joins the same ports as before in
-    # every copy, and a renamed port takes the site of the port it replaces.
-    dict for {master entry} [dict get $design masters] {
-        set copies [copies $master]
-        foreach port [dict keys [dict get $entry ports]] {
-            set same 1
-            set previous_port $port
-            foreach instance $copies {
-                set key $instance/$port
-                if {![dict exists $new_net $key]} { set same 0; break }
-                set now [lsort [dict get $new_members [dict get $new_net $key]]]
-                set before {}
-                if {[dict exists $old_net $key]} {
-                    set before [lsort [dict get $old_members [dict get $old_net $key]]]
-                } elseif {[dict exists $sites $master] && ![dict exists $sites $master $port]} {
-                    # Renamed: an earlier net with the same other endpoints
-                    foreach {net members} $old_members {
-                        set others [lsearch -all -inline -not -glob $members $instance/*]
-                        if {$others eq [lsearch -all -inline -not -glob $now $instance/*] && [llength $others]} {
-                            set candidate [lindex [lsearch -inline -glob $members $instance/*] 0]
-                            set previous_port [string range $candidate [string length $instance/] end]
-                            set before [lsort [lmap m $members {string map [list $candidate $key] $m}]]
-                        }
-                    }
-                }
-                if {$before ne [lsort [lmap m $now {string map [list $instance/$port $key] $m}]] || $before eq ""} {
-                    set same 0
-                    break
-                }
-            }
-            if {$same && [dict exists $sites $master $previous_port]} {
-                set kept($master/$port) [dict get $sites $master $previous_port]
-            }
-        }
-    }
-}
-
-proc pinplan::pass::place_kept {group tier} {
-    variable kept
-    variable fixed
-    variable legal
-    variable moved
-    foreach key [dict get $group members] {
-        if {![info exists kept($key)]} continue
-        lassign $kept($key) side layer offset
-        set entry [set pinplan::pass::master_ports($key)]
-        if {[dict get $entry side] ne $side} {
-            set moved($key) "moved: its side changed with the routes"
-            return 0
-        }
-        lassign [dict get $group function $key] a b
-        set t [expr {$a * ($offset - $b)}]
-        if {[valid $group $layer $t]} {
-            place_group $group $layer $t $tier
-            return 1
-        }
-        set site [list [dict get $entry master] $side $layer $offset]
-        if {![info exists legal($site)]} {
-            set moved($key) "moved: its site became illegal"
-        } elseif {![is_free $site]} {
-            set moved($key) "moved: taken by a pin of higher priority or a fixed pin"
-        } else {
-            set moved($key) "moved: its partners cannot face it there"
-        }
-        return 0
-    }
-    return 0
 }

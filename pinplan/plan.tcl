@@ -1,14 +1,29 @@
 namespace eval pinplan::pass {}
 
-# Final channel names: per master, in the order the channels were made
+# Final channel names: per master, in the order the channels were made. A
+# drop keeps the earlier indices and numbers new channels above them.
 proc pinplan::pass::name_channels {} {
     variable channels
     variable channel_name
+    variable carried_name
+    variable earlier
     array unset channel_name
     set next {}
+    if {$earlier ne ""} {
+        foreach entry [dict get $earlier plan channels] {
+            lassign $entry master index
+            if {![dict exists $next $master] || [dict get $next $master] <= $index} {
+                dict set next $master [expr {$index + 1}]
+            }
+        }
+    }
     foreach id [lsort -integer [dict keys $channels]] {
         set channel [dict get $channels $id]
         if {![dict size [dict get $channel users]]} continue
+        if {[info exists carried_name($id)]} {
+            set channel_name($id) $carried_name($id)
+            continue
+        }
         set master [dict get $channel master]
         if {![dict exists $next $master]} { dict set next $master 0 }
         set index [dict get $next $master]
@@ -36,7 +51,30 @@ proc pinplan::pass::make_plan {} {
     variable crossings
     variable master_ports
     variable tie_ports
-    set plan [dict create channels {} pins {} connections {} chip_ports {} budgets {} port_budgets {} reharden {}]
+    variable fixed
+    set plan [pinplan::output::empty_plan]
+
+    # What a later drop needs: netlists, fixed pins and routes
+    foreach master [lsort [dict keys [dict get $design masters]]] {
+        dict lappend plan netlists [list $master {*}[pinplan::drop::fingerprint \
+            [dict get $design masters $master verilog_path]]]
+    }
+    foreach key [array names fixed] {
+        lassign [split $key /] master
+        dict lappend plan fixed [list $master [string range $key [string length $master/] end]]
+    }
+    foreach index [lsort -integer [array names routes]] {
+        set request [lindex $requests $index]
+        set list {}
+        foreach hop [dict get $routes($index) hops] {
+            set tile [lindex $hop 0]
+            if {[dict exists $routes($index) channels $tile]} {
+                lappend list $tile $channel_name([dict get $routes($index) channels $tile])
+            }
+        }
+        dict lappend plan routes [list "[dict get $request from]/[dict get $request from_port]" \
+            "[dict get $request to]/[dict get $request to_port]" $list]
+    }
 
     foreach id [lsort -integer [array names channel_name]] {
         set channel [dict get $channels $id]
@@ -213,7 +251,11 @@ proc pinplan::pass::make_plan {} {
         }
         dict lappend plan reharden [list $master $reason]
     }
-    return $plan
+    variable earlier
+    if {$earlier ne ""} {
+        set plan [drop_finish $plan]
+    }
+    return [pinplan::output::canonical $plan]
 }
 
 # Delay of a net from its driver pin to its sink pin in the prototype
@@ -284,6 +326,7 @@ proc pinplan::pass::pin_reasons {} {
     variable taken
     variable pin_rows
     variable moved
+    variable kept
     set rules [dict get $design rules]
     set units [dict get $design tech units]
     set limit [dict get $rules reason_tracks]
@@ -298,6 +341,24 @@ proc pinplan::pass::pin_reasons {} {
         set step [lindex [dict get $design masters $master tracks $layer] 1]
         set group [dict get $by_anchor $group_of($key)]
         set tier $tier_of_port($key)
+
+        # In a drop, the earlier site and why the pin left it
+        set previous [earlier_site $key]
+        set previous_text {}
+        set left {}
+        if {$previous ne ""} {
+            lassign $previous previous_side previous_layer previous_offset
+            set previous_text "$previous_side $previous_layer [pinplan::microns $previous_offset $units]"
+            if {$previous ne [list $side $layer $offset]} {
+                if {[group_has_fixed $group]} {
+                    set left "moved: its fixed site changed"
+                } elseif {[info exists moved($key)]} {
+                    set left $moved($key)
+                } else {
+                    set left "moved: its net changed"
+                }
+            }
+        }
 
         # The port's own ideals over its copies
         set own {}
@@ -323,16 +384,20 @@ proc pinplan::pass::pin_reasons {} {
                 set displacement [expr {abs($offset - $ideal)}]
                 set tracks [expr {double($displacement) / $step}]
                 if {$tracks > $limit} {
-                    set reason [pin_reason $key $group $layer $own $step $limit $tier]
+                    if {[info exists kept($key)] && $left eq "" && ![group_has_fixed $group]} {
+                        set reason "kept from the earlier plan"
+                    } else {
+                        set reason [pin_reason $key $group $layer $own $step $limit $tier]
+                    }
                 }
             }
-            if {[info exists moved($key)]} {
-                set reason $moved($key)
+            if {$left ne ""} {
+                set reason $left
             }
             lappend pin_rows [dict create instance $instance master $master port [final_port $port] \
                 direction [port_direction $master $port] net $net kind $kind tier $tier side $side \
                 layer $layer offset $offset ideal $ideal displacement $displacement tracks $tracks \
-                reason $reason]
+                reason $reason previous $previous_text]
         }
     }
     set pin_rows [lsort -command pinplan::pass::compare_rows $pin_rows]

@@ -85,6 +85,7 @@ proc pinplan::pass::run {rules_path previous folder} {
     variable side_of
     variable face_cache
     variable copies_of
+    variable earlier {}
     set times {}
     array unset side_of
     array unset face_cache
@@ -95,6 +96,9 @@ proc pinplan::pass::run {rules_path previous folder} {
         set design [pinplan::design::read $rules]
         build_sites
         collect_fixed
+        if {$previous ne ""} {
+            read_earlier $previous
+        }
     }
     stage prototype {
         variable port_budget_entries {}
@@ -117,8 +121,8 @@ proc pinplan::pass::run {rules_path previous folder} {
     stage assign {
         variable kept
         array unset kept
-        if {$previous ne ""} {
-            keep_previous $previous
+        if {$earlier ne ""} {
+            find_kept
         }
         assign_all
     }
@@ -129,6 +133,10 @@ proc pinplan::pass::run {rules_path previous folder} {
     }
     stage write {
         pinplan::output::write_all $design $plan $folder
+        if {$earlier ne ""} {
+            pinplan::write_text [file join $folder drop.tcl] [pinplan::drop::difference \
+                [dict get $earlier path] [dict get $earlier text] [pinplan::output::changes $plan]]
+        }
     }
     write_reports $plan $folder
     return $plan
@@ -143,7 +151,7 @@ proc pinplan::pass::write_reports {plan folder} {
     variable budget_period
     set units [dict get $design tech units]
 
-    set text [pinplan::csv_row {instance master port direction net kind tier side layer offset ideal displacement tracks reason}]
+    set text [pinplan::csv_row {instance master port direction net kind tier side layer offset ideal displacement tracks reason previous}]
     foreach row $pin_rows {
         set values {}
         foreach key {instance master port direction net kind tier side layer} {
@@ -155,7 +163,7 @@ proc pinplan::pass::write_reports {plan folder} {
             lappend values [expr {$value eq "" ? "" : [pinplan::microns $value $units]}]
         }
         set tracks [dict get $row tracks]
-        lappend values [expr {$tracks eq "" ? "" : [format %.2f $tracks]}] [dict get $row reason]
+        lappend values [expr {$tracks eq "" ? "" : [format %.2f $tracks]}] [dict get $row reason] [dict get $row previous]
         append text [pinplan::csv_row $values]
     }
     pinplan::write_text [file join $folder pins.csv] $text
@@ -316,6 +324,11 @@ proc pinplan::pass::write_reports {plan folder} {
         append report "$instance/$port driven by $driver\n"
     }
 
+    variable earlier
+    if {$earlier ne ""} {
+        append report [drop_report]
+    }
+
     append report "\nRun time per stage\n\n"
     foreach entry $times {
         lassign $entry name seconds
@@ -324,9 +337,13 @@ proc pinplan::pass::write_reports {plan folder} {
     pinplan::write_text [file join $folder report.txt] $report
 }
 
-proc pinplan::pass::replay {rules_path changes_path folder} {
+proc pinplan::pass::replay {rules_path changes_path previous folder} {
     set rules [pinplan::rules::read $rules_path]
     set design [pinplan::design::read $rules]
-    set plan [pinplan::output::read_changes $changes_path]
-    pinplan::output::write_all $design $plan $folder
+    if {$previous ne ""} {
+        set plan [pinplan::drop::apply $changes_path $previous]
+    } else {
+        set plan [pinplan::output::read_changes $changes_path]
+    }
+    pinplan::output::write_all $design [pinplan::output::canonical $plan] $folder
 }

@@ -1,8 +1,12 @@
 # Proofs on a plan of the reduced chip: each edited master equals its
 # original with every channel added as a wire, and the flattened edited chip
 # equals the flattened original.
-# tclsh prove.tcl BUILD
+# tclsh prove.tcl BUILD ?core|l2slice|chip?, all three when none is given
 set build [lindex $argv 0]
+set targets [lrange $argv 1 end]
+if {![llength $targets]} {
+  set targets {core l2slice chip}
+}
 set plan  $build/plan
 set root  [file normalize [file join [file dirname [info script]] ../..]]
 
@@ -35,6 +39,7 @@ proc prove {top gold gate log} {
 
 # Original master with its channels as wires
 foreach master {core l2slice} {
+  if {$master ni $targets} continue
   set file [open $plan/$master.v]
   set edited [read $file]
   close $file
@@ -81,6 +86,7 @@ foreach master {core l2slice} {
 # Flattened chip
 # The masters' netlists are already elaborated, so the top's parameter
 # overrides go.
+if {"chip" ni $targets} exit
 set file [open $build/top/chip.v]
 set chip [regsub -all {#\(\.\w+\(\d+\)(?:,\s*\.\w+\(\d+\))*\)\s*} [read $file] ""]
 close $file

@@ -1,13 +1,18 @@
 #!/usr/bin/env bash
 # The planner end to end on the reduced chip: quick synthesis and floorplans
 # of both masters, the top, the plan, its replay and legality check, the
-# equivalence proofs, and the owner's script for the baseline.
+# equivalence proofs, the owner's script for the baseline, and a netlist
+# drop planned against the plan with the same checks.
 set -euo pipefail
 root=$(cd "$(dirname "$0")/../.." && pwd)
 cd "$root"
 build=$root/build/reduced
 mkdir -p "$build/lib"
-fail() { echo "FAIL reduced: $*" >&2; exit 1; }
+fail() {
+  echo "FAIL reduced: $*" >&2
+  kill $(jobs -p) 2>/dev/null || true
+  exit 1
+}
 
 for tool in yosys openroad tclsh; do
   command -v $tool >/dev/null || fail "$tool is missing"
@@ -59,11 +64,39 @@ for file in $(cd "$build/replay" && ls); do
 done
 bin/pinplan check tests/reduced/rules.tcl "$build/plan" > "$build/check.log" 2>&1 || fail "check, see $build/check.log"
 
-# Proofs
-tests/reduced/prove.sh "$build" || fail "equivalence"
-
-# Owner's script
+# Proofs and the owner's script, beside the drop
+tests/reduced/prove.sh "$build" > "$build/prove.log" 2>&1 & prove_job=$!
 rm -rf "$build/baseline"
-tests/reduced/baseline.sh "$build" || fail "owner's script"
+tests/reduced/baseline.sh "$build" > "$build/owner.log" 2>&1 & owner_job=$!
+
+# Netlist drop: a renamed net, removed chip outputs and a new event group
+# from each slice to its home core, planned against the plan above
+drop=$build/drop
+rm -rf "$drop"
+tclsh tests/cases/drop/edit.tcl "$build" "$drop" > /dev/null || fail "drop edit"
+export REDUCED_BUILD=$drop
+bin/pinplan drop tests/reduced/rules.tcl "$build/plan" "$drop/plan" > "$drop/plan.log" 2>&1 \
+  || fail "drop, see $drop/plan.log"
+bin/pinplan replay tests/reduced/rules.tcl "$drop/plan/drop.tcl" "$drop/replay" -previous "$build/plan" \
+  > "$drop/replay.log" 2>&1 || fail "replay of the drop, see $drop/replay.log"
+for file in $(cd "$drop/replay" && ls); do
+  cmp -s "$drop/plan/$file" "$drop/replay/$file" || fail "replay of the drop differs in $file"
+done
+bin/pinplan check tests/reduced/rules.tcl "$drop/plan" > "$drop/check.log" 2>&1 \
+  || fail "check of the drop, see $drop/check.log"
+CHECK_TOP=$drop/top CHECK_PLAN=$drop/plan openroad -exit -no_init -no_splash baseline/check.tcl \
+  > "$drop/independent_check.log" 2>&1 || fail "independent check of the drop, see $drop/independent_check.log"
+for master in core l2slice; do
+  grep -q "^$master netlist changed" "$drop/plan/reharden.txt" || fail "reharden.txt of the drop does not list $master"
+done
+tclsh tests/reduced/drop_check.tcl "$build/plan" "$drop/plan" s1_home_resp_data s1_home_response_data \
+  || fail "pins of the drop"
+tests/reduced/prove.sh "$drop" > "$drop/prove.log" 2>&1 || { cat "$drop/prove.log"; fail "equivalence after the drop"; }
+cat "$drop/prove.log"
+
+wait $prove_job || { cat "$build/prove.log"; fail "equivalence"; }
+cat "$build/prove.log"
+wait $owner_job || { cat "$build/owner.log"; fail "owner's script"; }
+cat "$build/owner.log"
 
 echo "PASS reduced"

@@ -1,0 +1,98 @@
+# Stretches of the worst partition-crossing paths at the slow corner
+# Usage: sta -exit crossing_paths.tcl, with the environment of flat_timing.tcl
+# (TOP_V, MASTERS, TOP_SPEF, OUT) and COUNT, the number of worst endpoints.
+# It reads OUT/crossing_slow.csv, which flat timing wrote, and writes
+# OUT/crossing_paths.csv, one row a path, times in ps.
+set root   [file normalize [file join [file dirname [info script]] ..]]
+set out    $::env(OUT)
+set count  $::env(COUNT)
+
+set platform $::env(FLOW_HOME)/platforms/asap7
+foreach lib [glob $platform/lib/NLDM/asap7sc7p5t_*_{L,R,SL}VT_SS_nldm_*.lib* $platform/lib/NLDM/fakeram7_*.lib] {
+  if {[string match *FAKE* $lib]} continue
+  read_liberty $lib
+}
+read_verilog $::env(TOP_V)
+foreach {master netlist spef} [join $::env(MASTERS)] {
+  read_verilog $netlist
+}
+link_design chip
+foreach cell [get_cells *] {
+  foreach {name netlist spef} [join $::env(MASTERS)] {
+    if {$name eq [get_property $cell ref_name] && $spef ne "-"} {
+      read_spef -path [get_name $cell] $spef
+    }
+  }
+}
+if {[info exists ::env(TOP_SPEF)] && $::env(TOP_SPEF) ne ""} {
+  read_spef $::env(TOP_SPEF)
+}
+read_sdc $root/constraints/top.sdc
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+set srams [get_cells -hierarchical -filter "ref_name =~ fakeram7_*"]
+set_timing_derate -early -cell_delay 0.90 $srams
+set_timing_derate -late -cell_delay 1.10 $srams
+
+# Worst endpoints of flat timing
+set rows {}
+set file [open $out/crossing_slow.csv]
+gets $file
+while {[gets $file line] >= 0} {
+  lassign [split $line ,] end start slack
+  lappend rows [list $end $start $slack]
+}
+close $file
+set rows [lrange [lsort -real -index 2 $rows] 0 [expr {$count - 1}]]
+if {![llength $rows]} {
+  error "crossing_paths: no endpoint in $out/crossing_slow.csv"
+}
+
+# Stretches: the arrival at the startpoint (launch clock and the start cell,
+# such as an SRAM's clock to output), the rest of the launching instance,
+# hold buffers that the capturing master's repair put right behind its port,
+# and the rest of the capturing instance, up to the required time.
+set csv [open $out/crossing_paths.csv w]
+puts $csv "endpoint,startpoint,slack,launch,launch_logic,hold_buffers,hold_buffer_count,capture_logic,required"
+foreach row $rows {
+  lassign $row end start slack
+  set path [lindex [find_timing_paths -from [get_pins $start] -to [get_pins $end] -path_delay max -group_path_count 1] 0]
+  if {$path eq ""} {
+    error "crossing_paths: no path from $start to $end"
+  }
+  set launch_instance [lindex [split $start /] 0]
+  set points [get_property $path points]
+  set first [get_property [lindex $points 0] arrival]
+  set previous $first
+  set launch_logic 0.0
+  set hold 0.0
+  set holds 0
+  set capture 0.0
+  set index 0
+  set in_capture 0
+  set leading 1
+  foreach point $points {
+    set pin [get_full_name [get_property $point pin]]
+    set arrival [get_property $point arrival]
+    set step [expr {$arrival - $previous}]
+    set previous $arrival
+    if {$index > 0} {
+      if {![string match $launch_instance/* $pin]} { set in_capture 1 }
+      set local [lindex [split $pin /] 1]
+      if {$in_capture && ![regexp {^hold\d+} $local]} { set leading 0 }
+      if {$in_capture && $leading && [string match */Y $pin]} {
+        set hold [expr {$hold + $step}]
+        incr holds
+      } elseif {$in_capture} {
+        set capture [expr {$capture + $step}]
+      } else {
+        set launch_logic [expr {$launch_logic + $step}]
+      }
+    }
+    incr index
+  }
+  puts $csv [join [list $end $start $slack [format %.1f $first] [format %.1f $launch_logic] \
+    [format %.1f $hold] $holds [format %.1f $capture] [format %.1f [expr {$previous + [get_property $path slack]}]]] ,]
+}
+close $csv
+puts [exec cat $out/crossing_paths.csv]
