@@ -128,10 +128,11 @@ rules file. Lengths are in microns, slacks in nanoseconds.
    * - ``reset_ports PATTERN ...``
      - ``*rst*``
      - glob patterns of master ports that carry resets
-   * - ``transition_budget NS``
+   * - ``transition_budget NS ?-masters MASTERS?``
      - none
-     - transition limit written into every master's budget fragment, a
-       positive number of ns, written with three decimals in the SDC time unit
+     - transition limit written into the budget fragment of every master,
+       or of the listed masters only, a positive number of ns, written with
+       three decimals in the SDC time unit
    * - ``tiers SLACK ...``
      - ``0.0 0.1``
      - ascending slack thresholds of the interface tiers
@@ -973,7 +974,11 @@ instances by name) so that equal inputs give equal bytes.
   global-route parasitics, and on the frozen baseline of arrangement A the
   extracted slews of the slice copies came out up to 11% above the
   library's 320 ps, on 19 pins of each slice, all on partition-crossing
-  paths. The full-size rules set 0.28 ns, 12.5% inside the library's limit.
+  paths. The full-size rules set 0.28 ns, 12.5% inside the library's limit,
+  for the slice only. Over the whole core the limit cost about 24 ps of
+  setup slack at placement: the placer's own repair upsized cells on the
+  core's failing multiplier paths to meet it, while the core's crossing
+  paths had kept their slews in the baseline.
 
   With ``interface_budget``, the fragment then defines the procedure
   ``pinplan_port_budgets`` and calls it once with every port budget, each

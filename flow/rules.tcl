@@ -40,9 +40,12 @@ buffer_cell BUFx2_ASAP7_75t_R -count 2
 reset_ports *rst_n
 
 # Budgets
-# Extracted slews ran up to 11% above what the master flow saw at global
-# route, so the masters repair to 12.5% inside the library's 320 ps.
-transition_budget 0.28
+# Extracted slews of the baseline's slice copies ran up to 11% above what
+# the master flow saw at global route, all on crossing paths, so the slice
+# repairs to 12.5% inside the library's 320 ps. The core's crossing paths
+# kept their slews, and the limit over the whole core made the placer's
+# repair upsize cells on its failing paths, so the core keeps the library's.
+transition_budget 0.28 -masters l2slice
 
 # Interface budgets
 # The chip is judged with these derates, which the master SDCs leave out.

@@ -58,9 +58,14 @@ proc pinplan::output::write_all {design plan folder} {
         pinplan::write_text [file join $folder $master.pins.def] [pins_def $design $plan $master]
         pinplan::write_text [file join $folder $master.lef] [master_lef $design $plan $master]
         pinplan::write_text [file join $folder $master.v] [master_verilog $design $plan $master]
+        set transition [dict get $design rules transition_budget]
+        set limited [dict get $design rules transition_masters]
+        if {[llength $limited] && $master ni $limited} {
+            set transition {}
+        }
         foreach {file judge} {budget.sdc 0 judge.sdc 1} {
             pinplan::write_text [file join $folder $master.$file] [budget_sdc $plan $master [dict get $design time_unit] \
-                [dict get $design rules transition_budget] [dict get $design rules buffer_count] $judge]
+                $transition [dict get $design rules buffer_count] $judge]
         }
     }
     pinplan::write_text [file join $folder top.v] [top_verilog $design $plan]

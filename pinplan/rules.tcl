@@ -9,7 +9,7 @@ proc pinplan::rules::defaults {} {
         fixed_pins {} buffer_cell {} buffer_count 2 reset_ports {*rst*} \
         tiers {0.0 0.1} slack_weight 10 window {-tile 30 -size 3 -stride 2} \
         reason_tracks 4 channel_cost 200 site_cost 20 density 0.65 \
-        skip_prototype 0 point_mode copy transition_budget {} \
+        skip_prototype 0 point_mode copy transition_budget {} transition_masters {} \
         hold_liberty {} derates {} interface_budget 0 setup_margin 0.0 hold_margin 0.1]
 }
 
@@ -43,6 +43,11 @@ proc pinplan::rules::read {path} {
     foreach key {tech_lef lefs liberty masters top buffer_cell} {
         if {[dict get $rules $key] eq ""} {
             pinplan::refuse "rules: $path sets no $key"
+        }
+    }
+    foreach master [dict get $rules transition_masters] {
+        if {![dict exists $rules masters $master]} {
+            pinplan::refuse "rules: transition_budget -masters names $master, which is no master"
         }
     }
     foreach side {N E S W} {
@@ -183,13 +188,20 @@ proc pinplan::rules::cmd_sram_keepout {value} {
     dict set rules sram_keepout [number sram_keepout $value]
 }
 
-proc pinplan::rules::cmd_transition_budget {value} {
+proc pinplan::rules::cmd_transition_budget {value args} {
     variable rules
     set value [number transition_budget $value]
     if {$value <= 0} {
         error "transition_budget must be positive"
     }
+    set entry [options transition_budget $args {-masters}]
     dict set rules transition_budget $value
+    if {[dict exists $entry -masters]} {
+        if {![llength [dict get $entry -masters]]} {
+            error "transition_budget: -masters names no master"
+        }
+        dict set rules transition_masters [dict get $entry -masters]
+    }
 }
 
 proc pinplan::rules::cmd_strap_reach {value} {
