@@ -51,15 +51,19 @@ Writing a rules file
 --------------------
 
 The rules file is a Tcl script. Commands name the inputs, the pin layers and
-the budgets; lengths are in microns and times in nanoseconds. A minimal
-file for a two-master chip looks like this:
+the budgets. Lengths are in microns, times in nanoseconds, and pin spacing
+in tracks of the layer. A file for a two-master chip with SRAMs looks like
+this:
 
 .. code-block:: tcl
 
    set platform $env(FLOW_HOME)/platforms/asap7
+   set env(CONSTRAINTS_DIR) [file dirname [info script]]  ;# if your SDCs need it
+   set srams {256x32 64x25}
    tech_lef $platform/lef/asap7_tech_1x_201209.lef
-   lef $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef
-   liberty {*}[glob $platform/lib/NLDM/asap7sc7p5t_*_RVT_SS_nldm_*.lib*]
+   lef $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+       {*}[lmap ram $srams {file join $platform lef fakeram7_$ram.lef}]
+   liberty {*}[glob lib/*.lib] {*}[lmap ram $srams {file join $platform lib NLDM fakeram7_$ram.lib}]
 
    master cpu -lef cpu.lef -def cpu.def -verilog cpu.v -sdc cpu.sdc
    master cache -lef cache.lef -def cache.def -verilog cache.v -sdc cache.sdc
@@ -73,8 +77,57 @@ file for a two-master chip looks like this:
    buffer_cell BUFx2_ASAP7_75t_R -count 2
    reset_ports *rst_n
 
-Relative paths count from the rules file's folder. Start from this and add
-what your chip needs:
+Relative paths count from the rules file's folder. The commands are:
+
+.. list-table:: rules commands
+   :header-rows: 1
+
+   * - command
+     - what it sets
+   * - ``tech_lef PATH``, ``lef PATH ...``, ``liberty PATH ...``
+     - the kit's technology LEF, cell and SRAM LEFs, and the slow-corner
+       Liberty files of every cell in the netlists, SRAMs included
+   * - ``master NAME -lef PATH -def PATH -verilog PATH -sdc PATH``
+     - one master's abstract, floorplan DEF, netlist and SDC
+   * - ``top NAME -verilog PATH -def PATH -sdc PATH``
+     - the top netlist, floorplan and SDC
+   * - ``pin_layer LAYER -sides SIDES -width UM -depth UM -spacing TRACKS ?-cost UM?``
+     - a layer for pins on the listed sides, the pin's width across the
+       track and depth into the die, the least distance between two pins
+       in tracks, and a cost that keeps the layer for when the cheaper ones
+       are full (``-cost 20`` is used at full size)
+   * - ``corner_keepout UM``, ``sram_keepout UM``, ``strap_reach UM``
+     - no pin this close to a side's ends; a halo around every placed SRAM;
+       how near the side a supply strap must end to block the tracks it
+       covers
+   * - ``edge_blockage MASTER SIDE FROM TO ?-layers LAYERS?``
+     - no pin between ``FROM`` and ``TO`` along the side, in master
+       coordinates
+   * - ``fixed_pin INSTANCE PORT LAYER X Y``
+     - a pin agreed already, its centre in chip coordinates
+   * - ``dont_touch NET ...``
+     - top nets that may get no buffer
+   * - ``buffer_cell CELL ?-count N?``, ``reset_ports PATTERN ...``
+     - the channel buffer and how many in a row; which ports carry resets
+   * - ``transition_budget NS ?-masters MASTERS?``
+     - a slew limit written into the budget fragment of every master, or of
+       the listed ones
+   * - ``prototype ?-density D? ?-points copy|master? ?-skip?``
+     - the prototype placement's density, whether each copy or the mean of
+       all copies sets a port's logic position, or no prototype at all
+   * - ``timing_derate -early F -late F ?-cells PATTERN?``
+     - derates of the prototype timing, on everything or on the library
+       cells that match the pattern (for example ``fakeram7_*``)
+   * - ``hold_liberty PATH ...``
+     - the fast-corner Liberty files, one for each slow file of
+       ``liberty``, with the same cells (SRAM views that have one corner are
+       given again)
+   * - ``interface_budget ?-setup_margin NS? ?-hold_margin NS?``
+     - writes interface budgets (see below)
+
+``tiers``, ``slack_weight``, ``window``, ``reason_tracks`` and ``route``
+tune the matching and routing, and the defaults serve. Start from the file
+above and add what your chip needs:
 
 - A second, costlier layer on a side (``pin_layer M6 ... -cost 20``) is
   used only when the cheap layers are full.
@@ -83,8 +136,10 @@ what your chip needs:
 - ``fixed_pin`` holds a pin that is already agreed with the top, and
   ``dont_touch`` keeps a net free of buffers (such a net can only ride a
   bare-wire channel).
-- ``transition_budget`` puts a slew limit in every master's budget fragment,
-  to leave room for what extraction adds.
+- ``transition_budget`` leaves room for what extraction adds to the slews.
+  Give it only to the masters whose crossing paths need it: over a whole
+  master it makes the placer's repair upsize cells on paths that have
+  nothing to do with the boundary.
 - ``prototype -points master`` places each pin of a master where the logic
   of all its copies sits on average, which is usually what the hardening
   will do.
@@ -92,8 +147,10 @@ what your chip needs:
   planner write interface budgets from its own timing of the chip (see
   below). Give the derates your chip is signed off with.
 
-``flow/rules.tcl`` is the complete file of the full-size test chip, and
-``tests/reduced/rules.tcl`` a small one.
+The planner times the chip with the top SDC only. A warning about a port
+that a master or top SDC names but the netlist lacks is the timer's, not a
+refusal. ``PINPLAN_THREADS`` sets the threads of the prototype (default 4).
+``flow/rules.tcl`` is the complete file of the full-size test chip.
 
 Running it
 ----------
@@ -107,7 +164,10 @@ Running it
 ``plan`` takes a few minutes on a 100,000-cell chip, most of it in the
 prototype placement. ``check`` prints one line per violation and exits with
 3 if there is any. The planner never writes into an existing folder and
-leaves nothing behind when it refuses or fails.
+leaves nothing behind when it refuses or fails, though a run that is killed
+leaves its ``OUTDIR.tmp-PID`` folder. ``replay`` writes the design files of
+the plan (netlists, pins, abstracts, fragments, top files and change list),
+not the report and CSV files.
 
 Reading the results
 -------------------
@@ -120,16 +180,41 @@ interface budgets and the run time.
 
 ``pins.csv`` has one row per pin of every copy. For example::
 
-   c2,core,home_resp_data[5],input,s0_home_resp_data[5],abutment,4,S,M5,41.304,39.511,1.793,37.35,taken by a pin of higher priority
+   c2,core,home_resp_data[5],input,s0_home_resp_data[5],abutment,4,S,M5,41.304,39.511,1.793,37.35,taken by a pin of higher priority,
 
 says that copy ``c2`` of ``core`` has ``home_resp_data[5]`` on its south
 side (master coordinates), on M5 at 41.304 um from the side's start, 1.793 um
 or 37 tracks from where the route wants it in this copy. The ``tier`` column
 is the priority it was placed with: clocks and resets first, then nets by how
-little slack the prototype gave them. Its reason says that the best site went
-to a more critical net. ``copies disagree`` means that the copies of the
-master wanted the pin in different places and one site had to serve them
-all.
+little slack the prototype gave them. The last column is filled only after a
+drop. A pin more than four tracks from its spot has one of these reasons:
+
+.. list-table:: pin reasons
+   :header-rows: 1
+
+   * - reason
+     - meaning
+   * - ``fixed``
+     - you fixed it
+   * - ``copies disagree``
+     - the copies of the master wanted it in places far apart, and one site
+       serves them all; where the wishes are equal the site lies near one
+       of them
+   * - ``taken by a pin of higher priority``
+     - a more critical net got the spot
+   * - ``keep-out or blockage``
+     - the spot is not a legal site (an SRAM, a strap, a corner or an edge
+       blockage)
+   * - ``tied to its partner``
+     - the pin must face a pin of another master, whose own spot pulled it
+   * - ``side full``
+     - the nearest sites went to pins of the same priority; the side as a
+       whole may have room
+   * - ``kept from the earlier plan``
+     - after a drop, the pin stayed on its earlier site although its spot
+       moved; its first reason is in the earlier plan's ``pins.csv``
+   * - ``moved: ...``
+     - after a drop, the pin left its earlier site, for the reason given
 
 ``nets.csv`` has one row per net between partitions: the tiles it crosses,
 the channels it uses (``c1:feedthrough4`` is channel 4 of the master of
@@ -154,8 +239,11 @@ For each master that ``reharden.txt`` lists:
    instead, which has the setup budgets left out, so that a port the plan
    tightened is judged at your SDC's own figure.
 
-Use ``top.v``, ``top.def`` and ``top.sdc`` to assemble the top. The channel
-ports are on the masters, so the top still has no cells of its own.
+Use ``top.v`` and ``top.def`` to assemble the top. The channel ports are on
+the masters, so the top still has no cells of its own. ``top.sdc`` holds
+only the case analysis of chip ports that the plan added, to be read after
+your own top SDC. The fragments are in the time unit of the first Liberty
+file (ps for ASAP7), as your SDCs are.
 
 Interface budgets
 -----------------
@@ -182,7 +270,11 @@ After a netlist drop
 When a netlist changes after the plan went into hardening, plan the new
 netlists as a drop against the earlier plan folder, so that every connection
 whose driver and sink are the same ports as before keeps its route, its
-channels and its pins, even if the net was renamed:
+channels and its pins, even if the net or its chip port was renamed. The
+rules of the drop name the new netlists and the abstracts and top files that
+go with them (a new port must be in the master's abstract, or the drop is
+refused with ``missing port``). Update your SDCs for new and removed ports
+too.
 
 .. code-block:: sh
 
@@ -190,14 +282,20 @@ channels and its pins, even if the net was renamed:
    bin/pinplan check rules.tcl plan2
    bin/pinplan replay rules.tcl plan2/drop.tcl again -previous plan
 
-Only new and changed nets go through the matching. ``reharden.txt`` then
-lists only the masters whose netlist, pins or channels changed, and says
-what changed, so a master that is not listed keeps its hardening. A pin that
-had to move carries a reason that starts with ``moved:`` in ``pins.csv``,
-with its earlier site in the ``previous`` column, and the report lists every
-moved pin in its ``Netlist drop`` section. ``drop.tcl`` is the drop as a
-difference from the earlier change list; ``replay -previous`` applies it to
-the earlier plan and gives the same files again. A drop that changes a
+Only new and changed nets go through the matching. A kept pin still moves
+where a new net needs it. A new group of a lower tier number that would
+otherwise sit more than ``reason_tracks`` tracks from its ideal takes a
+nearer kept group's site, and a new net that the kept routes block has them
+routed again. Every pin that moved carries a reason that starts with
+``moved:`` in ``pins.csv``, with its earlier site in the ``previous``
+column, and the report lists every moved pin in its ``Netlist drop``
+section. ``reharden.txt`` lists only the masters whose netlist, pins or
+channels changed, or whose fresh budgets are stricter than the ones they
+were hardened with (``budgets changed``), so a master that is not listed
+keeps its hardening. ``drop.tcl`` is the drop as a difference from the
+earlier change list. ``replay -previous`` applies it to the earlier plan and
+gives the same files again with the rules of the drop. Given other
+netlists, it refuses with ``netlist differs``. A drop that changes a
 master's footprint, moves an instance or frees a fixed pin is refused: plan
 it afresh with ``plan``.
 
@@ -227,7 +325,10 @@ is written. The common ones:
        edge blockage or reduce the keep-outs
    * - ``prototype:``
      - the flat chip could not be read, placed or timed; the message is the
-       timer's or placer's
+       timer's or placer's. With ``hold_liberty``, the fast files must hold
+       the same cells as the slow ones, with no library given twice.
+   * - ``missing port``
+     - a port of the top netlist is not in the master's abstract or netlist
 
 Known limits
 ------------

@@ -7,10 +7,15 @@ set ns_rules [file join $cases planner_unit transition_budget rules_ns.tcl]
 set plain [file join $work transition_plain]
 set limited [file join $work transition_limited]
 set limited_ns [file join $work transition_limited_ns]
+set leaf_rules [file join $cases planner_unit transition_budget rules_leaf.tcl]
+set both_rules [file join $cases planner_unit transition_budget rules_both.tcl]
+set limited_leaf [file join $work transition_limited_leaf]
+set limited_both [file join $work transition_limited_both]
 file mkdir $work
 
 foreach {name rules_path plan} [list plain $plain_rules $plain limited $rules $limited \
-        "limited ns" $ns_rules $limited_ns] {
+        "limited ns" $ns_rules $limited_ns "limited leaf" $leaf_rules $limited_leaf \
+        "limited both" $both_rules $limited_both] {
     if {[catch {plan_or_fail $rules_path $plan} message]} {
         puts "FAIL transition $name plan: $message"
         exit 1
@@ -20,6 +25,18 @@ foreach {name rules_path plan} [list plain $plain_rules $plain limited $rules $l
 
 proc budget_files {plan} {
     lsort [lmap path [glob -nocomplain -directory $plan *.budget.sdc] {file tail $path}]
+}
+
+proc fragment_files {plan} {
+    lsort [lmap path [glob -nocomplain -directory $plan *.budget.sdc *.judge.sdc] {file tail $path}]
+}
+
+proc plan_files {plan} {
+    lsort [lmap path [glob -nocomplain -directory $plan *] {file tail $path}]
+}
+
+proc same_file {plan reference name} {
+    expr {[read_text [file join $plan $name]] eq [read_text [file join $reference $name]]}
 }
 
 proc transition_lines {text} {
@@ -115,6 +132,50 @@ test "other plan files are unchanged" {
     }
 }
 
+# Limit on listed masters only
+
+test "every master has both fragments with -masters" {
+    foreach plan [list $limited_leaf $limited_both] {
+        expect [fragment_files $plan] {bridge.budget.sdc bridge.judge.sdc leaf.budget.sdc leaf.judge.sdc} \
+            "fragments of [file tail $plan]"
+    }
+}
+
+test "listed master carries one transition limit" {
+    foreach name {leaf.budget.sdc leaf.judge.sdc} {
+        expect [transition_value $limited_leaf $name] 280 "limit in $name"
+        expect_true {[same_file $limited_leaf $limited $name]} \
+            "$name differs from the plan with the limit on every master"
+    }
+}
+
+test "unlisted master carries no transition limit" {
+    foreach name {bridge.budget.sdc bridge.judge.sdc} {
+        expect [transition_lines [read_text [file join $limited_leaf $name]]] {} "set_max_transition lines of $name"
+        expect_true {[same_file $limited_leaf $plain $name]} "$name differs from the plan without the rule"
+    }
+}
+
+test "other plan files do not depend on -masters" {
+    expect [plan_files $limited_leaf] [plan_files $limited] "files of the plan with the leaf listed"
+    foreach name [plan_files $limited] {
+        if {$name eq "report.txt" || [string match *.budget.sdc $name] || [string match *.judge.sdc $name]} {
+            continue
+        }
+        expect_true {[same_file $limited_leaf $limited $name]} \
+            "$name differs from the plan with the limit on every master"
+    }
+}
+
+test "listing both masters equals no -masters" {
+    expect [plan_files $limited_both] [plan_files $limited] "files of the plan with both masters listed"
+    foreach name [plan_files $limited] {
+        if {$name ne "report.txt"} {
+            expect_true {[same_file $limited_both $limited $name]} "$name differs with both masters listed"
+        }
+    }
+}
+
 # Replay
 
 # With no interface budget the judge fragment has nothing to leave out
@@ -137,23 +198,49 @@ test "replay writes the same budget fragments" {
     }
 }
 
+test "replay with -masters writes the same fragments" {
+    set replayed [file join $work transition_replay_leaf]
+    file delete -force $replayed
+    set run [pinplan replay $leaf_rules [file join $limited_leaf changes.tcl] $replayed]
+    expect [dict get $run status] 0 "replay exit status, [run_detail $run]"
+    expect [fragment_files $replayed] [fragment_files $limited_leaf] "replayed fragments"
+    foreach name [fragment_files $limited_leaf] {
+        expect_true {[same_file $replayed $limited_leaf $name]} "replayed $name differs"
+    }
+}
+
 # Refusals
+
+proc expect_refused {rules name} {
+    global work
+    set outdir [file join $work refused_transition_$name]
+    file delete -force $outdir
+    set run [pinplan plan $rules $outdir]
+    expect [dict get $run status] 1 "exit status, [run_detail $run]"
+    set errors [regexp -all -inline -line {^pinplan: error:.*$} [dict get $run err]]
+    expect_true {[llength $errors] > 0} "no 'pinplan: error:' line on standard error, [run_detail $run]"
+    set line [lindex $errors 0]
+    expect_true {[string first "rules:" $line] >= 0 && [string first "transition_budget" $line] >= 0} \
+        "error line names no rules transition_budget: $line"
+    expect_true {![file exists $outdir]} "the refused run wrote $outdir"
+    expect [glob -nocomplain -directory $work refused_transition_$name.tmp-*] {} "temporary folders left"
+}
 
 set bad [file join $cases planner_bad]
 
 foreach {name value} {zero 0 negative -0.28 word 0.28ns} {
     test "refuses a transition limit of $value" {
-        set outdir [file join $work refused_transition_$name]
-        file delete -force $outdir
-        set run [pinplan plan [file join $bad transition_budget_$name.tcl] $outdir]
-        expect [dict get $run status] 1 "exit status, [run_detail $run]"
-        set errors [regexp -all -inline -line {^pinplan: error:.*$} [dict get $run err]]
-        expect_true {[llength $errors] > 0} "no 'pinplan: error:' line on standard error, [run_detail $run]"
-        set line [lindex $errors 0]
-        expect_true {[string first "rules:" $line] >= 0 && [string first "transition_budget" $line] >= 0} \
-            "error line names no rules transition_budget: $line"
-        expect_true {![file exists $outdir]} "the refused run wrote $outdir"
-        expect [glob -nocomplain -directory $work refused_transition_$name.tmp-*] {} "temporary folders left"
+        expect_refused [file join $bad transition_budget_$name.tcl] $name
+    }
+}
+
+foreach {name what} {
+    no_master "-masters naming an instance, not a master"
+    empty "an empty -masters list"
+    option "an unknown option"
+} {
+    test "refuses a transition limit with $what" {
+        expect_refused [file join $cases planner_unit transition_budget rules_$name.tcl] $name
     }
 }
 
