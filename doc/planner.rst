@@ -608,7 +608,8 @@ port and its sink port. A net through channels counts the channels in its
 input share, and the channel ports keep their channel budgets. Chip ports
 keep the SDC's budgets. Budgets are computed afresh in every pass, so a
 drop that changes a port's neighbour changes its budget, unless the drop
-leaves the port's master alone (see `Netlist drops`_).
+leaves the port's master alone and the fresh budget is no stricter (see
+`Netlist drops`_).
 
 Setup. A net whose worst setup slack ``S`` at its sinks (slow corner) is
 below ``-setup_margin`` has a deficit ``D = setup_margin - S``. The margin
@@ -744,26 +745,57 @@ list. ``drop`` reads ``changes.tcl``, ``top.def`` and every
 
 A *connection* is one route of the pass, from a driver to one of its sinks,
 each written ``instance/port``, or ``die/port`` for a chip port (as in
-``nets.csv``). A connection of the drop is *unchanged* when the earlier
-change list holds a ``route`` line with the same driver and the same sink.
-Net names play no part, so a net that was only renamed keeps its route and
-its pins. There are two exceptions, which make the connection *new*: a
-connection on a ``dont_touch`` net whose earlier route passes a buffered
-channel, and one with an end port that the rules or the top floorplan now
-fix on another side than its earlier pin. Every connection that is not
-unchanged is new, and an earlier ``route`` line that no connection matches
-is *removed*.
+``nets.csv``). A connection of the drop *matches* an earlier ``route`` line
+with the same driver and the same sink, where a chip port end is matched by
+the other end alone: ``s1/mem_req`` to the chip port ``s1_mem_out`` matches
+the earlier ``route s1/mem_req die/s1_mem_req``. The match is unique,
+because an instance port reaches at most one chip port: a net has one
+driver, a net that an instance drives has one sink, and two chip ports
+could only share a net through an ``assign``, which the planner refuses.
+Net and chip port names play no part, so a net or a chip port that was
+only renamed keeps its route and its pins.
+
+A matched connection is *unchanged* unless one of two exceptions makes it
+*new*: it is on a ``dont_touch`` net and its earlier route passes a
+buffered channel, or an end port is now fixed by the rules or the top
+floorplan on another side than its earlier pin. Every connection that
+matches no earlier line is new as well, and an earlier ``route`` line that
+no connection matches is *removed*.
 
 Routes and channels
   An unchanged connection keeps its route: the same tiles, the same channel
   in each of them, and the sides of the earlier pins of its ports. These
-  kept routes are committed before anything else is routed and are never
-  ripped up, and the sides of their end ports are held like those of fixed
-  pins. New connections are then routed as in ``plan``, against the kept
-  routes. They may take an earlier channel in a copy where it carries
-  nothing. A new connection that finds no route that agrees with the kept
-  ones stops the drop with ``no route``, and the net can then only be
-  planned afresh with ``plan``.
+  kept routes are committed before anything else is routed, and the sides
+  of their end ports are held like those of fixed pins. New connections are
+  then routed as in ``plan``, against the kept routes. They may take an
+  earlier channel in a copy where it carries nothing.
+
+  A kept route can be *released* for a new connection. It is then routed
+  again as a new connection, and its end ports and channel ports keep their
+  earlier sites only where they end another kept route. There are two
+  cases:
+
+  * A ``dont_touch`` connection whose earlier route passed a buffered
+    channel needs a bare one, and the bare channel faces the same ports in
+    every copy. So every unchanged connection whose earlier route passes one
+    of those buffered channels, in any copy, is released before routing
+    starts.
+  * A new connection that finds no route, after the rip-ups of the planning
+    pass, releases the kept routes in its way, once. These are found on a
+    path that ignores the facing table, taken first with the port sides as
+    they are and then with the sides of its ports that only kept routes
+    hold set free: the kept routes whose facings the path contradicts, and
+    the kept routes that end at a freed port whose side the path changes.
+    The released routes are uncommitted, and a port side that no kept
+    route or fixed pin holds any more is held only by the new routes that
+    use it, or is free again where there are none. The connection is then
+    routed again at once, and the released connections follow it in the
+    queue.
+
+  Each new connection releases kept routes at most once, and the
+  connections routed again after it are ripped up only within the bounds of
+  the planning pass. A connection that still finds no route stops the drop
+  with ``no route``.
 
   Every earlier channel keeps its index, sides and buffering. One that
   carries no connection when routing is done is removed. New channels of a
@@ -798,23 +830,40 @@ Kept pins
   same master, side and layer comes within ``-spacing - 1`` tracks of.
 
 Displacement
-  A new net of a higher priority (a lower tier number) may take the site of
-  a kept pin only where no free site serves it. A group that is still
-  without a site after every layer of its side has been tried may displace
-  one kept group. The candidates are the kept groups that sit on their
-  earlier sites, have their anchor on the same master side and have a
-  higher tier number (a group with an unused channel input counts as tier
-  100, as it does in ``pins.csv``). They are tried in order of the distance
-  along the side from their anchor's offset to the weighted median of the
-  group's ideals, and then of key. For each, its pins are lifted and the
-  matching is run for the group alone over the free sites of the side, with
-  the layers again in order of cost. The first candidate that lets the
-  group be placed stays lifted, and it is placed in its own tier by the
-  matching like a new group. Where no candidate helps, the drop stops with
-  ``no legal site``, as ``plan`` does. Displacement helps where the group
-  cannot use the free sites that are left, for example because its
-  partners in another copy would face taken sites there, and a kept group
-  with fewer ties can.
+  A group of a higher priority (a lower tier number) may take the sites of a
+  kept group in two cases, both decided for each master side right after
+  the matching of a tier. A group's *distance* is the distance along the
+  side from its anchor's offset to the weighted median of the ideals of all
+  its members in all copies, mapped to the anchor's side (the median that
+  the pin reasons use), and the *candidates* are the kept groups that sit
+  on their earlier sites, have their anchor on the same master side and
+  have a higher tier number (a group with an unused channel input counts as
+  tier 100, as it does in ``pins.csv``). Candidates are tried in order of
+  the distance from their anchor's offset to the group's median, and then
+  of key.
+
+  * A group that the matching placed, but whose distance is more than
+    ``reason_tracks`` tracks of its anchor's layer, tries the candidates
+    whose anchor lies strictly nearer to its median than its own anchor
+    does. For each, the pins of both groups are lifted and the group alone
+    is matched over the free sites of the side, with the layers in order of
+    cost. The first candidate with which the group lands strictly nearer to
+    its median than before stays lifted. Otherwise both groups go back to
+    their sites. The groups of a tier are tried in their order of priority
+    in the matching.
+  * A group that is still without a site after every layer of its side has
+    been tried tries every candidate in the same way, and the first one
+    that lets it be placed at all stays lifted. Where no candidate helps,
+    the drop stops with ``no legal site``, as ``plan`` does. This helps
+    where the group cannot use the free sites that are left, for example
+    because its partners in another copy would face taken sites there, and
+    a kept group with fewer ties can.
+
+  A lifted kept group is placed in its own tier by the matching, like a new
+  group. For example, a new reset ``home_rst_n`` (tier 1) from the slice to
+  the core whose nearest free site on the core's S side lies 7.1 tracks from
+  its median, where a kept ``home_req[1]`` (tier 4) sits 0.9 tracks from
+  it, takes that site, and ``home_req[1]`` moves.
 
 Reasons
   A port that had a pin in the earlier plan and ends on another site gets a
@@ -822,7 +871,7 @@ Reasons
   section of ``report.txt``. It replaces the reason of the pin reasons
   table. ``pins.csv`` gives the earlier site in its ``previous`` column and
   the new one in ``side``, ``layer`` and ``offset``. The reason is the cause
-  found when the port left its site:
+  found when the port left its site, the first of this list that applies:
 
   .. list-table:: reasons of moved pins
      :header-rows: 1
@@ -844,30 +893,53 @@ Reasons
          because a new port of the group finds its own site taken, or an
          input faces no output in some copy
      * - ``moved: displaced by MASTER/PORT of tier N``
-       - the group named ``MASTER/PORT``, of tier ``N``, found no free site
-         and displaced this one
+       - the group named ``MASTER/PORT``, of tier ``N``, displaced this one
+     * - ``moved: released for MASTER/PORT``
+       - the port does not keep its site because a route that it ended, or
+         that passed its channel, was released for the new connection named
+         ``MASTER/PORT``: its driver port, or its sink port where a chip
+         port drives it
      * - ``moved: its net changed``
        - the port does not keep its site, since none of its connections is
          unchanged
 
   A kept port that stays on its earlier site more than ``reason_tracks``
   tracks from its new ideal gets the reason ``kept from the earlier plan``,
-  unless it is fixed.
+  unless it is fixed. A kept route with more tiles than the shortest path
+  over the tile graph gets the same reason in ``nets.csv``, in place of the
+  reasons of a net sent around, because the drop did not choose its path.
 
 Hardening and budgets
-  A master is listed in ``reharden.txt`` only when its netlist, its pins or
-  its channels changed, and the line says what changed, in this order and
+  A master is listed in ``reharden.txt`` when its netlist, its pins or its
+  channels changed, and the line says what changed, in this order and
   joined by ``", "``: ``netlist changed`` when the netlist file differs from
   the one that the earlier ``netlist`` line describes, then those of
   ``<n> pins moved``, ``<n> pins added``, ``<n> pins removed``, ``<n>
   feedthrough channels added`` and ``<n> feedthrough channels removed``
   whose count is above zero. Pins and channels are compared by their
-  ``pin`` and ``channel`` lines, channel ports included. A master that is
-  not listed keeps every ``budget`` and ``port_budget`` line of the earlier
-  change list, so with the same rules and abstract all its files are the
-  earlier ones byte for byte, and the hardening that they went into still
-  stands. A listed master gets its budgets afresh. The top files are always
-  written anew.
+  ``pin`` and ``channel`` lines, channel ports included, so channels that
+  released routes leave or make are counted here.
+
+  A master that is not listed for these reasons keeps every ``budget`` and
+  ``port_budget`` line of the earlier change list, so with the same rules
+  and abstract all its files are the earlier ones byte for byte, and the
+  hardening that they went into still stands. That holds only while its
+  fresh budgets, computed by the pass as for a listed master, are no
+  stricter than the kept ones. A fresh budget is *stricter* when, compared
+  as written (three decimals, in ns):
+
+  * A channel's ``budget`` is smaller than the kept one of the same index,
+    or the channel has no kept ``budget``.
+  * A port's ``max`` ``port_budget`` (the setup amount) is larger than the
+    kept one, or the port has no kept ``max``.
+  * A kept ``min`` ``port_budget`` (a hold floor) has no fresh ``min`` for
+    the same port and clock, or the fresh value is smaller.
+
+  A master with a stricter fresh budget is listed with the reason
+  ``budgets changed`` and gets every budget afresh, like any listed master.
+  A looser fresh budget, a larger channel budget for example, leaves the
+  master unlisted with its kept lines. The top files are always written
+  anew.
 
 A drop that cannot be taken is refused before anything is written (see
 `Errors`_): the earlier folder lacks a file or holds a change list of
@@ -877,7 +949,8 @@ fixed is no longer fixed. For example, when a drop adds a port group
 between the slice and the core, every connection of the home link stays
 unchanged, so their pins and the chain's channels stay where they were, and
 only the new ports go through the matching. Both masters are listed with
-``netlist changed`` and the count of their new pins.
+``netlist changed`` and the count of their new pins, and their pins move
+only where a new group of a lower tier number displaces them.
 
 Run time
 ~~~~~~~~
@@ -1044,10 +1117,11 @@ instances by name) so that equal inputs give equal bytes.
   channel use per instance, buffer area against each master's and the chip's
   cell area, unused channel inputs and how they are driven, and run time per
   stage. A drop adds the section ``Netlist drop``, with the numbers of
-  connections kept, routed afresh and removed, of pins on their earlier
-  site, moved, added and removed, and of channels kept, added and removed,
-  and then one line per moved pin, ``<master>/<port> <earlier site> ->
-  <site> <reason>``, each site written ``SIDE LAYER OFFSET`` in microns.
+  connections kept, routed afresh (and of those, released), and removed, of
+  pins on their earlier site, moved, added and removed, and of channels
+  kept, added and removed, and then one line per moved pin, ``<master>/<port>
+  <earlier site> -> <site> <reason>`` with single spaces, each site written
+  ``SIDE LAYER OFFSET`` in microns.
 
 .. list-table:: pins.csv, one row per instance port
    :header-rows: 1
@@ -1094,7 +1168,8 @@ instances by name) so that equal inputs give equal bytes.
    * - ``length``
      - path length in microns
    * - ``reason``
-     - why it was sent around, or empty
+     - why it was sent around, or empty. In a drop a kept route that goes
+       around has ``kept from the earlier plan``.
 
 Change list
 ~~~~~~~~~~~
@@ -1151,6 +1226,17 @@ chip port names in dictionary order (``bus[9]`` before ``bus[10]``).
 ``replay`` puts what it reads in this order before it writes anything, so a
 list whose lines were shuffled gives the same files.
 
+The files that ``replay`` writes hold the master netlists that the rules
+name, so they only make sense with the netlists that the list was planned
+on. Before it writes anything, ``replay`` checks that the ``netlist`` lines
+name the same masters as the rules, and that each netlist file that the
+rules name has the length and CRC-32 of its line. Otherwise it refuses with
+``masters differ`` or ``netlist differs``, naming the master. A list of
+format 1 has no ``netlist`` lines and is not checked this way. Every ``pin``
+line must also name a port of its master's netlist, or the input or output
+of a ``channel`` line of that master, or ``replay`` refuses with ``not a
+port``.
+
 Drop change list
 ~~~~~~~~~~~~~~~~
 
@@ -1177,9 +1263,12 @@ the ``add`` lines in the order of the drop's list. A moved pin, for
 example, gives a ``remove`` of its earlier ``pin`` line and an ``add`` of
 its new one. ``replay RULES DROP OUTDIR -previous PLANDIR`` checks ``base``
 against ``PLANDIR/changes.tcl``, deletes each removed line from that list,
-adds the added lines, sorts the result as above and writes the plan files
-from it. These equal the drop's own files byte for byte, ``changes.tcl``
-and ``reharden.txt`` included.
+adds the added lines, sorts the result as above, checks its ``netlist`` and
+``pin`` lines against the rules as above and writes the plan files from it.
+With the rules of the drop, these equal the drop's own files byte for byte,
+``changes.tcl`` and ``reharden.txt`` included. With the rules of the
+earlier plan, a drop that changed a netlist is refused with ``netlist
+differs``.
 
 Check
 -----
@@ -1287,8 +1376,18 @@ that contains the text of the second column.
    * - the earlier change list contradicts itself, for example a ``route``
        line names a channel or a pin that the list does not hold
      - ``earlier change list``
-   * - the rules name a master that the earlier plan lacks, or lack one
+   * - the rules name a master that the earlier plan lacks, or lack one,
+       or the change list that ``replay`` writes from has ``netlist`` or
+       ``pin`` lines of other masters than the rules name
      - ``masters differ``
+   * - a netlist file that the rules name has another length or CRC-32
+       than the ``netlist`` line of the change list that ``replay`` writes
+       from
+     - ``netlist differs``
+   * - a ``pin`` line of the change list that ``replay`` writes from names
+       neither a port of its master nor a channel port of a ``channel``
+       line
+     - ``not a port``
    * - a master's footprint differs from its earlier ``<master>.pins.def``
      - ``footprint``
    * - an instance was added, removed, moved or turned, or given another

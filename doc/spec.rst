@@ -633,38 +633,99 @@ with more), and the core gets the same two ports as inputs.
      - out
      - 1
      - uncore_clk
-     - high for one uncore cycle, together with the first beat of each
-       response on this port
+     - high for one uncore cycle, together with the beat of each response
+       on this port that carries ``home_resp_last``
    * - ``home_event_kind``
      - out
      - 2
      - uncore_clk
      - 00 a read that hit in this slice, 01 a read that missed in this slice
-       and was refilled from memory, 10 a write, 11 a request served by
-       another slice over the chain
+       and was refilled from memory, 10 a write to a line that this slice
+       owns, 11 a read or a write to a line that another slice owns, served
+       over the chain
 
-Both outputs come from registers beside the response registers, so an event
-is valid exactly when ``home_resp_valid`` rises for a new response, and it
+The owner decides first and the access second, so a write to a line that
+another slice owns is kind 11, never 10. Kinds 00 to 10 are all served by
+the home slice, and 11 counts every request that crossed the chain.
+
+Both outputs come from registers beside the response registers, so an
+event is valid exactly in the cycle of the response's last beat, and it
 follows the response rules: while a slice drops the responses of a port
 after a core reset, it drops their events too, and no event leaves a slice
-in reset or not loaded. The core reads the event port at mid edges, as it
-reads the response, and adds one to the counter of the event's kind. The
-four 32-bit counters are read by ``csrr`` from ``hpmcounter3`` to
-``hpmcounter6`` (``0xC03`` to ``0xC06``) in the order of the kinds. They are
-cleared by a core reset and wrap around. A core in reset, or with its
-``loaded`` flag clear, counts nothing. An uncore reset leaves the counters
-alone, since the responses that it loses never count. The chip testbench's
-reset tests will check this: after a core reset alone in mid-traffic all
-four counters read zero and then count only responses to requests issued
-after it, and after an uncore reset alone they keep their values.
+in reset or not loaded. The core counts an event at the mid edge at which it
+takes that last beat, with the same condition as the beat itself (``mid``,
+``home_resp_valid`` and ``home_slice_alive`` high while the miss waits), and
+adds one to the counter of the event's kind. The four 32-bit counters are
+read by ``csrr`` from ``hpmcounter3`` to ``hpmcounter6`` (``0xC03`` to
+``0xC06``) in the order of the kinds. They are cleared by a core reset and
+wrap around. A core in reset, or with its ``loaded`` flag clear, counts
+nothing.
+
+Because the event comes with the last beat, a request counts once, when its
+response completes, and a reset between the beats cannot count it twice.
+For example, a read that hits and is transferred at the end of uncore cycle
+n has its beats in cycles n+2 and n+3, and its event in n+3. If an uncore
+reset takes hold before n+3, the core sees ``home_slice_alive`` fall and
+aborts the miss without a count, and after the reload it issues the miss
+again, which counts once (as 01, since the tags were swept). An uncore
+reset leaves the counters alone. A core reset clears them, and the
+responses that the slice then drops carry their events with them. The chip
+testbench's reset tests will check this: after a core reset alone in
+mid-traffic all four counters read zero and then count only responses to
+requests issued after it, after an uncore reset alone they keep their
+values, and an uncore reset between the two beats of a read gives one
+count for that load in all.
 
 The event port is timed like the home link, at one core period from the
 slice's register to the core's counter. Its slice share is 0.30 of
 ``core_period`` (330 ps), since the path starts at a register rather than at
-a data bank, and the core's share is the rest (770 ps), which covers a
-32-bit increment. In arrangement B each slice's event group ``k`` joins the
-core at the other end of home link ``k``, which abuts the slice or reaches
-it through a neighbour core, as that home link does.
+a data bank, and the core's share is the rest (770 ps). The count is gated
+by the mid-edge test ``home_phase != phase_q``, and ``home_phase`` arrives
+with the home link's slice share of 605 ps, which leaves 1100 - 605 - 20 =
+475 ps after the setup uncertainty for the test and whatever follows it. So
+each counter computes its increment from its own Q, with a full core period
+for the 32-bit add, and ``mid``, ``home_event_valid`` and
+``home_event_kind`` only drive the select of the counter's input
+multiplexer, which chooses between the counter and its increment within the
+475 ps.
+
+Both masters' SDCs get the event port's delays under a heading of their
+own, after the home link, when the RTL lands. In the slice, the core's
+share is written against the next uncore edge with one core period added,
+as for the home link (2 * 1100 - 330 = 1870 ps):
+
+.. code-block:: tcl
+
+   # Event port
+   set event_outputs [get_ports -quiet {home*_event_*}]
+   if {[llength $event_outputs]} {
+     set_output_delay {*}$uncore_ref -max [expr {2 * $core_period - 0.30 * $core_period}] $event_outputs
+     set_output_delay {*}$uncore_ref -min 0 $event_outputs
+   }
+
+In the core, the slice's share is the input delay (330 ps):
+
+.. code-block:: tcl
+
+   # Event port
+   set event_inputs [get_ports -quiet {home_event_*}]
+   if {[llength $event_inputs]} {
+     set_input_delay {*}$uncore_ref -max [expr {0.30 * $core_period}] $event_inputs
+     set_input_delay {*}$uncore_ref -min 0 $event_inputs
+   }
+
+The home link's port patterns do not match ``home_event_*``, so without
+these lines both masters would harden the event ports unconstrained, and
+the planner's interface budgets, which add to the delays that the SDC
+gives, would have nothing to add to. Arrangement A's netlists have no event
+ports, so ``get_ports -quiet`` finds none and the guard skips both
+commands. When the lines land, each master's SDC is read on A's netlist
+before and after the change, and the two ``write_sdc`` outputs must be
+equal.
+
+In arrangement B each slice's event group ``k`` joins the core at the other
+end of home link ``k``, which abuts the slice or reaches it through a
+neighbour core, as that home link does.
 
 The RTL is later work, and it must leave arrangement A's netlists as they
 are frozen. SystemVerilog cannot remove a port with a parameter, and tying
@@ -673,13 +734,25 @@ which changes the frozen pin sets and hardenings. A wrapper around the
 partition could not reach the engine's state without new ports on the
 inner module either, and it would change the name and hierarchy of the
 hardened master. So the event port follows the home port names: the define
-``L2SLICE_EVENTS`` (default 0) adds the ports to the slice's port list and
-the define ``CORE_L2_EVENTS`` (default 0) to the core's, and the parameters
-``EVENTS`` of the slice and ``L2_EVENTS`` of the core turn the logic on.
-Elaboration stops when a parameter differs from its define. With both
-defines unset the preprocessed sources of arrangement A are the ones frozen
-today, so its netlists, pins and hardenings stay exactly as they are, and
-``hpmcounter3`` to ``hpmcounter6`` remain illegal CSRs that halt the core.
+``L2SLICE_EVENTS`` adds the ports to the slice's port list and the define
+``CORE_L2_EVENTS`` to the core's, each taken as 0 when it is not set, and
+the parameters ``EVENTS`` of the slice and ``L2_EVENTS`` of the core
+(default 0) turn the logic on. Elaboration stops when a parameter differs
+from its define. With both at 0, ``hpmcounter3`` to ``hpmcounter6`` remain
+illegal CSRs that halt the core.
+
+The new parameters, the check and the logic behind the generate conditions
+stay in A's sources, so A's netlists are not assumed to be unchanged, they
+are proven to be. When the RTL lands, A's two masters are synthesized again
+from the new sources with both defines unset, by the flow that made A's
+netlists, and each netlist file must have the length and CRC-32 of the
+``netlist`` line of its master in A's change list, the fingerprint of the
+netlist that A's plan and hardening used. The flow is first run on today's
+sources to show that it gives those same lines (Yosys writes its version
+into the netlist, but no date), so a mismatch points at the RTL change and
+not at the tools. The RTL does not land until both masters match. ``replay``
+of A's change list then accepts the new netlists, since it checks the same
+lines.
 
 CI takes the reduced chip through a stand-in for this drop, made by a
 script from the synthesized netlists, since the RTL does not exist yet.

@@ -100,6 +100,13 @@ proc pinplan::drop::apply {path folder} {
     return [pinplan::output::parse_changes $result "$path applied to $earlier_path"]
 }
 
+# A connection by its ends. A chip port end is matched by the partition end
+# alone, so a renamed chip port keeps its route: an instance port reaches at
+# most one chip port.
+proc pinplan::drop::connection_key {driver sink} {
+    return [lmap end [list $driver $sink] {expr {[string match die/* $end] ? "die" : $end}}]
+}
+
 # The earlier plan of a drop, checked against the drop's design
 proc pinplan::pass::read_earlier {folder} {
     variable design
@@ -179,13 +186,17 @@ proc pinplan::pass::read_earlier {folder} {
         if {[llength $list] % 2} {
             pinplan::refuse "drop: earlier change list: route $driver $sink has an odd channel list"
         }
+        set key [pinplan::drop::connection_key $driver $sink]
+        if {[dict exists $routes $key]} {
+            pinplan::refuse "drop: earlier change list: route $driver $sink repeats the ends of another route"
+        }
         foreach {tile index} $list {
             if {![dict exists $instances $tile]
                 || ![dict exists $channel_lines "[dict get $instances $tile master] $index"]} {
                 pinplan::refuse "drop: earlier change list: route $driver $sink passes channel $index of $tile, which the list does not hold"
             }
         }
-        dict set routes [list $driver $sink] $list
+        dict set routes $key $list
     }
     set earlier [dict create folder $folder path $path text $text plan $plan sites $sites routes $routes]
 }
@@ -197,8 +208,6 @@ proc pinplan::pass::commit_earlier {} {
     variable channels
     variable channel_count
     variable carried_name
-    variable kept_route
-    variable kept_ends
     variable requests
     set ids {}
     foreach entry [dict get $earlier plan channels] {
@@ -209,17 +218,173 @@ proc pinplan::pass::commit_earlier {} {
         dict set ids "$master $index" $id
     }
     set routes [dict get $earlier routes]
+    set earlier_channels {}
     for {set index 0} {$index < [llength $requests]} {incr index} {
         set request [lindex $requests $index]
-        set key [list "[dict get $request from]/[dict get $request from_port]" \
+        set key [pinplan::drop::connection_key "[dict get $request from]/[dict get $request from_port]" \
             "[dict get $request to]/[dict get $request to_port]"]
         if {![dict exists $routes $key]} continue
         set list {}
         foreach {tile number} [dict get $routes $key] {
             lappend list $tile [dict get $ids "[master_of $tile] $number"]
         }
+        dict set earlier_channels $index $list
+    }
+
+    # A dont_touch connection that passed a buffered channel needs a bare
+    # one, which faces the ports of that channel in every copy, so every
+    # connection that the channel carries elsewhere is released as well
+    set converted {}
+    dict for {index list} $earlier_channels {
+        set request [lindex $requests $index]
+        if {[dict get $request kind] ne "dont_touch"} continue
+        foreach {tile id} $list {
+            if {[dict get $channels $id buffered] && ![dict exists $converted $id]} {
+                dict set converted $id [connection_name $request]
+            }
+        }
+    }
+    dict for {index list} $earlier_channels {
+        set request [lindex $requests $index]
+        set label {}
+        if {[dict get $request kind] ne "dont_touch"} {
+            foreach {tile id} $list {
+                if {$label eq "" && [dict exists $converted $id]} {
+                    set label [dict get $converted $id]
+                }
+            }
+        }
+        if {$label ne ""} {
+            mark_released $index $list $label
+            continue
+        }
         keep_route $index $list
     }
+}
+
+# A connection by its driver port, or by its sink port where a chip port
+# drives it, as MASTER/PORT
+proc pinplan::pass::connection_name {request} {
+    set end [expr {[dict get $request from] eq "die" ? "to" : "from"}]
+    return "[master_of [dict get $request $end]]/[dict get $request ${end}_port]"
+}
+
+# A kept route given up for a new connection: its ends and channels
+# remember why, for the reasons of the pins that leave their sites
+proc pinplan::pass::mark_released {index list label} {
+    variable requests
+    variable released
+    variable released_end
+    variable released_channel
+    set request [lindex $requests $index]
+    set released($index) $label
+    foreach {end port_key} {from from_port to to_port} {
+        set tile [dict get $request $end]
+        if {$tile ne "die"} {
+            set released_end($tile/[dict get $request $port_key]) $label
+        }
+    }
+    foreach {tile id} $list {
+        set released_channel($id) $label
+    }
+}
+
+# Release committed kept routes: each is routed again as a new connection,
+# and a port side that no kept route or fixed pin holds any more is free
+# again, or held by the new routes that use it
+proc pinplan::pass::release_routes {indices label} {
+    variable requests
+    variable routes
+    variable kept_route
+    variable kept_ends
+    variable side_of
+    variable side_users
+    variable fixed
+    foreach index $indices {
+        set request [lindex $requests $index]
+        mark_released $index [dict get $routes($index) channels] $label
+        uncommit $index
+        unset kept_route($index)
+        foreach {end port_key} {from from_port to to_port} {
+            set tile [dict get $request $end]
+            if {$tile ne "die"} {
+                unset -nocomplain kept_ends($tile/[dict get $request $port_key])
+            }
+        }
+    }
+    foreach index $indices {
+        foreach key [request_ports [lindex $requests $index]] {
+            if {[info exists fixed($key)] || [kept_holders $key] ne ""} continue
+            set users {}
+            foreach other [lsort -integer [array names routes]] {
+                if {$key in [request_ports [lindex $requests $other]]} { lappend users $other }
+            }
+            if {[llength $users]} {
+                set side_users($key) $users
+            } else {
+                unset -nocomplain side_of($key) side_users($key)
+            }
+        }
+    }
+}
+
+# Kept routes that end at a master port
+proc pinplan::pass::kept_holders {key} {
+    variable kept_route
+    variable requests
+    set result {}
+    foreach index [lsort -integer [array names kept_route]] {
+        if {$key in [request_ports [lindex $requests $index]]} { lappend result $index }
+    }
+    return $result
+}
+
+# Kept routes in the way of a new connection: those whose facings differ
+# from a path that ignores the facing table, found first with the port
+# sides as they are and then with the sides that only kept routes hold set
+# free, and the kept routes that hold such a side where the path needs
+# another one
+proc pinplan::pass::kept_blockers {index} {
+    variable requests
+    variable bound
+    variable bound_users
+    variable kept_route
+    variable side_of
+    variable fixed
+    variable ignore_facings
+    set request [lindex $requests $index]
+    set free {}
+    foreach key [request_ports $request] {
+        if {![info exists fixed($key)] && [kept_holders $key] ne ""} { lappend free $key }
+    }
+    set plan {}
+    set ignore_facings 1
+    foreach sides [list {} $free] {
+        set path [try_route $request [request_options $request $sides] $index 0]
+        if {$path ne ""} {
+            set plan [assign_channels $index $path]
+            if {$plan ne ""} break
+        }
+    }
+    set ignore_facings 0
+    if {$plan eq ""} { return {} }
+    set blockers {}
+    dict for {key port} [dict get $plan facings] {
+        if {[info exists bound($key)] && $bound($key) ne $port} {
+            foreach other $bound_users($key) {
+                if {[info exists kept_route($other)]} { lappend blockers $other }
+            }
+        }
+    }
+    set hops [dict get $path hops]
+    foreach {end port_key position side_index} {from from_port 0 2 to to_port end 1} {
+        set instance [dict get $request $end]
+        if {$instance eq "die"} continue
+        set key "[master_of $instance]/[dict get $request $port_key]"
+        if {$key ni $free || $side_of($key) eq [lindex $hops $position $side_index]} continue
+        lappend blockers {*}[kept_holders $key]
+    }
+    return [lsort -integer -unique $blockers]
 }
 
 # Commit one earlier route as it was, or leave the connection to be routed
@@ -399,7 +564,11 @@ proc pinplan::pass::find_kept {} {
     variable master_ports
     variable channels
     variable requests
+    variable released_end
+    variable released_channel
+    variable released_port
     array unset kept
+    array unset released_port
     set used {}
     foreach request $requests {
         foreach {end port_key} {from from_port to to_port} {
@@ -416,17 +585,22 @@ proc pinplan::pass::find_kept {} {
         set port [dict get $entry port]
         set site [earlier_site $key]
         if {$site eq ""} continue
+        set release {}
         if {[regexp {^@(\d+)_(in|out)$} $port -> id]} {
             set keep 0
             dict for {tile index} [dict get $channels $id users] {
                 if {[info exists kept_route($index)]} { set keep 1 }
             }
+            if {[info exists released_channel($id)]} { set release $released_channel($id) }
         } else {
             set keep 0
             set idle 1
             foreach instance [copies $master] {
                 if {[info exists kept_ends($instance/$port)]} { set keep 1 }
                 if {[dict exists $used $instance/$port] || [dict exists $used_before $instance/$port]} { set idle 0 }
+                if {$release eq "" && [info exists released_end($instance/$port)]} {
+                    set release $released_end($instance/$port)
+                }
             }
             if {$idle} {
                 set keep 1
@@ -435,6 +609,8 @@ proc pinplan::pass::find_kept {} {
         }
         if {$keep && [dict get $master_ports($key) side] eq [lindex $site 0]} {
             set kept($key) $site
+        } elseif {!$keep && $release ne ""} {
+            set released_port($key) "moved: released for $release"
         }
     }
 }
@@ -493,6 +669,9 @@ proc pinplan::pass::drop_finish {plan} {
         dict incr totals channels_removed $removed
         if {$added} { lappend parts "$added feedthrough channels added" }
         if {$removed} { lappend parts "$removed feedthrough channels removed" }
+        if {![llength $parts] && [stricter_budgets $master $old $plan]} {
+            lappend parts "budgets changed"
+        }
         if {[llength $parts]} {
             lappend reharden [list $master [join $parts ", "]]
         } else {
@@ -512,6 +691,41 @@ proc pinplan::pass::drop_finish {plan} {
     return $plan
 }
 
+# A fresh budget of a master that is stricter than the earlier one: a
+# smaller channel budget or one where there was none, a larger setup amount
+# or one where there was none, a smaller minimum delay or none where the
+# earlier plan raised one
+proc pinplan::pass::stricter_budgets {master old plan} {
+    set kept {}
+    foreach entry [dict get $old budgets] {
+        lassign $entry budget_master index delay
+        if {$budget_master eq $master} { dict set kept $index $delay }
+    }
+    foreach entry [dict get $plan budgets] {
+        lassign $entry budget_master index delay
+        if {$budget_master ne $master} continue
+        if {![dict exists $kept $index] || $delay < [dict get $kept $index]} { return 1 }
+    }
+    set kept {}
+    set fresh {}
+    foreach {list name} [list [dict get $old port_budgets] kept [dict get $plan port_budgets] fresh] {
+        foreach entry $list {
+            lassign $entry budget_master port direction bound value clock
+            if {$budget_master ne $master} continue
+            dict set $name [list $port $bound [expr {$bound eq "min" ? $clock : "*"}]] $value
+        }
+    }
+    dict for {key value} $fresh {
+        if {[lindex $key 1] ne "max"} continue
+        if {![dict exists $kept $key] || $value > [dict get $kept $key]} { return 1 }
+    }
+    dict for {key value} $kept {
+        if {[lindex $key 1] ne "min"} continue
+        if {![dict exists $fresh $key] || [dict get $fresh $key] < $value} { return 1 }
+    }
+    return 0
+}
+
 # Report section of a drop
 proc pinplan::pass::drop_report {} {
     variable earlier
@@ -520,13 +734,20 @@ proc pinplan::pass::drop_report {} {
     variable drop_summary
     variable pin_rows
     variable design
+    variable released
     set units [dict get $design tech units]
     set routed [llength $requests]
     set kept [array size kept_route]
-    set removed [expr {[dict size [dict get $earlier routes]] - $kept}]
+    set matched 0
+    foreach request $requests {
+        set key [pinplan::drop::connection_key "[dict get $request from]/[dict get $request from_port]" \
+            "[dict get $request to]/[dict get $request to_port]"]
+        if {[dict exists $earlier routes $key]} { incr matched }
+    }
+    set removed [expr {[dict size [dict get $earlier routes]] - $matched}]
     set text "\nNetlist drop\n\n"
-    append text [format "%6d  connections kept\n%6d  connections routed afresh\n%6d  connections of the earlier plan removed\n" \
-        $kept [expr {$routed - $kept}] $removed]
+    append text [format "%6d  connections kept\n%6d  connections routed afresh\n%6d  of them released for new connections\n%6d  connections of the earlier plan removed\n" \
+        $kept [expr {$routed - $kept}] [array size released] $removed]
     foreach {key label} {pins_stayed "pins on their earlier site" pins_moved "pins moved" pins_added "pins added"
                          pins_removed "pins removed" channels_kept "channels kept" channels_added "channels added"
                          channels_removed "channels removed"} {
@@ -543,7 +764,7 @@ proc pinplan::pass::drop_report {} {
         set key "[dict get $row master]/[dict get $row port]"
         if {[dict exists $lines $key]} continue
         set site "[dict get $row side] [dict get $row layer] [pinplan::microns [dict get $row offset] $units]"
-        dict set lines $key "$key  [dict get $row previous] -> $site  [dict get $row reason]"
+        dict set lines $key "$key [dict get $row previous] -> $site [dict get $row reason]"
     }
     if {![dict size $lines]} { append text "none\n" }
     foreach line [dict values $lines] {

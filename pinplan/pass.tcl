@@ -271,9 +271,17 @@ proc pinplan::pass::route_all {} {
     variable kept_route
     variable kept_ends
     variable carried_name
+    variable released
+    variable released_end
+    variable released_channel
+    variable release_tried
     array unset kept_route
     array unset kept_ends
     array unset carried_name
+    array unset released
+    array unset released_end
+    array unset released_channel
+    array unset release_tried
     if {$earlier ne ""} {
         commit_earlier
         set queue [lmap index $queue {expr {[info exists kept_route($index)] ? [continue] : $index}}]
@@ -396,6 +404,19 @@ proc pinplan::pass::route_request {index} {
         }
         commit $index $path
         return [lsort -integer -unique $ripped]
+    }
+
+    # In a drop, the kept routes in the way are released, once for each
+    # new connection, and routed again after it
+    variable earlier
+    variable release_tried
+    if {$earlier ne "" && ![info exists release_tried($index)]} {
+        set release_tried($index) 1
+        set blockers [kept_blockers $index]
+        if {[llength $blockers]} {
+            release_routes $blockers [connection_name $request]
+            return [lsort -integer -unique [concat $blockers [route_request $index]]]
+        }
     }
     pinplan::refuse "[reason_no_route $request]"
 }

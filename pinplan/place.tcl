@@ -779,7 +779,13 @@ proc pinplan::pass::place_bucket {bucket_groups tier} {
         }
     }
 
-    # In a drop, a group with no free site left may take a kept group's
+    # In a drop, a group placed far from its ideals may take a nearer kept
+    # group's sites, and a group with no free site left may take any
+    if {$earlier ne ""} {
+        foreach group [lmap group [lmap entry $ordered {lindex $entry 2}] {expr {$group in $remaining ? [continue] : $group}}] {
+            displace_near $group $tier $master $side
+        }
+    }
     if {[llength $remaining] && $earlier ne ""} {
         set remaining [lmap group $remaining {expr {[displace $group $tier $master $side] ? [continue] : $group}}]
     }
@@ -920,6 +926,69 @@ proc pinplan::pass::displace {group tier master side} {
             return 1
         }
         place_group $other $layer $t $other_tier
+        set group_layer($anchor) [list $layer $t]
+    }
+    return 0
+}
+
+# A group that the matching left more than reason_tracks tracks from the
+# weighted median of its ideals takes the sites of the nearest kept group
+# of a higher tier number that sits nearer, where the matching of the group
+# alone then brings it nearer. Returns 1 when a kept group was lifted.
+proc pinplan::pass::displace_near {group tier master side} {
+    variable design
+    variable kept_placed
+    variable master_ports
+    variable placed
+    variable group_layer
+    variable moved
+    variable requeued
+    set anchor [dict get $group anchor]
+    if {![info exists group_layer($anchor)]} { return 0 }
+    lassign [group_targets $group] ideals weights
+    if {![llength $ideals]} { return 0 }
+    set median [weighted_median $ideals $weights]
+    lassign $group_layer($anchor) layer t
+    set pitch [lindex [dict get $design masters $master tracks $layer] 1]
+    set distance [expr {abs($t - $median)}]
+    if {$distance <= [dict get $design rules reason_tracks] * $pitch} { return 0 }
+    set candidates {}
+    foreach other_anchor [array names kept_placed] {
+        lassign $kept_placed($other_anchor) other other_tier
+        if {$other_tier <= $tier} continue
+        set entry $master_ports($other_anchor)
+        if {[dict get $entry master] ne $master || [dict get $entry side] ne $side} continue
+        set near [expr {abs([lindex $placed($other_anchor) 3] - $median)}]
+        if {$near >= $distance} continue
+        lappend candidates [list $near [group_key $other 1] $other $other_tier]
+    }
+    set candidates [lsort -real -index 0 [lsort -dictionary -index 1 $candidates]]
+    foreach candidate $candidates {
+        lassign $candidate - key other other_tier
+        set other_anchor [dict get $other anchor]
+        lassign $group_layer($other_anchor) other_layer other_t
+        lift_group $other
+        lift_group $group
+        set left [list $group]
+        foreach level [cost_levels $side] {
+            if {[llength $left]} {
+                set left [match_round $left $tier $master $side all $level]
+            }
+        }
+        if {![llength $left] && abs([lindex $group_layer($anchor) 1] - $median) < $distance} {
+            unset kept_placed($other_anchor)
+            foreach member [kept_members $other] {
+                set moved($member) "moved: displaced by [group_key $group] of tier $tier"
+            }
+            lappend requeued $other
+            return 1
+        }
+        if {![llength $left]} {
+            lift_group $group
+        }
+        place_group $other $other_layer $other_t $other_tier
+        set group_layer($other_anchor) [list $other_layer $other_t]
+        place_group $group $layer $t $tier
         set group_layer($anchor) [list $layer $t]
     }
     return 0

@@ -327,6 +327,7 @@ proc pinplan::pass::pin_reasons {} {
     variable pin_rows
     variable moved
     variable kept
+    variable released_port
     set rules [dict get $design rules]
     set units [dict get $design tech units]
     set limit [dict get $rules reason_tracks]
@@ -354,6 +355,8 @@ proc pinplan::pass::pin_reasons {} {
                     set left "moved: its fixed site changed"
                 } elseif {[info exists moved($key)]} {
                     set left $moved($key)
+                } elseif {[info exists released_port($key)]} {
+                    set left $released_port($key)
                 } else {
                     set left "moved: its net changed"
                 }
@@ -497,6 +500,7 @@ proc pinplan::pass::net_rows {} {
     variable channel_name
     variable side_of
     variable net_rows
+    variable kept_route
     set units [dict get $design tech units]
     set segments [dict get $design segments]
     set net_rows {}
@@ -522,7 +526,9 @@ proc pinplan::pass::net_rows {} {
         set shortest [pinplan::route::hop_count $segments [dict get $request from] [dict get $request to]]
         set used [llength [dict get $route segments]]
         set reason {}
-        if {$shortest ne "" && $used > $shortest} {
+        if {$shortest ne "" && $used > $shortest && [info exists kept_route($index)]} {
+            set reason "kept from the earlier plan"
+        } elseif {$shortest ne "" && $used > $shortest} {
             set free [try_route $request [request_options $request [request_ports $request]]]
             if {$free ne "" && [llength [dict get $free segments]] < $used} {
                 set reason "port side fixed by an earlier net"

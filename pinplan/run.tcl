@@ -120,7 +120,9 @@ proc pinplan::pass::run {rules_path previous folder} {
     }
     stage assign {
         variable kept
+        variable released_port
         array unset kept
+        array unset released_port
         if {$earlier ne ""} {
             find_kept
         }
@@ -345,5 +347,39 @@ proc pinplan::pass::replay {rules_path changes_path previous folder} {
     } else {
         set plan [pinplan::output::read_changes $changes_path]
     }
+    replay_inputs $design $plan
     pinplan::output::write_all $design [pinplan::output::canonical $plan] $folder
+}
+
+# The netlists that a change list of format 2 was planned on must be the
+# ones the rules name, and every pin must name a port of its master
+proc pinplan::pass::replay_inputs {design plan} {
+    set masters [dict get $design masters]
+    if {[dict get $plan format] == 2} {
+        set listed [lsort [lmap entry [dict get $plan netlists] {lindex $entry 0}]]
+        if {$listed ne [lsort [dict keys $masters]]} {
+            pinplan::refuse "replay: masters differ, the change list has netlists of {$listed} and the rules name {[lsort [dict keys $masters]]}"
+        }
+        foreach entry [dict get $plan netlists] {
+            lassign $entry master length crc
+            set path [dict get $masters $master verilog_path]
+            lassign [pinplan::drop::fingerprint $path] actual_length actual_crc
+            if {$length != $actual_length || $crc != $actual_crc} {
+                pinplan::refuse "replay: netlist differs for $master, the change list was planned on $length bytes with CRC $crc and $path has $actual_length bytes with CRC $actual_crc"
+            }
+        }
+    }
+    set channels {}
+    foreach entry [dict get $plan channels] {
+        dict set channels "[lindex $entry 0] [lindex $entry 1]" 1
+    }
+    foreach entry [dict get $plan pins] {
+        lassign $entry master port
+        if {![dict exists $masters $master]} {
+            pinplan::refuse "replay: masters differ, the change list places a pin of $master, which the rules do not name"
+        }
+        if {[dict exists $masters $master ports $port]} continue
+        if {[regexp {^feedthrough(\d+)_(in|out)$} $port -> index] && [dict exists $channels "$master $index"]} continue
+        pinplan::refuse "replay: the change list places $master/$port, which is not a port of $master in [dict get $masters $master verilog_path]"
+    }
 }
