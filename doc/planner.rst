@@ -150,9 +150,12 @@ rules file. Lengths are in microns, slacks in nanoseconds.
      - routing costs of a new channel and of a filling segment
    * - ``hold_liberty PATH ...``
      - none
-     - Liberty files of the fast corner. With them the prototype is also
-       timed at that corner, for the earliest arrivals of the interface
-       budgets below.
+     - Liberty files of the fast corner, one for each file of ``liberty``
+       with the same cells (a view with one corner is given again). With
+       them the prototype is also timed at that corner, for the earliest
+       arrivals of the interface budgets below. A cell of either corner that
+       the other lacks stops the prototype with the number of such cells
+       and one of them.
    * - ``timing_derate -early F -late F ?-cells PATTERN?``
      - none
      - derates of the prototype timing, on every cell and net, or with

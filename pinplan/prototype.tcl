@@ -33,6 +33,7 @@ proc pinplan::prototype::place_and_time {design scratch} {
         define_corners slow fast
         load_libraries [library_paths $rules $scratch] slow
         load_libraries $hold_paths fast
+        match_corners [library_paths $rules $scratch] $hold_paths
     } else {
         load_libraries [library_paths $rules $scratch]
     }
@@ -546,4 +547,36 @@ proc pinplan::prototype::min_arrival {pin} {
         }
     }
     return $result
+}
+
+# Every cell of one corner must be in the other, or the timer cannot link
+# the design and names only its message code
+proc pinplan::prototype::match_corners {slow_paths fast_paths} {
+    foreach corner {slow fast} paths [list $slow_paths $fast_paths] {
+        set names {}
+        foreach path $paths {
+            if {[file extension $path] eq ".lef"} continue
+            set channel [open $path]
+            set head [read $channel 4096]
+            close $channel
+            if {![regexp {library\s*\(\s*"?([^")\s]+)"?\s*\)} $head -> library]} {
+                pinplan::refuse "prototype: $path names no library"
+            }
+            foreach cell [get_lib_cells -quiet $library/*] {
+                dict set names [get_name $cell] $library
+            }
+        }
+        set cells($corner) $names
+    }
+    foreach {corner other} {fast slow slow fast} {
+        set missing {}
+        dict for {name library} $cells($corner) {
+            if {![dict exists $cells($other) $name]} {
+                lappend missing "$library/$name"
+            }
+        }
+        if {[llength $missing]} {
+            pinplan::refuse "prototype: [llength $missing] cells of the $corner corner are in no $other-corner Liberty file, for example [lindex $missing 0]: give hold_liberty the fast files of exactly the libraries of liberty"
+        }
+    }
 }
