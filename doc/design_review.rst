@@ -9,7 +9,11 @@ through it step by step and by recomputing its budgets, all by reading and
 arithmetic. Nothing was run. Only faults that could be shown with a failing
 case were reported. Rows 1 to 12 come from that review, and rows 13 to 17
 from a second review of the same kind. Later changes to the architecture are
-reviewed the same way and add rows here.
+reviewed the same way and add rows here. Rows 18 to 25 come from a review
+of the interface budgets and rows 26 to 36 from a review of netlist drops
+and of the release-two drop. Those two reviewers could also run the tools
+on scratch copies of small test chips, and most of their cases were shown
+that way.
 
 The reviewers also confirmed three points. With the stock track offsets no
 footprint keeps both pin layers of one direction on track under mirroring.
@@ -17,6 +21,17 @@ Arrangement A's home links and both chain directions can be carried
 consistently in every copy, with S-to-E and E-to-S core channels or their
 mirror pair. One configuration chain fits in the order s2, c0, s0, c2, s3,
 c1, s1, c3.
+
+The interface budget review also worked these cases through and found them
+sound. A port whose neighbour differs between copies and a mirrored copy
+are budgeted copy by copy and merged by master port, which the merge tests
+of ``interface_budget.tcl`` cover. A channel port keeps its channel budget
+and gets no interface budget, and a net through channels counts them in its
+input share (the fourth planned run of arrangement A, whose plan has both).
+An uncore-launched path into the core measures its shares from the launch
+clock pin, so a launch at either core edge gives the same split (that run).
+A port fed from a chip port enters the hold merge at 0 (row 20). A drop
+that changes a neighbour recomputes the budget (row 27).
 
 "Not built yet" marks a covering test or run that does not exist yet.
 
@@ -220,3 +235,140 @@ c1, s1, c3.
        fetch and no miss.
      - chip testbench tests ``uncore_reset_mid``,
        ``first_cycle_after_reset`` and ``smoke``
+   * - 18
+     - The budget fragment issued a port's delays again after unsetting
+       them. Under the signoff SDC helper, which the masters' SDCs read, a
+       delay with a reference pin cannot be unset, so the re-read of the SDC
+       after the clock tree stopped with an error; issued with
+       ``-add_delay`` instead, a raised minimum stays at 0, since OpenSTA
+       keeps the smaller one.
+     - blocker
+     - Nothing is unset. A maximum goes in with ``-add_delay``, a minimum
+       without it, and a port with delays on more than one clock edge keeps
+       them all, with a printed line.
+     - ``interface_budget.tcl`` (toy design in OpenSTA with and without the
+       helper, read once, twice and across the tree)
+   * - 19
+     - With both masters closed exactly to their SDCs, the home response
+       still arrives 41 ps late in the chip (127 + 585 - 66 - 605 from the
+       two masters' reference clock arrivals) and the derates that the SDCs
+       lack add about 75 ps, so a deficit taken from the prototype's slack
+       alone leaves the chip about 116 ps short.
+     - wrong result
+     - A setup margin, derived in the specification as 0.12 ns for
+       arrangement A, is added to every deficit.
+     - fourth planned run of arrangement A
+   * - 20
+     - Copies without a floor (a sink of a chip port, a register launch)
+       added no entry, so a master port took the floor of its SRAM-launched
+       copy, and the other copy's data arrived up to 157 ps earlier than the
+       raised minimum.
+     - wrong result
+     - Every sink copy enters the merge, at 0 where it has no floor, and
+       floors from clocks of different names give 0.
+     - ``interface_budget.tcl`` (merge tests)
+   * - 21
+     - A core-clock request into the slice could never be raised, since the
+       slice's SDC knows only the uncore clock, and the text did not say so.
+     - ambiguity
+     - The specification says that such a port keeps the SDC's figure.
+     - planner chapter, Interface budgets
+   * - 22
+     - Judging hold with the raised minimum delays is looser than the SDC.
+     - ambiguity
+     - Every raised port is listed, its paths must show no hold violation in
+       flat timing, and each master is also shown against its SDC alone.
+     - acceptance chapter; fourth planned run
+   * - 23
+     - A ``write_sdc`` line without ``-min`` or ``-max`` holds both, and the
+       fragment skipped it.
+     - minor
+     - Such a line is taken as both bounds.
+     - ``interface_budget.tcl``
+   * - 24
+     - The worked example named copies that are not neighbours in
+       arrangement A.
+     - minor
+     - c0 fed from s2 and the mirrored c2 fed from s0.
+     - planner chapter
+   * - 25
+     - The full-size rules had no derates, fast corner or interface budget.
+     - minor
+     - Added with the derivations of both margins.
+     - ``flow/rules.tcl``
+   * - 26
+     - A new connection blocked by a kept route, or a net newly made
+       dont_touch on a buffered channel, made a legal drop fail, where a
+       fresh plan succeeded.
+     - wrong result
+     - The kept routes in the way are released, once, and their pins that
+       move say ``moved: released for MASTER/PORT``.
+     - ``drop.tcl`` (dont_touch drop, with and without a blockage)
+   * - 27
+     - A master left out of the drop kept its earlier budgets although its
+       neighbour's change made them too loose (89 ps of a setup deficit and
+       a hold floor 94 ps too high in the shown case).
+     - wrong result
+     - A master whose fresh budgets are stricter is listed with ``budgets
+       changed`` and gets them.
+     - ``drop.tcl`` (two-by-two case with interface budgets, and one case
+       for each stricter rule)
+   * - 28
+     - ``replay -previous`` with the earlier rules wrote the old netlist
+       under a change list that names the new one, and one drop stopped
+       with an internal error.
+     - wrong result
+     - ``replay`` checks every ``netlist`` line first and refuses with
+       ``netlist differs``.
+     - ``drop.tcl``
+   * - 29
+     - A new reset of tier 1 landed 7 tracks from its spot while a kept
+       tier-4 pin held the spot, because displacement was allowed only where
+       no free site existed at all.
+     - wrong result
+     - A new group left more than ``reason_tracks`` tracks from its ideal
+       may take a nearer kept group of a higher tier number.
+     - ``drop.tcl`` (new reset with blockages); ``drop_spec.tcl``
+       (displacement)
+   * - 30
+     - A renamed chip port made its connections new, so the pins stayed
+       only by chance.
+     - ambiguity
+     - A chip-port end is matched by its partition end.
+     - ``drop.tcl`` (chip-port rename)
+   * - 31
+     - A kept route that had been sent around carried no reason.
+     - minor
+     - It gets ``kept from the earlier plan`` in ``nets.csv``.
+     - ``drop.tcl``
+   * - 32
+     - The event port of the release-two drop had no constraints in either
+       master's SDC, so both would harden it unconstrained.
+     - wrong result
+     - The SDC lines are given in the specification, guarded so that
+       arrangement A's constraints do not change when they land.
+     - not built yet (release two)
+   * - 33
+     - An uncore reset between the beats of a read counted one load twice.
+     - wrong result
+     - The event comes with the last beat.
+     - not built yet (release two)
+   * - 34
+     - A write to a line that another slice owns fitted two event kinds.
+     - ambiguity
+     - It is kind 11.
+     - specification, release-two drop
+   * - 35
+     - The core's counter increment was budgeted at 770 ps, while the
+       mid-edge test leaves 475 ps.
+     - minor
+     - 475 ps is stated, and the increment is taken from the counter's own
+       output.
+     - not built yet (release two)
+   * - 36
+     - The claim that arrangement A's netlists stay unchanged behind the
+       drop's defines was not shown.
+     - minor
+     - A's masters are to be synthesized again and compared with the
+       length and CRC of the netlists that A's change list records.
+     - not built yet (release two)
