@@ -327,10 +327,10 @@ plans the row case with a block against the leaf's E side twice, once with
 the ``VIAS`` and ``NETS`` that the stock flow writes, and requires the same
 plan, with every pin clear of the keep-out, from both.
 
-The planner rows were not judged by ``tools/faults/run.sh``. When they were
-run, the planner tests failed ``transition_budget`` on the unmodified
-project, so the runner could only report that the check could not run. Each
-fault was planted by ``apply.tcl`` in a copy and ``tests/planner/run.sh`` run
-there, and a row is counted as caught only by the failures that its fault
-added. The planner tests take about a minute, against 13 minutes for the
+The planner rows were first run by hand on copies, since the planner tests
+then failed on the unmodified project. Once that was mended,
+``tools/faults/run.sh F008 F009 F010`` at e3c7413 passed its clean copy and
+caught each row: F008 by ``refusals`` (an internal error on a chip port),
+F009 by ``plan_square`` and F010 by ``floorplan_sections``. The planner
+tests take about a minute and a half, against about 13 minutes for the
 reduced chip end to end.
