@@ -20,6 +20,9 @@ mkdir -p "$fragments"
 for run in baseline:$baseline_plan "$variant:$plan_dir"; do
   for master in core l2slice; do
     source_fragment=${run#*:}/$master.budget.sdc
+    # A plan with interface budgets judges its masters with the judge
+    # fragment, which leaves the setup budgets out
+    [ -f "${run#*:}/$master.judge.sdc" ] && source_fragment=${run#*:}/$master.judge.sdc
     name=${run%%:*}_$master
     [ -f "$source_fragment" ] || { echo "judge_electrical: no $source_fragment" >&2; exit 1; }
     grep -v '^[[:space:]]*set_max_transition' "$source_fragment" > "$fragments/${name}_320.sdc" || true
