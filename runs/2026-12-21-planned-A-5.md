@@ -34,6 +34,33 @@ the baseline's hardening is missed by about the flow's own scatter. Three
 attempts with figures now miss it: -135.5 ps (third run), -124.1 ps (fourth)
 and -130.3 ps (fifth).
 
+## The core's hardenings side by side
+
+Every hardening of the core master in this flow, from each run's
+`6_report.json`, plus two experiments of the core analysis that went
+through the final report (scratch runs of the project's ORFS settings, not
+judged; `e1` is the no-edit inputs with the 280 ps limit added, `e2` the
+third plan without it):
+
+| hardening | transition limit | std cells | setup WS ps | setup TNS ps | hold WS ps |
+|---|---|---|---|---|---|
+| start (stock pins) | none | 24,630 | -126.7 | -2807.8 | +2.7 |
+| no edits (identical to start) | none | 24,630 | -126.7 | -2807.8 | +2.7 |
+| baseline (owner's pins and channels) | none | 24,643 | -118.1 | -2312.7 | +5.9 |
+| e2 (third plan) | none | | -129.3 | -2801 | |
+| fifth run | none | 24,786 | -130.3 | -2947.7 | +3.6 |
+| e1 (stock pins) | 280 ps | | -131.3 | -3157 | |
+| second run | 280 ps | 24,537 | -140.0 | -3391.5 | 0.0 |
+| third run | 280 ps | 24,925 | -135.5 | -3577.2 | +4.1 |
+| fourth run (with setup budgets) | 280 ps | 25,055 | -124.1 | -3452.3 | +5.2 |
+
+The no-edit run reproduced the start run bit for bit, so the flow is
+deterministic and its scatter is its answer to small input changes: moving
+every pin by one track moved placement WS by up to 11 ps in the analysis.
+Without the limit, the hardenings land between -118.1 and -130.3 ps; the
+fourth run's setup budgets made its repair work harder on the load path and
+it came out best of the planned ones despite the limit.
+
 ## Slews judged at one limit
 
 `flow/judge_electrical.sh planned4 build/flow/A/plan_planned4` ran signoff's
