@@ -10,8 +10,8 @@ The repository also holds the test chip that the planner is judged on: a
 RISC-V core master and an L2 slice master, written here as compact
 parameterized RTL, with their constraints, the flows that harden the masters
 and assemble the top, and the owner's script that makes the baseline. The
-specification is `doc/spec.rst`, and the design review table is
-`doc/design_review.rst`.
+specification is `doc/spec.rst`, the planner's user guide is
+`doc/guide.rst`, and the design review table is `doc/design_review.rst`.
 
 ## Layout
 
@@ -32,13 +32,17 @@ specification is `doc/spec.rst`, and the design review table is
 ## Use
 
 ```
-bin/pinplan plan RULES OUTDIR        # plan a chip
-bin/pinplan check RULES OUTDIR       # legality of a written plan
-bin/pinplan replay RULES OUTDIR/changes.tcl NEWDIR
+bin/pinplan plan RULES OUTDIR                       # plan a chip
+bin/pinplan check RULES PLANDIR                     # legality of a written plan
+bin/pinplan drop RULES PLANDIR OUTDIR               # plan new netlists against an earlier plan
+bin/pinplan replay RULES CHANGES OUTDIR             # rebuild a plan from its change list
+bin/pinplan replay RULES DROP OUTDIR -previous PLANDIR
 ```
 
-The rules file is described in the planner chapter of the specification;
-`flow/rules.tcl` is the one used on the full-size chip.
+`doc/guide.rst` shows a block owner how to write a rules file, run these
+commands and feed the results to a hardening flow. The planner chapter of
+the specification (`doc/planner.rst`) fixes every rule, file and message;
+`flow/rules.tcl` is the rules file of the full-size chip.
 
 ## Tests
 
@@ -46,8 +50,10 @@ The rules file is described in the planner chapter of the specification;
 `make faults`, the planted-fault run. `make test` lints the RTL, checks the
 constraints against the specification, runs the master testbenches and the
 chip testbench on the reduced arrangement, the planner's unit and refusal
-tests, and the planner end to end on the reduced chip (plan, replay, both
-legality checks, equivalence proofs and the owner's script).
+tests (368), and the planner end to end on the reduced chip: plan, replay,
+both legality checks, equivalence proofs and the owner's script, then a
+netlist drop of the reduced chip planned against that plan, with its replay,
+both checks and proofs.
 
 The full-size flows run outside CI, for arrangement A by default:
 
@@ -62,111 +68,141 @@ make release     # all four in order
 `flow/planned.sh A VARIANT` hardens a plan beside an earlier one, and
 `flow/prove.sh` repeats the plan's equivalence proofs. Each stage is redone
 only when the content of its inputs changes, so a run resumes in a later
-session. `build/` is best a link to a cache folder. Signoff configurations
-are in `signoff/`: `core.toml` and `l2slice.toml` for a master of any
-variant, `core_plan.toml` for a core with a plan's channels (run with the
-plan's budget fragment in `PLAN_BUDGET_SDC`), and `chip.toml` for the top.
+session. `build/` is best a link to a cache folder. The judging scripts are
+`flow/summary.sh` (master and crossing figures), `flow/crossing_paths.tcl`
+(stretches of the worst crossing paths), `flow/final_pins.sh` (the
+independent pin check on the hardened masters' databases in chip
+coordinates), `flow/abutment_drc.sh` (the DRC deck on every window that an
+abutment line crosses) and `flow/judge_electrical.sh` (slews of baseline
+and planned masters at both limits). Signoff configurations are in
+`signoff/`: `core.toml` and `l2slice.toml` for a master of any variant,
+`core_plan.toml` for a core with a plan's channels (run with the plan's
+judge fragment in `PLAN_BUDGET_SDC`), and `chip.toml` for the top.
 
 ## Status
 
-The figures below come from the run records in `runs/`, each of which names
-its commit and run.
+Figures come from the run records in `runs/`, each of which names its commit
+and run. The judged planned chip is the fifth planned run
+(`runs/2026-12-21-planned-A-5.md`, commit 7e117c7, variant `planned4`),
+beside the fourth (4e80fed, `planned3`), which differs only in the core's
+transition limit.
 
 | item | state | figure and source |
 |---|---|---|
-| `.ci/run` from a clean clone with an empty HOME (`make test`, then `make faults`) | pass | 978 s at f6eabb0, on a machine shared with signoff runs |
-| planted faults | pass | five caught, one shown equivalent (`runs/2026-12-21-faults.md`) |
-| planner unit and refusal tests | pass | 204 of 204 |
-| reduced chip end to end | pass | plan, replay, two checks, three proofs (`runs/2026-12-21-reduced.md`) |
-| full planning pass under fifteen minutes, arrangement A | met | 151 s for the third plan, 183 s for the second (`runs/2026-12-21-plan-A-3.md`, `runs/2026-12-21-plan-A-2.md`) |
+| `.ci/run` from a clean clone with an empty HOME (`make test`, then `make faults`) | pass, over its aim | 1382 s at def3ff4, against the twenty-minute aim, on a machine shared with the release run and two DRC runs; the reduced chip with its drop is about 8 minutes of it |
+| planted faults | pass | ten rows: eight caught, two shown equivalent; the planner's F008 to F010 caught at e3c7413 (`doc/faults.rst`) |
+| planner unit and refusal tests | pass | 368 of 368 |
+| reduced chip end to end, with a drop | pass | plan, replay, two checks, proofs, then a drop with its replay, checks and proofs (8 min) |
+| full planning pass under fifteen minutes, arrangement A | met | 252 s and 331 s with interface budgets on a shared machine (`runs/2026-12-21-plan-A-4.md`) |
+| interface budgets | built | 56 ports a side tightened for setup, no minimum delay raised (`runs/2026-12-21-plan-A-4.md`) |
+| netlist drops | built | `drop`, `replay -previous`; reduced chip in CI; full-size drop of A not run |
+| user guide | written, tried | a new user planned, checked and dropped the reduced chip from it (`runs/2026-12-21-guide-try.md`) |
 | start run | done | core setup WNS -127 ps at 1100 ps, 65% utilization; slice 41% (`runs/2026-12-21-start-A.md`) |
 | baseline in the 5% to 10% band | met, frozen at 04d969e (tag `chip-frozen-A`) | crossing setup WNS -67.6 ps (6.1%), TNS -3525.7 ps (`runs/2026-12-21-baseline-A.md`) |
-| no-edit rerun of both masters | done | core WS -126.7 ps, slice +2.4 ps (`runs/2026-12-21-planned-A-2.md`) |
-| signoff of the baseline masters and top | run | `runs/2026-12-21-signoff.md` |
-| first planned run | failed | core stopped in global routing, 179 pins on M6/M7 (`runs/2026-12-21-planned-A.md`) |
-| second planned run, whole chip | done | crossing TNS -3538.2 ps (`runs/2026-12-21-planned-A-2.md`, 65099b6) |
-| third planned run, copies' points averaged | done | crossing TNS -6918.0 ps (`runs/2026-12-21-planned-A-3.md`, f97cdd5) |
+| no-edit rerun of both masters | done | core WS -126.7 ps, slice +2.4 ps; identical to the start run's hardening |
+| release 1.0 from a clean checkout | started, not finished | `make release`'s stages from a clean clone of c615c15 with an empty build folder, begun 21:25 UTC; see below |
 
-`make planned` at the current commit runs the third plan's settings, with
-the channel nets held instead of the channel buffers, which has not been
-hardened yet.
-Acceptance on arrangement A against the frozen baseline, from the two
-planned runs that built the whole chip:
+## Acceptance on arrangement A
 
-| bar | second run (65099b6) | third run (f97cdd5) |
+Against the frozen baseline. Earlier planned runs are in their records: the
+second (-3538.2 ps) and third (-6918.0 ps) moved pins only and missed the
+TNS bar.
+
+| bar | fifth planned run (7e117c7) | state |
 |---|---|---|
-| no pin overlap, off-track pin, spacing violation or misaligned abutment pin; no top-level open | met as far as judged: plan checks pass, 0 opens and 0 shorts of 2,605 top nets (signoff), 0 router violations | same, and the DRC deck on the top passed on 100 of 496 windows (signoff's sample) |
-| crossing setup TNS at least 25% below the baseline's -3525.7 ps | missed: -3538.2 ps | missed: -6918.0 ps |
-| no hold, slew or capacitance violation on crossing paths | met: hold WNS +20.2 ps, 0 slew, 0 capacitance | met: hold WNS +4.9 ps, 0 slew, 0 capacitance |
-| each re-hardened master no worse against its own constraints | missed for the core (WS -140.0 against -118.1 ps), met for the slice | missed for the core (-135.5 ps) and, by 1 fs, for the slice |
-| other violations no worse than a rerun with no edits | missed: the core lost all channel buffers (324 ports with no buffer) and its budgets had no reasons | missed: the kept channel buffers had open supply pins (signoff grid fails, ir cannot run); the slice met it |
-| feedthrough buffers at most 3% of area | met: 0 channel cells left | met: 324 cells, 0.80% |
-| each edited master proved equal to the original plus its feedthroughs | met: plan proofs at full size, signoff equiv of the final masters against the plan netlists | same |
+| no pin overlap, off-track pin, spacing violation, misaligned abutment pin or top-level open | plan checks pass; the independent pin check on the final databases in chip coordinates finds 0 violations (baseline 0 too); signoff finds 0 opens of 2,605 top nets and 0 shorts, and the top's placement and grid groups pass; the DRC deck on all 104 windows that the abutment lines cross has no marker outside signoff's stock rules, but six stock rules have more markers than in the baseline's top (M4.S.5 1138 against 504; in the fourth run 600 against 270 within 1 um of the lines) | missed on the stock DRC counts, met otherwise |
+| crossing setup TNS at least 25% below the baseline's -3525.7 ps | 0.0 ps (WNS +14.4 ps); fourth run 0.0 ps (+7.2 ps) | met |
+| no hold, slew or capacitance violation on crossing paths | hold WNS +16.0 ps, 0 slew, 0 capacitance at both corners | met |
+| each re-hardened master no worse against its own constraints than its baseline hardening | core WS -130.3 ps, TNS -2947 ps against -118.1 and -2312.7 ps; slice passes its SDC (+22.6 ps against +34.6, no failing endpoint); slews at one limit: planned masters 0 at 320 ps, baseline 14 and 19 | missed for the core |
+| other violations no worse than a rerun with no edits | core signoff fails slack, ir and sdc, the no-edit core slack, electrical, ir and sdc; at the 2% drop share the no-edit core reads VDD 4.19% and VSS 4.26%, the fifth-run core 3.35% and 3.26%; the slice passes every group but sdc | met: no check has more failing items than in the no-edit rerun |
+| feedthrough buffers at most 3% of area | 324 channel cells, 0.80% of the core, all powered (signoff grid passes) | met |
+| each edited master proved equal to the original plus its feedthroughs | plan proofs at full size, signoff equiv of the final masters | met |
+
+## Release 1.0
+
+`make release`'s four stages (`start`, `baseline`, `noedit`, `planned`) were
+started one after another from a clean clone of c615c15 with an empty build
+folder (`/var/cache/sawfish-pa/release-1.0`), with each stage's start and end
+logged. When this README was written the start stage was still running:
+the slice master had finished and the core was in its clock tree step. A
+stop of the session ends the run, and its stages resume from their stamps
+in a later session. The acceptance table above comes from the working runs,
+not yet from the release run; it will be replaced by the release run's
+figures when all four stages have finished, and the commit of the planner
+stage will then be the release's.
 
 ## Known issues
 
-- The 25% crossing TNS bar is missed in both whole planned runs (-3538.2
-  and -6918.0 ps against -3525.7 ps). Every failing crossing path is a home
-  response from a slice's tag SRAM into the core's load path, and the
-  boundary itself costs nothing, since the pins abut. The core's own hold
-  repair puts a buffer on about 62 of the 64 `home_resp_data` inputs in
-  every run, because the frozen core SDC gives those inputs a minimum input
-  delay of 0 while their paths start at an SRAM with 240 ps of
-  clock-to-output. When the third plan packed the pins next to their logic,
-  the minimum paths got shorter and the worst inputs took two buffers (77
-  ps). The planner leaves that budget alone, since it is part of the frozen
-  chip and the baseline would not get the same change.
-- The planned cores are worse against their own constraints than the
-  baseline core (setup WS -140.0 and -135.5 against -118.1 ps, all on the
-  two-cycle multiplier). The core misses its own period in every hardening
-  (start -127, baseline -118, no edits -127 ps). The third slice misses one
-  output budget by 1 fs.
-- With the plan's fragment read, signoff judges the planned masters'
-  slews against the planner's 280 ps transition budget rather than the
-  library's 320 ps; the second run's core had 27 pins over 280 ps and none
-  over 320 ps.
-- The chip is frozen with a core period of 1100 ps, about 10% below the core
-  master's own limit (about 1230 ps), so the stock repair runs 40 to 55
-  minutes in each of the clock tree and global route steps.
-- The master SDCs lack the 5% derates, the 10% derate of the typical-only
-  SRAMs and a driving cell on the clock ports, so every master fails
-  signoff's sdc check. Flat timing applies the derates. The chip is frozen
-  with them as they are.
-- The baseline masters fail signoff's electrical check: slews up to 11%
-  over the library's 320 ps after extraction (core 14 pins, slice 19 at the
-  slow corner), and 20 of the owner's channel inputs meet logic with no
-  buffer. The baseline core also fails slack (see above).
-- Signoff of the top: the routing rules item cannot run, because the top
-  holds no routed signal net (all pins abut), so pin spacing across the
-  abutment lines and the M8 and M9 straps are left to the DRC deck on the
-  top's GDS. It passed on signoff's sample of 100 of 496 windows for the
-  baseline and the third planned top; whether the sample covers every
-  abutment line was not checked. macros fails on the core, whose LEF
-  has channel ports that its RTL lacks, and levels fails because no master
-  passes a whole run. The top has no typical timing corner or bench for the
-  timing, power and drop groups.
-- The stock flow's placement removes channel buffers that it did not
-  place: the baseline core kept 152 channel cells of the owner's 324
-  buffers, and the second planned core none. The third run held the
-  buffers with dont_touch, which left their supply pins open, since
-  global_connect skips a dont_touch cell. The planner now holds the
-  channel nets instead. A script on the third run's floorplan database
-  showed that this keeps all 324 buffers and powers them, but no
-  hardening has run with it yet.
+- The core misses the bar of being no worse against its own constraints
+  than its baseline hardening in every planned run: WS -140.0, -135.5,
+  -124.1 and -130.3 ps against -118.1 ps. Removing the planner's transition
+  limit from the core (fifth run) took back the TNS the limit had cost
+  (-2947 against -3452 ps) but not the WS. The core misses its own 1100 ps
+  period in every hardening (start -126.7, baseline -118.1 ps) on the same
+  multiplier paths, and hardenings that differ only by small input changes
+  spread over 8 to 11 ps of WS, which is the remaining gap. Three attempts
+  with figures have missed it; the best is -124.1 ps (fourth run).
+- Six stock DRC rules have more markers in the planned tops than in the
+  baseline's on the abutment windows (fifth run: LIG.S.4-5, M1.S.2,
+  M1.S.6, M4.S.4, M4.S.5, V1.S.4; counts in
+  `runs/2026-12-21-planned-A-5.md`). No rule
+  outside the stock list has a marker on any top. M4.S.5 gathers at the
+  lines, which points at the M4 pins and the wires beside them; not traced
+  further. The 392 windows that no abutment line crosses were not run.
+- The core's static drop misses its 2% share in every hardening (baseline
+  VDD 3.46% and VSS 2.47%, no edits 4.19% and 4.26%, fourth run VSS 2.82%,
+  fifth run 3.35% and 3.26%), at a clock buffer of the uncore tree each
+  time; the slice meets it (0.97%). The specification's physical chapter
+  gives each partition 2% and the top 3%, and signoff now judges them so.
+  The top's drop check cannot run: the masters' timing views have no
+  typical corner.
+- No minimum input delay was raised: the earliest response arrives 39 to
+  79 ps after the edge, from the slice's response register, below the
+  0.13 ns that a floor needs. So the core's hold repair still buffers 61 of
+  its 64 `home_resp_data` inputs, three buffers on the worst, and the setup
+  budgets had to win the time back elsewhere.
+- With a setup budget tightened, a master's own repair shortens its share of
+  the path and the chip meets timing, but the master's ORFS report shows
+  the budgeted figures; the bar is judged with the judge fragment.
+- A channel's budget floor (two buffers' least delay, 49 ps) lies below
+  what the buffers take with their real wire: in the third run
+  `feedthrough0` missed its 67 ps budget by 3.9 ps.
+- Where two copies pull a shared pin equally far apart, the weighted median
+  puts it at one end (56 um from the other copy's spot in the reduced chip),
+  where a site between them would halve the worst.
+- In a drop, prototype noise of 1 to 2 ps in a fresh budget can list an
+  unchanged master as `budgets changed`. A change to one copy of a master
+  only is refused, as `plan` refuses it. No natural case reaches the second
+  release trigger of kept routes (a failed route); it was checked only by
+  switching off the first.
+- The planner refuses mismatched fast-corner Liberty with a count and an
+  example cell; the guide's refusal table says what to do.
+- Signoff of the top: the routing rules item cannot run (no routed signal
+  net at an abutted top), macros fails on the core's channel ports that its
+  RTL model lacks, and levels fails because no master passes a whole run.
+- The master SDCs lack the 5% derates, the SRAMs' 10% and a driving cell on
+  the clock ports, so every master fails signoff's sdc check; the planner's
+  prototype applies the derates instead. The chip is frozen with them.
+- The baseline masters fail signoff's electrical check (slews to 355 ps at
+  the fast corner, 14 and 19 pins over 320 ps at the slow one) and the
+  baseline core has 20 channel inputs that meet logic with no buffer.
+- The stock flow's placement removes channel buffers it did not place; the
+  planner holds the channel nets, which keeps all 324 buffers powered
+  (fourth and fifth runs).
 - The slice lands at 41% utilization in the shared footprint, below the
-  specification's 60% to 70%. No offered fakeram7 view raises the slice's
-  SRAM area enough without outgrowing the footprint.
+  specification's 60% to 70%; no offered fakeram7 view raises it without
+  outgrowing the footprint.
 - The cell counts differ from the estimates: the core synthesizes to about
-  17,700 cells and the slice to about 4,200 (6,456 after hardening),
-  against about 16,000 and 12,000. Nothing was padded or cut.
+  17,700 cells and the slice to about 4,200 (6,576 after hardening), against
+  about 16,000 and 12,000. Nothing was padded or cut.
 - Synthesis of the core in ORFS takes about 14 minutes, so CI synthesizes
   the reduced chip with a plain yosys script and one threshold voltage.
-- The core's mutant score is at the bar (26 of 30). Two surviving mutants
-  need a `jalr` after a load or multiply and `sltu` or `bltu` on operands
-  that differ in their upper bits, which the test programs lack. The
-  slice's survivors are in the turn-taking between home and chain
-  requests, for which the specification gives no rule.
-- The specification gives no share of the drop limit to each level for
-  signoff's ir check, which judged the masters against its default 5%
-  (core 3.46%, slice 0.97%).
-- Arrangement B and the netlist drop (release two) are not started.
+- The core's mutant score is 28 of 30; survivors 18 and 20 remain.
+- The slice decides `home_req_ready` a cycle ahead, so a home port that
+  already holds ready is served before a chain request that reaches its
+  buffer head in the same cycle, even on the chain's turn (the chain waits
+  one more request). With more than one home port, a request for another
+  slice that waits for chain credit holds every home port's ready low. Both
+  are the frozen RTL's behaviour, stated in the specification and tested.
+- Arrangement B, its RTL for the release-two drop (the event port), and
+  the full-size drop of arrangement A are not started.

@@ -106,31 +106,31 @@ from the plan.
 the ten abutment lines cross. No top has a marker of a rule outside
 signoff's stock list. Markers of stock rules:
 
-| rule | baseline | third run | fourth run |
-|---|---|---|---|
-| LIG.S.4-5 | 1451 | 2800 | 2736 |
-| M1.S.2 | 65 | 225 | 233 |
-| M1.S.6 | 9 | 64 | 72 |
-| M4.S.3 | 24 | 12 | 0 |
-| M4.S.4 | 8 | 12 | 0 |
-| M4.S.5 | 504 | 986 | 1242 |
-| M5.S.5 | 78 | 32 | 96 |
-| V1.S.4 | 1462 | 2800 | 2742 |
-| V2.M3.AUX.2 | 4575 | 4575 | 4575 |
-| V4.M5.AUX.2 | 10340 | 10340 | 10340 |
-| V5.M6.AUX.2 | 2482 | 2388 | 2300 |
-| V6.M7.AUX.2 | 2046 | 2046 | 2046 |
-| V7.M8.AUX.2 | 19215 | 19215 | 19215 |
+| rule | baseline | third run | fourth run | fifth run |
+|---|---|---|---|---|
+| LIG.S.4-5 | 1451 | 2800 | 2736 | 2681 |
+| M1.S.2 | 65 | 225 | 233 | 193 |
+| M1.S.6 | 9 | 64 | 72 | 84 |
+| M4.S.3 | 24 | 12 | 0 | 10 |
+| M4.S.4 | 8 | 12 | 0 | 10 |
+| M4.S.5 | 504 | 986 | 1242 | 1138 |
+| M5.S.5 | 78 | 32 | 96 | 48 |
+| V1.S.4 | 1462 | 2800 | 2742 | 2700 |
+| V2.M3.AUX.2 | 4575 | 4575 | 4575 | 4575 |
+| V4.M5.AUX.2 | 10340 | 10340 | 10340 | 10340 |
+| V5.M6.AUX.2 | 2482 | 2388 | 2300 | 2288 |
+| V6.M7.AUX.2 | 2046 | 2046 | 2046 | 2046 |
+| V7.M8.AUX.2 | 19215 | 19215 | 19215 | 19215 |
 
-Six stock rules have more markers in the planned tops than in the
-baseline's, so the bar that no rule has more markers is missed. LIG, V1 and
+Six stock rules have more markers in each planned top than in the
+baseline's (in the fifth run LIG.S.4-5, M1.S.2, M1.S.6, M4.S.4, M4.S.5 and
+V1.S.4), so the bar that no rule has more markers is missed. LIG, V1 and
 M1 markers lie inside the standard cells, spread over the windows. M4.S.5
 (parallel run of two M4 shapes on adjacent tracks shorter than 44 nm) is the
 one that gathers at the lines: within 1 um of them the fourth run has 600
 markers against the baseline's 270, which points at M4 pins on the east and
 west edges and the wires that the router brings next to them. That was not
-traced further. The fifth run's top was being checked when this record was
-written; its table is in `build/drc_abut/planned4`.
+traced further. The fifth run's top took 2134 s with 4 jobs.
 
 ![fifth planned top](img/planned4_top.png)
 
