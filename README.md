@@ -114,7 +114,7 @@ TNS bar.
 | crossing setup TNS at least 25% below the baseline's -3525.7 ps | 0.0 ps (WNS +14.4 ps); fourth run 0.0 ps (+7.2 ps) | met |
 | no hold, slew or capacitance violation on crossing paths | hold WNS +16.0 ps, 0 slew, 0 capacitance at both corners | met |
 | each re-hardened master no worse against its own constraints than its baseline hardening | core WS -130.3 ps, TNS -2947 ps against -118.1 and -2312.7 ps; slice passes its SDC (+22.6 ps against +34.6, no failing endpoint); slews at one limit: planned masters 0 at 320 ps, baseline 14 and 19 | missed for the core |
-| other violations no worse than a rerun with no edits | core signoff fails slack, ir and sdc, the no-edit core slack, electrical, ir and sdc; at the 2% drop share the no-edit core reads VDD 4.19% and VSS 4.26%, the fifth-run core 3.35% and 3.26%; the slice passes every group but sdc and the run record (a row that only a recorded run writes), and its drop at 2% was not compared with the no-edit slice, which was judged at 5% | met for the core: no check has more failing items than in the no-edit rerun; the slice not judged at 2% on both sides |
+| other violations no worse than a rerun with no edits | core signoff fails slack, ir and sdc, the no-edit core slack, electrical, ir and sdc; at the 2% drop share the no-edit core reads VDD 4.19% and VSS 4.26%, the fifth-run core 3.35% and 3.26%; the slice passes every group but sdc and the run record (a row that only a recorded run writes), and both slices pass their drop at 2% | met: no check has more failing items than in the no-edit rerun |
 | feedthrough buffers at most 3% of area | 324 channel cells, 0.80% of the core, all powered (signoff grid passes) | met |
 | each edited master proved equal to the original plus its feedthroughs | plan proofs at full size, signoff equiv of the final masters | met |
 
