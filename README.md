@@ -100,7 +100,7 @@ transition limit.
 | start run | done | core setup WNS -127 ps at 1100 ps, 65% utilization; slice 41% (`runs/2026-12-21-start-A.md`) |
 | baseline in the 5% to 10% band | met, frozen at 04d969e (tag `chip-frozen-A`) | crossing setup WNS -67.6 ps (6.1%), TNS -3525.7 ps (`runs/2026-12-21-baseline-A.md`) |
 | no-edit rerun of both masters | done | core WS -126.7 ps, slice +2.4 ps; identical to the start run's hardening |
-| release 1.0 from a clean checkout | started, not finished | `make release`'s stages from a clean clone of c615c15 with an empty build folder, begun 21:25 UTC; see below |
+| release 1.0 from a clean checkout | started, not finished | `make release`'s stages from a clean clone of c615c15 with an empty build folder; start stage done and equal to the frozen figures, baseline stage running; see below |
 
 ## Acceptance on arrangement A
 
@@ -123,10 +123,11 @@ TNS bar.
 `make release`'s four stages (`start`, `baseline`, `noedit`, `planned`) were
 started one after another from a clean clone of c615c15 with an empty build
 folder (`/var/cache/sawfish-pa/release-1.0`), with each stage's start and end
-logged. When this README was written the start stage was still running:
-the slice master had finished and the core was in its clock tree step. A
-stop of the session ends the run, and its stages resume from their stamps
-in a later session. The acceptance table above comes from the working runs,
+logged. The start stage ran from 21:25 to 00:19 UTC on 2026-12-21 and
+22 and reproduced the frozen start figures exactly (core 24,630 cells, setup
+WS -126.7 ps and TNS -2807.8 ps; slice 6,456 cells, +2.4 ps). The baseline
+stage began at 00:19 UTC. A stop of the session ends the run, and its stages
+resume from their stamps in a later session. The acceptance table above comes from the working runs,
 not yet from the release run; it will be replaced by the release run's
 figures when all four stages have finished, and the commit of the planner
 stage will then be the release's.
