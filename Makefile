@@ -10,7 +10,7 @@ export NUM_CORES
 BUILD := build
 FLOW  := $(BUILD)/flow/$(ARRANGEMENT)
 
-.PHONY: test lint flow-tests tb-core tb-l2slice tb-chip planner-tests constraints reduced faults start baseline noedit planned release
+.PHONY: test lint flow-tests tb-core tb-l2slice tb-chip planner-tests constraints reduced faults start baseline noedit planned judge release
 
 test: lint constraints flow-tests tb-core tb-l2slice tb-chip planner-tests reduced
 
@@ -63,10 +63,19 @@ noedit:
 planned:
 	flow/planned.sh $(ARRANGEMENT)
 
+# Figures of the run records: the baseline and planned chips whole, the
+# no-edit masters for the bar on other violations
+judge:
+	flow/judge.sh $(ARRANGEMENT) baseline summary paths pins drc masters alone chip
+	flow/judge.sh $(ARRANGEMENT) noedit masters
+	flow/judge.sh $(ARRANGEMENT) planned
+
 # Every full-size result from committed files: start, then baseline, noedit
-# and planned, which all start from the start run's floorplans and pins
+# and planned, which all start from the start run's floorplans and pins, and
+# their judging
 release:
 	$(MAKE) start
 	$(MAKE) baseline
 	$(MAKE) noedit
 	$(MAKE) planned
+	$(MAKE) judge

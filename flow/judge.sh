@@ -1,0 +1,84 @@
+#!/usr/bin/env bash
+# Judging figures of a hardened variant, for its run record:
+#   judge.sh ARRANGEMENT VARIANT [STEP ...]
+# Steps: summary paths pins drc masters alone electrical chip (all by
+# default). Logs go to build/judge/VARIANT. A failing verdict is recorded and
+# the next step runs; a step that cannot run makes the script exit 2.
+set -uo pipefail
+
+main() {
+[ $# -ge 2 ] || { echo "usage: judge.sh ARRANGEMENT VARIANT [STEP ...]" >&2; exit 2; }
+root=$(cd "$(dirname "$0")/.." && pwd)
+arrangement=$1 variant=$2
+shift 2
+steps=${*:-summary paths pins drc masters alone electrical chip}
+cd "$root"
+source flow/master_build.sh
+export FLOW_HOME
+out=build/flow/$arrangement
+case $variant in
+  baseline) plan=$out/baseline_plan channels='through_*' ;;
+  noedit) plan=$out/noedit_plan channels='through_*' ;;
+  planned) plan=$out/plan channels='feedthrough*' ;;
+  *) plan=$out/plan_$variant channels='feedthrough*' ;;
+esac
+[ -d "$plan" ] || { echo "judge: no plan folder $plan" >&2; exit 2; }
+logs=build/judge/$variant
+mkdir -p "$logs"
+verdicts=$logs/verdicts.txt
+: > "$verdicts"
+broken=0
+
+# One step: exit codes up to LIMIT are verdicts, above it the step did not run
+step() {
+  local name=$1 limit=$2
+  shift 2
+  "$@" > "$logs/$name.log" 2>&1
+  local code=$?
+  echo "$name exit $code" >> "$verdicts"
+  if [ $code -gt "$limit" ]; then
+    echo "judge: $variant $name could not run (exit $code), see $logs/$name.log" >&2
+    broken=1
+  fi
+}
+
+# The judge fragment leaves the plan's setup budgets out
+fragment() {
+  if [ -f "$plan/$1.judge.sdc" ]; then echo "$root/$plan/$1.judge.sdc"; else echo "$root/$plan/$1.budget.sdc"; fi
+}
+
+masters_env=""
+for master in core l2slice; do
+  results=$(master_results "$root" "$arrangement" "$variant" "$master")
+  masters_env="$masters_env {$master $results/6_final.v $results/6_final.spef}"
+done
+
+for name in $steps; do
+  case $name in
+    summary) step summary 0 flow/summary.sh "$arrangement" "$variant" "$channels" ;;
+    paths) step paths 0 env COUNT=8 OUT="$out/$variant/timing" TOP_V="$plan/top.v" MASTERS="$masters_env" TOP_SPEF= \
+             sta -no_init -exit flow/crossing_paths.tcl ;;
+    pins) step pins 1 flow/final_pins.sh "$arrangement" "$variant" "$plan" ;;
+    drc) step drc 1 flow/abutment_drc.sh -j 4 "$out/$variant/top" "build/drc_abut/$variant" ;;
+    masters)
+      step core 1 env PLAN_BUDGET_SDC="$(fragment core)" signoff run signoff/core_plan.toml -D variant="$variant" \
+        -D "channel_ports=$channels" -j 3 --out "build/signoff/judge_${variant}_core"
+      step l2slice 1 env PLAN_BUDGET_SDC="$(fragment l2slice)" signoff run signoff/l2slice.toml -D variant="$variant" \
+        -j 3 --out "build/signoff/judge_${variant}_l2slice" ;;
+    alone)
+      step core_alone 1 env PLAN_BUDGET_SDC= signoff run signoff/core_plan.toml -D variant="$variant" \
+        -D "channel_ports=$channels" --only slack -j 2 --out "build/signoff/judge_${variant}_core_alone"
+      step l2slice_alone 1 env PLAN_BUDGET_SDC= signoff run signoff/l2slice.toml -D variant="$variant" \
+        --only slack -j 2 --out "build/signoff/judge_${variant}_l2slice_alone" ;;
+    electrical) step electrical 1 flow/judge_electrical.sh "$variant" "$plan" ;;
+    chip) step chip 1 signoff run signoff/chip.toml -D variant="$variant" --only placement,macros,grid,routing,levels \
+            -j 3 --out "build/signoff/judge_${variant}_chip" ;;
+    *) echo "judge: no step $name" >&2; exit 2 ;;
+  esac
+done
+cat "$verdicts"
+exit $(( broken ? 2 : 0 ))
+}
+
+main "$@"
+exit
