@@ -62,8 +62,13 @@ make start       # each master hardened alone with the stock pin placer
 make baseline    # owner's script on the start pins, masters hardened again, top, flat timing
 make noedit      # each master hardened again from its start netlist and pins, no edits
 make planned     # the planner on the start floorplans, the same hardening, top and timing
-make release     # all four in order
+make judge       # the records' figures: paths, pin check, abutment DRC, signoff of masters and top
+make release     # all five in order
 ```
+
+`make planned` at the current commit plans with the fifth run's rules, and
+`make judge` runs `flow/judge.sh`, which writes each judging step's log and
+verdict under `build/judge/VARIANT`.
 
 `flow/planned.sh A VARIANT` hardens a plan beside an earlier one, and
 `flow/prove.sh` repeats the plan's equivalence proofs. Each stage is redone
@@ -99,7 +104,11 @@ transition limit.
 | user guide | written, tried | a new user planned, checked and dropped the reduced chip from it (`runs/2026-12-21-guide-try.md`) |
 | start run | done | core setup WNS -127 ps at 1100 ps, 65% utilization; slice 41% (`runs/2026-12-21-start-A.md`) |
 | baseline in the 5% to 10% band | met, frozen at 04d969e (tag `chip-frozen-A`) | crossing setup WNS -67.6 ps (6.1%), TNS -3525.7 ps (`runs/2026-12-21-baseline-A.md`) |
-| no-edit rerun of both masters | done | core WS -126.7 ps, slice +2.4 ps; identical to the start run's hardening |
+| no-edit rerun of both masters | done | core WS -126.7 ps, slice +2.4 ps; identical to the start run's hardening (`runs/2026-12-21-planned-A-2.md`) |
+| signoff of the baseline masters and top | run | `runs/2026-12-21-signoff.md` |
+| first planned run | failed | core stopped in global routing, 179 pins on M6/M7 (`runs/2026-12-21-planned-A.md`) |
+| second and third planned runs, pins only | done, TNS bar missed | -3538.2 ps at 65099b6 and -6918.0 ps at f97cdd5 (`runs/2026-12-21-planned-A-2.md`, `-3.md`) |
+| fourth and fifth planned runs, interface budgets | done, TNS bar met | 0.0 ps at 4e80fed and 7e117c7 (`runs/2026-12-21-planned-A-4.md`, `-5.md`) |
 | release 1.0 from a clean checkout | started, not finished | `make release`'s stages from a clean clone of c615c15 with an empty build folder; start stage done and equal to the frozen figures, baseline stage running; see below |
 
 ## Acceptance on arrangement A
@@ -123,12 +132,13 @@ TNS bar.
 `make release`'s four stages (`start`, `baseline`, `noedit`, `planned`) were
 started one after another from a clean clone of c615c15 with an empty build
 folder (`/var/cache/sawfish-pa/release-1.0`), with each stage's start and end
-logged. The start stage ran from 21:25 to 00:19 UTC on 2026-12-21 and
+logged. The wrapper that ran them predates `make judge`, which a later
+session runs after the four stages. The start stage ran from 21:25 to 00:19 UTC on 2026-12-21 and
 22 and reproduced the frozen start figures exactly (core 24,630 cells, setup
 WS -126.7 ps and TNS -2807.8 ps; slice 6,456 cells, +2.4 ps). The baseline
 stage began at 00:19 UTC. A stop of the session ends the run, and its stages
-resume from their stamps in a later session. The acceptance table above comes from the working runs,
-not yet from the release run; it will be replaced by the release run's
+resume from their stamps in a later session. The acceptance table above
+comes from the working runs, not yet from the release run; it will be replaced by the release run's
 figures when all four stages have finished, and the commit of the planner
 stage will then be the release's.
 
@@ -181,6 +191,9 @@ stage will then be the release's.
 - Signoff of the top: the routing rules item cannot run (no routed signal
   net at an abutted top), macros fails on the core's channel ports that its
   RTL model lacks, and levels fails because no master passes a whole run.
+- The chip is frozen with a core period of 1100 ps, about 10% below the core
+  master's own limit (about 1230 ps), so the stock repair runs 40 to 55
+  minutes in each of the clock tree and global route steps.
 - The master SDCs lack the 5% derates, the SRAMs' 10% and a driving cell on
   the clock ports, so every master fails signoff's sdc check; the planner's
   prototype applies the derates instead. The chip is frozen with them.
