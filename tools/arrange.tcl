@@ -7,7 +7,7 @@ proc fail {message} {
 }
 
 proc usage {} {
-    fail "usage: tclsh arrange.tcl ARRANGEMENT.tcl -width W -height H -out DIR"
+    fail "usage: tclsh arrange.tcl ARRANGEMENT.tcl -width W -height H -out DIR ?-events 0|1?"
 }
 
 # Microns with at most three decimals to integer database units, so the
@@ -21,10 +21,15 @@ proc microns_to_dbu {option value} {
 }
 
 # Command line
-if {[llength $argv] != 7} usage
+if {[llength $argv] != 7 && [llength $argv] != 9} usage
 set arrangement_file [lindex $argv 0]
+set events 0
 foreach {option value} [lrange $argv 1 end] {
     switch -- $option {
+        -events {
+            if {$value ni {0 1}} usage
+            set events $value
+        }
         -width  {set width_dbu [microns_to_dbu $option $value]}
         -height {set height_dbu [microns_to_dbu $option $value]}
         -out    {set out_dir $value}
@@ -255,6 +260,10 @@ set home_link {
     resp_data   in  64
     phase       in  1
     slice_alive in  1
+}
+# Event port of the release-two drop, behind the masters' defines
+if {$events} {
+    lappend home_link event_valid in 1 event_kind in 2
 }
 set config_ports {
     cfg_in_shift   in  1

@@ -52,6 +52,23 @@ for arrangement in "$root"/arrangements/*.tcl; do
     fi
 done
 
+# Event port: off gives the same top, on adds two nets per home link
+refuse events_value "usage"                "$root/arrangements/A.tcl" $size -events 2
+tclsh "$root/tools/arrange.tcl" "$root/arrangements/A.tcl" $size -events 0 -out "$work/events_off" 2> "$work/events_off.log"
+tclsh "$root/tools/arrange.tcl" "$root/arrangements/A.tcl" $size -events 1 -out "$work/events_on" 2> "$work/events_on.log"
+if cmp -s "$work/accept_A/chip.v" "$work/events_off/chip.v" && cmp -s "$work/accept_A/chip.def" "$work/events_off/chip.def"; then
+    echo "ok   events off"
+else
+    echo "FAIL events off: top differs from the default"; failures=$((failures + 1))
+fi
+added=$(diff "$work/accept_A/chip.v" "$work/events_on/chip.v" | grep -c '^> *wire .*_home_event_\(valid\|kind\);')
+joined=$(grep -c '\.home_event_\(valid\|kind\) *(s[0-3]_home_event_' "$work/events_on/chip.v")
+if [ "$added" = 8 ] && [ "$joined" = 16 ]; then
+    echo "ok   events on: $added nets, $joined pins"
+else
+    echo "FAIL events on: $added nets and $joined pins, expected 8 and 16"; failures=$((failures + 1))
+fi
+
 # Each accepted DEF read back by OpenROAD, with a stand-in abstract of both masters
 tech_lef=${FLOW_HOME:-}/platforms/asap7/lef/asap7_tech_1x_201209.lef
 if ! command -v openroad >/dev/null || [ ! -f "$tech_lef" ]; then
