@@ -10,7 +10,7 @@ export NUM_CORES
 BUILD := build
 FLOW  := $(BUILD)/flow/$(ARRANGEMENT)
 
-.PHONY: test lint flow-tests tb-core tb-l2slice tb-chip planner-tests constraints reduced faults start baseline noedit planned judge release
+.PHONY: test lint flow-tests tb-core tb-l2slice tb-chip planner-tests constraints reduced faults start baseline noedit planned judge resynth drop release
 
 test: lint constraints flow-tests tb-core tb-l2slice tb-chip planner-tests reduced
 
@@ -39,6 +39,7 @@ constraints:
 
 flow-tests:
 	tclsh tests/flow/electrical.tcl
+	tests/flow/netlist_fingerprint.sh
 
 faults:
 	tools/faults/run.sh
@@ -63,6 +64,15 @@ noedit:
 planned:
 	flow/planned.sh $(ARRANGEMENT)
 
+# A's masters synthesized again from the current sources, against the
+# frozen netlists
+resynth:
+	flow/resynth.sh $(ARRANGEMENT)
+
+# The release-two drop planned against the plan of make planned
+drop:
+	flow/drop.sh $(ARRANGEMENT) build/flow/$(ARRANGEMENT)/plan
+
 # Figures of the run records: the baseline and planned chips whole, the
 # no-edit masters for the bar on other violations
 judge:
@@ -72,10 +82,13 @@ judge:
 
 # Every full-size result from committed files: start, then baseline, noedit
 # and planned, which all start from the start run's floorplans and pins, and
-# their judging
+# their judging, then the frozen netlists from the current sources and the
+# release-two drop
 release:
 	$(MAKE) start
 	$(MAKE) baseline
 	$(MAKE) noedit
 	$(MAKE) planned
 	$(MAKE) judge
+	$(MAKE) resynth
+	$(MAKE) drop

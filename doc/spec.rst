@@ -745,14 +745,24 @@ The new parameters, the check and the logic behind the generate conditions
 stay in A's sources, so A's netlists are not assumed to be unchanged, they
 are proven to be. When the RTL lands, A's two masters are synthesized again
 from the new sources with both defines unset, by the flow that made A's
-netlists, and each netlist file must have the length and CRC-32 of the
-``netlist`` line of its master in A's change list, the fingerprint of the
-netlist that A's plan and hardening used. The flow is first run on today's
-sources to show that it gives those same lines (Yosys writes its version
-into the netlist, but no date), so a mismatch points at the RTL change and
-not at the tools. The RTL does not land until both masters match. ``replay``
-of A's change list then accepts the new netlists, since it checks the same
-lines.
+netlists (``make resynth``), and each netlist must equal A's frozen netlist
+line for line once Yosys's source attributes are taken out. Yosys writes its
+version into the netlist but no date, and it writes each source position as
+a line of its own (``(* src = "PATH:LINE.COLUMN" *)``). The path follows the
+folder of the checkout, and the line number follows any edit above it in
+the source, so the whole files differ between two checkouts of the same
+commit. The release run's start stage, synthesized in another folder than
+the frozen start run, showed exactly that: every source line differed (890
+in the core, 432 in the slice) and nothing else. ``tools/netlist_fingerprint.tcl`` gives the
+length and CRC-32 of a netlist without those lines, and
+``flow/netlists_A.txt`` holds the two frozen ones. The RTL does not land
+until both masters match.
+
+The ``netlist`` lines of a change list fingerprint the whole file, so
+``replay`` of A's change list refuses a netlist synthesized again in
+another folder or from an edited source, even one of the same logic, with
+``netlist differs``. Replay then needs the netlist files that the plan
+read.
 
 CI takes the reduced chip through a stand-in for this drop, made by a
 script from the synthesized netlists, since the RTL does not exist yet.

@@ -1,11 +1,13 @@
 #!/usr/bin/env bash
 # Harden one partition master through ORFS:
-#   harden.sh [-floorplan | -place] ARRANGEMENT VARIANT MASTER [PLAN_DIR]
+#   harden.sh [-synth | -floorplan | -place] ARRANGEMENT VARIANT MASTER [PLAN_DIR]
+# MASTER_EVENTS=1 builds the master with the event port of the release-two
+# drop.
 # The master's parameters come from the arrangement, and the build folder is
 # named after the master and its parameters, so arrangements that use the
 # same master share its hardening. After the floorplan the master's
-# floorplan DEF and LEF abstract are written, the planner's inputs; -floorplan
-# and -place stop there or after placement.
+# floorplan DEF and LEF abstract are written, the planner's inputs; -synth,
+# -floorplan and -place stop after synthesis, there or after placement.
 #
 # A stage is redone only when the content of its inputs changes: the RTL,
 # constraints, flow settings, this master's hooks and the plan's files. When the
@@ -20,6 +22,7 @@ main() {
 root=$(cd "$(dirname "$0")/.." && pwd)
 until=finish
 case "${1:-}" in
+  -synth) until=synth; shift ;;
   -floorplan) until=floorplan; shift ;;
   -place) until=place; shift ;;
 esac
@@ -39,9 +42,20 @@ work=$(master_build "$root" "$arrangement" "$variant" "$master")
 name=$(basename "$work")
 mkdir -p "$work"
 
+# Event port of the release-two drop: the define adds the ports and the
+# parameter the logic, and elaboration stops when they differ
+defines=()
+if [ "${MASTER_EVENTS:-0}" = 1 ]; then
+  case $master in
+    core) params="$params L2_EVENTS 1"; defines=(VERILOG_DEFINES="-D CORE_L2_EVENTS=1") ;;
+    l2slice) params="$params EVENTS 1"; defines=(VERILOG_DEFINES="-D L2SLICE_EVENTS=1") ;;
+  esac
+fi
+
 # Input stamp
 inputs=$( {
   echo "$variant $master $params"
+  [ ${#defines[@]} -eq 0 ] || echo "${defines[*]}"
   cd "$root"
   hooks=$(ls flow/hooks/* | grep -v -E "/($(ls flow/*.mk | xargs -n1 basename | sed 's/\.mk$//' | grep -v -x -e master -e footprint -e "$master" | paste -sd'|'))_")
   [ -n "$plan_dir" ] || hooks=$(echo "$hooks" | tr ' ' '\n' | grep -v plan_pins.tcl)
@@ -73,7 +87,7 @@ orfs() {
   make -C "$work" -f "$FLOW_HOME/Makefile" \
     DESIGN_CONFIG="$root/flow/$master.mk" WORK_HOME="$work" VARIANT="$variant" \
     MASTER_PARAMS="$params" PLAN_DIR="$plan_dir" NUM_CORES="${NUM_CORES:-6}" \
-    MAKE_TRACKS="$root/flow/hooks/tracks.tcl" "$@"
+    MAKE_TRACKS="$root/flow/hooks/tracks.tcl" "${defines[@]}" "$@"
   if [ -n "$plan_dir" ] && [ -f "$results/1_2_yosys.v" ] && [ ! -f "$results/1_1_yosys_canonicalize.rtlil" ]; then
     touch -d "@$(( $(stat -c %Y "$results/1_2_yosys.v") - 1 ))" "$results/1_1_yosys_canonicalize.rtlil"
   fi
@@ -81,6 +95,12 @@ orfs() {
 
 start=$(date +%s)
 elapsed() { echo "harden: $variant/$name $1 after $(( $(date +%s) - start )) s"; }
+
+if [ $until = synth ]; then
+  orfs synth
+  elapsed synth
+  return 0
+fi
 
 orfs floorplan
 if [ ! -f "$results/$master.floorplan.def" ] || [ "$results/2_floorplan.odb" -nt "$results/$master.floorplan.def" ]; then
