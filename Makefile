@@ -21,6 +21,12 @@ lint:
 	verilator --lint-only -Wall rtl/common/chip_pkg.sv rtl/common/reset_sync.sv rtl/common/cfg_stage.sv \
 	  $(sort $(wildcard rtl/l2slice/*.sv)) rtl/sram/fakeram7_model.sv rtl/sram/fakeram7_128x64.sv rtl/sram/fakeram7_64x21.sv \
 	  --top-module l2slice -Wno-DECLFILENAME
+	verilator --lint-only -Wall +define+CORE_L2_EVENTS=1 -GL2_EVENTS=1 rtl/common/reset_sync.sv rtl/common/cfg_stage.sv \
+	  rtl/core/core_pkg.sv $(filter-out rtl/core/core_pkg.sv,$(sort $(wildcard rtl/core/*.sv))) rtl/sram/fakeram7_model.sv rtl/sram/fakeram7_64x25.sv rtl/sram/fakeram7_256x32.sv \
+	  --top-module core -Wno-DECLFILENAME
+	verilator --lint-only -Wall +define+L2SLICE_EVENTS=1 -GEVENTS=1 rtl/common/chip_pkg.sv rtl/common/reset_sync.sv rtl/common/cfg_stage.sv \
+	  $(sort $(wildcard rtl/l2slice/*.sv)) rtl/sram/fakeram7_model.sv rtl/sram/fakeram7_128x64.sv rtl/sram/fakeram7_64x21.sv \
+	  --top-module l2slice -Wno-DECLFILENAME
 
 tb-core:
 	tb/core/run.sh

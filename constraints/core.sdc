@@ -43,6 +43,13 @@ set home_outputs [get_ports {home_req_valid home_req_write home_req_addr* home_r
 set_output_delay {*}$uncore_ref -max [expr {$core_period - $core_share_request}] $home_outputs
 set_output_delay {*}$uncore_ref -min 0 $home_outputs
 
+# Event port
+set event_inputs [get_ports -quiet {home_event_*}]
+if {[llength $event_inputs]} {
+  set_input_delay {*}$uncore_ref -max [expr {0.30 * $core_period}] $event_inputs
+  set_input_delay {*}$uncore_ref -min 0 $event_inputs
+}
+
 # Configuration chain
 set_input_delay  {*}$uncore_ref -max $cfg_share [get_ports cfg_in_*]
 set_input_delay  {*}$uncore_ref -min 0 [get_ports cfg_in_*]

@@ -40,6 +40,13 @@ set home_outputs [get_ports {home*_req_ready home*_resp_* home*_phase home*_slic
 set_output_delay {*}$uncore_ref -max [expr {2 * $core_period - $slice_share_response}] $home_outputs
 set_output_delay {*}$uncore_ref -min 0 $home_outputs
 
+# Event port
+set event_outputs [get_ports -quiet {home*_event_*}]
+if {[llength $event_outputs]} {
+  set_output_delay {*}$uncore_ref -max [expr {2 * $core_period - 0.30 * $core_period}] $event_outputs
+  set_output_delay {*}$uncore_ref -min 0 $event_outputs
+}
+
 # Chain
 set chain_inputs  [get_ports {east_in_valid east_in_flit* west_in_valid west_in_flit* east_out_ready west_out_ready}]
 set chain_outputs [get_ports {east_out_valid east_out_flit* west_out_valid west_out_flit* east_in_ready west_in_ready}]

@@ -661,6 +661,12 @@ read by ``csrr`` from ``hpmcounter3`` to ``hpmcounter6`` (``0xC03`` to
 wrap around. A core in reset, or with its ``loaded`` flag clear, counts
 nothing.
 
+A counter is read when the ``csrr`` leaves the execute stage, and like a read
+of ``mhartid`` the read stalls while ``loaded`` is clear. Every miss that
+comes before the ``csrr`` in program order holds the pipeline until its last
+beat, so the value read includes the event of each of them that reached the
+core.
+
 Because the event comes with the last beat, a request counts once, when its
 response completes, and a reset between the beats cannot count it twice.
 For example, a read that hits and is transferred at the end of uncore cycle
@@ -687,10 +693,14 @@ each counter computes its increment from its own Q, with a full core period
 for the 32-bit add, and ``mid``, ``home_event_valid`` and
 ``home_event_kind`` only drive the select of the counter's input
 multiplexer, which chooses between the counter and its increment within the
-475 ps.
+475 ps. The increment is held in a register of its own and follows the
+counter in every core cycle, because with the add in front of the
+multiplexer synthesis folds the select into the carry chain. Counts come
+only at mid edges, two core cycles apart, so the increment is up to date for
+every count.
 
 Both masters' SDCs get the event port's delays under a heading of their
-own, after the home link, when the RTL lands. In the slice, the core's
+own, after the home link. In the slice, the core's
 share is written against the next uncore edge with one core period added,
 as for the home link (2 * 1100 - 330 = 1870 ps):
 
@@ -719,16 +729,14 @@ these lines both masters would harden the event ports unconstrained, and
 the planner's interface budgets, which add to the delays that the SDC
 gives, would have nothing to add to. Arrangement A's netlists have no event
 ports, so ``get_ports -quiet`` finds none and the guard skips both
-commands. When the lines land, each master's SDC is read on A's netlist
-before and after the change, and the two ``write_sdc`` outputs must be
-equal.
+commands. Each master's SDC, read on A's netlist with and without the event
+lines, must give the same ``write_sdc`` output.
 
 In arrangement B each slice's event group ``k`` joins the core at the other
 end of home link ``k``, which abuts the slice or reaches it through a
 neighbour core, as that home link does.
 
-The RTL is later work, and it must leave arrangement A's netlists as they
-are frozen. SystemVerilog cannot remove a port with a parameter, and tying
+The RTL must leave arrangement A's netlists as they are frozen. SystemVerilog cannot remove a port with a parameter, and tying
 the ports off in A would put three idle pins on every slice and every core,
 which changes the frozen pin sets and hardenings. A wrapper around the
 partition could not reach the engine's state without new ports on the
@@ -743,8 +751,7 @@ illegal CSRs that halt the core.
 
 The new parameters, the check and the logic behind the generate conditions
 stay in A's sources, so A's netlists are not assumed to be unchanged, they
-are proven to be. When the RTL lands, A's two masters are synthesized again
-from the new sources with both defines unset, by the flow that made A's
+are proven to be. A's two masters are synthesized again from the sources with both defines unset, by the flow that made A's
 netlists (``make resynth``), and each netlist must equal A's frozen netlist
 line for line once Yosys's source attributes are taken out. Yosys writes its
 version into the netlist but no date, and it writes each source position as
@@ -755,8 +762,11 @@ commit. The release run's start stage, synthesized in another folder than
 the frozen start run, showed exactly that: every source line differed (890
 in the core, 432 in the slice) and nothing else. ``tools/netlist_fingerprint.tcl`` gives the
 length and CRC-32 of a netlist without those lines, and
-``flow/netlists_A.txt`` holds the two frozen ones. The RTL does not land
-until both masters match.
+``flow/netlists_A.txt`` holds the two frozen ones. A change to either
+master's sources is taken only when both match. The event port's RTL also
+keeps the source line of every module header and ``always_ff`` block where
+it was, so in the frozen run's folder its netlists are the frozen files byte
+for byte.
 
 The ``netlist`` lines of a change list fingerprint the whole file, so
 ``replay`` of A's change list refuses a netlist synthesized again in
@@ -765,7 +775,8 @@ another folder or from an edited source, even one of the same logic, with
 read.
 
 CI takes the reduced chip through a stand-in for this drop, made by a
-script from the synthesized netlists, since the RTL does not exist yet.
+script from its synthesized netlists, and ``make drop`` plans the drop of
+arrangement A from the RTL.
 
 .. include:: physical.rst
 

@@ -2,7 +2,7 @@
 // caches, the miss port to the home slice and the configuration stage. The
 // configuration stage runs on the uncore clock and the rest on the core clock,
 // each domain under its own synchronized reset.
-module core (
+module core #(parameter bit L2_EVENTS = 0) (
   input  logic        core_clk,
   input  logic        uncore_clk,
   input  logic        core_rst_n,
@@ -21,7 +21,10 @@ module core (
   input  logic [63:0] home_resp_data,
   input  logic        home_phase,
   input  logic        home_slice_alive,
-
+`ifdef CORE_L2_EVENTS
+  input  logic        home_event_valid,
+  input  logic [1:0]  home_event_kind,
+`endif
   input  logic        cfg_in_shift,
   input  logic        cfg_in_data,
   input  logic        cfg_in_commit,
@@ -31,8 +34,7 @@ module core (
 );
 
   // resets
-  logic rst_n;
-  logic uncore_rst_sync_n;
+  logic rst_n, uncore_rst_sync_n;
 
   reset_sync core_reset (
     .clk         (core_clk),
@@ -51,8 +53,7 @@ module core (
   logic [31:0] boot_addr;
   /* verilator lint_on UNUSEDSIGNAL */
   logic [7:0]  hart_id;
-  logic        cfg_loaded;
-  logic        loaded;
+  logic        cfg_loaded, loaded;
 
   cfg_stage #(.W(40)) config_stage (
     .clk        (uncore_clk),
@@ -67,8 +68,7 @@ module core (
     .loaded     (cfg_loaded)
   );
 
-  // The flag comes from the uncore domain on the same clock source, so a plain
-  // register is enough here.
+  // The uncore domain shares the clock source, so a plain register is enough.
   always_ff @(posedge core_clk)
     if (!rst_n)
       loaded <= 1'b0;
@@ -107,6 +107,9 @@ module core (
   logic        dcache_load_done;
   logic        dcache_op_done;
   logic [31:0] dcache_load_word;
+`ifdef CORE_L2_EVENTS
+  logic [3:0][31:0] hpm_counters;
+`endif
 
   core_pipeline pipeline (
     .clk               (core_clk),
@@ -114,6 +117,9 @@ module core (
     .loaded            (loaded),
     .boot_addr         (boot_addr[31:2]),
     .hart_id           (hart_id),
+`ifdef CORE_L2_EVENTS
+    .hpm_counters      (hpm_counters),
+`endif
     .halted            (core_halted),
     .fetch_index       (fetch_index),
     .fetch_line        (fetch_line),
@@ -210,5 +216,52 @@ module core (
     .home_phase       (home_phase),
     .home_slice_alive (home_slice_alive)
   );
+
+  // L2 event counters
+  // Ports cannot follow a parameter, so the CORE_L2_EVENTS define adds the
+  // event port and L2_EVENTS must agree with its value (0 when it is unset).
+  // The define gets no default here, because its presence adds the ports.
+`ifdef CORE_L2_EVENTS
+  if (L2_EVENTS != `CORE_L2_EVENTS) begin : g_bad_events
+`else
+  if (L2_EVENTS) begin : g_bad_events
+`endif
+    $error("L2_EVENTS differs from CORE_L2_EVENTS, which adds the event ports");
+  end
+
+`ifdef CORE_L2_EVENTS
+  if (L2_EVENTS) begin : g_events
+    logic taken;
+
+    assign taken = (icache_beat || dcache_beat) && loaded && home_event_valid;
+
+    // home_phase arrives late and gates the beat, so the count only selects
+    // between a counter and its increment. The increment has a register of
+    // its own, because with the add in front of the select synthesis folds
+    // the select into the carry chain. Counts come only at mid edges, two
+    // core cycles apart, so the increment is up to date for every count.
+    for (genvar kind = 0; kind < 4; kind++) begin : g_counter
+      logic        count;
+      logic [31:0] counter_q;
+      logic [31:0] increment_q;
+
+      assign count = taken && home_event_kind == 2'(kind);
+
+      always_ff @(posedge core_clk)
+        if (!rst_n) begin
+          counter_q   <= '0;
+          increment_q <= 32'd1;
+        end else begin
+          if (count)
+            counter_q <= increment_q;
+          increment_q <= counter_q + 32'd1;
+        end
+
+      assign hpm_counters[kind] = counter_q;
+    end
+  end else begin : g_no_events
+    assign hpm_counters = '0;
+  end
+`endif
 
 endmodule

@@ -129,7 +129,8 @@ module core_decoder
       // next instruction and the caches are not kept coherent
       OP_FENCE: legal = funct3[2:1] == 2'b00;
 
-      // mhartid is the only CSR, and it can only be read
+      // CSRs can only be read. mhartid is the only one apart from the event
+      // counters below.
       OP_SYSTEM: begin
         if (funct3 != 3'b000 && funct3 != 3'b100 && funct3[1:0] != 2'b01
             && instr[31:20] == CSR_MHARTID && instr[19:15] == 5'd0) begin
@@ -137,6 +138,16 @@ module core_decoder
           decoded.csr       = 1'b1;
           decoded.writes_rd = 1'b1;
         end
+`ifdef CORE_L2_EVENTS
+        // hpmcounter3 to hpmcounter6 read the L2 event counters, when the
+        // define's value turns them on
+        if (`CORE_L2_EVENTS && funct3 != 3'b000 && funct3 != 3'b100 && funct3[1:0] != 2'b01
+            && instr[31:20] >= 12'hC03 && instr[31:20] <= 12'hC06 && instr[19:15] == 5'd0) begin
+          legal             = 1'b1;
+          decoded.csr       = 1'b1;
+          decoded.writes_rd = 1'b1;
+        end
+`endif
       end
 
       default: legal = 1'b0;

@@ -13,6 +13,9 @@ module core_pipeline
   input  logic        loaded,
   input  logic [31:2] boot_addr,
   input  logic [7:0]  hart_id,
+`ifdef CORE_L2_EVENTS
+  input  logic [3:0][31:0] hpm_counters,
+`endif
   output logic        halted,
 
   // instruction cache
@@ -39,10 +42,8 @@ module core_pipeline
 
   // fetch stage
 
-  logic [31:2] fetch_next;
-  logic [31:2] fetch_pc;
-  logic        started;
-  logic        halting;
+  logic [31:2] fetch_next, fetch_pc;
+  logic        started, halting;
   logic        start;
   logic        fetch_enable;
   logic        fetch_valid;
@@ -51,10 +52,9 @@ module core_pipeline
   logic [31:1] redirect_target;
   logic        id_stall;
 
-  assign start        = !started && icache_ready && loaded;
-  assign fetch_enable = started && loaded && !halting;
-  assign fetch_valid  = fetch_enable && icache_hit;
-
+  assign start             = !started && icache_ready && loaded;
+  assign fetch_enable      = started && loaded && !halting;
+  assign fetch_valid       = fetch_enable && icache_hit;
   assign fetch_miss_enable = fetch_enable && !redirect && !halt_flush;
   assign fetch_index       = fetch_next[9:2];
   assign fetch_line        = fetch_pc[31:4];
@@ -346,6 +346,9 @@ module core_pipeline
         mem_result <= divide_result;
       else
         mem_result <= alu_result;
+`ifdef CORE_L2_EVENTS  // hpmcounter3 to hpmcounter6
+      if (ex.csr && ex.imm[11:8] == 4'hC) mem_result <= hpm_counters[2'(ex.imm[2:0] - 3'd3)];
+`endif
     end
   end
 
@@ -357,9 +360,7 @@ module core_pipeline
   // multiply, second half
   logic [63:0] product;
   logic [31:0] multiply_result;
-
-  assign product         = {{14{mem_product_low[49]}}, mem_product_low}
-                         + {mem_product_high, 16'b0};
+  assign product         = {{14{mem_product_low[49]}}, mem_product_low} + {mem_product_high, 16'b0};
   assign multiply_result = mem_funct3[1:0] == 2'b00 ? product[31:0] : product[63:32];
 
   // load alignment
@@ -367,7 +368,6 @@ module core_pipeline
   logic [31:0] load_result;
 
   assign load_shifted = 16'(dcache_load_word >> {mem_addr[1:0], 3'b000});
-
   always_comb begin
     unique case (mem_funct3[1:0])
       2'b00:   load_result = {{24{load_shifted[7] && !mem_funct3[2]}}, load_shifted[7:0]};

@@ -19,7 +19,11 @@
   output logic        p``_resp_last, \
   output logic [63:0] p``_resp_data, \
   output logic        p``_phase, \
-  output logic        p``_slice_alive,
+  output logic        p``_slice_alive, \
+`ifdef L2SLICE_EVENTS \
+  output logic        p``_event_valid, \
+  output logic [1:0]  p``_event_kind, \
+`endif
 
 `define L2SLICE_HOME_BIND(p, k) \
   assign req_valid[k]       = p``_req_valid; \
@@ -38,17 +42,14 @@
 `define L2SLICE_PORTS_1 `L2SLICE_HOME_PORTS(home)
 `define L2SLICE_PORTS_2 `L2SLICE_HOME_PORTS(home0) `L2SLICE_HOME_PORTS(home1)
 `define L2SLICE_PORTS_3 `L2SLICE_HOME_PORTS(home0) `L2SLICE_HOME_PORTS(home1) `L2SLICE_HOME_PORTS(home2)
-`define L2SLICE_BIND_1 `L2SLICE_HOME_BIND(home, 0)
-`define L2SLICE_BIND_2 `L2SLICE_HOME_BIND(home0, 0) `L2SLICE_HOME_BIND(home1, 1)
-`define L2SLICE_BIND_3 `L2SLICE_HOME_BIND(home0, 0) `L2SLICE_HOME_BIND(home1, 1) `L2SLICE_HOME_BIND(home2, 2)
 `define L2SLICE_PORTS(n) `L2SLICE_PORTS_``n
-`define L2SLICE_BIND(n) `L2SLICE_BIND_``n
 
 module l2slice
   import chip_pkg::*;
 #(
   parameter int NSLICE = 4,
-  parameter int NHOME  = `L2SLICE_NHOME
+  parameter int NHOME  = `L2SLICE_NHOME,
+  parameter bit EVENTS = 0
 ) (
   input  logic              uncore_clk,
   input  logic              uncore_rst_n,
@@ -91,6 +92,17 @@ module l2slice
     $error("NHOME differs from L2SLICE_NHOME, which names the home ports");
   end
 
+  // The event ports of every home port come with the L2SLICE_EVENTS define in
+  // the same way, and EVENTS must agree with its value (0 when it is unset).
+  // The define gets no default here, because its presence adds the ports.
+`ifdef L2SLICE_EVENTS
+  if (EVENTS != `L2SLICE_EVENTS) begin : g_bad_events
+`else
+  if (EVENTS) begin : g_bad_events
+`endif
+    $error("EVENTS differs from L2SLICE_EVENTS, which adds the event ports");
+  end
+
   logic [NHOME-1:0]       req_valid;
   logic [NHOME-1:0]       req_write;
   logic [NHOME-1:0][29:0] req_addr;
@@ -103,6 +115,22 @@ module l2slice
   logic [NHOME-1:0][63:0] resp_data;
   logic [NHOME-1:0]       phase;
   logic [NHOME-1:0]       slice_alive;
+
+`ifdef L2SLICE_EVENTS
+  logic [NHOME-1:0]       event_valid;
+  logic [NHOME-1:0][1:0]  event_kind;
+`endif
+
+`define L2SLICE_EVENT_BIND(p, k) \
+`ifdef L2SLICE_EVENTS \
+  assign p``_event_valid    = event_valid[k]; \
+  assign p``_event_kind     = event_kind[k]; \
+`endif
+`define L2SLICE_PORT_BIND(p, k) `L2SLICE_HOME_BIND(p, k) `L2SLICE_EVENT_BIND(p, k)
+`define L2SLICE_BIND_1 `L2SLICE_PORT_BIND(home, 0)
+`define L2SLICE_BIND_2 `L2SLICE_PORT_BIND(home0, 0) `L2SLICE_PORT_BIND(home1, 1)
+`define L2SLICE_BIND_3 `L2SLICE_PORT_BIND(home0, 0) `L2SLICE_PORT_BIND(home1, 1) `L2SLICE_PORT_BIND(home2, 2)
+`define L2SLICE_BIND(n) `L2SLICE_BIND_``n
 
   `L2SLICE_BIND(`L2SLICE_NHOME)
 
@@ -131,6 +159,10 @@ module l2slice
     .home_resp_data   (resp_data),
     .home_phase       (phase),
     .home_slice_alive (slice_alive),
+`ifdef L2SLICE_EVENTS
+    .home_event_valid (event_valid),
+    .home_event_kind  (event_kind),
+`endif
     .out_valid        ({east_out_valid, west_out_valid}),
     .out_flit         (out_flit),
     .out_ready        ({east_out_ready, west_out_ready}),
@@ -166,3 +198,5 @@ endmodule
 `undef L2SLICE_BIND_3
 `undef L2SLICE_PORTS
 `undef L2SLICE_BIND
+`undef L2SLICE_EVENT_BIND
+`undef L2SLICE_PORT_BIND

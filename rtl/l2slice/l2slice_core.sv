@@ -24,6 +24,10 @@ module l2slice_core
   output logic [NHOME-1:0][63:0] home_resp_data,
   output logic [NHOME-1:0]       home_phase,
   output logic [NHOME-1:0]       home_slice_alive,
+`ifdef L2SLICE_EVENTS
+  output logic [NHOME-1:0]       home_event_valid,
+  output logic [NHOME-1:0][1:0]  home_event_kind,
+`endif
 
   // chain sides, 0 west and 1 east
   output logic [1:0]             out_valid,
@@ -220,9 +224,7 @@ module l2slice_core
     end
   end
 
-  logic req_local;
-  logic take_local;
-  logic take_remote;
+  logic req_local, take_local, take_remote;
 
   assign req_local   = owner_of(req_addr) == me;
   assign take_local  = take_home && req_local;
@@ -289,9 +291,7 @@ module l2slice_core
   logic       beat_go;
   flit_t      eng_flit;
   logic [1:0] out_free;
-  logic [1:0] grant_eng;
-  logic [1:0] grant_pass;
-  logic [1:0] grant_send;
+  logic [1:0] grant_eng, grant_pass, grant_send;
   logic       send_inject;
 
   assign eng_east      = eng_src_q > me;
@@ -625,5 +625,44 @@ module l2slice_core
   assign home_resp_last   = resp_last_q;
   assign home_phase       = {NHOME{phase_q && rst_n}};
   assign home_slice_alive = {NHOME{live}};
+
+`ifdef L2SLICE_EVENTS
+  // Event port. Each last beat on a home port carries how its request was
+  // served, and the event goes through the same drop and reset conditions as
+  // the beat. The define's value, which the slice top checks against its
+  // EVENTS parameter, turns the logic on.
+  if (`L2SLICE_EVENTS) begin : g_events
+    localparam logic [1:0] EVENT_HIT    = 2'b00;
+    localparam logic [1:0] EVENT_MISS   = 2'b01;
+    localparam logic [1:0] EVENT_WRITE  = 2'b10;
+    localparam logic [1:0] EVENT_REMOTE = 2'b11;
+
+    logic [NHOME-1:0]      event_valid_q;
+    logic [NHOME-1:0][1:0] event_kind_q;
+    logic [1:0]            eng_kind;
+
+    // The engine answers a home port only for lines this slice owns, so
+    // every answer that arrives on the chain is a remote one
+    assign eng_kind = eng_write_q ? EVENT_WRITE : refilled_q ? EVENT_MISS : EVENT_HIT;
+
+    always_ff @(posedge uncore_clk) begin
+      if (!rst_n) begin
+        event_valid_q <= '0;
+        event_kind_q  <= '0;
+      end else begin
+        for (int k = 0; k < NHOME; k++) begin
+          event_valid_q[k] <= beat[k] && beat_last[k] && !(flush_q[k] || !home_core_alive[k]);
+          if (beat[k] && beat_last[k]) event_kind_q[k] <= eng_beat[k] ? eng_kind : EVENT_REMOTE;
+        end
+      end
+    end
+
+    assign home_event_valid = event_valid_q & {NHOME{live}};
+    assign home_event_kind  = event_kind_q;
+  end else begin : g_no_events
+    assign home_event_valid = '0;
+    assign home_event_kind  = '0;
+  end
+`endif
 
 endmodule
