@@ -10,9 +10,9 @@ export NUM_CORES
 BUILD := build
 FLOW  := $(BUILD)/flow/$(ARRANGEMENT)
 
-.PHONY: test lint flow-tests tb-core tb-l2slice tb-chip planner-tests constraints reduced faults start baseline noedit planned judge resynth drop release
+.PHONY: test lint flow-tests tb-core tb-l2slice tb-chip tb-events planner-tests constraints reduced faults start baseline noedit planned judge resynth drop release
 
-test: lint constraints flow-tests tb-core tb-l2slice tb-chip planner-tests reduced
+test: lint constraints flow-tests tb-core tb-l2slice tb-chip tb-events planner-tests reduced
 
 lint:
 	verilator --lint-only -Wall rtl/common/reset_sync.sv rtl/common/cfg_stage.sv \
@@ -36,6 +36,12 @@ tb-l2slice:
 
 tb-chip:
 	tb/chip/run.sh arrangements/reduced.tcl
+
+# The same testbenches with the event port of the release-two drop
+tb-events:
+	EVENTS=1 tb/core/run.sh
+	EVENTS=1 tb/l2slice/run.sh
+	EVENTS=1 tb/chip/run.sh arrangements/reduced.tcl
 
 planner-tests:
 	tests/planner/run.sh

@@ -88,6 +88,10 @@ module chip_tb;
   bit          hold_all;
   longint      hold_delivered_cycle;
 
+  // Lines read from memory since the last uncore reset, which the slices
+  // should still hold
+  bit          slice_lines [bit [27:0]];
+
   function automatic int owner(bit [29:0] word_address);
     return NSLICE == 1 ? 0 : int'(word_address[2 +: (SLICE_BITS > 0 ? SLICE_BITS : 1)]);
   endfunction
@@ -120,6 +124,7 @@ module chip_tb;
           end
           responses[j].push_back(response);
           memory_reads[j]++;
+          slice_lines[mem_req_addr[j][29:2]] = 1'b1;
         end
       end
 
@@ -127,6 +132,7 @@ module chip_tb;
       mem_resp_valid[j] <= 1'b0;
       mem_resp_last[j]  <= 1'b0;
       if (!uncore_rst_n) begin
+        slice_lines.delete();
         responses[j].delete();
         next_beat[j] = 0;
         hold_active = 1'b0;
@@ -362,10 +368,14 @@ module chip_tb;
   endtask
 
   // Tests
+  int core_reset_hart = -1;
+  bit running_at_uncore_reset [NCORE];
+
   task automatic run_core_reset(int hart, int resets, int release_delay);
     bit found;
     int stale;
     longint release_cycle;
+    core_reset_hart = hart;
     hold_remote_miss(hart, found);
     if (!found) begin
       error($sformatf("%s never held a read miss to a remote slice that went to memory", CORE_NAME[hart]));
@@ -426,6 +436,7 @@ module chip_tb;
       ready_percent = 100;
       latency_max = 1;
     end
+    for (int h = 0; h < NCORE; h++) running_at_uncore_reset[h] = !core_halted[h];
     pulse_uncore_reset(random(2, 10));
     hold_all = 1'b0;
     load_config();
@@ -458,6 +469,47 @@ module chip_tb;
     run_uncore_reset(random(50, 200), 1'b1);
   endtask
 
+  // An uncore reset between the two beats of a read. A read of a line that
+  // the home slice has read from memory since the last uncore reset should
+  // hit, so its beats come two and three cycles after the transfer. The
+  // reset port falls in the cycle after the transfer, and the synchronizer
+  // then lets the first beat out and stops the last. A read that missed
+  // after all is only an ordinary uncore reset, and the test tries again.
+  task automatic run_uncore_reset_beats();
+    int seen [NCORE];
+    int splits = 0;
+    for (int h = 0; h < NCORE; h++) splits += event_split_reads[h];
+    for (int attempt = 1; attempt <= 20; attempt++) begin
+      int hart = -1;
+      int total = 0;
+      longint start = cycle;
+      for (int h = 0; h < NCORE; h++) seen[h] = link_transfers[h];
+      while (hart < 0 && cycle - start < timeout && !all_halted()) begin
+        uncore_cycles(1);
+        for (int h = 0; h < NCORE; h++) begin
+          if (link_transfers[h] == seen[h]) continue;
+          seen[h] = link_transfers[h];
+          if (!link_last_write[h] && owner(link_last_addr[h]) == HOME_SLICE[h]
+              && slice_lines.exists(link_last_addr[h][29:2]))
+            hart = h;
+        end
+      end
+      if (hart < 0) break;
+      for (int h = 0; h < NCORE; h++) running_at_uncore_reset[h] = !core_halted[h];
+      pulse_uncore_reset(random(2, 6));
+      load_config();
+      for (int h = 0; h < NCORE; h++) total += event_split_reads[h];
+      if (total > splits) begin
+        $display("cycle %0d: uncore reset between the beats of %s read %08x, attempt %0d", cycle, CORE_NAME[hart],
+                 {link_last_addr[hart], 2'b00}, attempt);
+        return;
+      end
+      $display("cycle %0d: uncore reset after %s read %08x, attempt %0d, which was not between its beats", cycle,
+               CORE_NAME[hart], {link_last_addr[hart], 2'b00}, attempt);
+    end
+    error("no uncore reset fell between the two beats of a read");
+  endtask
+
   // Run
   initial begin
     void'($value$plusargs("test=%s", test));
@@ -471,6 +523,7 @@ module chip_tb;
       $dumpfile("chip_tb.fst");
       $dumpvars(0, chip_tb);
     end
+    event_inject = inject;
     seed_random(seed);
     load_image(image_file);
     $readmemh(boot_file, boot);
@@ -484,8 +537,19 @@ module chip_tb;
       "core_reset_twice": run_core_reset(seed % NCORE, 2, random(0, 20));
       "uncore_reset_mid": run_uncore_reset(random(300, 1500), 1'b0);
       "first_cycle_after_reset": run_first_cycle();
+      "uncore_reset_beats": run_uncore_reset_beats();
       default: $fatal(1, "unknown test %s", test);
     endcase
+
+    // A wrong kind, or an event with no last beat, on the first core's link
+    if (inject == "event_kind" || inject == "event_valid") begin
+      uncore_cycles(200);
+      if (inject == "event_kind") force_event_kind(1'b1);
+      else force_event_valid(1'b1);
+      uncore_cycles(400);
+      force_event_kind(1'b0);
+      force_event_valid(1'b0);
+    end
 
     if (inject == "stale_response") begin
       while (link_outstanding[0] == 0) uncore_cycles(1);
@@ -524,6 +588,21 @@ module chip_tb;
     if (NSLICE > 1 && chain_transfers == 0) error("no flit crossed the chain");
     if (writes == 0) error("no write reached memory");
     if (test == "uncore_reset_mid" && reissued == 0) error("no miss was aborted and issued again");
+
+    // Counter samples checked exactly, also after the resets of the test
+    if (EVENTS) begin
+      for (int h = 0; h < NCORE; h++) begin
+        $display("%s events: %0d %0d %0d %0d counted by kind, %0d sample groups exact, %0d bounded, %0d reads split by an uncore reset",
+                 CORE_NAME[h], event_counted[h][0], event_counted[h][1], event_counted[h][2], event_counted[h][3],
+                 event_samples_exact[h], event_samples_bounded[h], event_split_reads[h]);
+        if (event_samples_exact[h] == 0)
+          error($sformatf("%s wrote no sample group that could be checked exactly", CORE_NAME[h]));
+        if (running_at_uncore_reset[h] && event_exact_since_uncore_reset[h] == 0)
+          error($sformatf("%s wrote no sample group after the last uncore reset", CORE_NAME[h]));
+      end
+      if (core_reset_hart >= 0 && event_exact_since_core_reset[core_reset_hart] == 0)
+        error($sformatf("%s wrote no sample group after its core reset", CORE_NAME[core_reset_hart]));
+    end
 
     dump_written(dump_file);
     if (errors == 0) $display("PASS %s", test);

@@ -93,6 +93,15 @@ package chip_tb_pkg;
   longint    link_first_valid_cycle [MAX_HARTS];
   int        chain_transfers;
 
+  // Event port state by hart, kept by the event monitors
+  int        event_counted                  [MAX_HARTS][4];
+  int        event_samples_exact            [MAX_HARTS];
+  int        event_samples_bounded          [MAX_HARTS];
+  int        event_exact_since_core_reset   [MAX_HARTS];
+  int        event_exact_since_uncore_reset [MAX_HARTS];
+  int        event_split_reads              [MAX_HARTS];
+  string     event_inject;
+
   function automatic void clear_link_state();
     for (int h = 0; h < MAX_HARTS; h++) begin
       link_outstanding[h] = 0;
@@ -105,6 +114,12 @@ package chip_tb_pkg;
       link_aborted[h].delete();
       link_first_seen[h] = 1'b0;
       link_first_valid_cycle[h] = 0;
+      event_counted[h] = '{default: 0};
+      event_samples_exact[h] = 0;
+      event_samples_bounded[h] = 0;
+      event_exact_since_core_reset[h] = 0;
+      event_exact_since_uncore_reset[h] = 0;
+      event_split_reads[h] = 0;
     end
     chain_transfers = 0;
   endfunction

@@ -47,6 +47,18 @@ foreach record $home {
 }
 set ncore [llength $cores]
 set nslice [llength $chain]
+
+# The event port is on when both masters' parameters turn it on
+proc parameter_of {master name} {
+    if {[dict exists $::parameters $master $name]} {
+        return [dict get $::parameters $master $name]
+    }
+    return 0
+}
+set events [expr {[parameter_of l2slice EVENTS] == 1}]
+if {$events != ([parameter_of core L2_EVENTS] == 1)} {
+    fail "the l2slice EVENTS and core L2_EVENTS parameters differ"
+}
 set first [lindex $config_chain 0]
 set last [lindex $config_chain end]
 
@@ -82,6 +94,7 @@ set package [list \
     "  localparam int NCORE = $ncore;" \
     "  localparam int NSLICE = $nslice;" \
     "  localparam int NSTAGE = [llength $config_chain];" \
+    "  localparam bit EVENTS = $events;" \
     "" \
     "  localparam bit    STAGE_IS_CORE \[NSTAGE\] = [sv_list $stage_core];" \
     "  localparam int    STAGE_INDEX   \[NSTAGE\] = [sv_list $stage_index];" \
@@ -183,6 +196,28 @@ foreach core $cores {
 }
 lappend wiring ""
 
+# Event port of each home link
+if {$events} {
+    foreach core $cores {
+        set h $hart_of($core)
+        lassign $home_of($core) slice group
+        set j $slice_of($slice)
+        lappend wiring \
+            "event_monitor #(.HART($h), .HOME($j), .NSLICE($nslice), .NAME(\"$core\")) ${core}_events (" \
+            "    .core_clk(core_clk), .uncore_clk(uncore_clk), .core_running(core_running\[$h\])," \
+            "    .slice_running(uncore_running), .slice_loaded(slice_loaded\[$j\])," \
+            "    .req_valid(dut.$core.home_req_valid), .req_write(dut.$core.home_req_write)," \
+            "    .req_addr(dut.$core.home_req_addr), .req_wdata(dut.$core.home_req_wdata)," \
+            "    .req_ready(dut.$core.home_req_ready), .resp_valid(dut.$core.home_resp_valid)," \
+            "    .resp_last(dut.$core.home_resp_last), .core_event_valid(dut.$core.home_event_valid)," \
+            "    .core_event_kind(dut.$core.home_event_kind), .slice_resp_valid(dut.$slice.${group}_resp_valid)," \
+            "    .slice_resp_last(dut.$slice.${group}_resp_last), .slice_event_valid(dut.$slice.${group}_event_valid)," \
+            "    .slice_event_kind(dut.$slice.${group}_event_kind), .mem_valid(mem_req_valid\[$j\])," \
+            "    .mem_ready(mem_req_ready\[$j\]), .mem_write(mem_req_write\[$j\]), .mem_addr(mem_req_addr\[$j\]));"
+    }
+    lappend wiring ""
+}
+
 # Chain links, both directions, and the idle ends
 for {set i 1} {$i < $nslice} {incr i} {
     set west [lindex $chain [expr {$i - 1}]]
@@ -223,6 +258,26 @@ lappend wiring "" \
     "  end" \
     "endtask"
 
+# and on its event port, whose tasks do nothing without one
+set event_valid_force ""
+set event_valid_release ""
+set event_kind_force ""
+set event_kind_release ""
+if {$events} {
+    set event_valid_force "  if (on) force dut.$slice.${group}_event_valid = 1'b1;"
+    set event_valid_release "  else release dut.$slice.${group}_event_valid;"
+    set event_kind_force "  if (on) force dut.$slice.${group}_event_kind = 2'b11;"
+    set event_kind_release "  else release dut.$slice.${group}_event_kind;"
+}
+lappend wiring "" \
+    "task automatic force_event_valid(bit on);" \
+    $event_valid_force $event_valid_release \
+    "endtask" \
+    "" \
+    "task automatic force_event_kind(bit on);" \
+    $event_kind_force $event_kind_release \
+    "endtask"
+
 # and on the receiver of the first chain link
 set receiver [lindex $chain [expr {$nslice > 1 ? 1 : 0}]]
 set side [expr {$nslice > 1 ? "west" : "east"}]
@@ -238,6 +293,9 @@ if {[dict exists $parameters l2slice NHOME]} {
     set nhome [dict get $parameters l2slice NHOME]
 }
 set options [list "+define+L2SLICE_NHOME=$nhome"]
+if {$events} {
+    lappend options "+define+L2SLICE_EVENTS=1" "+define+CORE_L2_EVENTS=1"
+}
 
 file mkdir $out_dir
 foreach {name lines} [list chip_arrangement_pkg.sv $package chip_wiring.svh $wiring verilator.f $options] {

@@ -312,3 +312,180 @@ module chain_end_monitor #(
   end
 
 endmodule
+
+
+// Event port of one home link. The kind of each request is worked out from
+// the ports alone, the counts the core must hold are kept from its last
+// reset, and every group of counter samples that the events program writes
+// is checked against them.
+module event_monitor #(
+  parameter int    HART   = 0,
+  parameter int    HOME   = 0,
+  parameter int    NSLICE = 2,
+  parameter string NAME   = "c0"
+) (
+  input logic        core_clk,
+  input logic        uncore_clk,
+  input logic        core_running,
+  input logic        slice_running,
+  input logic        slice_loaded,
+
+  input logic        req_valid,
+  input logic        req_write,
+  input logic [29:0] req_addr,
+  input logic [31:0] req_wdata,
+  input logic        req_ready,
+  input logic        resp_valid,
+  input logic        resp_last,
+  input logic        core_event_valid,
+  input logic [1:0]  core_event_kind,
+
+  input logic        slice_resp_valid,
+  input logic        slice_resp_last,
+  input logic        slice_event_valid,
+  input logic [1:0]  slice_event_kind,
+
+  input logic        mem_valid,
+  input logic        mem_ready,
+  input logic        mem_write,
+  input logic [29:0] mem_addr
+);
+
+  import chip_tb_pkg::*;
+
+  localparam int SLICE_BITS = NSLICE > 1 ? $clog2(NSLICE) : 1;
+
+  // Group g of the samples is at 0x8004_0800 + 0x1000 * hart + 16 * g
+  localparam logic [29:0] SAMPLES = 30'((32'h8004_0800 + 32'h1000 * HART) >> 2);
+  localparam int          GROUPS  = 64;
+
+  typedef struct {
+    bit        write;
+    bit [29:0] addr;
+    bit        remote;
+    bit        refilled;
+    bit        first_beat;
+  } request_t;
+
+  request_t  queue [$];
+  bit [31:0] counts [4];
+  bit [31:0] snapshot [int][4];
+  bit [31:0] sample [4];
+
+  function automatic int owner(bit [29:0] word_address);
+    return NSLICE == 1 ? 0 : int'(word_address[2 +: SLICE_BITS]);
+  endfunction
+
+  function automatic string access(request_t request);
+    if (request.write) return "write";
+    return "read";
+  endfunction
+
+  // The owner decides first, then the access
+  function automatic int kind_of(request_t request);
+    if (request.remote) return 3;
+    if (request.write) return 2;
+    return request.refilled ? 1 : 0;
+  endfunction
+
+  // Group 0 is read on the first pass through the program after a core
+  // reset, when up to two fetch misses can come between the csrr and the
+  // store. Its read counts may trail by that much, hpmcounter5 never.
+  function automatic void check_sample(bit [29:0] word_address, bit [31:0] value);
+    bit [29:0] offset = word_address - SAMPLES;
+    int group = int'(offset) / 4;
+    int index = int'(offset) % 4;
+    int behind = 0;
+    if (index == 0)
+      for (int k = 0; k < 4; k++) snapshot[group][k] = counts[k];
+    if (!snapshot.exists(group)) begin
+      error($sformatf("%s wrote sample %0d of group %0d before its first", NAME, index, group));
+      return;
+    end
+    sample[index] = value;
+    if ((group > 0 || index == 2) && value != snapshot[group][index])
+      error($sformatf("%s hpmcounter%0d read %0d in sample group %0d, expected %0d", NAME, index + 3, value,
+                      group, snapshot[group][index]));
+    if (index != 3) return;
+    for (int k = 0; k < 4; k++) begin
+      if (snapshot[group][k] - sample[k] > 2)
+        error($sformatf("%s hpmcounter%0d read %0d in sample group %0d, expected %0d or up to 2 less", NAME, k + 3,
+                        sample[k], group, snapshot[group][k]));
+      else
+        behind += int'(snapshot[group][k] - sample[k]);
+    end
+    if (behind > 2)
+      error($sformatf("%s sample group %0d trails the responses taken by %0d", NAME, group, behind));
+    if (group == 0) begin
+      event_samples_bounded[HART]++;
+    end else begin
+      event_samples_exact[HART]++;
+      event_exact_since_core_reset[HART]++;
+      event_exact_since_uncore_reset[HART]++;
+    end
+  endfunction
+
+  // Both edges of the uncore clock are core edges, as in the home link monitor
+  always @(posedge core_clk) begin
+    automatic bit uncore_edge = uncore_clk;
+    automatic bit slice_ok = slice_running && slice_loaded;
+
+    if ({core_event_valid, core_event_kind} !== {slice_event_valid, slice_event_kind})
+      error($sformatf("%s event port differs between core and slice", NAME));
+
+    // A core reset clears the counters
+    if (!core_running) begin
+      queue.delete();
+      if (event_inject != "expect_core_keep") counts = '{default: 0};
+      event_exact_since_core_reset[HART] = 0;
+    end
+
+    if (uncore_edge) begin
+      // The event leaves with the last beat and follows the response rules
+      if (slice_event_valid && !slice_ok)
+        error($sformatf("%s event while its slice is in reset or not loaded", NAME));
+      else if (slice_event_valid !== (slice_resp_valid && slice_resp_last))
+        error($sformatf("%s event valid %b with response valid %b last %b", NAME, slice_event_valid,
+                        slice_resp_valid, slice_resp_last));
+
+      // The engine serves one request at a time, so a line read at the home
+      // slice's memory port while a read of this hart waits is its refill
+      if (mem_valid && mem_ready && !mem_write)
+        foreach (queue[i])
+          if (!queue[i].write && !queue[i].remote && queue[i].addr[29:2] == mem_addr[29:2])
+            queue[i].refilled = 1'b1;
+
+      if (req_valid && req_ready && core_running) begin
+        queue.push_back('{write: req_write, addr: req_addr, remote: owner(req_addr) != HOME, refilled: 1'b0,
+                          first_beat: 1'b0});
+        if (req_write && req_addr >= SAMPLES && req_addr < SAMPLES + 30'(4 * GROUPS))
+          check_sample(req_addr, req_wdata);
+      end
+
+      // An uncore reset aborts the miss, with no count, and keeps the counters
+      if (!slice_running) begin
+        if (queue.size() != 0 && queue[0].first_beat) event_split_reads[HART]++;
+        queue.delete();
+        event_exact_since_uncore_reset[HART] = 0;
+        if (event_inject == "expect_uncore_clear") counts = '{default: 0};
+      end
+    end else if (resp_valid && core_running && queue.size() != 0) begin
+      // The core counts at the mid edge at which it takes the last beat
+      automatic int kind = kind_of(queue[0]);
+      if (queue[0].write || resp_last) begin
+        if (!core_event_valid)
+          error($sformatf("%s last beat of a request to %08x without its event", NAME, {queue[0].addr, 2'b00}));
+        else if (int'(core_event_kind) != kind)
+          error($sformatf("%s %s of %08x has kind %b, expected %b", NAME, access(queue[0]), {queue[0].addr, 2'b00},
+                          core_event_kind, 2'(kind)));
+        if (event_inject != "expect_first_beat" || queue[0].write) counts[kind]++;
+        event_counted[HART][kind]++;
+        void'(queue.pop_front());
+      end else begin
+        queue[0].first_beat = 1'b1;
+        if (event_inject == "expect_first_beat") counts[kind]++;
+      end
+    end
+  end
+
+endmodule

@@ -12,6 +12,7 @@ SHARED_SIZE = 0x4000
 PRIVATE = (0x0004_0000, 0x8004_0000)
 PRIVATE_STRIDE = 0x1000
 STEP_LIMIT = 2_000_000
+UNKNOWN = None
 
 
 def background(address):
@@ -32,13 +33,21 @@ class ProgramError(Exception):
 
 
 class Hart:
-    def __init__(self, hart, image):
+    def __init__(self, hart, image, home=None, nslice=1):
         self.hart = hart
         self.image = image
         self.words = {}
         self.written = set()
         self.x = [0] * 32
         self.pc = boot_address(hart)
+        # With a home slice the event counters exist. Every store is one word
+        # write, so the count of own-line writes (hpmcounter5) is known here,
+        # while the other three depend on cache state and are left unknown.
+        self.home = home
+        self.nslice = nslice
+        self.own_writes = 0
+        self.unknown = set()
+        self.unknown_words = set()
         private = [(base + hart * PRIVATE_STRIDE, PRIVATE_STRIDE) for base in PRIVATE]
         self.readable = [(self.pc, BOOT_STRIDE)] + [(base, SHARED_SIZE) for base in SHARED] + private
         self.writable = private
@@ -61,7 +70,7 @@ class Hart:
         shift = 8 * (address & 3)
         return (self.word(address) >> shift) & ((1 << (8 * size)) - 1)
 
-    def store(self, address, size, value):
+    def store(self, address, size, value, unknown=False):
         if address % size:
             raise ProgramError(f"misaligned {size}-byte store at {address:08x}")
         if not self.inside(self.writable, address):
@@ -71,6 +80,12 @@ class Hart:
         word = address & ~3
         self.words[word] = (self.word(word) & ~mask) | ((value << shift) & mask)
         self.written.add(word)
+        if unknown:
+            self.unknown_words.add(word)
+        elif size == 4:
+            self.unknown_words.discard(word)
+        if self.home is not None and (address >> 4) % self.nslice == self.home:
+            self.own_writes += 1
 
     def fetch(self):
         offset = self.pc - boot_address(self.hart)
@@ -102,6 +117,13 @@ class Hart:
                  | ((instruction >> 20) & 1) << 11 | ((instruction >> 21) & 0x3FF) << 1)
         next_pc = (self.pc + 4) & MASK
         result = None
+        unknown_rs1 = (instruction >> 15) & 31 in self.unknown
+        unknown_rs2 = (instruction >> 20) & 31 in self.unknown
+        unknown = False
+        if unknown_rs1 and opcode in (0x67, 0x63, 0x03, 0x23):
+            raise ProgramError(f"event count used as an address or condition at {self.pc:08x}")
+        if unknown_rs2 and opcode == 0x63:
+            raise ProgramError(f"event count used as a condition at {self.pc:08x}")
 
         if opcode == 0x37:
             result = imm_u
@@ -134,11 +156,12 @@ class Hart:
             result = self.load(address, size)
             if funct3 < 4 and size < 4 and result >> (8 * size - 1):
                 result = (result - (1 << (8 * size))) & MASK
+            unknown = address & ~3 in self.unknown_words
         elif opcode == 0x23:
             size = {0: 1, 1: 2, 2: 4}.get(funct3)
             if size is None:
                 raise ProgramError(f"illegal store {instruction:08x} at {self.pc:08x}")
-            self.store((rs1 + imm_s) & MASK, size, rs2)
+            self.store((rs1 + imm_s) & MASK, size, rs2, unknown_rs2)
         elif opcode == 0x13:
             shamt = (instruction >> 20) & 31
             if funct3 == 1 and funct7 == 0:
@@ -151,14 +174,27 @@ class Hart:
                 raise ProgramError(f"illegal shift {instruction:08x} at {self.pc:08x}")
             else:
                 result = self.alu(funct3, 0, rs1, imm_i & MASK)
+            unknown = unknown_rs1
         elif opcode == 0x33 and funct7 in (0, 0x20):
             if funct7 == 0x20 and funct3 not in (0, 5):
                 raise ProgramError(f"illegal operation {instruction:08x} at {self.pc:08x}")
             result = self.alu(funct3, funct7, rs1, rs2)
+            unknown = unknown_rs1 or unknown_rs2
         elif opcode == 0x33 and funct7 == 1:
             result = self.muldiv(funct3, rs1, rs2)
+            unknown = unknown_rs1 or unknown_rs2
         elif opcode == 0x0F:
             pass
+        elif opcode == 0x73 and funct3 == 2 and (instruction >> 15) & 31 == 0 and self.home is not None:
+            # csrr of an event counter
+            csr = instruction >> 20
+            if csr == 0xC05:
+                result = self.own_writes & MASK
+            elif csr in (0xC03, 0xC04, 0xC06):
+                result = 0
+                unknown = True
+            else:
+                raise ProgramError(f"unsupported CSR {csr:03x} at {self.pc:08x}")
         elif instruction in (0x00000073, 0x00100073):
             return False
         else:
@@ -166,6 +202,10 @@ class Hart:
 
         if rd and result is not None:
             self.x[rd] = result & MASK
+            if unknown:
+                self.unknown.add(rd)
+            else:
+                self.unknown.discard(rd)
         self.pc = next_pc
         return True
 
@@ -212,6 +252,7 @@ class Hart:
 
 
 def read_words(path):
+    """Address and word pairs; a word of x's may hold any value."""
     words = {}
     try:
         stream = open(path)
@@ -224,14 +265,18 @@ def read_words(path):
                 continue
             if len(fields) != 2:
                 raise SystemExit(f"{path}:{number}: expected an address and a word")
-            words[int(fields[0], 16)] = int(fields[1], 16)
+            if fields[1] == "xxxxxxxx":
+                words[int(fields[0], 16)] = UNKNOWN
+            else:
+                words[int(fields[0], 16)] = int(fields[1], 16)
     return words
 
 
 def write_words(path, words):
     with open(path, "w") as stream:
         for address in sorted(words):
-            stream.write(f"{address:08x} {words[address]:08x}\n")
+            value = words[address]
+            stream.write(f"{address:08x} {'xxxxxxxx' if value is UNKNOWN else f'{value:08x}'}\n")
 
 
 def command_image(arguments):
@@ -254,8 +299,13 @@ def command_expect(arguments):
     """Run every hart alone and write the words it leaves written."""
     image = read_words(arguments.image)
     expected = {}
+    homes = [None] * arguments.harts
+    if arguments.home:
+        homes = [int(slice_id) for slice_id in arguments.home.split(",")]
+        if len(homes) != arguments.harts or not arguments.nslice:
+            raise SystemExit("--home needs one slice for every hart, and --nslice")
     for hart in range(arguments.harts):
-        machine = Hart(hart, image)
+        machine = Hart(hart, image, homes[hart], arguments.nslice or 1)
         try:
             machine.run()
         except ProgramError as error:
@@ -263,7 +313,7 @@ def command_expect(arguments):
         if not machine.written:
             raise SystemExit(f"hart {hart} writes nothing")
         for address in machine.written:
-            expected[address] = machine.words[address]
+            expected[address] = UNKNOWN if address in machine.unknown_words else machine.words[address]
     write_words(arguments.out, expected)
 
 
@@ -275,12 +325,12 @@ def command_compare(arguments):
         return 1
     differences = []
     for address in sorted(set(expected) | set(actual)):
-        want = expected.get(address)
-        got = actual.get(address)
-        if want != got:
+        want = expected.get(address, "unwritten")
+        got = actual.get(address, "unwritten")
+        if want != got and not (want is UNKNOWN and got != "unwritten"):
             differences.append((address, want, got))
     for address, want, got in differences[:20]:
-        show = lambda value: "unwritten" if value is None else f"{value:08x}"
+        show = lambda value: value if isinstance(value, str) else "any value" if value is UNKNOWN else f"{value:08x}"
         print(f"  {address:08x}: expected {show(want)}, memory {show(got)}")
     if differences:
         print(f"FAIL memory image: {len(differences)} of {len(expected)} words differ")
@@ -302,6 +352,8 @@ def main():
     expect.add_argument("--image", required=True)
     expect.add_argument("--harts", type=int, required=True)
     expect.add_argument("--out", required=True)
+    expect.add_argument("--home", help="home slice of every hart, comma separated, for the event counters")
+    expect.add_argument("--nslice", type=int, help="number of slices, with --home")
 
     compare = commands.add_parser("compare")
     compare.add_argument("expected")

@@ -1,5 +1,6 @@
 #!/usr/bin/env bash
-# Chip testbench: tb/chip/run.sh [ARRANGEMENT] [TEST...], tests listed in tb/chip/README.md
+# Chip testbench: tb/chip/run.sh [ARRANGEMENT] [TEST...], tests listed in tb/chip/README.md.
+# EVENTS=1 builds the chip with the event port; RTL=DIR takes another copy of rtl/.
 set -u
 root=$(cd "$(dirname "$0")/../.." && pwd)
 cd "$root"
@@ -7,8 +8,13 @@ cd "$root"
 arrangement=${1:-arrangements/reduced.tcl}
 [ $# -gt 0 ] && shift
 tests=("$@")
-[ ${#tests[@]} -eq 0 ] && tests=(smoke core_reset_mid core_reset_twice uncore_reset_mid first_cycle_after_reset)
+events=${EVENTS:-0}
+if [ ${#tests[@]} -eq 0 ]; then
+    tests=(smoke core_reset_mid core_reset_twice uncore_reset_mid first_cycle_after_reset)
+    [ "$events" = 1 ] && tests+=(uncore_reset_beats checks)
+fi
 seed=${SEED:-1}
+source_dir=${RTL:-rtl}
 
 fail() { echo "FAIL $*"; exit 1; }
 
@@ -18,18 +24,38 @@ done
 [ -f "$arrangement" ] || fail "no arrangement $arrangement"
 
 name=$(basename "$arrangement" .tcl)
+[ "$events" = 1 ] && name=${name}_events
 work=$root/build/chip_tb/$name
 rm -rf "$work"
 mkdir -p "$work/programs"
 
+# With events, the arrangement turns on both masters' event parameters
+arrange_options=()
+if [ "$events" = 1 ]; then
+    { cat "$arrangement"; printf '\n%s\n' "dict set parameters core L2_EVENTS 1" "dict set parameters l2slice EVENTS 1"; } \
+        > "$work/arrangement.tcl"
+    arrangement=$work/arrangement.tcl
+    arrange_options=(-events 1)
+fi
+
 # Top and testbench wiring
-tclsh tools/arrange.tcl "$arrangement" -width 86.4 -height 86.4 -out "$work/top" || fail "arrange.tcl"
+tclsh tools/arrange.tcl "$arrangement" -width 86.4 -height 86.4 -out "$work/top" "${arrange_options[@]}" \
+    || fail "arrange.tcl"
 tclsh tb/chip/harness.tcl "$arrangement" "$work/top/chip.v" "$work/top" || fail "harness.tcl"
 ncore=$(sed -n 's/.*localparam int NCORE = \([0-9]*\);/\1/p' "$work/top/chip_arrangement_pkg.sv")
 [ -n "$ncore" ] || fail "no NCORE in the generated package"
 
-# Programs
+# Programs. With events every hart runs the counter program, and the
+# reference model knows each hart's home slice for hpmcounter5.
 programs=(tests/cases/chip/*.S)
+reference_options=()
+if [ "$events" = 1 ]; then
+    programs=(tests/cases/chip/events/events.S)
+    homes=$(sed -n "s/.*HOME_SLICE *\[NCORE\] *= '{\(.*\)};/\1/p" "$work/top/chip_arrangement_pkg.sv" | tr -d ' ')
+    nslice=$(sed -n 's/.*localparam int NSLICE = \([0-9]*\);/\1/p' "$work/top/chip_arrangement_pkg.sv")
+    [ -n "$homes" ] && [ -n "$nslice" ] || fail "no HOME_SLICE or NSLICE in the generated package"
+    reference_options=(--home "$homes" --nslice "$nslice")
+fi
 [ -e "${programs[0]}" ] || fail "no programs in tests/cases/chip"
 for source in "${programs[@]}"; do
     program=$(basename "$source" .S)
@@ -54,13 +80,13 @@ for ((rotation = 0; rotation < nprogram; rotation++)); do
     python3 tb/chip/reference.py image --out "$work/memory_$rotation.txt" --boot "$work/boot_$rotation.txt" \
         "${binaries[@]}" || fail "memory image"
     python3 tb/chip/reference.py expect --image "$work/memory_$rotation.txt" --harts "$ncore" \
-        --out "$work/expected_$rotation.txt" || fail "reference model"
+        --out "$work/expected_$rotation.txt" "${reference_options[@]}" || fail "reference model"
 done
 
 # Build, with packages ahead of the modules that import them. Every SRAM
 # takes our own model from rtl/sram, because the platform's OR each write
 # into the row.
-sources=($(find rtl -name '*_pkg.sv' | sort) $(find rtl \( -name '*.sv' -o -name '*.v' \) ! -name '*_pkg.sv' | sort))
+sources=($(find "$source_dir" -name '*_pkg.sv' | sort) $(find "$source_dir" \( -name '*.sv' -o -name '*.v' \) ! -name '*_pkg.sv' | sort))
 start=$(date +%s)
 verilator --binary --timing -j 4 --top-module chip_tb -Wall -Wno-fatal -Wno-DECLFILENAME \
     --x-assign unique --x-initial unique ${TRACE:+--trace-fst} \
@@ -140,6 +166,25 @@ END
         failures=$((failures + 1))
     else
         echo "ok   check corrupted_image: $(tail -1 "$work/image_check.compare")"
+    fi
+
+    if [ "$events" = 1 ]; then
+        expect_failure event_kind "has kind [01]+, expected" +test=smoke +inject=event_kind
+        expect_failure event_valid "event valid 1 with response valid" +test=smoke +inject=event_valid
+        expect_failure expect_core_keep "hpmcounter[0-9] read" +test=core_reset_mid +inject=expect_core_keep
+        expect_failure expect_uncore_clear "hpmcounter[0-9] read" +test=uncore_reset_mid +inject=expect_uncore_clear
+        expect_failure expect_first_beat "hpmcounter[0-9] read" +test=uncore_reset_beats +inject=expect_first_beat
+
+        # The reference model with every hart's home slice moved on by one
+        wrong_homes=$(python3 -c "import sys; h = sys.argv[1].split(','); print(','.join(str((int(x) + 1) % int(sys.argv[2])) for x in h))" "$homes" "$nslice")
+        python3 tb/chip/reference.py expect --image "$work/memory_0.txt" --harts "$ncore" \
+            --out "$work/expected_wrong_homes.txt" --home "$wrong_homes" --nslice "$nslice" || fail "reference model"
+        if python3 tb/chip/reference.py compare "$work/expected_wrong_homes.txt" "$work/image_check.dump" > "$work/wrong_homes.compare"; then
+            echo "FAIL check wrong_homes was not caught"
+            failures=$((failures + 1))
+        else
+            echo "ok   check wrong_homes: $(tail -1 "$work/wrong_homes.compare")"
+        fi
     fi
 fi
 

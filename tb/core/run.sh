@@ -1,27 +1,36 @@
 #!/bin/bash
-# Lint the core, build its unit testbench and run every program and scenario
+# Lint the core, build its unit testbench and run every program and scenario.
+# EVENTS=1 runs the event counter programs instead (see the end of this file);
+# RTL=DIR takes the sources from another copy of rtl/.
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
+events=${EVENTS:-0}
+source_dir=${RTL:-$root/rtl}
 out=$root/build/core_rtl
+[ "$events" = 1 ] && out=$root/build/core_rtl/events
 threads=4
 mkdir -p "$out/programs"
 
 rtl=(
-  "$root/rtl/common/reset_sync.sv"
-  "$root/rtl/common/cfg_stage.sv"
-  "$root/rtl/core/core_pkg.sv"
-  "$root/rtl/core/core_decoder.sv"
-  "$root/rtl/core/core_divider.sv"
-  "$root/rtl/core/core_miss_port.sv"
-  "$root/rtl/core/core_icache.sv"
-  "$root/rtl/core/core_dcache.sv"
-  "$root/rtl/core/core_pipeline.sv"
-  "$root/rtl/core/core.sv"
-  "$root/rtl/sram/fakeram7_model.sv"
-  "$root/rtl/sram/fakeram7_64x25.sv"
-  "$root/rtl/sram/fakeram7_256x32.sv"
+  "$source_dir/common/reset_sync.sv"
+  "$source_dir/common/cfg_stage.sv"
+  "$source_dir/core/core_pkg.sv"
+  "$source_dir/core/core_decoder.sv"
+  "$source_dir/core/core_divider.sv"
+  "$source_dir/core/core_miss_port.sv"
+  "$source_dir/core/core_icache.sv"
+  "$source_dir/core/core_dcache.sv"
+  "$source_dir/core/core_pipeline.sv"
+  "$source_dir/core/core.sv"
+  "$source_dir/sram/fakeram7_model.sv"
+  "$source_dir/sram/fakeram7_64x25.sv"
+  "$source_dir/sram/fakeram7_256x32.sv"
 )
+
+if [ "$events" = 1 ]; then
+  exec "$root/tb/core/events.sh" "$out" "${rtl[@]}"
+fi
 
 echo "== lint"
 verilator --lint-only -Wall --top-module core "${rtl[@]}"

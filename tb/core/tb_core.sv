@@ -3,6 +3,14 @@
 // Delays follow the period plusarg, which Verilator cannot see at build time
 /* verilator lint_off ZERODLY */
 
+// Event ports and counters, present when the build sets CORE_L2_EVENTS to 1
+`ifndef CORE_L2_EVENTS
+  `define CORE_L2_EVENTS 0
+`endif
+`define TB_CORE_PARAMETERS_0
+`define TB_CORE_PARAMETERS_1 #(.L2_EVENTS(1))
+`define TB_CORE_PARAMETERS(n) `TB_CORE_PARAMETERS_``n
+
 module tb_core;
 
   localparam int          MEMORY_WORDS = 16384;
@@ -50,8 +58,12 @@ module tb_core;
   logic        cfg_out_shift;
   logic        cfg_out_data;
   logic        cfg_out_commit;
+  logic        home_event_valid;
+  logic [1:0]  home_event_kind;
 
-  core dut (.*);
+  localparam bit EVENTS = `CORE_L2_EVENTS;
+
+  core `TB_CORE_PARAMETERS(`CORE_L2_EVENTS) dut (.*);
 
   // utilities
 
@@ -91,6 +103,75 @@ module tb_core;
   bit          next_latency_long;
   bit          withhold_ready;
 
+  // Events: the kind of each response is drawn from a generator of its own,
+  // so the traffic of a seed is the same with and without events. The model
+  // counts what the core must count, from a core reset on.
+  logic [31:0] event_state;
+  bit   [1:0]  pending_kind;
+  bit   [31:0] event_count [4];
+  bit   [31:0] preload [4];
+  bit   [31:0] snapshot [int][4];
+  bit   [31:0] sample [4];
+  string       inject;
+  bit          stray_events;
+  int          events_sent [4];
+  int          strays_sent;
+  int          samples_exact;
+  int          samples_cold;
+  int          exact_after_core_reset;
+  int          exact_after_uncore_reset;
+  bit          wrapped [4];
+
+  function automatic bit [31:0] event_random();
+    event_state ^= event_state << 13;
+    event_state ^= event_state >> 17;
+    event_state ^= event_state << 5;
+    return event_state;
+  endfunction
+
+  // The program writes group g of four samples, hpmcounter3 to hpmcounter6,
+  // to SAMPLES + 16 * g. Group 0 is read on the first pass through the code,
+  // when a fetch miss may still come between the csrr and its store, so it
+  // is held to a bound. Every later group must match exactly.
+  localparam logic [29:0] SAMPLES_WORD = 30'(32'h8000_E000 >> 2);
+  localparam int          SAMPLE_GROUPS = 64;
+
+  task automatic check_sample(logic [29:0] word_address, logic [31:0] value);
+    int group;
+    int index;
+    int behind;
+    group = int'(word_address - SAMPLES_WORD) / 4;
+    index = int'(word_address - SAMPLES_WORD) % 4;
+    if (index == 0)
+      snapshot[group] = event_count;
+    else if (!snapshot.exists(group))
+      fail($sformatf("sample %0d of group %0d written before its first word", index, group));
+    sample[index] = value;
+    if (group > 0 && value != snapshot[group][index])
+      fail($sformatf("hpmcounter%0d read %0d in sample group %0d, expected %0d", index + 3, value, group,
+                     snapshot[group][index]));
+    if (index == 3) begin
+      behind = 0;
+      for (int k = 0; k < 4; k++) begin
+        if (snapshot[group][k] - sample[k] > 2)
+          fail($sformatf("hpmcounter%0d read %0d in sample group %0d, expected %0d or up to 2 less", k + 3,
+                         sample[k], group, snapshot[group][k]));
+        behind += int'(snapshot[group][k] - sample[k]);
+        if (group > 0 && preload[k] != 0 && sample[k] < preload[k])
+          wrapped[k] = 1'b1;
+      end
+      if (behind > 2)
+        fail($sformatf("sample group %0d is %0d counts behind the responses taken", group, behind));
+      if (group == 0) begin
+        samples_cold++;
+      end else begin
+        samples_exact++;
+        exact_after_core_reset++;
+        exact_after_uncore_reset++;
+      end
+    end
+  endtask
+
   always @(posedge uncore_clk)
     slice_reset_sync <= {slice_reset_sync[0], uncore_rst_n};
 
@@ -104,7 +185,9 @@ module tb_core;
 
   always @(posedge uncore_clk) begin
     bit last;
+    bit beat_now;
     int line_word;
+    beat_now = 1'b0;
 
     if (!slice_rst_n) begin
       home_phase       <= 1'b0;
@@ -113,6 +196,12 @@ module tb_core;
       home_resp_valid  <= 1'b0;
       home_resp_last   <= 1'b0;
       home_resp_data   <= '0;
+      if (EVENTS) begin
+        home_event_valid <= 1'b0;
+        if (inject == "clear_on_uncore_reset")
+          event_count = '{default: 0};
+        exact_after_uncore_reset = 0;
+      end
       if (pending)
         lost_requests++;
       pending = 1'b0;
@@ -123,11 +212,18 @@ module tb_core;
       home_resp_valid  <= 1'b0;
       home_resp_last   <= 1'b0;
 
+      if (EVENTS)
+        home_event_valid <= 1'b0;
+
       // a core reset starts a new epoch and the drain of its old requests
       if (!home_core_alive) begin
         if (core_was_alive)
           epoch++;
         draining = 1'b1;
+        if (EVENTS && inject != "keep_on_core_reset") begin
+          event_count = '{default: 0};
+          exact_after_core_reset = 0;
+        end
       end
       core_was_alive = home_core_alive;
 
@@ -139,8 +235,12 @@ module tb_core;
         pending_write  = home_req_write;
         pending_addr   = home_req_addr;
         pending_epoch  = epoch;
+        pending_kind   = EVENTS ? 2'(event_random()) : 2'd0;
         beat_number    = 0;
         accepted_count++;
+        if (EVENTS && home_req_write && home_req_addr >= SAMPLES_WORD
+            && home_req_addr < SAMPLES_WORD + 30'(4 * SAMPLE_GROUPS))
+          check_sample(home_req_addr, home_req_wdata);
         wait_cycles    = next_latency_long ? LONG_LATENCY : pick_latency();
         next_latency_long = 1'b0;
         if (home_req_write) begin
@@ -168,6 +268,18 @@ module tb_core;
             home_resp_last  <= last;
             home_resp_data  <= pending_write ? '0 : {memory[line_word + 1], memory[line_word]};
             delivered_beats++;
+            beat_now = 1'b1;
+            if (EVENTS && last) begin
+              home_event_valid <= 1'b1;
+              home_event_kind  <= pending_kind;
+              events_sent[pending_kind]++;
+              if (inject == "wrong_kind")
+                event_count[pending_kind + 2'd1]++;
+              else if (inject == "no_wrap" && event_count[pending_kind] == '1)
+                event_count[pending_kind] = '1;
+              else
+                event_count[pending_kind]++;
+            end
           end
           if (last) begin
             pending = 1'b0;
@@ -180,6 +292,15 @@ module tb_core;
 
       if (home_core_alive && !pending)
         draining = 1'b0;
+
+      // An event in a cycle with no response beat must not be counted
+      if (EVENTS && stray_events && !beat_now && event_random() % 8 == 0) begin
+        home_event_valid <= 1'b1;
+        home_event_kind  <= 2'(event_random());
+        strays_sent++;
+        if (inject == "count_stray")
+          event_count[0]++;
+      end
 
       home_req_ready <= slice_loaded && !draining && random_below(4) != 0 && !withhold_ready;
     end
@@ -378,8 +499,23 @@ module tb_core;
     load_config();
   endtask
 
+  // The counters are preset through the hierarchy. The build names the
+  // generate block of the four counters in TB_EVENT_COUNTER_BLOCK and the
+  // register in each in TB_EVENT_COUNTER.
+  task automatic preload_counters();
+`ifdef TB_EVENT_COUNTER_BLOCK
+    `TB_EVENT_COUNTER_BLOCK[0].`TB_EVENT_COUNTER = preload[0];
+    `TB_EVENT_COUNTER_BLOCK[1].`TB_EVENT_COUNTER = preload[1];
+    `TB_EVENT_COUNTER_BLOCK[2].`TB_EVENT_COUNTER = preload[2];
+    `TB_EVENT_COUNTER_BLOCK[3].`TB_EVENT_COUNTER = preload[3];
+`else
+    fail("+preload needs the path of the counter registers in TB_EVENT_COUNTER_BLOCK");
+`endif
+  endtask
+
   string program_file;
   string second_program;
+  int    event_samples;
   int    seed;
   int    core_resets;
   int    uncore_resets;
@@ -401,6 +537,14 @@ module tb_core;
     if (!$value$plusargs("reset_after=%d", reset_after))
       reset_after = 20;
     random_state = 32'h9E37_79B9 ^ seed;
+    if (!$value$plusargs("inject=%s", inject))
+      inject = "";
+    if (!$value$plusargs("event_samples=%d", event_samples))
+      event_samples = 0;
+    stray_events = $test$plusargs("stray_events");
+    event_state  = 32'h2545_F491 ^ seed;
+    for (int k = 0; k < 4; k++)
+      preload[k] = $test$plusargs("preload") ? 32'hFFFF_FFF8 - 32'(3 * k) : 32'd0;
 
     load_memory(program_file);
 
@@ -434,6 +578,15 @@ module tb_core;
     uncore_rst_n = 1'b1;
     @(posedge core_clk);
     monitor_enable = 1'b1;
+
+    // Counters near the wrap, set while the core is out of reset but not
+    // yet loaded, so that no event can arrive at the same time
+    if ($test$plusargs("preload")) begin
+      repeat (4)
+        @(posedge core_clk);
+      preload_counters();
+      event_count = preload;
+    end
     load_config();
 
     // resets in mid-traffic, each while a request is open
@@ -514,6 +667,22 @@ module tb_core;
 `endif
     if (epoch != resets_done)
       fail($sformatf("%0d core resets applied but the slice saw %0d", resets_done, epoch));
+    if (EVENTS) begin
+      $display("events: %0d %0d %0d %0d sent by kind, %0d without a beat, %0d sample groups exact, %0d bounded",
+               events_sent[0], events_sent[1], events_sent[2], events_sent[3], strays_sent, samples_exact,
+               samples_cold);
+      if (samples_exact < event_samples)
+        fail($sformatf("%0d sample groups matched exactly, expected at least %0d", samples_exact, event_samples));
+      if (event_samples > 0 && core_resets > 0 && exact_after_core_reset == 0)
+        fail("no sample group was read after the last core reset");
+      if (event_samples > 0 && uncore_resets > 0 && exact_after_uncore_reset == 0)
+        fail("no sample group was read after the last uncore reset");
+      if (stray_events && strays_sent == 0)
+        fail("no event was sent without a response beat");
+      for (int k = 0; k < 4; k++)
+        if (event_samples > 0 && preload[k] != 0 && !wrapped[k])
+          fail($sformatf("hpmcounter%0d was not seen to wrap", k + 3));
+    end
     $display("PASS %s%s", program_file, second_program == "" ? "" : {" then ", second_program});
     $display("BENCH PASS");
     $finish;

@@ -1,9 +1,14 @@
 #!/bin/bash
-# Verilator runs of the l2slice testbenches, or with "mutants [NAME...]" of broken RTL copies
+# Verilator runs of the l2slice testbenches, or with "mutants [NAME...]" of broken RTL copies.
+# EVENTS=1 builds the slice with its event ports and adds the event checks on bad inputs;
+# RTL=DIR takes the sources from another copy of rtl/.
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
+events=${EVENTS:-0}
+rtl_dir=${RTL:-$root/rtl}
 build=$root/build/l2slice_rtl
+[ "$events" = 1 ] && build=$root/build/l2slice_rtl/events
 mkdir -p "$build"
 
 rtl_files() {
@@ -19,6 +24,7 @@ build() {
   local dir=$build/$name
   local params=(-GNSLICE="$nslice")
   [ "$top" = tb_l2slice ] && params+=(-GME="$me")
+  [ "$events" = 1 ] && params+=(-DL2SLICE_EVENTS=1)
   rm -rf "$dir"
   verilator --binary --timing -j 4 --Mdir "$dir" -o sim --top-module "$top" \
     -DL2SLICE_NHOME="$nhome" "${params[@]}" \
@@ -27,11 +33,12 @@ build() {
     > "$dir.build.log" 2>&1 || { cat "$dir.build.log"; return 1; }
 }
 
-# simulate NAME SEED
+# simulate NAME SEED [PLUSARG...], logged to $LOG if set
 simulate() {
   local name=$1 seed=$2
-  timeout 600 "$build/$name/sim" +verilator+seed+"$seed" +verilator+rand+reset+2 \
-    > "$build/$name.seed$seed.log" 2>&1
+  shift 2
+  timeout 600 "$build/$name/sim" +verilator+seed+"$seed" +verilator+rand+reset+2 "$@" \
+    > "${LOG:-$build/$name.seed$seed.log}" 2>&1
 }
 
 # name, testbench, NSLICE, NHOME and the identity of the slice under test
@@ -48,7 +55,7 @@ if [ "${1:-}" != mutants ]; then
   status=0
   for config in "${configs[@]}"; do
     read -r name top nslice nhome me <<< "$config"
-    build "$name" "$root/rtl" "$top" "$nslice" "$nhome" "$me"
+    build "$name" "$rtl_dir" "$top" "$nslice" "$nhome" "$me"
     for seed in 1 2; do
       if simulate "$name" "$seed" && grep '^PASS' "$build/$name.seed$seed.log"; then
         :
@@ -59,6 +66,34 @@ if [ "${1:-}" != mutants ]; then
       fi
     done
   done
+
+  # Each event check on a bad input: fault, configuration and the check that must fire
+  if [ "$events" = 1 ]; then
+    checks=(
+      "first_beat a event"
+      "missing b event"
+      "in_reset a reset"
+      "after_core_reset c drop"
+      "hit_as_miss d kind"
+      "remote_write_as_own b kind"
+    )
+    for entry in "${checks[@]}"; do
+      read -r fault config check <<< "$entry"
+      log=$build/$config.$fault.log
+      LOG=$log simulate "$config" 1 +inject="$fault" || true
+      caught=$(grep -o 'ERROR \[[a-z]*\]' "$log" | head -n 1 | tr -d '[]' | cut -d' ' -f2)
+      if grep -q '^PASS' "$log"; then
+        echo "NOT CAUGHT $fault: the testbench passed"
+        status=1
+      elif [ "$caught" = "$check" ]; then
+        echo "caught $fault by check $caught"
+      else
+        echo "NOT CAUGHT $fault as expected: check '${caught:-none}' fired, expected $check"
+        tail -n 3 "$log"
+        status=1
+      fi
+    done
+  fi
   exit $status
 fi
 

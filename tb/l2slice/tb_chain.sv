@@ -13,7 +13,20 @@
   .p``_resp_last   (resp_last[k]), \
   .p``_resp_data   (), \
   .p``_phase       (phase[k]), \
-  .p``_slice_alive (slice_alive[k]),
+  .p``_slice_alive (slice_alive[k]), \
+  `CHAIN_EVENT_PORTS(`L2SLICE_EVENTS, p, k)
+
+`ifndef L2SLICE_EVENTS
+  `define L2SLICE_EVENTS 0
+`endif
+`define CHAIN_EVENT_PORTS_0(p, k)
+`define CHAIN_EVENT_PORTS_1(p, k) \
+  .p``_event_valid (event_valid[k]), \
+  .p``_event_kind  (event_kind[k]),
+`define CHAIN_EVENT_PORTS(n, p, k) `CHAIN_EVENT_PORTS_``n(p, k)
+`define CHAIN_EVENT_PARAMETER_0
+`define CHAIN_EVENT_PARAMETER_1 , .EVENTS(1)
+`define CHAIN_EVENT_PARAMETER(n) `CHAIN_EVENT_PARAMETER_``n
 
 `define CHAIN_PORTS_1 `CHAIN_HOME(home, 0)
 `define CHAIN_PORTS_2 `CHAIN_HOME(home0, 0) `CHAIN_HOME(home1, 1)
@@ -26,6 +39,7 @@ module tb_chain;
   parameter int NSLICE = 2;
 
   localparam int NHOME   = `L2SLICE_NHOME;
+  localparam bit EVENTS  = `L2SLICE_EVENTS;
   localparam int SB      = $clog2(NSLICE);
   localparam int CYCLES  = 30000;
   localparam int TIMEOUT = 3000;
@@ -75,13 +89,15 @@ module tb_chain;
     logic [NHOME-1:0][31:0] req_wdata = '0;
     logic [NHOME-1:0][3:0]  req_wmask = '0;
     logic [NHOME-1:0]       req_ready, resp_valid, resp_last, phase, slice_alive;
+    logic [NHOME-1:0]       event_valid;
+    logic [NHOME-1:0][1:0]  event_kind;
 
     logic        mem_req_valid, mem_req_write, mem_req_ready = 1'b0;
     logic [29:0] mem_req_addr;
     logic        mem_resp_valid = 1'b0;
     logic        mem_resp_last  = 1'b0;
 
-    l2slice #(.NSLICE(NSLICE), .NHOME(NHOME)) dut (
+    l2slice #(.NSLICE(NSLICE), .NHOME(NHOME) `CHAIN_EVENT_PARAMETER(`L2SLICE_EVENTS)) dut (
       .uncore_clk     (uncore_clk),
       .uncore_rst_n   (uncore_rst_n),
       `CHAIN_PORTS(`L2SLICE_NHOME)
@@ -136,9 +152,17 @@ module tb_chain;
 
     // Cores: one request at a time, changed only at mid edges, mostly for other owners
     for (genvar k = 0; k < NHOME; k++) begin : g_core
-      bit     phase_seen, sent, waiting, write;
+      bit     phase_seen, sent, waiting, write, local_line;
       int     beats;
       longint start;
+
+      // Events come exactly with last beats, 11 for every line of another owner
+      if (EVENTS) begin : g_events
+        always @(posedge uncore_clk)
+          if (now > 3 && event_valid[k] !== (resp_valid[k] && resp_last[k]))
+            fail("event", $sformatf("slice %0d port %0d event valid %b with response valid %b last %b", i, k,
+                                    event_valid[k], resp_valid[k], resp_last[k]));
+      end
 
       always @(posedge core_clk) begin
         bit mid;
@@ -151,6 +175,12 @@ module tb_chain;
             beats++;
             if (resp_last[k]) begin
               if (beats != (write ? 1 : 2)) fail("home", $sformatf("slice %0d port %0d wrong beat count", i, k));
+              if (EVENTS && (event_kind[k] == 2'b11) == local_line)
+                fail("kind", $sformatf("slice %0d port %0d kind %b for a line %s", i, k, event_kind[k],
+                                       local_line ? "it owns" : "of another owner"));
+              if (EVENTS && local_line && (event_kind[k] == 2'b10) != write)
+                fail("kind", $sformatf("slice %0d port %0d kind %b for a %s", i, k, event_kind[k],
+                                       write ? "write" : "read"));
               waiting = 1'b0;
               answered++;
             end
@@ -164,6 +194,7 @@ module tb_chain;
           end else if (!req_valid[k] && !waiting && $urandom_range(0, 3) == 0) begin
             owner = $urandom_range(0, 9) < 8 ? (i + $urandom_range(1, NSLICE - 1)) % NSLICE : i;
             write = $urandom_range(0, 2) == 0;
+            local_line = owner == i;
             beats = 0;
             start = now;
             req_valid[k] <= 1'b1;

@@ -16,7 +16,21 @@
   .p``_resp_last   (resp_last[k]), \
   .p``_resp_data   (resp_data[k]), \
   .p``_phase       (phase[k]), \
-  .p``_slice_alive (slice_alive[k]),
+  .p``_slice_alive (slice_alive[k]), \
+  `TB_EVENT_PORTS(`L2SLICE_EVENTS, p, k)
+
+// Event ports, present when the build sets L2SLICE_EVENTS to 1
+`ifndef L2SLICE_EVENTS
+  `define L2SLICE_EVENTS 0
+`endif
+`define TB_EVENT_PORTS_0(p, k)
+`define TB_EVENT_PORTS_1(p, k) \
+  .p``_event_valid (dut_event_valid[k]), \
+  .p``_event_kind  (dut_event_kind[k]),
+`define TB_EVENT_PORTS(n, p, k) `TB_EVENT_PORTS_``n(p, k)
+`define TB_EVENT_PARAMETER_0
+`define TB_EVENT_PARAMETER_1 , .EVENTS(1)
+`define TB_EVENT_PARAMETER(n) `TB_EVENT_PARAMETER_``n
 
 `define TB_PORTS_1 `TB_HOME(home, 0)
 `define TB_PORTS_2 `TB_HOME(home0, 0) `TB_HOME(home1, 1)
@@ -70,6 +84,16 @@ module tb_l2slice;
   logic [NHOME-1:0]       phase;
   logic [NHOME-1:0]       slice_alive;
 
+  // Event ports as the slice drives them and as the checks see them. A run
+  // with +inject=NAME corrupts what the checks see, to show that they fail.
+  localparam bit EVENTS = `L2SLICE_EVENTS;
+
+  logic [NHOME-1:0]       dut_event_valid;
+  logic [NHOME-1:0][1:0]  dut_event_kind;
+  logic [NHOME-1:0]       event_valid;
+  logic [NHOME-1:0][1:0]  event_kind;
+  string                  inject = "";
+
   logic [1:0]  out_valid;
   flit_t [1:0] out_flit;
   logic [1:0]  out_ready = '0;
@@ -97,7 +121,7 @@ module tb_l2slice;
 `ifdef TB_DEFAULT_PARAMETERS
   l2slice dut (
 `else
-  l2slice #(.NSLICE(NSLICE), .NHOME(NHOME)) dut (
+  l2slice #(.NSLICE(NSLICE), .NHOME(NHOME) `TB_EVENT_PARAMETER(`L2SLICE_EVENTS)) dut (
 `endif
     .uncore_clk     (uncore_clk),
     .uncore_rst_n   (uncore_rst_n),
@@ -198,6 +222,8 @@ module tb_l2slice;
   request_t  rq [NREQ];
   bit        forwarded [NREQ];
   bit        remote_answered [NHOME];
+  bit        taken [NREQ];
+  bit        refilled [NREQ];
   bit [31:0] allowed [NREQ][4][VALUES];
   int        allowed_count [NREQ][4];
   orphan_t   orphans [$];
@@ -213,6 +239,8 @@ module tb_l2slice;
     rq[rid].beats   = 0;
     rq[rid].start   = now;
     forwarded[rid]  = 1'b0;
+    taken[rid]      = 1'b0;
+    refilled[rid]   = 1'b0;
     if (rid / NHOME == ME) remote_answered[rid % NHOME] = 1'b0;
     for (int w = 0; w < 4; w++) begin
       allowed[rid][w][0]  = word_at({order.addr[29:2], 2'(w)});
@@ -267,6 +295,30 @@ module tb_l2slice;
 
   // Counters for the summary
   int home_done, chain_done, passed_flits, core_resets, uncore_resets, mem_reads;
+  int events_seen [NHOME][4];
+  int remote_reads, remote_writes, dropped_answers, split_reads;
+  int last_kind [NHOME];
+
+  // Kind of the home request of requester rid: the owner decides first
+  function automatic int expected_kind(int rid);
+    if (owner_of(rq[rid].addr) != ME) return 3;
+    if (rq[rid].write) return 2;
+    return refilled[rid] ? 1 : 0;
+  endfunction
+
+  function automatic void check_event(int k, int rid);
+    int kind;
+    kind = expected_kind(rid);
+    if (event_valid[k] !== 1'b1)
+      fail("event", $sformatf("port %0d last response beat without its event", k));
+    if (int'(event_kind[k]) != kind)
+      fail("kind", $sformatf("port %0d %0s of %h: kind %b, expected %b", k, rq[rid].write ? "write" : "read",
+                             rq[rid].addr, event_kind[k], 2'(kind)));
+    events_seen[k][kind]++;
+    last_kind[k] = kind;
+    if (kind == 3 && rq[rid].write) remote_writes++;
+    if (kind == 3 && !rq[rid].write) remote_reads++;
+  endfunction
 
   function automatic bit [29:0] random_addr(int owner);
     int tag, set;
@@ -370,6 +422,7 @@ module tb_l2slice;
         // The slice is in reset or not loaded: a miss in flight is aborted
         if (cstate[k] == C_SENT || cstate[k] == C_WAIT
             || (cstate[k] == C_REQ && !early_valid[k])) begin
+          if (cstate[k] == C_WAIT && !rq[RID].write && rq[RID].beats == 1) split_reads++;
           rq[RID].active = 1'b0;
           cstate[k]      = C_IDLE;
           req_valid[k]  <= 1'b0;
@@ -402,6 +455,7 @@ module tb_l2slice;
             rq[RID].beats++;
           end
           if (resp_last[k]) begin
+            if (EVENTS) check_event(k, RID);
             rq[RID].active = 1'b0;
             cstate[k]      = C_IDLE;
             home_done++;
@@ -478,7 +532,10 @@ module tb_l2slice;
     end
     foreach (orphans[i]) begin
       if (orphans[i].addr == addr && orphans[i].data == data && orphans[i].mask == mask) begin
-        if (orphans[i].port >= 0) old_open[orphans[i].port] = 1'b0;
+        if (orphans[i].port >= 0 && old_open[orphans[i].port]) begin
+          old_open[orphans[i].port] = 1'b0;
+          dropped_answers++;
+        end
         orphans.delete(i);
         apply_write(addr, data, mask);
         return;
@@ -626,6 +683,26 @@ module tb_l2slice;
       phase_last[k] = phase[k];
     end
 
+    // Events leave with the last beat of each response and follow its rules
+    if (EVENTS && now > 3) for (int k = 0; k < NHOME; k++) begin
+      if (!live && event_valid[k] !== 1'b0) fail("reset", $sformatf("port %0d event in reset or unloaded", k));
+      if (event_valid[k] && window_q[k]) fail("drop", $sformatf("port %0d event after its core reset", k));
+      if (event_valid[k] && !(resp_valid[k] && resp_last[k]))
+        fail("event", $sformatf("port %0d event without the last beat of a response", k));
+      if (resp_valid[k] && resp_last[k] && !event_valid[k])
+        fail("event", $sformatf("port %0d last response beat without its event", k));
+    end
+
+    // A line read at the memory port while a home read of that line holds
+    // the engine is its refill. The engine serves one request at a time, so
+    // no other request can own that read.
+    if (EVENTS && mem_req_valid && mem_req_ready && !mem_req_write)
+      for (int rid = ME * NHOME; rid < (ME + 1) * NHOME; rid++)
+        if (taken[rid] && rq[rid].active && !rq[rid].write && rq[rid].addr[29:2] == mem_req_addr[29:2])
+          refilled[rid] = 1'b1;
+    if (EVENTS) for (int k = 0; k < NHOME; k++)
+      if (req_valid[k] && req_ready[k] && rq[ME * NHOME + k].active) taken[ME * NHOME + k] = 1'b1;
+
     // Core reset: responses are dropped and ready stays low until drained
     for (int k = 0; k < NHOME; k++) begin
       if (resp_valid[k] && window_q[k]) fail("drop", $sformatf("port %0d response after its core reset", k));
@@ -661,7 +738,10 @@ module tb_l2slice;
         mem_resp_data  <= mem_line_data[mem_beat];
         if (mem_beat == 1) begin
           for (int k = 0; k < NHOME; k++)
-            if (old_open[k] && !old_remote[k] && old_addr[k][29:2] == mem_queue[0].line[29:2]) old_open[k] = 1'b0;
+            if (old_open[k] && !old_remote[k] && old_addr[k][29:2] == mem_queue[0].line[29:2]) begin
+              old_open[k] = 1'b0;
+              dropped_answers++;
+            end
           void'(mem_queue.pop_front());
           mem_beat = 0;
         end else begin
@@ -690,7 +770,10 @@ module tb_l2slice;
         if (f.dst == 2'(ME) && f.kind[1] && f.last) begin
           chain_inflight--;
           remote_answered[int'(f.port)] = 1'b1;
-          if (old_open[int'(f.port)] && old_remote[int'(f.port)]) old_open[int'(f.port)] = 1'b0;
+          if (old_open[int'(f.port)] && old_remote[int'(f.port)]) begin
+            old_open[int'(f.port)] = 1'b0;
+            dropped_answers++;
+          end
         end
       end
       if (!in_valid[s] || take) begin
@@ -738,6 +821,42 @@ module tb_l2slice;
         fail("edges", $sformatf("port %0d outputs changed between uncore edges", k));
       home_seen[k] = outputs;
     end
+  end
+
+  if (EVENTS) begin : g_events
+    logic [NHOME-1:0][2:0] event_seen;
+
+    always @(negedge core_clk)
+      for (int k = 0; k < NHOME; k++) begin
+        if (uncore_clk == 1'b0 && {dut_event_valid[k], dut_event_kind[k]} !== event_seen[k])
+          fail("edges", $sformatf("port %0d event outputs changed between uncore edges", k));
+        event_seen[k] = {dut_event_valid[k], dut_event_kind[k]};
+      end
+
+    // Faults for the checks of the checks
+    bit first_beat, missing, in_reset, after_reset, hit_as_miss, remote_as_own;
+
+    initial begin
+      void'($value$plusargs("inject=%s", inject));
+      first_beat    = inject == "first_beat";
+      missing       = inject == "missing";
+      in_reset      = inject == "in_reset";
+      after_reset   = inject == "after_core_reset";
+      hit_as_miss   = inject == "hit_as_miss";
+      remote_as_own = inject == "remote_write_as_own";
+    end
+
+    always_comb
+      for (int k = 0; k < NHOME; k++) begin
+        event_valid[k] = dut_event_valid[k];
+        event_kind[k]  = dut_event_kind[k];
+        if (first_beat && resp_valid[k] && !resp_last[k]) event_valid[k] = 1'b1;
+        if (missing && rq[ME * NHOME + k].write) event_valid[k] = 1'b0;
+        if (in_reset && !sync2_q) event_valid[k] = 1'b1;
+        if (after_reset && window_q[k] && core_alive[k]) event_valid[k] = 1'b1;
+        if (hit_as_miss && dut_event_kind[k] == 2'b00) event_kind[k] = 2'b01;
+        if (remote_as_own && dut_event_kind[k] == 2'b11 && rq[ME * NHOME + k].write) event_kind[k] = 2'b10;
+      end
   end
 
   // Turn-taking between home and chain requests. While turn_check is set,
@@ -992,6 +1111,50 @@ module tb_l2slice;
     load_config();
   endtask
 
+  // A home request whose event must carry the given kind
+  task automatic event_home(int k, order_t order, int kind, string what);
+    last_kind[k] = -1;
+    home(k, order);
+    if (last_kind[k] != kind)
+      fail("kind", $sformatf("port %0d %s: kind %0d, expected %0d", k, what, last_kind[k], kind));
+  endtask
+
+  // Every kind on every home port, on lines no earlier step has touched
+  task automatic event_test();
+    bit [29:0] line;
+    int        remote;
+    for (int k = 0; k < NHOME; k++) begin
+      line   = make_addr(30 + k, 20 + k, ME, 0);
+      remote = other_slice();
+      event_home(k, '{1'b0, line, 32'h0, 4'h0}, 1, "read of a new line");
+      event_home(k, '{1'b0, line, 32'h0, 4'h0}, 0, "second read of the line");
+      event_home(k, '{1'b1, line + 30'd1, 32'h0123_4567, 4'b1111}, 2, "write to a line held here");
+      event_home(k, '{1'b1, make_addr(40 + k, 20 + k, ME, 2), 32'h89ab_cdef, 4'b0011}, 2,
+                 "write to an own line not held here");
+      event_home(k, '{1'b0, make_addr(30 + k, 20 + k, remote, 0), 32'h0, 4'h0}, 3, "read of another slice's line");
+      event_home(k, '{1'b0, make_addr(30 + k, 20 + k, remote, 0), 32'h0, 4'h0}, 3,
+                 "second read of another slice's line");
+      event_home(k, '{1'b1, make_addr(30 + k, 20 + k, remote, 1), 32'h5555_aaaa, 4'b0001}, 3,
+                 "write to another slice's line");
+      if (NSLICE == 2) begin
+        line = make_addr((1 << TAG_BITS) - 1, 21 + k, ME, 0);
+        event_home(k, '{1'b0, line, 32'h0, 4'h0}, 1, "read of a line with the reserved tag");
+        event_home(k, '{1'b0, line, 32'h0, 4'h0}, 1, "second read of a line with the reserved tag");
+      end
+    end
+
+    // A read hit taken at the end of cycle n has its beats in n+2 and n+3.
+    // The reset port falls in n+1, so the synchronized reset takes hold at
+    // the edge that registers the last beat and its event, and neither may
+    // leave the slice.
+    directed[0].push_back('{1'b0, make_addr(30, 20, ME, 0), 32'h0, 4'h0});
+    do @(posedge uncore_clk); while (!(req_valid[0] && req_ready[0]));
+    uncore_reset();
+    uncore_release();
+    quiesce();
+    if (split_reads == 0) fail("event", "an uncore reset in the cycle after a read hit did not fall between its beats");
+  endtask
+
   function automatic void expect_reads(int count, string what);
     if (mem_reads != count) fail("hit", $sformatf("%s: %0d memory reads, expected %0d", what, mem_reads, count));
   endfunction
@@ -1180,6 +1343,9 @@ module tb_l2slice;
     early_valid[0] = 1'b0;
     quiesce();
 
+    // Event kinds, one request at a time
+    if (EVENTS) event_test();
+
     // Read miss then hit
     line  = make_addr(3, 5, ME, 0);
     reads = mem_reads;
@@ -1360,6 +1526,17 @@ module tb_l2slice;
     if (ME != 0 && ME != NSLICE - 1 && passed_flits == 0) fail("coverage", "no flit passed through");
     if (chain_done == 0) fail("coverage", "no chain request was served");
     if (home_done < 100) fail("coverage", "too few home requests answered");
+    if (EVENTS) begin
+      for (int k = 0; k < NHOME; k++)
+        for (int kind = 0; kind < 4; kind++)
+          if (events_seen[k][kind] == 0) fail("coverage", $sformatf("port %0d saw no event of kind %0d", k, kind));
+      if (remote_reads == 0 || remote_writes == 0) fail("coverage", "kind 3 was not seen for both reads and writes");
+      if (dropped_answers == 0) fail("coverage", "no answer came back inside a core reset window");
+      for (int k = 0; k < NHOME; k++)
+        $display("events on port %0d: %0d read hits, %0d read misses, %0d own writes, %0d over the chain", k,
+                 events_seen[k][0], events_seen[k][1], events_seen[k][2], events_seen[k][3]);
+      $display("%0d answers dropped after core resets", dropped_answers);
+    end
 
     $display("PASS NSLICE=%0d NHOME=%0d ME=%0d: %0d home and %0d chain requests answered, %0d flits passed, %0d memory reads, %0d core resets, %0d uncore resets",
              NSLICE, NHOME, ME, home_done, chain_done, passed_flits, mem_reads, core_resets, uncore_resets);

@@ -153,3 +153,55 @@ must fail with its own message: `home_req_ready` forced high during the reset,
 a chain receiver's ready forced high during the reset, `mem_req_valid` forced
 high during the reset, a forced response beat on the home link, a
 configuration load started one cycle early, and a corrupted expected image.
+
+## Event port
+
+With `EVENTS=1`, `run.sh` builds the chip with the event port of the
+release-two drop. It appends the `L2_EVENTS` and `EVENTS` parameters to a
+copy of the arrangement, runs `arrange.tcl` on it with `-events 1`, and
+builds with the `L2SLICE_EVENTS` and `CORE_L2_EVENTS` defines. Everything goes
+to `build/chip_tb/<name>_events/`. Every hart runs `tests/cases/chip/events/events.S`, and
+without test names the five tests above run, then `uncore_reset_beats` and
+`checks`.
+
+The program reads the shared region through the data cache, rereads four
+uncached shared lines that the slices keep, and stores to its own region. At
+the end of each of its 40 rounds it reads `hpmcounter3` to `hpmcounter6` by
+`csrr` and stores them as sample group `g` at `0x8004_0800 + 0x1000 * hart +
+16 * g`.
+
+An event monitor on each home link works out the kind of every request from
+the ports. A line of another slice is kind 11 and an own write kind 10. An own
+read is kind 01 when its home slice reads that line from memory while the
+read waits, because the slice's single engine serves nothing else in that
+time, and kind 00 otherwise. The monitor counts a kind at the mid edge at
+which the core takes the last beat, clears its counts at a core reset and
+keeps them over an uncore reset. It checks:
+
+| rule | where |
+|---|---|
+| the event is valid exactly with the last beat of each response, and never while the slice is in reset or not loaded | slice side of every home link |
+| both ends of the event port agree | every home link |
+| the kind of each completed request | core side of every home link |
+| each sample group from round 1 on equals the counts when its first word is accepted | every hart |
+| group 0, read on the first pass through cold code, trails by two counts at most, and its `hpmcounter5` is exact | every hart |
+| a group checked exactly after the test's core reset, and after its uncore reset for each hart still running then | end of every test |
+
+The counts a core must read after a core reset start from zero and cover only
+the responses to requests it issued after the reset, and the counts after an
+uncore reset carry on from before it, so a sample after either reset that
+matches the monitor shows both. The reference model knows each hart's home
+slice (`--home` and `--nslice`), so it gives the exact `hpmcounter5` of every
+sample, since every store is one word write. The other three depend on cache
+state and are written as `xxxxxxxx` in the expected image, which the compare
+takes as any written value.
+
+| test | purpose |
+|---|---|
+| `uncore_reset_beats` | an uncore reset between the two beats of a read. The reset port falls in the cycle after a read of a line that the home slice should hold is accepted, so the first beat reaches the core and the last does not. The aborted read must not count and its reissue counts once. The test makes up to 20 attempts, since such a read can still miss. |
+
+`checks` with events adds: the kind on the first core's link forced to 11,
+its event valid forced high, three monitors that expect the wrong thing (the
+counts kept over a core reset, cleared by an uncore reset, or counted at the
+first beat of a read), and the reference model with every home slice moved
+on by one.
