@@ -52,6 +52,7 @@ constraints:
 flow-tests:
 	tclsh tests/flow/electrical.tcl
 	tests/flow/netlist_fingerprint.sh
+	tools/test_arrange.sh
 
 faults:
 	tools/faults/run.sh
