@@ -46,14 +46,16 @@ the specification (`doc/planner.rst`) fixes every rule, file and message;
 
 ## Tests
 
-`make test` is the test command, and CI runs it through `.ci/run`, followed by
-`make faults`, the planted-fault run. `make test` lints the RTL, checks the
-constraints against the specification, runs the master testbenches and the
-chip testbench on the reduced arrangement, the planner's unit and refusal
-tests (368), and the planner end to end on the reduced chip: plan, replay,
-both legality checks, equivalence proofs and the owner's script, then a
-netlist drop of the reduced chip planned against that plan, with its replay,
-both checks and proofs.
+`make -j4 -O test` is the test command, and CI runs it through `.ci/run`,
+followed by `make faults`, the planted-fault run. `make test` lints the RTL
+with the event port off and on, checks the constraints against the
+specification, runs the master testbenches and the chip testbench on the
+reduced arrangement, the same three with the event port of the release-two
+drop (`make tb-events`), the top generator's and the netlist fingerprint's
+checks, the planner's unit and refusal tests (368), and the planner end to
+end on the reduced chip: plan, replay, both legality checks, equivalence
+proofs and the owner's script, then a netlist drop of the reduced chip
+planned against that plan, with its replay, both checks and proofs.
 
 The full-size flows run outside CI, for arrangement A by default:
 
@@ -63,7 +65,9 @@ make baseline    # owner's script on the start pins, masters hardened again, top
 make noedit      # each master hardened again from its start netlist and pins, no edits
 make planned     # the planner on the start floorplans, the same hardening, top and timing
 make judge       # the records' figures: paths, pin check, abutment DRC, signoff of masters and top
-make release     # all five in order
+make resynth     # both masters synthesized again from the current sources, against the frozen netlists
+make drop        # the release-two drop (event port) planned against make planned's plan
+make release     # all seven in order
 ```
 
 `make planned` at the current commit plans with the fifth run's rules, and
@@ -94,13 +98,14 @@ transition limit.
 
 | item | state | figure and source |
 |---|---|---|
-| `.ci/run` from a clean clone with an empty HOME (`make test`, then `make faults`) | pass, over its aim | 1382 s at def3ff4, against the twenty-minute aim, on a machine shared with the release run and two DRC runs; the reduced chip with its drop is about 8 minutes of it |
+| `.ci/run` from a clean clone with an empty HOME (`make -j4 -O test`, then `make faults`) | pass, over its aim | 1408 s at 39b5f93 against the twenty-minute aim, on a machine loaded with three full-size hardenings (load about 20 on 15 cores); 1382 s at def3ff4 with the targets one at a time |
 | planted faults | pass | ten rows: eight caught, two shown equivalent; the planner's F008 to F010 caught at e3c7413 (`doc/faults.rst`) |
 | planner unit and refusal tests | pass | 368 of 368 |
 | reduced chip end to end, with a drop | pass | plan, replay, two checks, proofs, then a drop with its replay, checks and proofs (8 min) |
 | full planning pass under fifteen minutes, arrangement A | met | 252 s and 331 s with interface budgets on a shared machine (`runs/2026-12-21-plan-A-4.md`) |
 | interface budgets | built | 56 ports a side tightened for setup, no minimum delay raised (`runs/2026-12-21-plan-A-4.md`) |
-| netlist drops | built | `drop`, `replay -previous`; reduced chip in CI; full-size drop of A not run |
+| netlist drops | built, run at full size | `drop`, `replay -previous`; reduced chip in CI; the release-two drop of A planned against the release plan in 312 s: 1957 connections and all 162 channels kept, 0 pins moved, 6 added, both masters marked, checks, replay and proofs pass (`runs/2026-12-22-drop-A.md`, ac5b8c9) |
+| event port of the release-two drop | built, tested | RTL behind the masters' defines and parameters; with them off A's netlists equal the frozen ones (`make resynth` at d159974 and ac5b8c9); slice, core and chip testbenches with the port on, each check seen to fail on a planted fault |
 | user guide | written, tried | a new user planned, checked and dropped the reduced chip from it (`runs/2026-12-21-guide-try.md`) |
 | start run | done | core setup WNS -127 ps at 1100 ps, 65% utilization; slice 41% (`runs/2026-12-21-start-A.md`) |
 | baseline in the 5% to 10% band | met, frozen at 04d969e (tag `chip-frozen-A`) | crossing setup WNS -67.6 ps (6.1%), TNS -3525.7 ps (`runs/2026-12-21-baseline-A.md`) |
@@ -218,5 +223,19 @@ stage will then be the release's.
   one more request). With more than one home port, a request for another
   slice that waits for chain credit holds every home port's ready low. Both
   are the frozen RTL's behaviour, stated in the specification and tested.
-- Arrangement B, its RTL for the release-two drop (the event port), and
-  the full-size drop of arrangement A are not started.
+- Arrangement B is not started, and the masters have not been hardened
+  after the release-two drop, which is judged on B.
+- A change list's `netlist` lines fingerprint the whole file, and Yosys
+  writes the checkout's path and the source line numbers into the netlist.
+  So `replay` refuses a netlist synthesized again in another folder, or
+  from a source edited above a block, even with the same logic, and a
+  drop from such a netlist marks its master as changed. `make resynth`
+  compares netlists without those attributes.
+- The event port tests: the chip testbench's reference model predicts only
+  `hpmcounter5` (every store is one write), so the other counters are
+  checked by the event monitors. A core that counted at every edge with
+  event valid high, not only at the mid edge, is caught only by the core
+  testbench's stray-event run, because the increment register hides a
+  second count on the next edge. A counter reads zero right after a core
+  reset only in principle: the boot fetch counts first, so the tests check
+  the counts after the reset instead.
