@@ -47,6 +47,10 @@ fragment() {
   if [ -f "$plan/$1.judge.sdc" ]; then echo "$root/$plan/$1.judge.sdc"; else echo "$root/$plan/$1.budget.sdc"; fi
 }
 
+# A no-edit core has no channels, which the plan's configuration would list
+core_config=(signoff/core_plan.toml -D "channel_ports=$channels")
+[ "$variant" = noedit ] && core_config=(signoff/core.toml)
+
 masters_env=""
 for master in core l2slice; do
   results=$(master_results "$root" "$arrangement" "$variant" "$master")
@@ -61,13 +65,13 @@ for name in $steps; do
     pins) step pins 1 flow/final_pins.sh "$arrangement" "$variant" "$plan" ;;
     drc) step drc 1 flow/abutment_drc.sh -j 4 "$out/$variant/top" "build/drc_abut/$variant" ;;
     masters)
-      step core 1 env PLAN_BUDGET_SDC="$(fragment core)" signoff run signoff/core_plan.toml -D variant="$variant" \
-        -D "channel_ports=$channels" -j 3 --out "build/signoff/judge_${variant}_core"
+      step core 1 env PLAN_BUDGET_SDC="$(fragment core)" signoff run "${core_config[@]}" -D variant="$variant" \
+        -j 3 --out "build/signoff/judge_${variant}_core"
       step l2slice 1 env PLAN_BUDGET_SDC="$(fragment l2slice)" signoff run signoff/l2slice.toml -D variant="$variant" \
         -j 3 --out "build/signoff/judge_${variant}_l2slice" ;;
     alone)
-      step core_alone 1 env PLAN_BUDGET_SDC= signoff run signoff/core_plan.toml -D variant="$variant" \
-        -D "channel_ports=$channels" --only slack -j 2 --out "build/signoff/judge_${variant}_core_alone"
+      step core_alone 1 env PLAN_BUDGET_SDC= signoff run "${core_config[@]}" -D variant="$variant" \
+        --only slack -j 2 --out "build/signoff/judge_${variant}_core_alone"
       step l2slice_alone 1 env PLAN_BUDGET_SDC= signoff run signoff/l2slice.toml -D variant="$variant" \
         --only slack -j 2 --out "build/signoff/judge_${variant}_l2slice_alone" ;;
     electrical) step electrical 1 flow/judge_electrical.sh "$variant" "$plan" ;;
