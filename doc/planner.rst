@@ -110,8 +110,8 @@ rules file. Lengths are in microns, slacks in nanoseconds.
        before pins are checked against it
    * - ``strap_reach UM``
      - 5
-     - a supply strap on a pin layer that ends within this distance of a side
-       blocks the tracks it covers on that side
+     - a supply strap or via pad on a pin layer that ends within this
+       distance of a side blocks the tracks it covers on that side
    * - ``edge_blockage MASTER SIDE FROM TO ?-layers LAYERS?``
      - none
      - no pin centre in ``[FROM, TO]`` along the side, in master coordinates,
@@ -452,13 +452,18 @@ which the master is placed, it keeps ``corner_keepout`` from both ends of
 the side, no edge blockage covers it, and the pin rectangle stays clear of
 the keep-outs of the master's floorplan DEF. Those are every placed block
 (an SRAM) on the layers that its LEF uses, grown by ``sram_keepout``, and
-every supply strap (a ``SPECIALNETS`` wire) on the pin's layer that ends
-within ``strap_reach`` of the side. A strap blocks each track whose pin
+every supply strap or via pad on the pin's layer that ends within
+``strap_reach`` of the side. A strap is a ``SPECIALNETS`` wire. A via pad is
+the metal shape on the pin's layer of a ``SPECIALNETS`` via, placed on the
+point that the via follows, as the DEF's ``VIAS`` section or else the
+technology LEF defines that via. A strap or pad blocks each track whose pin
 would come closer to it than the layer's ``SPACING``, because a pin on such
-a track can only leave the edge on another layer. The abstract's ``OBS`` are
-not used. ``write_abstract_lef -bloat_occupied_layers`` turns every layer
-that holds a shape into one obstruction over the core, and with the SRAM
-halo on top of it no edge would keep a site.
+a track can only leave the edge on another layer. A via that neither of
+them defines is refused with a message that names it, because leaving its
+pads out would put pins on blocked tracks. The abstract's ``OBS`` are not
+used. ``write_abstract_lef -bloat_occupied_layers`` turns every layer that
+holds a shape into one obstruction over the core, and with the SRAM halo on
+top of it no edge would keep a site.
 
 The prototype places the whole chip flat with the global placer. Each copy's
 cells are fenced to its master's rows by an exclusive region, and its SRAMs
@@ -1365,6 +1370,9 @@ that contains the text of the second column.
      - ``copies disagree``
    * - a fixed pin is not on a legal site
      - ``illegal site``
+   * - a via of a master's supply wiring is defined neither in the
+       floorplan DEF's ``VIAS`` section nor in the technology LEF
+     - ``undefined via``
    * - a group of ports finds no legal site class
      - ``no legal site``
    * - the prototype cannot read, place or time the design

@@ -199,7 +199,7 @@ proc pinplan::design::read_master {design name entry} {
     set macro [dict get $macros $name]
     set width [pinplan::to_dbu [dict get $macro width] $units]
     set height [pinplan::to_dbu [dict get $macro height] $units]
-    set def [pinplan::def::read [dict get $entry -def]]
+    set def [pinplan::def::read [dict get $entry -def] [dict get $design tech]]
     if {[dict get $def units] != $units} {
         pinplan::refuse "[dict get $entry -def]: UNITS [dict get $def units] differ from the technology's $units"
     }

@@ -1,14 +1,25 @@
 namespace eval pinplan::lef {}
 
-# Technology: database units and the direction of each routing layer
+# Technology: database units, the direction of each routing layer and the
+# metal shapes of each via in DBU
 proc pinplan::lef::read_tech {path} {
     set units 1000
     set layers {}
     set layer {}
+    set via {}
+    set via_bodies {}
     foreach line [split [pinplan::read_text $path] "\n"] {
         set line [string trim [regsub {#.*$} $line {}]]
-        if {[regexp {^DATABASE\s+MICRONS\s+(\d+)} $line -> value]} {
+        if {$via ne ""} {
+            if {$line eq "END $via"} {
+                set via {}
+            } else {
+                dict append via_bodies $via "$line\n"
+            }
+        } elseif {[regexp {^DATABASE\s+MICRONS\s+(\d+)} $line -> value]} {
             set units $value
+        } elseif {$layer eq "" && [regexp {^VIA\s+(\S+)} $line -> via]} {
+            dict set via_bodies $via {}
         } elseif {$layer eq "" && [regexp {^LAYER\s+(\S+)$} $line -> layer]} {
             set entry [dict create type {} direction {} width 0 spacing 0]
         } elseif {$layer ne "" && $line eq "END $layer"} {
@@ -28,7 +39,53 @@ proc pinplan::lef::read_tech {path} {
             }
         }
     }
-    return [dict create units $units layers $layers]
+
+    set vias {}
+    dict for {name body} $via_bodies {
+        dict set vias $name [via_shapes "$path: via $name" $body $units $layers]
+    }
+    return [dict create units $units layers $layers vias $vias]
+}
+
+# Metal shapes of one LEF via, given as LAYER and RECT or POLYGON
+# statements or as a generated via
+proc pinplan::lef::via_shapes {what body units layers} {
+    set shapes {}
+    set rule {}
+    set layer {}
+    foreach statement [split $body ";"] {
+        set words [regexp -all -inline {\S+} $statement]
+        set keyword [lindex $words 0]
+        if {[lindex $words 1] eq "MASK"} {
+            set words [lreplace $words 1 2]
+        }
+        set numbers {}
+        if {$keyword in {RECT POLYGON CUTSIZE CUTSPACING ORIGIN ENCLOSURE OFFSET}} {
+            set numbers [lmap value [lrange $words 1 end] {
+                if {![string is double -strict $value]} {
+                    pinplan::refuse "$what: $keyword has a value $value that is not a number"
+                }
+                pinplan::to_dbu $value $units
+            }]
+        }
+        switch -exact -- $keyword {
+            LAYER { set layer [lindex $words 1] }
+            RECT - POLYGON {
+                if {![dict exists $layers $layer]} continue
+                set xs [lmap {x y} $numbers {set x}]
+                set ys [lmap {x y} $numbers {set y}]
+                lappend shapes [list $layer [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] \
+                    [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]]]
+            }
+            LAYERS { dict set rule LAYERS [lrange $words 1 3] }
+            CUTSIZE - CUTSPACING - ORIGIN - ENCLOSURE - OFFSET { dict set rule $keyword $numbers }
+            ROWCOL { dict set rule ROWCOL [lrange $words 1 2] }
+        }
+    }
+    if {[dict size $rule]} {
+        return [pinplan::def::generated_via $what $rule]
+    }
+    return $shapes
 }
 
 # Macros of a LEF file: size, class, pins with direction, use and shapes,

@@ -65,8 +65,8 @@ proc pinplan::pass::build_sites {} {
                         [expr {$x2 + $halo}] [expr {$y2 + $halo}]]
                 }
 
-                # Supply straps of this layer that run into the side block
-                # the tracks they cover, widened by the layer spacing
+                # Supply straps and via pads of this layer near the side
+                # block the tracks they cover, widened by the layer spacing
                 set clearance [expr {$half + [dbu [dict get $design tech layers $layer spacing]]}]
                 foreach strap [dict get $master straps] {
                     lassign $strap strap_layer rect

@@ -14,6 +14,7 @@ set refusals {
     track_grid        "track grid"
     fixed_disagree    "copies disagree"
     fixed_illegal     "illegal site"
+    undefined_via     "undefined via VIA45_1_2_58_58"
     missing_port      "missing port"
     missing_port_lef  "missing port"
     missing_file      "cannot read"

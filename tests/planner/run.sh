@@ -50,7 +50,7 @@ run_file() {
 }
 
 # Procedures
-for name in geometry tracks segments site_classes route ideal match; do
+for name in geometry tracks segments site_classes vias route ideal match; do
     run_file openroad 600 $name
 done
 
