@@ -347,12 +347,12 @@ that changes a neighbour recomputes the budget (row 27).
      - wrong result
      - The SDC lines are given in the specification, guarded so that
        arrangement A's constraints do not change when they land.
-     - not built yet (release two)
+     - event port RTL and SDC
    * - 33
      - An uncore reset between the beats of a read counted one load twice.
      - wrong result
      - The event comes with the last beat.
-     - not built yet (release two)
+     - event port RTL and SDC
    * - 34
      - A write to a line that another slice owns fitted two event kinds.
      - ambiguity
@@ -364,11 +364,12 @@ that changes a neighbour recomputes the budget (row 27).
      - minor
      - 475 ps is stated, and the increment is taken from the counter's own
        output.
-     - not built yet (release two)
+     - event port RTL and SDC
    * - 36
      - The claim that arrangement A's netlists stay unchanged behind the
        drop's defines was not shown.
      - minor
-     - A's masters are to be synthesized again and compared with the
-       length and CRC of the netlists that A's change list records.
-     - not built yet (release two)
+     - A's masters are synthesized again (``make resynth``) and compared
+       with the frozen netlists, without Yosys's source attributes, which
+       carry the checkout's path and the source line numbers.
+     - event port RTL, ``make resynth``

@@ -52,7 +52,7 @@ with the event port off and on, checks the constraints against the
 specification, runs the master testbenches and the chip testbench on the
 reduced arrangement, the same three with the event port of the release-two
 drop (`make tb-events`), the top generator's and the netlist fingerprint's
-checks, the planner's unit and refusal tests (368), and the planner end to
+checks, the planner's unit and refusal tests (383), and the planner end to
 end on the reduced chip: plan, replay, both legality checks, equivalence
 proofs and the owner's script, then a netlist drop of the reduced chip
 planned against that plan, with its replay, both checks and proofs.
@@ -70,8 +70,10 @@ make drop        # the release-two drop (event port) planned against make planne
 make release     # all seven in order
 ```
 
-`make planned` at the current commit plans with the fifth run's rules, and
-`make judge` runs `flow/judge.sh`, which writes each judging step's log and
+The planner at the current commit also keeps pins off the tracks that
+supply via pads block, so `make planned` now plans every east and west M4
+pin of arrangement A on another site than release 1.0 did; that plan has
+not been hardened. `make judge` runs `flow/judge.sh`, which writes each judging step's log and
 verdict under `build/judge/VARIANT`.
 
 `flow/planned.sh A VARIANT` hardens a plan beside an earlier one, and
@@ -91,16 +93,18 @@ judge fragment in `PLAN_BUDGET_SDC`), and `chip.toml` for the top.
 ## Status
 
 Figures come from the run records in `runs/`, each of which names its commit
-and run. The judged planned chip is the fifth planned run
-(`runs/2026-12-21-planned-A-5.md`, commit 7e117c7, variant `planned4`),
-beside the fourth (4e80fed, `planned3`), which differs only in the core's
-transition limit.
+and run. The judged chip is release 1.0 (`runs/2026-12-22-release-1.0.md`):
+`make release`'s stages from a clean checkout with an empty build folder,
+the start stage at c615c15 and the others at a588cc2, which is the release's
+commit. It reproduced the frozen start and baseline runs and the fifth
+planned run (`runs/2026-12-21-planned-A-5.md`, 7e117c7, variant `planned4`)
+file for file.
 
 | item | state | figure and source |
 |---|---|---|
 | `.ci/run` from a clean clone with an empty HOME (`make -j4 -O test`, then `make faults`) | pass, over its aim | 1408 s at 39b5f93 against the twenty-minute aim, on a machine loaded with three full-size hardenings (load about 20 on 15 cores); 1382 s at def3ff4 with the targets one at a time |
 | planted faults | pass | ten rows: eight caught, two shown equivalent; the planner's F008 to F010 caught at e3c7413 (`doc/faults.rst`) |
-| planner unit and refusal tests | pass | 368 of 368 |
+| planner unit and refusal tests | pass | 383 of 383 at 47e57d4 |
 | reduced chip end to end, with a drop | pass | plan, replay, two checks, proofs, then a drop with its replay, checks and proofs (8 min) |
 | full planning pass under fifteen minutes, arrangement A | met | 252 s and 331 s with interface budgets on a shared machine (`runs/2026-12-21-plan-A-4.md`) |
 | interface budgets | built | 56 ports a side tightened for setup, no minimum delay raised (`runs/2026-12-21-plan-A-4.md`) |
@@ -114,7 +118,7 @@ transition limit.
 | first planned run | failed | core stopped in global routing, 179 pins on M6/M7 (`runs/2026-12-21-planned-A.md`) |
 | second and third planned runs, pins only | done, TNS bar missed | -3538.2 ps at 65099b6 and -6918.0 ps at f97cdd5 (`runs/2026-12-21-planned-A-2.md`, `-3.md`) |
 | fourth and fifth planned runs, interface budgets | done, TNS bar met | 0.0 ps at 4e80fed and 7e117c7 (`runs/2026-12-21-planned-A-4.md`, `-5.md`) |
-| release 1.0 from a clean checkout | started, not finished | `make release`'s stages from a clean clone of c615c15 with an empty build folder; start stage done and equal to the frozen figures, baseline stage running; see below |
+| release 1.0 from a clean checkout | done | a588cc2; every stage equal to its frozen figures; judged by `flow/judge.sh` with `make judge`'s steps (`runs/2026-12-22-release-1.0.md`) |
 
 ## Acceptance on arrangement A
 
@@ -122,9 +126,9 @@ Against the frozen baseline. Earlier planned runs are in their records: the
 second (-3538.2 ps) and third (-6918.0 ps) moved pins only and missed the
 TNS bar.
 
-| bar | fifth planned run (7e117c7) | state |
+| bar | release 1.0 (a588cc2) | state |
 |---|---|---|
-| no pin overlap, off-track pin, spacing violation, misaligned abutment pin or top-level open | plan checks pass; the independent pin check on the final databases in chip coordinates finds 0 violations (baseline 0 too); signoff finds 0 opens of 2,605 top nets and 0 shorts, and the top's placement and grid groups pass; the DRC deck on all 104 windows that the abutment lines cross has no marker outside signoff's stock rules, but six stock rules have more markers than in the baseline's top (M4.S.5 1138 against 504; in the fourth run 600 against 270 within 1 um of the lines) | missed on the stock DRC counts, met otherwise |
+| no pin overlap, off-track pin, spacing violation, misaligned abutment pin or top-level open | plan checks pass; the independent pin check on the final databases in chip coordinates finds 0 violations (baseline 0 too); signoff finds 0 opens of 2,605 top nets and 0 shorts, and the top's placement and grid groups pass; the DRC deck on all 104 windows that the abutment lines cross has no marker outside signoff's stock rules, but six stock rules have more markers than in the baseline's top (M4.S.5 1138 against 504). Every M4.S.5 marker lies in one master's own routing, none across a line, and the whole planned chip has fewer than the baseline (4472 against 4928); 120 of the extra ones near the lines come from W-edge pins that the planner put on tracks blocked by supply via pads (`runs/2026-12-22-m4s5-trace.md`) | missed on the stock DRC counts, met otherwise |
 | crossing setup TNS at least 25% below the baseline's -3525.7 ps | 0.0 ps (WNS +14.4 ps); fourth run 0.0 ps (+7.2 ps) | met |
 | no hold, slew or capacitance violation on crossing paths | hold WNS +16.0 ps, 0 slew, 0 capacitance at both corners | met |
 | each re-hardened master no worse against its own constraints than its baseline hardening | core WS -130.3 ps, TNS -2947 ps against -118.1 and -2312.7 ps; slice passes its SDC (+22.6 ps against +34.6, no failing endpoint); slews at one limit: planned masters 0 at 320 ps, baseline 14 and 19 | missed for the core |
@@ -134,18 +138,18 @@ TNS bar.
 
 ## Release 1.0
 
-`make release`'s four stages (`start`, `baseline`, `noedit`, `planned`) were
-started one after another from a clean clone of c615c15 with an empty build
-folder (`/var/cache/sawfish-pa/release-1.0`), with each stage's start and end
-logged. The wrapper that ran them predates `make judge`, which a later
-session runs after the four stages. The start stage ran from 21:25 to 00:19 UTC on 2026-12-21 and
-22 and reproduced the frozen start figures exactly (core 24,630 cells, setup
-WS -126.7 ps and TNS -2807.8 ps; slice 6,456 cells, +2.4 ps). The baseline
-stage began at 00:19 UTC. A stop of the session ends the run, and its stages
-resume from their stamps in a later session. The acceptance table above
-comes from the working runs, not yet from the release run; it will be replaced by the release run's
-figures when all four stages have finished, and the commit of the planner
-stage will then be the release's.
+Release 1.0 is commit a588cc2. `make release`'s stages ran from clean
+clones with an empty build folder: the start stage at c615c15 on
+2026-12-21 (the flow inputs of the two commits are the same), and the
+baseline, no-edit and planned stages at a588cc2 on 2026-12-22, beside each
+other since each starts from the start stage alone. Each variant was then
+judged with `make judge`'s steps. Every stage reproduced its frozen figures,
+and the hardened masters and the planned top are the same files as those of
+the frozen runs and the fifth planned run, so the acceptance table above is
+this run's. The no-edit masters were judged again at fc4f165, after a fix
+of the judging script. `make resynth` and `make drop` joined the release
+target after the run; the drop was planned against this run's plan
+(`runs/2026-12-22-drop-A.md`). Record: `runs/2026-12-22-release-1.0.md`.
 
 ## Known issues
 
@@ -159,12 +163,25 @@ stage will then be the release's.
   spread over 8 to 11 ps of WS, which is the remaining gap. Three attempts
   with figures have missed it; the best is -124.1 ps (fourth run).
 - Six stock DRC rules have more markers in the planned tops than in the
-  baseline's on the abutment windows (fifth run: LIG.S.4-5, M1.S.2,
+  baseline's on the abutment windows (release 1.0: LIG.S.4-5, M1.S.2,
   M1.S.6, M4.S.4, M4.S.5, V1.S.4; counts in
-  `runs/2026-12-21-planned-A-5.md`). No rule
-  outside the stock list has a marker on any top. M4.S.5 gathers at the
-  lines, which points at the M4 pins and the wires beside them; not traced
-  further. The 392 windows that no abutment line crosses were not run.
+  `runs/2026-12-22-release-1.0.md`). No rule outside the stock list has a
+  marker on any top. The trace (`runs/2026-12-22-m4s5-trace.md`) found every
+  M4.S.5, M4.S.4, M1.S.2 and M1.S.6 marker inside one master's own routing,
+  none across a line, and the whole planned chip with fewer M4.S.5 markers
+  than the baseline. Of the extra ones near the lines, 120 came from W pins
+  that the planner had put on tracks blocked by supply via pads, which it
+  did not read; the planner now reads them (the full-size plan has 0 such
+  pins, against 108), but no master has been hardened with them, so the
+  effect on the markers is not measured. The rest sit on nets of S-side
+  pins that jog on M4 just inside the edge, and the router takes a 1 nm
+  stagger of line ends as legal, which the deck flags; a repair after
+  routing was not tried. LIG.S.4-5 and V1.S.4 were not traced. The 392
+  windows that no abutment line crosses were not run.
+- Supply via pads now block the tracks within `strap_reach` on both edges,
+  so the east pads 4.75 um in take about a third of the east M4 tracks
+  too, although they left no marker near the line; the mean pin
+  displacement of arrangement A's plan rose from 2.09 to 2.48 um.
 - The core's static drop misses its 2% share in every hardening (baseline
   VDD 3.46% and VSS 2.47%, no edits 4.19% and 4.26%, fourth run VSS 2.82%,
   fifth run 3.35% and 3.26%), at a clock buffer of the uncore tree each
