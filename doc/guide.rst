@@ -38,8 +38,8 @@ The planner needs:
      - the synthesized gate netlist of each master, module name equal to
        the master's
    * - master floorplan DEF
-     - rows, placed SRAMs and supply straps, as your flow writes them after
-       floorplan
+     - rows, placed SRAMs, supply straps and their vias, as your flow
+       writes them after floorplan
    * - master LEF abstract
      - the master's outline and pins (positions may be anything)
    * - master SDC
@@ -98,8 +98,8 @@ Relative paths count from the rules file's folder. The commands are:
        are full (``-cost 20`` is used at full size)
    * - ``corner_keepout UM``, ``sram_keepout UM``, ``strap_reach UM``
      - no pin this close to a side's ends; a halo around every placed SRAM;
-       how near the side a supply strap must end to block the tracks it
-       covers
+       how near the side a supply strap or a supply via's pad must end to
+       block the tracks it covers
    * - ``edge_blockage MASTER SIDE FROM TO ?-layers LAYERS?``
      - no pin between ``FROM`` and ``TO`` along the side, in master
        coordinates
@@ -329,6 +329,10 @@ is written. The common ones:
        the same cells as the slow ones, with no library given twice.
    * - ``missing port``
      - a port of the top netlist is not in the master's abstract or netlist
+   * - ``undefined via``
+     - a supply via of the floorplan DEF is defined neither in its ``VIAS``
+       section nor in the technology LEF: write the DEF with its vias, or
+       give the rules the LEF that defines them
 
 Known limits
 ------------
