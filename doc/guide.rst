@@ -331,8 +331,9 @@ is written. The common ones:
      - a port of the top netlist is not in the master's abstract or netlist
    * - ``undefined via``
      - a supply via of the floorplan DEF is defined neither in its ``VIAS``
-       section nor in the technology LEF: write the DEF with its vias, or
-       give the rules the LEF that defines them
+       section nor in the technology LEF: write the DEF with its via
+       definitions, or name the technology LEF that holds them in
+       ``tech_lef``
 
 Known limits
 ------------
