@@ -1304,8 +1304,8 @@ directions), ``top.v`` and ``top.def``. It prints one line per violation, ``viol
      - two pins of one master side and layer are fewer than ``-spacing``
        tracks apart, or share a site
    * - ``keepout``
-     - a pin is in a corner keep-out, an SRAM or strap keep-out or an edge
-       blockage
+     - a pin is in a corner keep-out, an SRAM, strap or via pad keep-out or
+       an edge blockage
    * - ``pin_size``
      - a pin's rectangle in ``<master>.pins.def`` is not its layer's
        ``-width`` across the track by ``-depth`` into the die at the edge, or

@@ -58,6 +58,7 @@ done
 for name in refusals plan_row plan_square floorplan_sections plan_crowd transition_budget budget_fragment interface_budget points_master drop drop_spec; do
     run_file tclsh 1800 $name
 done
+run_file tclsh 600 vias_spec
 
 # Pin layer costs, from the matching up to plans
 run_file openroad 1800 layer_cost

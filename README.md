@@ -52,7 +52,7 @@ with the event port off and on, checks the constraints against the
 specification, runs the master testbenches and the chip testbench on the
 reduced arrangement, the same three with the event port of the release-two
 drop (`make tb-events`), the top generator's and the netlist fingerprint's
-checks, the planner's unit and refusal tests (383), and the planner end to
+checks, the planner's unit and refusal tests (400), and the planner end to
 end on the reduced chip: plan, replay, both legality checks, equivalence
 proofs and the owner's script, then a netlist drop of the reduced chip
 planned against that plan, with its replay, both checks and proofs.
@@ -104,7 +104,7 @@ file for file.
 |---|---|---|
 | `.ci/run` from a clean clone with an empty HOME (`make -j4 -O test`, then `make faults`) | pass, over its aim | 1408 s at 39b5f93 against the twenty-minute aim, on a machine loaded with three full-size hardenings (load about 20 on 15 cores); 1382 s at def3ff4 with the targets one at a time |
 | planted faults | pass | ten rows: eight caught, two shown equivalent; the planner's F008 to F010 caught at e3c7413 (`doc/faults.rst`) |
-| planner unit and refusal tests | pass | 383 of 383 at 47e57d4 |
+| planner unit and refusal tests | pass | 400 of 400 with the via keep-out tests written from the specification by a session that did not write the code |
 | reduced chip end to end, with a drop | pass | plan, replay, two checks, proofs, then a drop with its replay, checks and proofs (8 min) |
 | full planning pass under fifteen minutes, arrangement A | met | 252 s and 331 s with interface budgets on a shared machine (`runs/2026-12-21-plan-A-4.md`) |
 | interface budgets | built | 56 ports a side tightened for setup, no minimum delay raised (`runs/2026-12-21-plan-A-4.md`) |
