@@ -325,7 +325,11 @@ a master floorplan of the stock flow has ``VIAS`` right before
 ``pinplan check`` reads the floorplan the same way and passes those plans. ``floorplan_sections`` now
 plans the row case with a block against the leaf's E side twice, once with
 the ``VIAS`` and ``NETS`` that the stock flow writes, and requires the same
-plan, with every pin clear of the keep-out, from both.
+plan, with every pin clear of the keep-out, from both. Since the reader
+parses ``VIAS`` for the supply via pads, the fault no longer drops
+``COMPONENTS`` of a stock floorplan, and CI missed F010 again at 47e57d4. The
+flow case now also has a ``REGIONS`` section, which the reader skips, right
+before ``COMPONENTS``.
 
 The planner rows were first run by hand on copies, since the planner tests
 then failed on the unmodified project. Once that was mended,

@@ -5,9 +5,9 @@ set unit [file join $cases planner_unit sections]
 file mkdir $work
 
 # Plans
-# Both cases place the same block in the leaf. The flow case adds a VIAS
-# section right before COMPONENTS and a NETS section, as in a floorplan DEF
-# of the stock flow, and nothing that the planner uses.
+# Both cases place the same block in the leaf. The flow case adds the VIAS
+# and NETS sections of a floorplan DEF of the stock flow, and a REGIONS
+# section, which the planner skips, right before COMPONENTS.
 foreach {name rules} {bare rules.tcl flow rules_flow.tcl} {
     set rules_of($name) [file join $unit $rules]
     set plan($name) [file join $work sections_$name]

@@ -59,6 +59,9 @@ VIAS 2 ;
     - VIA34_1_2_58_52 + RECT M3 ( -40 -17 ) ( 40 17 ) + RECT M4 ( -46 -12 ) ( 46 12 ) + RECT V3 ( 17 -12 ) ( 35 12 ) + RECT V3 ( -35 -12 ) ( -17 12 ) ;
     - VIA45_1_2_58_58 + RECT M4 ( -52 -12 ) ( 52 12 ) + RECT M5 ( -60 -23 ) ( 60 23 ) + RECT V4 ( 17 -12 ) ( 41 12 ) + RECT V4 ( -41 -12 ) ( -17 12 ) ;
 END VIAS
+REGIONS 1 ;
+    - fence ( 0 0 ) ( 4320 8640 ) + TYPE FENCE ;
+END REGIONS
 COMPONENTS 1 ;
     - ram stub_sram + FIXED ( 7440 3400 ) N ;
 END COMPONENTS
