@@ -102,7 +102,7 @@ file for file.
 
 | item | state | figure and source |
 |---|---|---|
-| `.ci/run` from a clean clone with an empty HOME (`make -j4 -O test`, then `make faults`) | pass, over its aim | 1408 s at 39b5f93 against the twenty-minute aim, on a machine loaded with three full-size hardenings (load about 20 on 15 cores); 1382 s at def3ff4 with the targets one at a time |
+| `.ci/run` from a clean clone with an empty HOME (`make -j4 -O test`, then `make faults`) | pass, over its aim | 1339 s at 70fe9a7 against the twenty-minute aim, on a machine shared with a full-size hardening; 1408 s at 39b5f93 beside three hardenings |
 | planted faults | pass | ten rows: eight caught, two shown equivalent; the planner's F008 to F010 caught at e3c7413 (`doc/faults.rst`) |
 | planner unit and refusal tests | pass | 400 of 400 with the via keep-out tests written from the specification by a session that did not write the code |
 | reduced chip end to end, with a drop | pass | plan, replay, two checks, proofs, then a drop with its replay, checks and proofs (8 min) |
