@@ -119,7 +119,7 @@ file for file.
 | second and third planned runs, pins only | done, TNS bar missed | -3538.2 ps at 65099b6 and -6918.0 ps at f97cdd5 (`runs/2026-12-21-planned-A-2.md`, `-3.md`) |
 | fourth and fifth planned runs, interface budgets | done, TNS bar met | 0.0 ps at 4e80fed and 7e117c7 (`runs/2026-12-21-planned-A-4.md`, `-5.md`) |
 | release 1.0 from a clean checkout | done | a588cc2; every stage equal to its frozen figures; judged by `flow/judge.sh` with `make judge`'s steps (`runs/2026-12-22-release-1.0.md`) |
-| sixth planned run, supply via pads kept clear | plan done, hardening running | plan of ff1f3c6 (`planned5`) in 183 s: both checks and the proofs pass, 1320 east and west M4 pin copies moved, mean displacement 2.48 um against 2.09; hardened masters and top not yet judged |
+| sixth planned run, supply via pads kept clear | planned; hardening begun, not finished in this session and not judged | plan of ff1f3c6 (`planned5`) in 183 s: both checks and the proofs pass, 1320 east and west M4 pin copies moved, mean displacement 2.48 um against 2.09; the core had reached detailed routing, and the stages resume from their stamps |
 
 ## Acceptance on arrangement A
 
