@@ -71,6 +71,7 @@ constraints:
 flow-tests:
 	tclsh tests/flow/electrical.tcl
 	tests/flow/netlist_fingerprint.sh
+	tests/flow/flat_chip.sh
 	tools/test_arrange.sh
 	tools/test_seam_check.sh
 	tests/baseline/run.sh

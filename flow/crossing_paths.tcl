@@ -1,43 +1,14 @@
 # Stretches of the worst partition-crossing paths at the slow corner
 # Usage: sta -exit crossing_paths.tcl, with the environment of flat_timing.tcl
-# (TOP_V, MASTERS, TOP_SPEF, OUT) and COUNT, the number of worst endpoints.
+# (TOP_V, MASTERS, TOP_SPEF, TOP_SDC, OUT), at the slow corner, and COUNT, the number of worst endpoints.
 # It reads OUT/crossing_slow.csv, which flat timing wrote, and writes
 # OUT/crossing_paths.csv, one row a path, times in ps.
 set root   [file normalize [file join [file dirname [info script]] ..]]
 set out    $::env(OUT)
 set count  $::env(COUNT)
 
-set platform $::env(FLOW_HOME)/platforms/asap7
-foreach lib [glob $platform/lib/NLDM/asap7sc7p5t_*_{L,R,SL}VT_SS_nldm_*.lib* $platform/lib/NLDM/fakeram7_*.lib] {
-  if {[string match *FAKE* $lib]} continue
-  read_liberty $lib
-}
-read_verilog $::env(TOP_V)
-foreach {master netlist spef} [join $::env(MASTERS)] {
-  read_verilog $netlist
-}
-link_design chip
-foreach cell [get_cells *] {
-  foreach {name netlist spef} [join $::env(MASTERS)] {
-    if {$name eq [get_property $cell ref_name] && $spef ne "-"} {
-      read_spef -path [get_name $cell] $spef
-    }
-  }
-}
-if {[info exists ::env(TOP_SPEF)] && $::env(TOP_SPEF) ne ""} {
-  read_spef $::env(TOP_SPEF)
-}
-# An arrangement with constraints of its own names its top SDC in TOP_SDC
-if {[info exists ::env(TOP_SDC)] && $::env(TOP_SDC) ne ""} {
-  read_sdc $::env(TOP_SDC)
-} else {
-  read_sdc $root/constraints/top.sdc
-}
-set_timing_derate -early 0.95
-set_timing_derate -late 1.05
-set srams [get_cells -hierarchical -filter "ref_name =~ fakeram7_*"]
-set_timing_derate -early -cell_delay 0.90 $srams
-set_timing_derate -late -cell_delay 1.10 $srams
+set ::env(CORNER) slow
+source [file join [file dirname [info script]] flat_load.tcl]
 
 # Worst endpoints of flat timing
 set rows {}

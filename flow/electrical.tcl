@@ -23,10 +23,11 @@ proc electrical_violators {text} {
   return $result
 }
 
-# Pins on crossing paths: the data cones behind each instance input that
-# another instance drives and ahead of each instance output that drives
-# another instance. A net that reaches a chip port is left out, since its
-# paths launch or end at the chip boundary. Clocks come only from chip ports.
+# Pins on crossing paths, in the flat chip of flat_load.tcl: the data cones
+# behind each cell input on a net that cells of two or more partitions share,
+# and ahead of each cell output on such a net. A net that reaches a chip port
+# is left out, since its paths launch or end at the chip boundary. Clocks
+# come only from chip ports.
 proc crossing_pins {} {
   set entries {}
   set exits {}
@@ -34,6 +35,11 @@ proc crossing_pins {} {
     if {[llength [get_ports -quiet -of_objects $net]]} continue
     set pins [get_pins -quiet -of_objects $net]
     if {[llength $pins] < 2} continue
+    set parts [dict create]
+    foreach pin $pins {
+      dict set parts [lindex [split [get_full_name $pin] /] 0] 1
+    }
+    if {[dict size $parts] < 2} continue
     foreach pin $pins {
       if {[get_property $pin direction] eq "input"} {
         lappend entries $pin

@@ -1,65 +1,10 @@
 # Flat timing of the assembled chip in sta
-# Usage: sta -exit flat_timing.tcl, with the environment
-#   CORNER      slow or fast
-#   TOP_V       top netlist
-#   MASTERS     list of {master final_netlist spef}, spef "-" for none
-#   TOP_SPEF    top parasitics, may be empty
-#   OUT         report folder
+# Usage: sta -exit flat_timing.tcl, with the environment of flat_load.tcl
+# (CORNER, TOP_V, MASTERS, TOP_SPEF, TOP_SDC, OUT); OUT is the report folder.
 # Partition-crossing paths launch at a register or SRAM of one instance and
 # end at one of another. Setup is judged at the slow corner, hold at the fast
 # one, with a 5% derate on cells and nets and 10% on the SRAMs.
-set root   [file normalize [file join [file dirname [info script]] ..]]
-set corner $::env(CORNER)
-set out    $::env(OUT)
-file mkdir $out
-
-set platform $::env(FLOW_HOME)/platforms/asap7
-set lib_corner [dict get {slow SS fast FF} $corner]
-set libs [glob $platform/lib/NLDM/asap7sc7p5t_*_{L,R,SL}VT_${lib_corner}_nldm_*.lib*]
-lappend libs {*}[glob $platform/lib/NLDM/fakeram7_*.lib]
-foreach lib $libs {
-  if {[string match *FAKE* $lib]} continue
-  read_liberty $lib
-}
-
-read_verilog $::env(TOP_V)
-foreach {master netlist spef} [join $::env(MASTERS)] {
-  read_verilog $netlist
-}
-link_design chip
-
-# Parasitics of every instance
-set instances {}
-foreach cell [get_cells *] {
-  set master [get_property $cell ref_name]
-  foreach {name netlist spef} [join $::env(MASTERS)] {
-    if {$name eq $master} {
-      if {$spef ne "-"} {
-        read_spef -path [get_name $cell] $spef
-      }
-      lappend instances [get_name $cell]
-    }
-  }
-}
-if {[info exists ::env(TOP_SPEF)] && $::env(TOP_SPEF) ne ""} {
-  read_spef $::env(TOP_SPEF)
-}
-
-# An arrangement with constraints of its own names its top SDC in TOP_SDC
-if {[info exists ::env(TOP_SDC)] && $::env(TOP_SDC) ne ""} {
-  read_sdc $::env(TOP_SDC)
-} else {
-  read_sdc $root/constraints/top.sdc
-}
-set_timing_derate -early 0.95
-set_timing_derate -late 1.05
-
-# The SRAMs have a typical view only, so they take 10% each way.
-set srams [get_cells -hierarchical -filter "ref_name =~ fakeram7_*"]
-if {[llength $srams]} {
-  set_timing_derate -early -cell_delay 0.90 $srams
-  set_timing_derate -late -cell_delay 1.10 $srams
-}
+source [file join [file dirname [info script]] flat_load.tcl]
 
 # Crossing paths
 # For each instance, the worst path to each of its endpoints from every

@@ -1,0 +1,5 @@
+module thru (i, o);
+  input i;
+  output o;
+  assign o = i;
+endmodule
