@@ -1,5 +1,5 @@
 # core master in arrangement B: the specification's limits at B's
-# periods (core 1.4 ns, uncore 2.8 ns), every port share as in A
+# periods (core 1.55 ns, uncore 3.1 ns), every port share as in A
 kind = "block"
 kit = "asap7"
 cells = 16000
@@ -9,36 +9,36 @@ cells = 16000
 related_clocks = [["core_clk", "uncore_clk"]]
 
 [timing]
-max_delay_ns = 1.4
+max_delay_ns = 1.55
 
 [[timing.clock]]
 name = "core_clk"
-period_ns = 1.4
+period_ns = 1.55
 uncertainty_ns = [0.01, 0.02]
 
 [[timing.clock]]
 name = "uncore_clk"
-period_ns = 2.8
+period_ns = 3.1
 uncertainty_ns = [0.01, 0.02]
 
 [[timing.port]]
 name = "*"
-input_ns = [0, 0.7]
-output_ns = [0, 0.7]
+input_ns = [0, 0.775]
+output_ns = [0, 0.775]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 1
 
 [[timing.port]]
 name = "home_*"
-input_ns = [0, 0.77]
-output_ns = [0, 1.05]
+input_ns = [0, 0.8525]
+output_ns = [0, 1.1625]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 1
 
 [[timing.port]]
 name = "cfg_*"
-input_ns = [0, 0.98]
-output_ns = [0, 0.98]
+input_ns = [0, 1.085]
+output_ns = [0, 1.085]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 1
 

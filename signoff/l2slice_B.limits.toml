@@ -1,49 +1,49 @@
 # l2slice master in arrangement B: the specification's limits at B's
-# periods (core 1.4 ns, uncore 2.8 ns), every port share as in A
+# periods (core 1.55 ns, uncore 3.1 ns), every port share as in A
 kind = "block"
 kit = "asap7"
 cells = 12000
 
 [timing]
-max_delay_ns = 1.4
+max_delay_ns = 1.55
 
 [[timing.clock]]
 name = "uncore_clk"
-period_ns = 2.8
+period_ns = 3.1
 uncertainty_ns = [0.01, 0.02]
 
 [[timing.port]]
 name = "*"
-input_ns = [0, 0.98]
-output_ns = [0, 0.98]
+input_ns = [0, 1.085]
+output_ns = [0, 1.085]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 1
 
 [[timing.port]]
 name = "home*"
-input_ns = [0, 1.75]
-output_ns = [0, 2.03]
+input_ns = [0, 1.9375]
+output_ns = [0, 2.2475]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 1
 
 [[timing.port]]
 name = "east_*"
-input_ns = [0, 1.82]
-output_ns = [0, 1.82]
+input_ns = [0, 2.015]
+output_ns = [0, 2.015]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 1
 
 [[timing.port]]
 name = "west_*"
-input_ns = [0, 1.82]
-output_ns = [0, 1.82]
+input_ns = [0, 2.015]
+output_ns = [0, 2.015]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 1
 
 [[timing.port]]
 name = "cfg_*"
-input_ns = [0, 0.98]
-output_ns = [0, 0.98]
+input_ns = [0, 1.085]
+output_ns = [0, 1.085]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 1
 

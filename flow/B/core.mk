@@ -8,9 +8,10 @@ export MACRO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/B/hooks/core_macros.tcl
 export PDN_TCL             = $(PROJECT_ROOT)/flow/B/hooks/core_pdn.tcl
 
 # Repair
-# The start hardening must end with setup slack of 1% to 3% of the period.
-# Repair that stops at zero leaves about 13 ps after routing, so it aims
-# 20 ps above zero.
+# At 1370 ps a repair that stopped at zero left 0.57 ps after routing, short
+# of the start's 1% to 3% rule, so the repair aims 20 ps above zero. B's
+# period was then set by the baseline's band (constraints/B/clocks.tcl), at
+# which the core has slack to spare.
 export SETUP_SLACK_MARGIN = 20
 
 # Constraints
