@@ -67,9 +67,18 @@ planner is tuned on the chip.
 Flat timing
 -----------
 
-Flat timing runs in OpenSTA (``sta``) on the top netlist, the final netlist
-of every master, each instance's parasitics (``read_spef -path``), the top's
-own parasitics and the top SDC. The slow corner uses the SS Liberty at
+Flat timing runs in OpenSTA (``sta``) on the chip written as one module
+(``flow/flat_chip.py``): every cell of every instance, named
+``INSTANCE/CELL``, each master's final netlist and parasitics, the top's own
+parasitics where the top has wires, and the top SDC. A net that crosses an
+instance boundary becomes one net whose parasitics join all its pieces: the
+driver's wire, any feedthrough wire through a partition between, and the
+receiving partition's wire, each instance's port node tied to the port it
+abuts. sta given the hierarchical netlist and each instance's parasitics by
+``read_spef -path`` times such a net with one piece only (in a test case of
+three pieces of 10, 20 and 30 fF it sees 10 fF on the driver), which leaves
+the feedthrough wires out altogether; the judged figures before that change
+are restated in the run records. The slow corner uses the SS Liberty at
 0.63 V and the fast corner the FF Liberty at 0.77 V. The SRAMs have one
 typical view, which serves both corners. ASAP7 has one set of extraction
 rules, so one set of parasitics serves both corners too. Cells and nets get a

@@ -119,7 +119,7 @@ file for file.
 | event port of the release-two drop | built, tested | RTL behind the masters' defines and parameters; with them off A's netlists equal the frozen ones (`make resynth` at d159974 and ac5b8c9); slice, core and chip testbenches with the port on, each check seen to fail on a planted fault |
 | user guide | written, tried | a new user planned, checked and dropped the reduced chip from it (`runs/2026-12-21-guide-try.md`) |
 | start run | done | core setup WNS -127 ps at 1100 ps, 65% utilization; slice 41% (`runs/2026-12-21-start-A.md`) |
-| baseline in the 5% to 10% band | met, frozen at 04d969e (tag `chip-frozen-A`) | crossing setup WNS -67.6 ps (6.1%), TNS -3525.7 ps (`runs/2026-12-21-baseline-A.md`) |
+| baseline in the 5% to 10% band | met, frozen at 04d969e (tag `chip-frozen-A`) | crossing setup WNS -82.6 ps (7.5%), TNS -4804.6 ps with every piece of each crossing net timed (`runs/2026-12-22-flat-timing.md`, 48485cb); -67.6 ps and -3525.7 ps as first timed (`runs/2026-12-21-baseline-A.md`) |
 | no-edit rerun of both masters | done | core WS -126.7 ps, slice +2.4 ps; identical to the start run's hardening (`runs/2026-12-21-planned-A-2.md`) |
 | signoff of the baseline masters and top | run | `runs/2026-12-21-signoff.md` |
 | first planned run | failed | core stopped in global routing, 179 pins on M6/M7 (`runs/2026-12-21-planned-A.md`) |
@@ -127,7 +127,7 @@ file for file.
 | fourth and fifth planned runs, interface budgets | done, TNS bar met | 0.0 ps at 4e80fed and 7e117c7 (`runs/2026-12-21-planned-A-4.md`, `-5.md`) |
 | release 1.0 from a clean checkout | done | a588cc2; every stage equal to its frozen figures; judged by `flow/judge.sh` with `make judge`'s steps (`runs/2026-12-22-release-1.0.md`) |
 | A rebuilt on a new machine | done | start, baseline and release 1.0's planned run built again from committed files; every figure the same (`runs/2026-12-22-planned-A-6.md`) |
-| sixth planned run, supply via pads kept clear | judged | crossing TNS -42.7 ps (WNS -10.7 ps, 4 endpoints), hold +19.0 ps; core -122.3 ps against its SDC; abutment windows M4.S.5 822 against 504 in the baseline and 1138 in release 1.0 (`runs/2026-12-22-planned-A-6.md`) |
+| sixth planned run, supply via pads kept clear | judged | crossing TNS -32.4 ps (WNS -8.1 ps, 4 endpoints), hold +30.3 ps, flat-timed again at 48485cb (-42.7, -10.7 and +19.0 ps as first timed); core -122.3 ps against its SDC; abutment windows M4.S.5 822 against 504 in the baseline and 1138 in release 1.0 (`runs/2026-12-22-planned-A-6.md`) |
 | arrangement B: generator, specification, chip testbench | done | one row of eight tiles, R180 copies, widths per master, joined outer chain ports, one configuration chain per half; reduced B in the chip testbench with idle-link checks (ea7d950) |
 | arrangement B: planner | built | tie outputs (d0d271c), self-facing mirrored seams (5127f99), channel choice with backtracking (7e60981); B's full-size plan on its start floorplans in 196 s, check, independent check, replay and proofs pass; not frozen, not hardened |
 | arrangement B: seam check and owner's script | built | `tools/seam_check.tcl` fails B on A's floorplans and passes B's; the owner's script plans an eight-tile B row with ties and two-hop channels |
@@ -143,8 +143,8 @@ TNS bar.
 | bar | release 1.0 (a588cc2) | state |
 |---|---|---|
 | no pin overlap, off-track pin, spacing violation, misaligned abutment pin or top-level open | plan checks pass; the independent pin check on the final databases in chip coordinates finds 0 violations (baseline 0 too); signoff finds 0 opens of 2,605 top nets and 0 shorts, and the top's placement and grid groups pass; the DRC deck on all 104 windows that the abutment lines cross has no marker outside signoff's stock rules, but six stock rules have more markers than in the baseline's top (M4.S.5 1138 against 504). Every M4.S.5 marker lies in one master's own routing, none across a line, and the whole planned chip has fewer than the baseline (4472 against 4928); 120 of the extra ones near the lines come from W-edge pins that the planner put on tracks blocked by supply via pads (`runs/2026-12-22-m4s5-trace.md`) | missed on the stock DRC counts, met otherwise |
-| crossing setup TNS at least 25% below the baseline's -3525.7 ps | 0.0 ps (WNS +14.4 ps); fourth run 0.0 ps (+7.2 ps) | met |
-| no hold, slew or capacitance violation on crossing paths | hold WNS +16.0 ps, 0 slew, 0 capacitance at both corners | met |
+| crossing setup TNS at least 25% below the baseline's -4804.6 ps | 0.0 ps (WNS +12.8 ps), flat-timed again at 48485cb (`runs/2026-12-22-flat-timing.md`); as first timed 0.0 ps (+14.4 ps) against -3525.7 ps, fourth run 0.0 ps (+7.2 ps) | met |
+| no hold, slew or capacitance violation on crossing paths | hold WNS +25.0 ps (+16.0 ps as first timed), 0 slew, 0 capacitance at both corners | met |
 | each re-hardened master no worse against its own constraints than its baseline hardening | core WS -130.3 ps, TNS -2947 ps against -118.1 and -2312.7 ps; slice passes its SDC (+22.6 ps against +34.6, no failing endpoint); slews at one limit: planned masters 0 at 320 ps, baseline 14 and 19 | missed for the core |
 | other violations no worse than a rerun with no edits | core signoff fails slack, ir and sdc, the no-edit core slack, electrical, ir and sdc; at the 2% drop share the no-edit core reads VDD 4.19% and VSS 4.26%, the fifth-run core 3.35% and 3.26%; the slice passes every group but sdc and the run record (a row that only a recorded run writes), and both slices pass their drop at 2% | met: no check has more failing items than in the no-edit rerun |
 | feedthrough buffers at most 3% of area | 324 channel cells, 0.80% of the core, all powered (signoff grid passes) | met |
@@ -196,6 +196,12 @@ target after the run; the drop was planned against this run's plan
   Over the whole die (`flow/judge.sh A VARIANT drc_die`) the sixth run has
   fewer markers than the baseline in every rule but V1.S.4 (10784 against
   10724) and LIG.S.4-5 (equal), M4.S.5 4304 against 4928.
+- Hardening stamps hash the RTL even for a variant whose netlist comes from
+  a plan, so the event-port RTL (which leaves every netlist of A the same)
+  makes the next call rebuild release 1.0's planned masters from scratch.
+  Such a call emptied their build folder on 2026-12-22 and was stopped; they
+  are not hardened again yet, and their flat-timed figures were taken just
+  before (`runs/2026-12-22-flat-timing.md`).
 - Supply via pads now block the tracks within `strap_reach` on both edges,
   so the east pads 4.75 um in take about a third of the east M4 tracks
   too, although they left no marker near the line; the mean pin
