@@ -30,6 +30,16 @@ corner_keepout 1.0
 sram_keepout 2.0
 strap_reach 5.0
 
+# Ring pins on E and W stay 10 um clear of the S end. Packed against the
+# four-tile corners, where the straight line between diagonal neighbours
+# puts them, they pulled the slices' ring datapath into the bottom rows that
+# the abutment DRC windows of the middle line cover.
+foreach master {core l2slice} {
+    foreach side {E W} {
+        edge_blockage $master $side 0 10.0
+    }
+}
+
 # Prototype
 # Each copy's cells are placed on their own, so the copies' logic positions
 # differ; the hardening keeps one placement for all of them.
