@@ -501,3 +501,18 @@ that changes a neighbour recomputes the budget (row 27).
      - minor
      - Row 5 now points to the one-row B and to these rows.
      - this table
+   * - 47
+     - Flat timing loaded each instance's parasitics with ``read_spef
+       -path``, and sta then timed a crossing net with its driver's piece
+       alone. In B's first baseline a slice output buffer drove 1.3 fF
+       into a net that runs through two cores' feedthrough wires (22 fF
+       each), so every two-hop path looked 280 ps faster than it is and the
+       baseline seemed to meet its crossing paths.
+     - serious
+     - Flat timing reads the chip as one module, each crossing net with
+       all its pieces joined (``flow/flat_chip.py``), and every judged
+       figure of A and B was timed again.
+     - ``tests/flow/flat_chip.sh`` (60.5 fF seen flat, 10 fF the old way,
+       which fails the same check); the run record of flat timing with
+       joined crossing nets (A's baseline -82.6 ps, still in its band; B's
+       1400 ps baseline -251.9 ps)
