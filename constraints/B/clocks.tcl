@@ -1,20 +1,18 @@
 # Chip clocks and interface shares of arrangement B, in ps
 
 # Clocks
-# The start hardening was to meet the core period with setup slack of 1% to
-# 3% of it, and the baseline's partition-crossing setup WNS was to lie 5% to
-# 10% of it below zero. At 1370 ps the core met by 0.57 ps; at 1400 ps, with
-# its repair aimed 20 ps above zero, by 18.81 ps (1.34%), so the core's own
-# limit lies near 1380 ps. The baseline at 1400 ps, timed flat with every
-# piece of each crossing net, missed by 251.9 ps (18%): two-hop home links
-# run over unbuffered feedthrough wires, which no master's own constraints
-# see. The path that missed needs 1400 - 20 + 251.9 = 1631.9 ps less its
-# capture clock's lead, and shares do not shorten it, so the two rules cannot
-# both hold. The band holds: at P, the slack is about P - 20 - 1631.9 - r,
-# where r (0 to 40 ps) is what the masters' repair no longer does once their
-# budgets, which are fractions of P, grow. P = 1550 ps gives -101.9 - r,
-# inside the band of -77.5 to -155 ps for r from -24 to +53 ps. The core then
-# starts with slack of about 170 ps (11%), outside the 1% to 3% rule.
+# The start hardening must meet the core period with setup slack of 1% to
+# 3% of it, and the baseline's partition-crossing setup WNS must lie 5% to
+# 10% of it below zero. The baseline at 1400 ps, timed flat with every piece
+# of each crossing net, missed by 251.9 ps (18%): two-hop home links run
+# over bare feedthrough wires, which no master's own constraints see, and no
+# share shortens them. The worst path needs 1400 - 20 + 251.9 = 1631.9 ps,
+# so at P its slack is about P - 20 - 1631.9 - r, where r (0 to 40 ps) is
+# what the masters' repair no longer does once their budgets, fractions of
+# P, grow. P = 1550 ps gives -101.9 - r, inside the band of -77.5 to -155 ps
+# for r from -24 to +53 ps. The baseline then missed by 152.2 ps (9.8%, r
+# = 50 ps). The core's repair aims 20 ps above zero, so its start met
+# 1550 ps with 23.93 ps (1.54%), inside the start rule as well.
 set core_period   1550
 set uncore_period [expr {2 * $core_period}]
 

@@ -96,7 +96,69 @@ included, meet it. The shares have to be set anew from these paths
 before the freeze, which also reruns the start and baseline hardenings,
 since the shares are in the master SDCs.
 
+## The first baseline timed again
+
+Flat timing then joined each crossing net's pieces (run record of flat
+timing with joined crossing nets). The same 1400 ps baseline missed by
+251.9 ps, 18% of the period, with a TNS of -11594.2 ps over 143 endpoints.
+Each bare feedthrough hop costs about 120 ps: cores c2 and c3 next to their
+slice meet with +34.7 ps, c1 and c4 one hop away miss by 90 to 100 ps, c0
+and c5 two hops away by 227 to 252 ps. No share shortens a wire that no
+master's constraints see, so the period was set by the band:
+`constraints/B/clocks.tcl` gives the arithmetic, which put 1550 ps at
+-101.9 ps less what the masters would stop repairing once their budgets
+grew.
+
+## Third start, baseline and no-edit runs, core period 1550 ps (863cba5)
+
+The start, then the baseline and no-edit runs from the start's placement,
+beside each other on a machine shared with one planned hardening of A.
+
+| figure | core | slice |
+|---|---|---|
+| standard cells and SRAMs, taps and repair buffers included | 22,610 | 8,030 |
+| utilization, cells and SRAMs over the footprint | 63% | 68% |
+| start setup WS, TNS, slow corner (ORFS final report) | +23.93 ps (1.54%), 0 | +68.52 ps, 0 |
+| start run time | 2562 s | 1051 s |
+| signoff sdc, slack, ir on the start master | pass; drop VDD 0.70%, VSS 0.71% (share 2%) | sdc and slack pass; power and ir cannot run (below) |
+| baseline setup WS (ORFS final report) | +26.83 ps | +8.81 ps |
+| no-edit setup WS | +23.93 ps, as the start | +68.52 ps, as the start |
+
+The core meets 1550 ps with 1.54% of slack, inside the start rule,
+because its repair stops about 20 ps above zero wherever the period lies;
+at 1400 ps it ended at 1.34%. So both rules hold at 1550 ps.
+
+| chip | crossing setup WNS, slow | TNS (failing endpoints) | hold WNS, fast | crossing slew violators, slow and fast |
+|---|---|---|---|---|
+| baseline, 3394 endpoints | -152.2 ps (9.8%) | -4521.0 ps (68) | +58.5 ps | 174, 15 |
+
+| capturing core | hops | WNS | failing endpoints |
+|---|---|---|---|
+| c2, c3 | 0 | +66.9 ps | 0 |
+| c1, c4 | 1 | -28.1, -32.5 ps | 5, 11 |
+| c0, c5 | 2 | -138.9, -152.2 ps | 25, 27 |
+
+The baseline lies in its band of -77.5 to -155 ps, near its far end: the
+masters repaired 50 ps less than at 1400 ps, against the 0 to 40 ps
+allowed for. B is frozen here (tag `chip-frozen-B`). The tag's commit
+differs from 863cba5, where these runs were made, only in the comment of
+`constraints/B/clocks.tcl` that records the outcome, so its hardening
+stamps differ and a release run builds everything again.
+
+From these counts B holds 6 x 22,610 + 2 x 8,030 = 151,720 cells as
+placed, against the estimate of about 120,000. Nothing was padded or cut.
+
+![B start core](img/start_B_core_placement.png)
+![B start slice](img/start_B_l2slice_placement.png)
+![B baseline top](img/baseline_B_top.png)
+
 ## Not run
 
-No signoff of these masters yet (sdc, drop), and no timing views judged.
-B is not frozen.
+- signoff's power and ir groups on B's slice: the workload is the slice
+  testbench, which elaborates the RTL's default NSLICE of 4 while B's slice
+  has 2, so the chain checks fail on the final netlist. NSLICE is a
+  parameter, which signoff's bench does not set, and a define for it would
+  change every hardening's input stamp, A's too.
+- The top's drop check: the masters' timing views have no typical corner.
+- The pictures above replace the second start's, which are in this
+  record's history.
