@@ -131,8 +131,8 @@ file for file.
 | arrangement B: generator, specification, chip testbench | done | one row of eight tiles, R180 copies, widths per master, joined outer chain ports, one configuration chain per half; reduced B in the chip testbench with idle-link checks (ea7d950) |
 | arrangement B: planner | built | tie outputs (d0d271c), self-facing mirrored seams (5127f99), channel choice with backtracking (7e60981); B's full-size plan on its start floorplans in 196 s, check, independent check, replay and proofs pass; not frozen, not hardened |
 | arrangement B: seam check and owner's script | built | `tools/seam_check.tcl` fails B on A's floorplans and passes B's; the owner's script plans an eight-tile B row with ties and two-hop channels |
-| arrangement B: start | done | core period 1400 ps, met with setup WS +18.81 ps (1.34%, the rule is 1% to 3%) after a first start at 1370 ps met by only 0.57 ps; core 64%, slice 68% utilization, 155,550 cells as placed (`runs/2026-12-22-start-B.md`) |
-| arrangement B: baseline and no-edit runs, freeze | baseline out of its band, not frozen | first baseline at f0db403: crossing setup WNS +30.0 ps, TNS 0 (the band is -70 to -140 ps), hold +37.1 ps; no edits equal the start; the interface shares, still A's, must be set anew before the freeze (`runs/2026-12-22-start-B.md`) |
+| arrangement B: start | done | core period 1550 ps, set by the baseline's band; met with setup WS +23.93 ps (1.54%, the rule is 1% to 3%), slice +68.52 ps; core 63%, slice 68% utilization, 151,720 cells as placed; core drop 0.71% of its 2% share (`runs/2026-12-22-start-B.md`, 863cba5) |
+| arrangement B: baseline and no-edit runs, freeze | met, frozen at 095ae00 (tag `chip-frozen-B`) | baseline crossing setup WNS -152.2 ps (9.8%), TNS -4521.0 ps over 68 endpoints, hold +58.5 ps; 174 slew violators on crossing paths at the slow corner; no-edit masters equal the start (`runs/2026-12-22-start-B.md`, 863cba5). The 1400 ps start met its rule but its baseline, timed flat with joined crossing nets, missed by 251.9 ps (18%) |
 
 ## Acceptance on arrangement A
 
@@ -264,20 +264,18 @@ target after the run; the drop was planned against this run's plan
   one more request). With more than one home port, a request for another
   slice that waits for chain credit holds every home port's ready low. Both
   are the frozen RTL's behaviour, stated in the specification and tested.
-- Arrangement B is drawn, reviewed, planned at full size on its start
-  floorplans and started (period 1400 ps), but not frozen: its first
-  baseline meets every crossing path (WNS +30.0 ps) where the band asks
-  -70 to -140 ps, so the interface shares, still A's, must be set anew and
-  the start and baseline run again. B has not
-  been hardened from a plan, judged, or taken through the drop. B's plan
-  on its start floorplans puts 1656 core and 552 slice pins in the last
-  tier (groups with a channel input that some copy leaves unused), with a
-  mean displacement of about 240 tracks and a worst of 36 um, and 1420
-  pins carry the reason "copies disagree"; this will weigh on B's crossing
-  timing.
+- Arrangement B is frozen at 1550 ps but not yet judged from a plan or
+  taken through the drop. Its baseline sits near the far end of its band
+  (-152.2 ps against -155 ps). B's plan on its start floorplans puts 1656
+  core and 552 slice pins in the last tier (groups with a channel input
+  that some copy leaves unused), with a mean displacement of about 240
+  tracks and a worst of 36 um, and 1420 pins carry the reason "copies
+  disagree"; this will weigh on B's crossing timing.
 - signoff's RTL checks of B's slice elaborate the RTL's default NSLICE of
   4, while B's slice has 2; only the define for NHOME is passed. Those
-  checks will fail on B's slice until the parameter can be set.
+  checks fail on B's slice, and so do its power and drop groups, whose
+  workload is the slice testbench (chain check fails on the final
+  netlist). A define for NSLICE would change every hardening's stamp.
 - The seam check counts each seam alone and does not check that a master
   port gets the same mapping in every copy, so it passed a first reduced B
   that the planner refused (copies disagree).
