@@ -11,7 +11,9 @@ arrangement=$1 variant=$2
 plan=$(cd "$3" 2>/dev/null && pwd) || { echo "final_pins: no plan folder $3" >&2; exit 2; }
 results_root=$(cd "${RESULTS_ROOT:-$root/build/flow}" 2>/dev/null && pwd) || { echo "final_pins: no folder ${RESULTS_ROOT:-}" >&2; exit 2; }
 arranged=$root/build/flow/$arrangement
-out=$root/build/final_pins/$variant
+# A's folders carry no arrangement in their names
+out=$root/build/final_pins/$arrangement/$variant
+[ "$arrangement" != A ] || out=$root/build/final_pins/$variant
 start=$(date +%s)
 
 cannot_run() {

@@ -3,7 +3,8 @@
 #   judge.sh ARRANGEMENT VARIANT [STEP ...]
 # Steps: summary paths pins drc masters alone electrical chip (all by
 # default), and drc_die, the deck on every window of the die. Logs go to
-# build/judge/VARIANT. RECORD=1 runs the masters and the top with signoff's
+# build/judge/VARIANT for arrangement A and to build/judge/ARRANGEMENT/VARIANT
+# for any other. RECORD=1 runs the masters and the top with signoff's
 # --record, which renews their rows in runs/signoff.csv. A failing verdict
 # is recorded and the next step runs; a step that cannot run makes the
 # script exit 2.
@@ -26,7 +27,20 @@ case $variant in
   *) plan=$out/plan_$variant channels='feedthrough*' ;;
 esac
 [ -d "$plan" ] || { echo "judge: no plan folder $plan" >&2; exit 2; }
-logs=build/judge/$variant
+
+# Configurations and folders by arrangement
+# A's carry no arrangement in their names, and any other's carry its name.
+if [ "$arrangement" = A ]; then
+  own="" folder=$variant run=judge_$variant
+else
+  own=_$arrangement folder=$arrangement/$variant run=judge_${arrangement}_$variant
+fi
+core_plan_file=signoff/core_plan$own.toml core_file=signoff/core$own.toml
+slice_file=signoff/l2slice$own.toml chip_file=signoff/chip$own.toml
+for config in "$core_plan_file" "$core_file" "$slice_file" "$chip_file"; do
+  [ -f "$config" ] || { echo "judge: no $config for arrangement $arrangement" >&2; exit 2; }
+done
+logs=build/judge/$folder
 mkdir -p "$logs"
 verdicts=$logs/verdicts.txt
 # A step run again replaces its own line and keeps the other steps' lines
@@ -60,8 +74,8 @@ fragment() {
 }
 
 # A no-edit core has no channels, which the plan's configuration would list
-core_config=(signoff/core_plan.toml -D "channel_ports=$channels")
-[ "$variant" = noedit ] && core_config=(signoff/core.toml)
+core_config=("$core_plan_file" -D "channel_ports=$channels")
+[ "$variant" = noedit ] && core_config=("$core_file")
 
 top_sdc=$root/constraints/top.sdc
 [ ! -f "$root/constraints/$arrangement/top.sdc" ] || top_sdc=$root/constraints/$arrangement/top.sdc
@@ -81,21 +95,21 @@ for name in $steps; do
     paths) step paths 0 env TOP_SDC="$top_sdc" COUNT=8 OUT="$out/$variant/timing" TOP_V="$plan/top.v" MASTERS="$masters_env" TOP_SPEF= \
              sta -no_init -exit flow/crossing_paths.tcl ;;
     pins) step pins 1 flow/final_pins.sh "$arrangement" "$variant" "$plan" ;;
-    drc) step drc 1 flow/abutment_drc.sh -j 4 "$out/$variant/top" "build/drc_abut/$variant" ;;
-    drc_die) step drc_die 1 flow/abutment_drc.sh -a -j 8 "$out/$variant/top" "build/drc_die/$variant" ;;
+    drc) step drc 1 flow/abutment_drc.sh -j 4 "$out/$variant/top" "build/drc_abut/$folder" ;;
+    drc_die) step drc_die 1 flow/abutment_drc.sh -a -j 8 "$out/$variant/top" "build/drc_die/$folder" ;;
     masters)
       step core 1 env PLAN_BUDGET_SDC="$(fragment core)" signoff run "${core_config[@]}" -D variant="$variant" \
-        -j 3 "${record[@]}" --out "build/signoff/judge_${variant}_core"
-      step l2slice 1 env PLAN_BUDGET_SDC="$(fragment l2slice)" signoff run signoff/l2slice.toml -D variant="$variant" \
-        -j 3 "${record[@]}" --out "build/signoff/judge_${variant}_l2slice" ;;
+        -j 3 "${record[@]}" --out "build/signoff/${run}_core"
+      step l2slice 1 env PLAN_BUDGET_SDC="$(fragment l2slice)" signoff run "$slice_file" -D variant="$variant" \
+        -j 3 "${record[@]}" --out "build/signoff/${run}_l2slice" ;;
     alone)
       step core_alone 1 env PLAN_BUDGET_SDC= signoff run "${core_config[@]}" -D variant="$variant" \
-        --only slack -j 2 --out "build/signoff/judge_${variant}_core_alone"
-      step l2slice_alone 1 env PLAN_BUDGET_SDC= signoff run signoff/l2slice.toml -D variant="$variant" \
-        --only slack -j 2 --out "build/signoff/judge_${variant}_l2slice_alone" ;;
-    electrical) step electrical 1 flow/judge_electrical.sh "$variant" "$plan" ;;
-    chip) step chip 1 signoff run signoff/chip.toml -D variant="$variant" --only placement,macros,grid,routing,levels \
-            -j 3 "${record[@]}" --out "build/signoff/judge_${variant}_chip" ;;
+        --only slack -j 2 --out "build/signoff/${run}_core_alone"
+      step l2slice_alone 1 env PLAN_BUDGET_SDC= signoff run "$slice_file" -D variant="$variant" \
+        --only slack -j 2 --out "build/signoff/${run}_l2slice_alone" ;;
+    electrical) step electrical 1 flow/judge_electrical.sh "$arrangement" "$variant" "$plan" ;;
+    chip) step chip 1 signoff run "$chip_file" -D variant="$variant" --only placement,macros,grid,routing,levels \
+            -j 3 "${record[@]}" --out "build/signoff/${run}_chip" ;;
     *) echo "judge: no step $name" >&2; exit 2 ;;
   esac
 done

@@ -1,16 +1,28 @@
 #!/usr/bin/env bash
 # Slews of the baseline masters and a variant's masters, judged at the
-# library's 320 ps and at the plan's 280 ps: judge_electrical.sh VARIANT PLAN_DIR
+# library's 320 ps and at the plan's 280 ps:
+#   judge_electrical.sh ARRANGEMENT VARIANT PLAN_DIR
 set -euo pipefail
 
 main() {
-[ $# -eq 2 ] || { echo "usage: judge_electrical.sh VARIANT PLAN_DIR" >&2; exit 2; }
+[ $# -eq 3 ] || { echo "usage: judge_electrical.sh ARRANGEMENT VARIANT PLAN_DIR" >&2; exit 2; }
 root=$(cd "$(dirname "$0")/.." && pwd)
-variant=$1
-plan_dir=$(realpath -s --relative-to="$root" "$2")
+arrangement=$1 variant=$2
+plan_dir=$(realpath -s --relative-to="$root" "$3")
 cd "$root"
 baseline_plan=$(dirname "$plan_dir")/baseline_plan
-fragments=build/signoff/judge_${variant}_fragments
+
+# Configurations and folders by arrangement, as in judge.sh
+if [ "$arrangement" = A ]; then
+  own="" prefix=judge
+else
+  own=_$arrangement prefix=judge_$arrangement
+fi
+core_plan_file=signoff/core_plan$own.toml slice_file=signoff/l2slice$own.toml
+for config in "$core_plan_file" "$slice_file"; do
+  [ -f "$config" ] || { echo "judge_electrical: no $config for arrangement $arrangement" >&2; exit 2; }
+done
+fragments=build/signoff/${prefix}_${variant}_fragments
 
 # Budget fragments
 # Every fragment keeps the plan's own channel budgets. Only the transition
@@ -37,13 +49,13 @@ for run in baseline "$variant"; do
   [ "$run" = baseline ] && channels='through_*'
   for limit in 320 280; do
     PLAN_BUDGET_SDC=$fragments/${run}_core_$limit.sdc \
-      signoff run signoff/core_plan.toml -D variant="$run" -D "channel_ports=$channels" \
-      --only electrical -j 3 --out "build/signoff/judge_${run}_core_$limit" \
+      signoff run "$core_plan_file" -D variant="$run" -D "channel_ports=$channels" \
+      --only electrical -j 3 --out "build/signoff/${prefix}_${run}_core_$limit" \
       > "$fragments/${run}_core_$limit.log" 2>&1 &
     core=$!
     PLAN_BUDGET_SDC=$fragments/${run}_l2slice_$limit.sdc \
-      signoff run signoff/l2slice.toml -D variant="$run" \
-      --only electrical -j 3 --out "build/signoff/judge_${run}_l2slice_$limit" \
+      signoff run "$slice_file" -D variant="$run" \
+      --only electrical -j 3 --out "build/signoff/${prefix}_${run}_l2slice_$limit" \
       > "$fragments/${run}_l2slice_$limit.log" 2>&1 &
     slice=$!
     # A failed check exits 1 and is a result; only the reports decide below
@@ -53,16 +65,16 @@ for run in baseline "$variant"; do
 done
 
 # Slew table
-python3 - "$variant" <<'PY'
+python3 - "$variant" "$prefix" <<'PY'
 import json, re, sys
-variant = sys.argv[1]
+variant, prefix = sys.argv[1:]
 status = 0
 print("| master | limit ps | corner | pins over | worst slew ps | check |")
 print("|---|---|---|---|---|---|")
 for run in ("baseline", variant):
     for master in ("core", "l2slice"):
         for limit in (320, 280):
-            out = f"build/signoff/judge_{run}_{master}_{limit}"
+            out = f"build/signoff/{prefix}_{run}_{master}_{limit}"
             try:
                 check = json.load(open(f"{out}/report.json"))["checks"]["electrical"]
             except (OSError, KeyError, ValueError) as error:
