@@ -221,6 +221,16 @@ The markers themselves are listed in ``windows_markers.tsv``, those in no
 master run in ``windows_across.tsv``, and ``build/trace/compare.md`` puts the
 variants side by side.
 
+Some stock rules flag library cells as drawn. Every DFFHQx4 instance
+carries one LIG.S.4-5 and one V1.S.4 marker at a fixed place in the cell,
+so the whole-die count of LIG.S.4-5 in arrangement A is four times the
+flip-flops of both masters (10548 in every variant), and a window count of
+such a rule only says how many of those cells lie near a line. M1.S.2 and
+M1.S.6 sit inside some AND3x1, OR3x1, AOI21x1 and OAI21x1 cells in the same
+way. In A the middle line lies on a border of the window grid, so the
+windows cover each master's bottom 9.72 um along its whole S side, and a
+placement that draws flip-flops into that strip raises these counts.
+
 The DEF reader stops on anything it does not read, so a skipped section is
 never counted as empty. Rules on layers that the DEF does not route (LIG,
 GATE, V0 and the like) get cells but no nets, and the cuts of a generated via
