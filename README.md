@@ -109,7 +109,7 @@ file for file.
 
 | item | state | figure and source |
 |---|---|---|
-| `.ci/run` from a clean clone with an empty HOME (`make -j"$(nproc)" -O test`, with `make faults` beside it) | pass, inside its aim | 376 s with the reworked test runners (test files, testbench builds and fault copies run side by side, the reduced chips first), from a clone of b245fef with the runner changes applied (484d2dc but for the README), on a machine with no other run; 1076 s at ff9de1f before them |
+| `.ci/run` from a clean clone with an empty HOME (`make -j"$(nproc)" -O test`, with `make faults` beside it) | pass, inside its aim | 476 s from a clone of 11e6f23 while two judges and a DRC run shared the machine; 376 s on an idle machine at 484d2dc |
 | planted faults | pass | ten rows: eight caught, two shown equivalent; the planner's F008 to F010 caught at e3c7413 (`doc/faults.rst`) |
 | planner unit and refusal tests | pass | 548 of 548 at b356c1c, among them tie outputs and via keep-outs each tested from the specification by a session that did not write the code |
 | reduced chip end to end, with a drop | pass | plan, replay, two checks, proofs, then a drop with its replay, checks and proofs (8 min) |
@@ -128,11 +128,15 @@ file for file.
 | release 1.0 from a clean checkout | done | a588cc2; every stage equal to its frozen figures; judged by `flow/judge.sh` with `make judge`'s steps (`runs/2026-12-22-release-1.0.md`) |
 | A rebuilt on a new machine | done | start, baseline and release 1.0's planned run built again from committed files; every figure the same (`runs/2026-12-22-planned-A-6.md`) |
 | sixth planned run, supply via pads kept clear | judged | crossing TNS -32.4 ps (WNS -8.1 ps, 4 endpoints), hold +30.3 ps, flat-timed again at 48485cb (-42.7, -10.7 and +19.0 ps as first timed); core -122.3 ps against its SDC; abutment windows M4.S.5 822 against 504 in the baseline and 1138 in release 1.0 (`runs/2026-12-22-planned-A-6.md`) |
+| flat timing with joined crossing nets | done | sta had timed each crossing net with one piece of its parasitics; `flow/flat_chip.py` flattens the chip, and every judged figure was timed again (`runs/2026-12-22-flat-timing.md`, 48485cb) |
+| seventh planned run, E and W pins clear of the S end (third DRC attempt) | judged | crossing TNS 0.0 ps (WNS +0.8 ps), hold +31.5 ps; windows below the baseline in LIG.S.4-5, V1.S.4 and M4.S.4 and in all (41903 against 42259), above it in M4.S.5 (670 against 504), M1.S.2 (144 against 65) and M1.S.6 (112 against 9); core -105.2 ps, TNS -2533 ps against its SDC (`runs/2026-12-23-planned-A-7.md`, 72668b3) |
 | arrangement B: generator, specification, chip testbench | done | one row of eight tiles, R180 copies, widths per master, joined outer chain ports, one configuration chain per half; reduced B in the chip testbench with idle-link checks (ea7d950) |
-| arrangement B: planner | built | tie outputs (d0d271c), self-facing mirrored seams (5127f99), channel choice with backtracking (7e60981); B's full-size plan on its start floorplans in 196 s, check, independent check, replay and proofs pass; not frozen, not hardened |
+| arrangement B: planner | built | tie outputs (d0d271c), self-facing mirrored seams (5127f99), channel choice with backtracking (7e60981); B's full planning pass on its frozen start in 123 s |
 | arrangement B: seam check and owner's script | built | `tools/seam_check.tcl` fails B on A's floorplans and passes B's; the owner's script plans an eight-tile B row with ties and two-hop channels |
 | arrangement B: start | done | core period 1550 ps, set by the baseline's band; met with setup WS +23.93 ps (1.54%, the rule is 1% to 3%), slice +68.52 ps; core 63%, slice 68% utilization, 151,720 cells as placed; core drop 0.71% of its 2% share (`runs/2026-12-22-start-B.md`, 863cba5) |
 | arrangement B: baseline and no-edit runs, freeze | met, frozen at 095ae00 (tag `chip-frozen-B`) | baseline crossing setup WNS -152.2 ps (9.8%), TNS -4521.0 ps over 68 endpoints, hold +58.5 ps; 174 slew violators on crossing paths at the slow corner; no-edit masters equal the start (`runs/2026-12-22-start-B.md`, 863cba5). The 1400 ps start met its rule but its baseline, timed flat with joined crossing nets, missed by 251.9 ps (18%) |
+| arrangement B: planned and judged | judged, two bars missed | crossing TNS -460.8 ps against -4521.0 ps, see the acceptance table below (`runs/2026-12-23-planned-B.md`, 095ae00, judged at 8e22225) |
+| arrangement B: drop planned | done, not hardened | against B's plan in 130 s: 4198 pins and all 276 channels kept; core 6 pins moved, 18 pins, 6 channels and 3 tie outputs added; slice 3 moved, 9 added; checks, replay and proofs pass (`runs/2026-12-23-planned-B.md`); its own baseline and the dropped masters' hardening not run |
 
 ## Acceptance on arrangement A
 
@@ -149,6 +153,22 @@ TNS bar.
 | other violations no worse than a rerun with no edits | core signoff fails slack, ir and sdc, the no-edit core slack, electrical, ir and sdc; at the 2% drop share the no-edit core reads VDD 4.19% and VSS 4.26%, the fifth-run core 3.35% and 3.26%; the slice passes every group but sdc and the run record (a row that only a recorded run writes), and both slices pass their drop at 2% | met: no check has more failing items than in the no-edit rerun |
 | feedthrough buffers at most 3% of area | 324 channel cells, 0.80% of the core, all powered (signoff grid passes) | met |
 | each edited master proved equal to the original plus its feedthroughs | plan proofs at full size, signoff equiv of the final masters | met |
+
+## Acceptance on arrangement B
+
+B's first planned run against B's frozen baseline (`chip-frozen-B`), not a
+release run (`runs/2026-12-23-planned-B.md`).
+
+| bar | planned (095ae00) | state |
+|---|---|---|
+| no pin overlap, off-track pin, spacing violation, misaligned abutment pin or top-level open | the pin check on the final databases in chip coordinates finds 0 violations; the DRC deck on all 64 windows that the abutment lines cross finds no marker outside the stock rules (the baseline has 16 M4.S.2 across seams); one stock rule has more markers than the baseline's top: M1.S.4-5 6 against 0 (M4.S.5 788 against 956) | missed on one stock DRC count |
+| crossing setup TNS at least 25% below the baseline's -4521.0 ps | -460.8 ps (WNS -40.5 ps, 26 endpoints), 89.8% below | met |
+| no hold, slew or capacitance violation on crossing paths | hold WNS +58.1 ps, 0 slew, 0 capacitance at both corners | met |
+| each re-hardened master no worse against its own constraints than its baseline hardening | core +20.9 ps against +26.4 ps, slice +52.1 ps against +4.9 ps, no failing endpoint in either | met |
+| other violations no worse than a rerun with no edits | the core fails only its plan's channel budgets, the slice the same four groups as the no-edit slice (NSLICE) | met |
+| feedthrough buffers at most 3% of area | 552 channel buffers and 69 tie cells, 83.6 um2, 3.02% of the core (2.74% of the chip's cells) | missed on the core |
+| each edited master proved equal to the original plus its feedthroughs | plan proofs of core, slice and chip; signoff equiv of both final masters | met |
+| full planning pass under fifteen minutes | 123 s | met |
 
 ## Release 1.0
 
@@ -177,25 +197,40 @@ target after the run; the drop was planned against this run's plan
   spread over 8 to 11 ps of WS, which is the remaining gap. Three attempts
   with figures have missed it; the best is -122.3 ps (sixth run, against
   -118.1 ps).
-- Six stock DRC rules have more markers in the planned tops than in the
-  baseline's on the abutment windows, after two attempts: release 1.0
-  (M4.S.5 1138 against 504) and the sixth planned run with supply via pads
-  kept clear (M4.S.5 822, LIG.S.4-5 2454 against 1451, V1.S.4 2486 against
-  1462, M1.S.2 188 against 65, M1.S.6 73 against 9, M4.S.4 12 against 8;
-  `runs/2026-12-22-planned-A-6.md`). No rule outside the stock list has a
-  marker. `make trace` (run on the rebuilt tops) finds every one of these
-  markers inside one master's own layout and none formed across a line. The
-  via keep-out removed every M4.S.5 marker on the W edge within 1 um of the
-  line; the rest lie mostly on the S edge, 1 to 5 um in, on nets of S-side
-  M5 pins that jog on M4. LIG.S.4-5 and V1.S.4 lie inside DFFHQx4
-  flip-flops, and each master alone has the same count in every variant
-  (LIG 1886 core, 751 slice): the planned slices place more cells near
-  their S edge (184 um2 of cells within 5 um, against 48 in the baseline),
-  so the same markers moved toward the lines. A third attempt needs a
-  cause in the pin positions for the S-edge M4 jogs, which was not found.
-  Over the whole die (`flow/judge.sh A VARIANT drc_die`) the sixth run has
-  fewer markers than the baseline in every rule but V1.S.4 (10784 against
-  10724) and LIG.S.4-5 (equal), M4.S.5 4304 against 4928.
+- Stock DRC rules on the abutment windows of A: three attempts have
+  missed the bar. Release 1.0 had six rules above the baseline (M4.S.5
+  1138 against 504); the sixth run, with supply via pads kept clear, still
+  six (M4.S.5 822); the seventh, with E and W pins 10 um clear of the S end,
+  three: M4.S.5 670 against 504, M1.S.2 144 against 65 and M1.S.6 112
+  against 9, while LIG.S.4-5, V1.S.4 and M4.S.4 and the windows' total
+  (41903 against 42259) fell below the baseline
+  (`runs/2026-12-23-planned-A-7.md`). No rule outside the stock list has a
+  marker, and `make trace` finds every marker inside one master's own
+  layout. LIG.S.4-5, V1.S.4, M1.S.2 and M1.S.6 are drawn into certain
+  library cells, so their window counts follow how many of those cells
+  lie in the strip that the windows cover (each master's bottom 9.72 um);
+  M4.S.5 follows the slices' ring outputs, whose port buffers sit about
+  27 um from their corner pins and run long M4 wires along the S edge.
+  Over the whole die the sixth run has fewer markers than the baseline in
+  every rule but V1.S.4 (10784 against 10724) and LIG.S.4-5 (equal).
+- B's planned core holds 3.02% of feedthrough cells (first attempt). 109
+  of its 276 channel budgets sit at the 49 ps floor, two buffers' least
+  delay, while a channel across the core takes about 94 ps with its wire,
+  so the repair upsized the buffers (148 BUFx12f, 146 BUFx6f) without
+  meeting them; the placer also put both buffers of a channel at its output
+  end. A floor that counts the channel's wire, and buffers held at even
+  spacing, are the next fixes to try.
+- B's planned top has six M1.S.4-5 markers on the windows where the
+  baseline has none; they were not traced, since `make trace` reads A's
+  folders only.
+- B's baseline is not a clean chip: the deck finds 16 M4.S.2 markers across
+  the c0/c1 and c1/c2 seams, where the owner's script puts a channel output
+  of one core against a site of its neighbour that has no pin, beside the
+  neighbour's own M4 wiring. The independent pin check passes it. The
+  baseline is frozen as it stands, since changing the owner's script would
+  change its figures.
+- The first call of the drop on B stopped in the slice's elaboration with
+  no diagnostic; the same call passed again, and the cause was not found.
 - Hardening stamps hash the RTL even for a variant whose netlist comes from
   a plan, so the event-port RTL (which leaves every netlist of A the same)
   makes the next call rebuild release 1.0's planned masters from scratch.
@@ -264,13 +299,20 @@ target after the run; the drop was planned against this run's plan
   one more request). With more than one home port, a request for another
   slice that waits for chain credit holds every home port's ready low. Both
   are the frozen RTL's behaviour, stated in the specification and tested.
-- Arrangement B is frozen at 1550 ps but not yet judged from a plan or
-  taken through the drop. Its baseline sits near the far end of its band
-  (-152.2 ps against -155 ps). B's plan on its start floorplans puts 1656
-  core and 552 slice pins in the last tier (groups with a channel input
-  that some copy leaves unused), with a mean displacement of about 240
-  tracks and a worst of 36 um, and 1420 pins carry the reason "copies
-  disagree"; this will weigh on B's crossing timing.
+- Arrangement B's drop is planned but not hardened, and its own baseline
+  (the stock pins on the dropped masters, then the owner's script) was not
+  run; `make release` for B has not been run. B's baseline sits near the
+  far end of its band (-152.2 ps against -155 ps). B's plan puts 1656 core
+  and 552 slice pins in the last tier (groups with a channel input that
+  some copy leaves unused), with a mean displacement of about 240 tracks
+  and a worst of 36 um, and 1420 pins carry the reason "copies disagree";
+  the two-hop paths into c0 and c5 are the ones that still fail (-40.5 ps).
+- B's whole-die deck runs were stopped unfinished to leave the machine to
+  A's, so B has window counts only.
+- `flow/channel_area.tcl` counts only tie outputs named `tie<k>`, so the
+  baseline's `tielo_through_*` ties (69 cells, 3.02 um2 in B) show as none
+  in its summary. `flow/judge_electrical.sh` exits 1, a verdict, where a
+  report is missing, rather than 2.
 - signoff's RTL checks of B's slice elaborate the RTL's default NSLICE of
   4, while B's slice has 2; only the define for NHOME is passed. Those
   checks fail on B's slice, and so do its power and drop groups, whose
