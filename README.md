@@ -195,8 +195,9 @@ target after the run; the drop was planned against this run's plan
   period in every hardening (start -126.7, baseline -118.1 ps) on the same
   multiplier paths, and hardenings that differ only by small input changes
   spread over 8 to 11 ps of WS, which is the remaining gap. Three attempts
-  with figures have missed it; the best is -122.3 ps (sixth run, against
-  -118.1 ps).
+  with figures have missed it. The seventh run's core has a better WS than
+  the baseline's (-105.2 against -118.1 ps) but a worse TNS (-2533 against
+  -2313 ps over 40 and 41 endpoints), so the bar is still missed on TNS.
 - Stock DRC rules on the abutment windows of A: three attempts have
   missed the bar. Release 1.0 had six rules above the baseline (M4.S.5
   1138 against 504); the sixth run, with supply via pads kept clear, still
