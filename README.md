@@ -53,8 +53,8 @@ tests beside them. It lints the RTL with the event port off and on, checks
 the constraints against the specification, runs the master testbenches and
 the chip testbench on the reduced forms of arrangements A and B, the same
 three with the event port of the release-two drop (`make tb-events`), the
-top generator's, the seam check's, the netlist fingerprint's and the owner's
-script's checks, the planner's unit and refusal tests (548), and the planner
+top generator's, the seam check's, the netlist fingerprint's, the flat
+chip's and the owner's script's checks, the planner's unit and refusal tests (548), and the planner
 end to end on the reduced chip: plan, replay, both legality checks,
 equivalence proofs and the owner's script, then a netlist drop of the
 reduced chip planned against that plan, with its replay, both checks and
@@ -78,10 +78,14 @@ planner rules are its own (`flow/B/`, `constraints/B/`, `flow/rules_B.tcl`,
 `signoff/*_B.toml`); A's are unchanged by them.
 
 The planner at the current commit also keeps pins off the tracks that
-supply via pads block, so `make planned` now plans every east and west M4
-pin of arrangement A on another site than release 1.0 did; that plan was
-hardened and judged as the sixth planned run. `make judge` runs `flow/judge.sh`, which writes each judging step's log and
-verdict under `build/judge/VARIANT`.
+supply via pads block, and A's rules keep east and west pins 10 um clear
+of the south end, so `make planned` now plans arrangement A differently
+from release 1.0; that plan was hardened and judged as the seventh planned
+run. `make judge` runs `flow/judge.sh`, which writes each judging step's
+log and verdict under `build/judge/VARIANT` (`build/judge/B/VARIANT` for
+B). Flat timing loads the chip flattened by `flow/flat_chip.py`, so that
+each net that crosses a partition carries the parasitics of all its
+pieces.
 
 `flow/planned.sh A VARIANT` hardens a plan beside an earlier one, and
 `flow/prove.sh` repeats the plan's equivalence proofs. Each stage is redone
@@ -95,7 +99,8 @@ abutment line crosses) and `flow/judge_electrical.sh` (slews of baseline
 and planned masters at both limits). Signoff configurations are in
 `signoff/`: `core.toml` and `l2slice.toml` for a master of any variant,
 `core_plan.toml` for a core with a plan's channels (run with the plan's
-judge fragment in `PLAN_BUDGET_SDC`), and `chip.toml` for the top.
+judge fragment in `PLAN_BUDGET_SDC`), and `chip.toml` for the top, each
+with a `_B` twin for arrangement B.
 
 ## Status
 
