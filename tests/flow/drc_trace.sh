@@ -2,7 +2,11 @@
 # Checks of the DRC marker trace on crafted layouts and DEF
 set -u
 root=$(cd "$(dirname "$0")/../.." && pwd)
-[ -n "${PYTHON_EXE:-}" ] && [ -n "${FLOW_HOME:-}" ] || { echo "FAIL drc_trace: PYTHON_EXE and FLOW_HOME must be set"; exit 2; }
+# CI's shell may lack the tool variables; the defaults are the installed ones
+export FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
+export PYTHON_EXE=${PYTHON_EXE:-python3}
+[ -d "$FLOW_HOME/platforms/asap7" ] || { echo "FAIL drc_trace: no ASAP7 platform under $FLOW_HOME"; exit 2; }
+"$PYTHON_EXE" -c "import klayout.db" 2> /dev/null || { echo "FAIL drc_trace: $PYTHON_EXE has no klayout module"; exit 2; }
 command -v klayout > /dev/null || { echo "FAIL drc_trace: no klayout"; exit 2; }
 cd "$root/tests/cases/drc_trace"
 export PYTHONDONTWRITEBYTECODE=1

@@ -54,7 +54,7 @@ the constraints against the specification, runs the master testbenches and
 the chip testbench on the reduced forms of arrangements A and B, the same
 three with the event port of the release-two drop (`make tb-events`), the
 top generator's, the seam check's, the netlist fingerprint's, the flat
-chip's and the owner's script's checks, the planner's unit and refusal tests (548), and the planner
+chip's, the DRC trace's and the owner's script's checks, the planner's unit and refusal tests (548), and the planner
 end to end on the reduced chip: plan, replay, both legality checks,
 equivalence proofs and the owner's script, then a netlist drop of the
 reduced chip planned against that plan, with its replay, both checks and
@@ -343,8 +343,7 @@ target after the run; the drop was planned against this run's plan
 - The owner's script: its rule that a pin on a self-facing side keeps its
   mirror image is not exercised by any test, and its tie check knows only
   TIELO cells driven through buffers or assigns.
-- `tests/flow/drc_trace.sh`, the trace's own tests, is not in `make test`.
-  A first `make trace` runs the deck on each master alone (35 to 90
+- A first `make trace` runs the deck on each master alone (35 to 90
   minutes a master on a loaded machine).
 
 - A change list's `netlist` lines fingerprint the whole file, and Yosys
