@@ -62,6 +62,12 @@ Against its own SDC the core's WS is 12.9 ps better than the baseline's,
 but its TNS is 220 ps worse over one endpoint fewer, so that bar is still
 missed on TNS.
 
+signoff of the masters with the judge fragment: the core fails ir, slack
+and sdc, as the sixth run's did (the no-edit core fails slack, electrical,
+ir and sdc), and the slice fails sdc only; both also fail the record group,
+which has no row for this variant. The core's drop reads VDD 2.75% against
+its 2% share, at a buffer of the uncore clock tree as before.
+
 ## Not run
 
 - The whole-die deck of this run was started after the judge; its figures
