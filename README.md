@@ -114,7 +114,7 @@ file for file.
 
 | item | state | figure and source |
 |---|---|---|
-| `.ci/run` from a clean clone with an empty HOME (`make -j"$(nproc)" -O test`, with `make faults` beside it) | pass, inside its aim | 476 s from a clone of 11e6f23 while two judges and a DRC run shared the machine; 376 s on an idle machine at 484d2dc |
+| `.ci/run` from a clean clone with an empty HOME (`make -j"$(nproc)" -O test`, with `make faults` beside it) | pass, inside its aim | 411 s from a clone of 00dfa56 in a bare shell (PATH only) while a DRC run shared the machine; 376 s on an idle machine at 484d2dc |
 | planted faults | pass | ten rows: eight caught, two shown equivalent; the planner's F008 to F010 caught at e3c7413 (`doc/faults.rst`) |
 | planner unit and refusal tests | pass | 548 of 548 at b356c1c, among them tie outputs and via keep-outs each tested from the specification by a session that did not write the code |
 | reduced chip end to end, with a drop | pass | plan, replay, two checks, proofs, then a drop with its replay, checks and proofs (8 min) |
