@@ -217,8 +217,10 @@ target after the run; the drop was planned against this run's plan
   lie in the strip that the windows cover (each master's bottom 9.72 um);
   M4.S.5 follows the slices' ring outputs, whose port buffers sit about
   27 um from their corner pins and run long M4 wires along the S edge.
-  Over the whole die the sixth run has fewer markers than the baseline in
-  every rule but V1.S.4 (10784 against 10724) and LIG.S.4-5 (equal).
+  Over the whole die the seventh run has no more markers than the
+  baseline in any rule (M4.S.5 4552 against 4928, M1.S.6 336 against 340,
+  LIG.S.4-5 equal), so the window excess is markers moved toward the
+  middle line.
 - B's planned core holds 3.02% of feedthrough cells (first attempt). 109
   of its 276 channel budgets sit at the 49 ps floor, two buffers' least
   delay, while a channel across the core takes about 94 ps with its wire,

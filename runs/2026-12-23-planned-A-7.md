@@ -68,8 +68,23 @@ ir and sdc), and the slice fails sdc only; both also fail the record group,
 which has no row for this variant. The core's drop reads VDD 2.75% against
 its 2% share, at a buffer of the uncore clock tree as before.
 
+Over the whole die (`flow/judge.sh A planned6 drc_die`, 496 windows) the
+seventh run has no more markers than the baseline in any rule, and fewer
+in most:
+
+| rule | baseline | sixth run | seventh run |
+|---|---|---|---|
+| M4.S.5 | 4928 | 4304 | 4552 |
+| M1.S.2 | 1960 | 1912 | 1788 |
+| M1.S.6 | 340 | 316 | 336 |
+| V1.S.4 | 10724 | 10784 | 10696 |
+| LIG.S.4-5 | 10548 | 10548 | 10548 |
+| M4.S.4 | 60 | 36 | 34 |
+| all stock rules | 222868 | 221744 | 221422 |
+
+So the three rules still above the baseline on the windows are counts that
+moved toward the middle line, not counts that grew.
+
 ## Not run
 
-- The whole-die deck of this run was started after the judge; its figures
-  are added below if it ends in this session.
 - The trace (`make trace`) of this run's markers.
