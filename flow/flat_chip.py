@@ -427,6 +427,7 @@ def main():
     sets = Sets()
     consts = {}
     instances = []
+    top_bit_of = {}
     for kind, inst, conns in top.cells:
         if kind not in masters:
             raise Fail('%s: instance %s of %s, which has no netlist' % (args.top, inst, kind))
@@ -445,6 +446,7 @@ def main():
                     consts[sets.find((inst, pb))] = tb[1]
                 else:
                     sets.union(('', tb), (inst, pb))
+                    top_bit_of[(inst, pb)] = tb
     for lhs, rhs in top.assigns:
         for a, b in zip(lhs, rhs):
             if isinstance(b, tuple):
@@ -643,7 +645,7 @@ def main():
                           [(own_node(a), own_node(b), v) for a, b, v in fres])
 
     # Top wires, where the top was extracted
-    top_res = {}
+    top_wired = set()
     if args.top_spef:
         tspef = read_spef(args.top_spef)
         cs, rs = scale(tspef.units, '*C_UNIT'), scale(tspef.units, '*R_UNIT')
@@ -673,7 +675,7 @@ def main():
                 return None
             entry = joined.setdefault(root, {'name': fname, 'conns': [], 'caps': [], 'res': [], 'pieces': 0})
             entry['pieces'] += 1
-            top_res[root] = True
+            top_wired.add(('', spef_key(netname)))
             for n1, n2, value in caps:
                 a = tnode(n1)
                 if a is None and n2 is not None:
@@ -687,30 +689,22 @@ def main():
                     raise Fail('top net %s: resistor to another net' % netname)
                 entry['res'].append((a, b, value * rs))
 
-    # Tie each boundary net's junctions together: the port nodes of each
-    # instance, and the top port, along each top net that joins them.
-    # Group instance port bits by the top bit they connect to.
+    # Tie the junctions along each top net bit: the port nodes of the
+    # instances it joins, which abut, and the top port. Ports of one
+    # instance are joined only through that instance's own wire, so a
+    # feedthrough keeps its resistance. A top net with its own extracted
+    # wire is joined by that wire instead.
     by_top = {}
-    for kind_inst in instances:
-        inst, kind = kind_inst
-        m = masters[kind]
-        for port in m.ports:
-            for pb in m.bits(port):
-                r = sets.find((inst, pb))
-                if r in boundary:
-                    by_top.setdefault(r, []).append(('J', inst, pb))
-    for r, junctions in by_top.items():
-        if r in const_of:
+    for (inst, pb), tb in top_bit_of.items():
+        by_top.setdefault(tb, []).append(('J', inst, pb))
+    for tb, junctions in sorted(by_top.items()):
+        r = sets.find(('', tb))
+        if r in const_of or r not in boundary or ('', tb) in top_wired:
             continue
-        entry = joined.get(r)
-        if entry is None:
-            entry = joined.setdefault(r, {'name': net_name(junctions[0][1:]), 'conns': [], 'caps': [], 'res': [], 'pieces': 0})
-        if r in top_res:
-            continue
-        chain = list(junctions)
-        pname = name_of.get(r)
-        if pname in port_bits:
-            chain.insert(0, pname)
+        entry = joined.setdefault(r, {'name': net_name(('', tb)), 'conns': [], 'caps': [], 'res': [], 'pieces': 0})
+        chain = sorted(junctions)
+        if tb in port_bits:
+            chain.insert(0, tb)
         for a, b in zip(chain, chain[1:]):
             entry['res'].append((a, b, 0.001))
 

@@ -43,8 +43,16 @@ foreach line [split \$text \n] {
   if {[regexp {^\s*([\d.]+)\s+[\d.]+\s+[\d.]+\s+[\^v]\s+d0/u2/Y\s} \$line -> value]} { set cap \$value }
 }
 if {\$cap eq ""} { puts "no capacitance line for d0/u2/Y"; puts \$text; exit 2 }
-puts "\$::env(MODE): d0/u2/Y drives \$cap fF"
-exit [expr {\$cap >= 60.0 && \$cap <= 62.0 ? 0 : 1}]
+# Wire delay to the sink: about 49 ps through all three pieces' resistance,
+# under 30 ps if the feedthrough's resistance were bypassed
+with_output_to_variable text { report_checks -to [get_ports y] -fields {input_pins} -digits 3 }
+set wire ""
+foreach line [split \$text \n] {
+  if {[regexp {^\s*([\d.]+)\s+[\d.]+\s+[\^v]\s+s0/u1/A\s} \$line -> value]} { set wire \$value }
+}
+if {\$wire eq ""} { puts "no input pin line for s0/u1/A"; puts \$text; exit 2 }
+puts "\$::env(MODE): d0/u2/Y drives \$cap fF, wire delay to s0/u1/A \$wire ps"
+exit [expr {\$cap >= 60.0 && \$cap <= 62.0 && \$wire >= 40.0 ? 0 : 1}]
 TCL
 
 status=0
@@ -56,6 +64,18 @@ status=0
 MODE=hier sta -no_init -exit "$work/check.tcl" > "$work/hier.log" 2>&1 || status=$?
 grep -v "^Warning" "$work/hier.log" | tail -3
 [ $status -eq 1 ] || { echo "flat_chip test: the check did not fail on the hierarchical load (exit $status)" >&2; exit 1; }
+
+# A top with its own wire between d0 and t0 adds its 5 fF
+python3 "$root/flow/flat_chip.py" --top "$cases/top.v" --top-spef "$cases/top.spef" \
+  --master drv "$cases/drv.v" "$cases/drv.spef" \
+  --master thru "$cases/thru.v" "$cases/thru.spef" \
+  --master sink "$cases/sink.v" "$cases/sink.spef" \
+  --out-v "$work/flat.v" --out-spef "$work/flat.spef"
+sed -i 's/cap >= 60.0 \&\& \$cap <= 62.0/cap >= $::env(LOW) \&\& $cap <= $::env(HIGH)/' "$work/check.tcl"
+status=0
+MODE=flat LOW=65.0 HIGH=67.0 sta -no_init -exit "$work/check.tcl" > "$work/top.log" 2>&1 || status=$?
+grep -v "^Warning" "$work/top.log" | tail -1
+[ $status -eq 0 ] || { echo "flat_chip test: the top's own wire is missing from the joined net (exit $status)" >&2; exit 1; }
 
 sed 's/^2 \*2:2 0.006$/2 *2:2 0.006 junk/' "$cases/drv.spef" > "$work/bad.spef"
 if python3 "$root/flow/flat_chip.py" --top "$cases/top.v" --master drv "$cases/drv.v" "$work/bad.spef" \
