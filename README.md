@@ -139,8 +139,8 @@ file for file.
 | arrangement B: planner | built | tie outputs (d0d271c), self-facing mirrored seams (5127f99), channel choice with backtracking (7e60981); B's full planning pass on its frozen start in 123 s |
 | arrangement B: seam check and owner's script | built | `tools/seam_check.tcl` fails B on A's floorplans and passes B's; the owner's script plans an eight-tile B row with ties and two-hop channels |
 | arrangement B: start | done | core period 1550 ps, set by the baseline's band; met with setup WS +23.93 ps (1.54%, the rule is 1% to 3%), slice +68.52 ps; core 63%, slice 68% utilization, 151,720 cells as placed; core drop 0.71% of its 2% share (`runs/2026-12-22-start-B.md`, 863cba5) |
-| arrangement B: baseline and no-edit runs, freeze | met, frozen at 095ae00 (tag `chip-frozen-B`) | baseline crossing setup WNS -152.2 ps (9.8%), TNS -4521.0 ps over 68 endpoints, hold +58.5 ps; 174 slew violators on crossing paths at the slow corner; no-edit masters equal the start (`runs/2026-12-22-start-B.md`, 863cba5). The 1400 ps start met its rule but its baseline, timed flat with joined crossing nets, missed by 251.9 ps (18%) |
-| arrangement B: planned and judged | judged, two bars missed | crossing TNS -460.8 ps against -4521.0 ps, see the acceptance table below (`runs/2026-12-23-planned-B.md`, 095ae00, judged at 8e22225) |
+| arrangement B: baseline and no-edit runs, freeze | met, frozen at 095ae00 (tag `chip-frozen-B`) | baseline crossing setup WNS -152.2 ps (9.8%), TNS -4889.9 ps over 76 endpoints, hold +58.5 ps; 190 slew violators on crossing paths at the slow corner (re-timed at 980aa6b, -4521.0 ps over 68 as first timed); no-edit masters equal the start (`runs/2026-12-22-start-B.md`, 863cba5). The 1400 ps start met its rule but its baseline, timed flat with joined crossing nets, missed by 251.9 ps (18%) |
+| arrangement B: planned and judged | judged, two bars missed | crossing TNS -460.8 ps against -4889.9 ps, see the acceptance table below (`runs/2026-12-23-planned-B.md`, 095ae00, judged at 8e22225) |
 | arrangement B: drop planned | done, not hardened | against B's plan in 130 s: 4198 pins and all 276 channels kept; core 6 pins moved, 18 pins, 6 channels and 3 tie outputs added; slice 3 moved, 9 added; checks, replay and proofs pass (`runs/2026-12-23-planned-B.md`); its own baseline and the dropped masters' hardening not run |
 
 ## Acceptance on arrangement A
@@ -167,7 +167,7 @@ release run (`runs/2026-12-23-planned-B.md`).
 | bar | planned (095ae00) | state |
 |---|---|---|
 | no pin overlap, off-track pin, spacing violation, misaligned abutment pin or top-level open | the pin check on the final databases in chip coordinates finds 0 violations; the DRC deck on all 64 windows that the abutment lines cross finds no marker outside the stock rules (the baseline has 16 M4.S.2 across seams); one stock rule has more markers than the baseline's top: M1.S.4-5 6 against 0 (M4.S.5 788 against 956) | missed on one stock DRC count |
-| crossing setup TNS at least 25% below the baseline's -4521.0 ps | -460.8 ps (WNS -40.5 ps, 26 endpoints), 89.8% below | met |
+| crossing setup TNS at least 25% below the baseline's -4889.9 ps | -460.8 ps (WNS -40.5 ps, 26 endpoints), 90.6% below, both re-timed at 980aa6b | met |
 | no hold, slew or capacitance violation on crossing paths | hold WNS +58.1 ps, 0 slew, 0 capacitance at both corners | met |
 | each re-hardened master no worse against its own constraints than its baseline hardening | core +20.9 ps against +26.4 ps, slice +52.1 ps against +4.9 ps, no failing endpoint in either | met |
 | other violations no worse than a rerun with no edits | the core fails only its plan's channel budgets, the slice the same four groups as the no-edit slice (NSLICE) | met |

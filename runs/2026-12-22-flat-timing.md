@@ -63,6 +63,25 @@ So each bare hop costs about 120 ps, and the worst path
 438 ps of slew at the first core input. B's period was set anew from these
 figures (constraints/B/clocks.tcl, 863cba5).
 
+## The flattener corrected (980aa6b)
+
+The first flattener tied every junction of a crossing net into one chain of
+1 milliohm resistors in instance order, so a feedthrough's input and output
+ports were tied to each other and its wire lay in parallel with the tie.
+sta cuts such a loop, so which path it kept was a matter of order. It also
+dropped the pieces beyond a top net that had its own SPEF wire. Now each
+top net bit ties only the ports it joins, and a top net with its own wire
+is joined by that wire; the test case gained a top wire of 5 fF (65.5 fF
+seen) and a check of the wire delay to the sink (48.9 ps). Every judged
+chip still in the build folder was timed again at 980aa6b: A's baseline,
+sixth and seventh runs and B's planned chip give the same figures as above,
+and B's baseline (1550 ps) keeps its WNS of -152.2 ps and hold of +58.5 ps
+while its TNS becomes -4889.9 ps over 76 endpoints (-4521.0 over 68
+before) and its crossing slew violators 190 and 26 (174 and 15). Release
+1.0's planned chip could not be timed again (its masters are gone, below),
+and B's first 1400 ps baseline was rebuilt at 1550 ps, so their figures
+here are the first flattener's.
+
 ## What was not redone
 
 - Release 1.0's planned masters: `flow/chip.sh A planned` found their input

@@ -131,12 +131,18 @@ at 1400 ps it ended at 1.34%. So both rules hold at 1550 ps.
 | chip | crossing setup WNS, slow | TNS (failing endpoints) | hold WNS, fast | crossing slew violators, slow and fast |
 |---|---|---|---|---|
 | baseline, 3394 endpoints | -152.2 ps (9.8%) | -4521.0 ps (68) | +58.5 ps | 174, 15 |
+| the same, re-timed at 980aa6b | -152.2 ps (9.8%) | -4889.9 ps (76) | +58.5 ps | 190, 26 |
 
 | capturing core | hops | WNS | failing endpoints |
 |---|---|---|---|
 | c2, c3 | 0 | +66.9 ps | 0 |
 | c1, c4 | 1 | -28.1, -32.5 ps | 5, 11 |
 | c0, c5 | 2 | -138.9, -152.2 ps | 25, 27 |
+
+The second row comes from flat timing at 980aa6b, whose flattener ties
+only the port nodes that abut, so a feedthrough's own wire stays in series
+(the first version chained all junctions of a crossing net and left sta a
+loop to cut). WNS and hold are the same; 8 more endpoints fail.
 
 The baseline lies in its band of -77.5 to -155 ps, near its far end: the
 masters repaired 50 ps less than at 1400 ps, against the 0 to 40 ps

@@ -27,14 +27,20 @@ a mean displacement of 241 and 288 tracks.
 
 ## Bars
 
+Both chips' flat timing was run again at 980aa6b after a fix of the
+flattener (a feedthrough's wire had been bypassed by a 1 milliohm tie, run
+record of flat timing): the planned figures are the same, and the
+baseline's TNS is -4889.9 ps over 76 endpoints where it was -4521.0 ps
+over 68.
+
 | bar | baseline | planned | state |
 |---|---|---|---|
 | pin check on the final databases in chip coordinates | 0 violations | 0 violations (6382 pins, 7 seams, 2550 facing pairs) | met |
 | markers outside the stock rules on the 64 abutment windows | 16 (M4.S.2, across the c0/c1 and c1/c2 seams) | 0 | met |
 | stock rules with more markers than the baseline's on the windows | | M1.S.4-5 6 against 0; every other rule equal or below (M4.S.5 788 against 956, LIG.S.4-5 2056 against 2230, V1.S.4 2146 against 2328) | missed on one rule |
-| crossing setup TNS, slow | -4521.0 ps (68 endpoints), WNS -152.2 ps | -460.8 ps (26 endpoints), WNS -40.5 ps | met (89.8% below) |
+| crossing setup TNS, slow | -4889.9 ps (76 endpoints), WNS -152.2 ps | -460.8 ps (26 endpoints), WNS -40.5 ps | met (90.6% below) |
 | crossing hold WNS, fast | +58.5 ps | +58.1 ps | met |
-| crossing slew and capacitance violators, slow and fast | 174 and 15 slew, 0 capacitance | 0 and 0 | met |
+| crossing slew and capacitance violators, slow and fast | 190 and 26 slew, 0 capacitance | 0 and 0 | met |
 | each master against its own constraints (signoff slack, no plan budgets) | core +26.4 ps, slice +4.9 ps | core +20.9 ps, slice +52.1 ps, both passing | met: no failing endpoint, the core's margin 5.5 ps smaller |
 | other violations against the no-edit rerun | | see below | met |
 | feedthrough buffers and tie cells, share of the core's other cells | 0 (bare wires, 69 tie cells) | 83.6 um2, 3.02% of the core; 2.74% of the chip's cells | missed on the core by 0.02 points |
