@@ -114,7 +114,7 @@ file for file.
 
 | item | state | figure and source |
 |---|---|---|
-| `.ci/run` from a clean clone with an empty HOME (`make -j"$(nproc)" -O test`, with `make faults` beside it) | pass, inside its aim | 411 s from a clone of 00dfa56 in a bare shell (PATH only) while a DRC run shared the machine; 376 s on an idle machine at 484d2dc |
+| `.ci/run` from a clean clone with an empty HOME (`make -j"$(nproc)" -O test`, with `make faults` beside it) | pass, inside its aim | 504 s from a clone of 5da4ce1 in a bare shell (PATH only) while two whole-die DRC runs shared the machine; 376 s on an idle machine at 484d2dc |
 | planted faults | pass | ten rows: eight caught, two shown equivalent; the planner's F008 to F010 caught at e3c7413 (`doc/faults.rst`) |
 | planner unit and refusal tests | pass | 548 of 548 at b356c1c, among them tie outputs and via keep-outs each tested from the specification by a session that did not write the code |
 | reduced chip end to end, with a drop | pass | plan, replay, two checks, proofs, then a drop with its replay, checks and proofs (8 min) |
@@ -315,8 +315,10 @@ target after the run; the drop was planned against this run's plan
   some copy leaves unused), with a mean displacement of about 240 tracks
   and a worst of 36 um, and 1420 pins carry the reason "copies disagree";
   the two-hop paths into c0 and c5 are the ones that still fail (-40.5 ps).
-- B's whole-die deck runs were stopped unfinished to leave the machine to
-  A's, so B has window counts only.
+- Over B's whole die the planned top has more markers than the baseline
+  in five stock rules (GATE.S.1 286 against 154, M1.S.4-5 18 against 0,
+  M1.S.6 378 against 272, M4.S.4 106 against 100, M4.S.5 7828 against
+  7476), though fewer in all; none was traced.
 - `flow/channel_area.tcl` counts only tie outputs named `tie<k>`, so the
   baseline's `tielo_through_*` ties (69 cells, 3.02 um2 in B) show as none
   in its summary. `flow/judge_electrical.sh` exits 1, a verdict, where a

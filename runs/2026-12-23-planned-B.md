@@ -87,9 +87,16 @@ fixes to try; this is the first attempt.
 Stock DRC. The six M1.S.4-5 markers are new in the planned top; they were
 not traced (`make trace` reads A's folders only).
 
+Over the whole die (`flow/judge.sh B VARIANT drc_die`, 448 windows, 8e22225)
+the planned top has no marker outside the stock rules (the baseline's 16
+M4.S.2), fewer markers in all (305658 against 305736), and more than the
+baseline in five stock rules: GATE.S.1 286 against 154, M1.S.4-5 18 against
+0, M1.S.6 378 against 272, M4.S.4 106 against 100 and M4.S.5 7828 against
+7476. Unlike A's seventh run, B's window excess is not only markers that
+moved toward the lines.
+
 ## Not run
 
-- The whole-die deck (`drc_die`) on either B top.
 - The trace of B's markers.
 - The top's drop check (no typical corner in the masters' views).
 
