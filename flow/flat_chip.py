@@ -559,6 +559,22 @@ def main():
         sub_count[root] = k + 1
         return '%s:%d' % (name, k)
 
+    def entry_of(root, name):
+        return joined.setdefault(root, {'name': name, 'conns': [], 'caps': [], 'res': []})
+
+    def junction_nodes(root, name):
+        """Names each junction (a port node, kept as a tuple until the net is
+        written) as an internal node of the net, the same one each time."""
+        nodes = {}
+
+        def node_of(node):
+            if isinstance(node, tuple):
+                if node not in nodes:
+                    nodes[node] = sub(root, name)
+                return nodes[node]
+            return node
+        return node_of
+
     stats = {'nets': 0, 'boundary': 0, 'coupling': 0}
     for inst, kind in instances:
         spef = spefs[kind]
@@ -574,7 +590,6 @@ def main():
             fname = net_name((inst, local))
             if fname is None:
                 continue   # a constant
-            own = {}
             node_map = {}
             fconns = []
             for head, node, d in conns:
@@ -609,16 +624,12 @@ def main():
                     if a is None:
                         raise Fail('%s net %s: capacitance on node %s of another net' % (kind, netname, n1))
                     continue
+                # Coupling goes to ground on this net's own node
                 b = flat_node(n2)
                 stats['coupling'] += 1
-                if a is not None and b is None:
-                    fcaps.append((a, value * cs))
-                elif b is not None and a is None:
-                    fcaps.append((b, value * cs))
-                elif a is not None and b is not None:
-                    fcaps.append((a, value * cs))
-                else:
+                if a is None and b is None:
                     raise Fail('%s net %s: coupling between two other nets' % (kind, netname))
+                fcaps.append((a if a is not None else b, value * cs))
             for n1, n2, value in res:
                 a, b = flat_node(n1), flat_node(n2)
                 if a is None or b is None:
@@ -626,21 +637,13 @@ def main():
                 fres.append((a, b, value * rs))
             stats['nets'] += 1
             if root in boundary:
-                entry = joined.setdefault(root, {'name': fname, 'conns': [], 'caps': [], 'res': [], 'pieces': 0})
+                entry = entry_of(root, fname)
                 entry['conns'] += fconns
                 entry['caps'] += fcaps
                 entry['res'] += fres
-                entry['pieces'] += 1
             else:
                 # A port that the top leaves open is an end of this net only.
-                jmap = {}
-
-                def own_node(node):
-                    if isinstance(node, tuple):
-                        if node not in jmap:
-                            jmap[node] = sub(root, fname)
-                        return jmap[node]
-                    return node
+                own_node = junction_nodes(root, fname)
                 write_net(out, fname, fconns, [(own_node(a), v) for a, v in fcaps],
                           [(own_node(a), own_node(b), v) for a, b, v in fres])
 
@@ -673,8 +676,7 @@ def main():
                     node_map[node] = m
                     return m
                 return None
-            entry = joined.setdefault(root, {'name': fname, 'conns': [], 'caps': [], 'res': [], 'pieces': 0})
-            entry['pieces'] += 1
+            entry = entry_of(root, fname)
             top_wired.add(('', spef_key(netname)))
             for n1, n2, value in caps:
                 a = tnode(n1)
@@ -701,7 +703,7 @@ def main():
         r = sets.find(('', tb))
         if r in const_of or r not in boundary or ('', tb) in top_wired:
             continue
-        entry = joined.setdefault(r, {'name': net_name(('', tb)), 'conns': [], 'caps': [], 'res': [], 'pieces': 0})
+        entry = entry_of(r, net_name(('', tb)))
         chain = sorted(junctions)
         if tb in port_bits:
             chain.insert(0, tb)
@@ -710,14 +712,7 @@ def main():
 
     for r, entry in joined.items():
         fname = entry['name']
-        jmap = {}
-
-        def jn(node):
-            if isinstance(node, tuple):
-                if node not in jmap:
-                    jmap[node] = sub(r, fname)
-                return jmap[node]
-            return node
+        jn = junction_nodes(r, fname)
         conns = list(entry['conns'])
         pname = name_of.get(r)
         if pname in port_bits:
