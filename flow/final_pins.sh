@@ -11,9 +11,9 @@ arrangement=$1 variant=$2
 plan=$(cd "$3" 2>/dev/null && pwd) || { echo "final_pins: no plan folder $3" >&2; exit 2; }
 results_root=$(cd "${RESULTS_ROOT:-$root/build/flow}" 2>/dev/null && pwd) || { echo "final_pins: no folder ${RESULTS_ROOT:-}" >&2; exit 2; }
 arranged=$root/build/flow/$arrangement
-# A's folders carry no arrangement in their names
-out=$root/build/final_pins/$arrangement/$variant
-[ "$arrangement" != A ] || out=$root/build/final_pins/$variant
+source "$root/flow/master_build.sh"
+tag=$(arrangement_tag "$arrangement")
+out=$root/build/final_pins/${tag:+$tag/}$variant
 start=$(date +%s)
 
 cannot_run() {
@@ -45,7 +45,6 @@ masters=$(echo "$placed" | cut -d' ' -f2 | sort -u)
 rm -rf "$out"
 mkdir -p "$out"
 cp "$plan/top.v" "$plan/top.def" "$out/"
-source "$root/flow/master_build.sh"
 differ=0
 die_differs=""
 for master in $masters; do

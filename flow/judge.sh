@@ -28,13 +28,9 @@ case $variant in
 esac
 [ -d "$plan" ] || { echo "judge: no plan folder $plan" >&2; exit 2; }
 
-# Configurations and folders by arrangement
-# A's carry no arrangement in their names, and any other's carry its name.
-if [ "$arrangement" = A ]; then
-  own="" folder=$variant run=judge_$variant
-else
-  own=_$arrangement folder=$arrangement/$variant run=judge_${arrangement}_$variant
-fi
+# Configurations and folders by arrangement (arrangement_tag)
+tag=$(arrangement_tag "$arrangement")
+own=${tag:+_$tag} folder=${tag:+$tag/}$variant run=judge_${tag:+${tag}_}$variant
 core_plan_file=signoff/core_plan$own.toml core_file=signoff/core$own.toml
 slice_file=signoff/l2slice$own.toml chip_file=signoff/chip$own.toml
 for config in "$core_plan_file" "$core_file" "$slice_file" "$chip_file"; do

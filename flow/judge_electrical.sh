@@ -13,11 +13,9 @@ cd "$root"
 baseline_plan=$(dirname "$plan_dir")/baseline_plan
 
 # Configurations and folders by arrangement, as in judge.sh
-if [ "$arrangement" = A ]; then
-  own="" prefix=judge
-else
-  own=_$arrangement prefix=judge_$arrangement
-fi
+source "$root/flow/master_build.sh"
+tag=$(arrangement_tag "$arrangement")
+own=${tag:+_$tag} prefix=judge${tag:+_$tag}
 core_plan_file=signoff/core_plan$own.toml slice_file=signoff/l2slice$own.toml
 for config in "$core_plan_file" "$slice_file"; do
   [ -f "$config" ] || { echo "judge_electrical: no $config for arrangement $arrangement" >&2; exit 2; }

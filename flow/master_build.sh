@@ -7,6 +7,12 @@ master_params() {
   echo "source {$1/arrangements/$2.tcl}; puts [dict get \$parameters $3]" | tclsh
 }
 
+# arrangement_tag ARRANGEMENT: what an arrangement adds to the names of the
+# judging's configurations and folders. A's carry none.
+arrangement_tag() {
+  [ "$1" = A ] || echo "$1"
+}
+
 # master_build ROOT ARRANGEMENT VARIANT MASTER: the master's build folder
 master_build() {
   local own=""
