@@ -107,6 +107,19 @@ orfs() {
 start=$(date +%s)
 elapsed() { echo "harden: $variant/$name $1 after $(( $(date +%s) - start )) s"; }
 
+# ORFS makes the canonical RTLIL in a sub-make that passes on only variables
+# of command-line origin. B's slice appends its home define to
+# VERILOG_DEFINES with override, so there the event define was dropped and
+# elaboration stopped. Made here, the step runs in this make call, and it is
+# dated after the kept files (a minute ahead on a resumed build) so that make
+# does not make it again.
+canonical=$results/1_1_yosys_canonicalize.rtlil
+if [ ${#defines[@]} -gt 0 ] && [ -z "$plan_dir" ] && [ ! -f "$canonical" ]; then
+  orfs do-yosys-canonicalize
+  newest=$(find "$work" -type f -printf '%T@\n' | sort -n | tail -1)
+  touch -d "@$(( ${newest%.*} + 1 ))" "$canonical"
+fi
+
 if [ $until = synth ]; then
   orfs synth
   elapsed synth
