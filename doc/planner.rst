@@ -122,9 +122,11 @@ rules file. Lengths are in microns, slacks in nanoseconds.
    * - ``fixed_pin INSTANCE PORT LAYER X Y``
      - none
      - pin centre of one instance port, in chip coordinates
-   * - ``buffer_cell CELL ?-count N?``
-     - required, N = 2
-     - buffer used in every channel, N in series
+   * - ``buffer_cell CELL ?-count N? ?-wire_rc {R C}?``
+     - required, N = 2, no wire RC
+     - buffer used in every channel, N in series; with ``-wire_rc`` (kilohm
+       and fF per micron) each channel's budget floor counts its own wire
+       (see the channel budgets under `Planning pass`_)
    * - ``tie_cell CELL``
      - ``TIELOx1_ASAP7_75t_R``
      - cell that drives every tie output (see `Tie outputs`_). It must have
@@ -626,8 +628,34 @@ the top SDC. The prototype has no buffers in the channels, so no budget is
 set below the least delay of the channel's ``-count`` buffers, taken as the
 smallest entry of the buffer cell's ``cell_rise`` and ``cell_fall`` tables in
 the Liberty files (24 ps a buffer for ``BUFx2_ASAP7_75t_R`` at the slow
-corner). A channel used in several copies keeps the smallest budget, and
-``report.txt`` counts the budgets of each kind and states the floor. SDC times are taken in the
+corner).
+
+With ``buffer_cell ... -wire_rc {R C}`` (resistance in kilohm and
+capacitance in fF per micron, the platform's signal wire) each channel has
+a floor of its own, the least delay of its buffers across its own wire: the
+channel's length is the Manhattan distance between its input and output
+pins in the master, the buffers sit at even spacing on it, so the wire falls
+into ``-count`` + 1 equal pieces, and the floor is the sum of the first
+piece's Elmore delay into the first buffer's input, and for each buffer its
+delay and its piece of wire into the next buffer's input (nothing beyond the
+output pin for the last), scaled by the largest late ``timing_derate`` that
+covers the buffer cell. A buffer's delay is the least entry of its tables'
+first row (least input slew) plus the first slope of that row times the load
+above that entry's load; of ``cell_rise`` and ``cell_fall`` the smaller of
+each is taken, and the input capacitance is the largest of its input pins'.
+For ``BUFx2_ASAP7_75t_R`` at the slow corner (24.4 ps at 1.44 fF, 3.23 ps a
+fF from ``cell_fall``, 0.51 fF in), 32.3 ohm and 0.173 fF a micron, two
+buffers and a 1.05 derate, a channel of 76 um gets 79.5 ps, where the least
+delay alone gives 48.8 ps. The planner refuses the rule when the Liberty files give no
+table indexed by output load second or no input capacitance for the cell.
+Arrangement B's rules take R and C from the platform's ``setRC.tcl``.
+
+Every floor is rounded up to the 0.001 ns that the change list holds, so no
+budget is written below it. A channel used in several copies keeps the
+smallest budget, and
+``report.txt`` counts the budgets of each kind and states the floor (with
+``-wire_rc``, the range of the channels' floors and how many budgets sit at
+theirs). SDC times are taken in the
 time unit of the first Liberty file (ps for ASAP7), so the change list holds
 the budget in ns and ``<master>.budget.sdc`` in that unit.
 

@@ -36,7 +36,17 @@ strap_reach 5.0
 prototype -points master
 
 # Nets
-buffer_cell BUFx2_ASAP7_75t_R -count 2
+# A channel's budget floor counts its own wire at the platform's signal
+# wire RC, which the platform's setRC.tcl gives (kilohm and fF per um). With
+# the buffers' least delay alone (49 ps), 109 of the first planned run's 276
+# channel budgets sat at a floor no channel across the core can meet.
+set file [open [file join $platform setRC.tcl]]
+set text [read $file]
+close $file
+if {![regexp {set_wire_rc\s+-signal\s+-resistance\s+(\S+)\s+-capacitance\s+(\S+)} $text -> wire_r wire_c]} {
+    error "no signal set_wire_rc in [file join $platform setRC.tcl]"
+}
+buffer_cell BUFx2_ASAP7_75t_R -count 2 -wire_rc [list $wire_r $wire_c]
 reset_ports *rst_n
 
 # Budgets

@@ -109,6 +109,67 @@ proc pinplan::design::least_delay {rules cell} {
     return {}
 }
 
+# Drive of a buffer cell from the first row (least input slew) of its
+# delay tables: the least delay and the load it is given at, the delay's
+# growth per femtofarad of load, and the input pin's capacitance, in ns and
+# fF. Of rise and fall the smaller of each is taken, so that a delay built
+# from them stays a floor. Empty where no file describes the cell or its
+# tables are not indexed by load second.
+proc pinplan::design::buffer_drive {rules cell} {
+    foreach path [dict get $rules liberty] {
+        if {[file extension $path] eq ".gz"} {
+            set channel [open "|gzip -dc [list $path]" r]
+        } else {
+            set channel [open $path r]
+        }
+        set text [::read $channel]
+        catch {close $channel}
+        if {![regexp -indices "cell\\s*\\(\\s*\"?[string map {. \\.} $cell]\"?\\s*\\)" $text found]} continue
+        set start [lindex $found 1]
+        set end [string first "\n  cell" $text $start]
+        if {$end < 0} { set end [string length $text] }
+        set body [string range $text $start $end]
+        set time [time_unit $path]
+        set farads 1.0
+        if {[regexp {capacitive_load_unit\s*\(\s*([\d.]+)\s*,\s*"?(ff|pf)"?\s*\)} $text -> number unit]} {
+            set farads [expr {$number * ($unit eq "pf" ? 1000.0 : 1.0)}]
+        }
+        set input {}
+        foreach {whole} [regexp -all -inline {pin\s*\([^)]*\)\s*\{[^\}]*?direction\s*:\s*"?input"?;[^\}]*?\scapacitance\s*:\s*[\d.eE+-]+} $body] {
+            regexp {\scapacitance\s*:\s*([\d.eE+-]+)$} $whole -> value
+            if {$input eq "" || $value > $input} { set input $value }
+        }
+        set least {}
+        set load {}
+        set slope {}
+        foreach {- template table} [regexp -all -inline {cell_(?:rise|fall)\s*\(([^)]*)\)\s*\{([^\}]*)\}} $body] {
+            set template [string trim $template {" }]
+            set pattern [format {lu_table_template\s*\(\s*"?%s"?\s*\)\s*\{([^\}]*)\}} [string map {. \\.} $template]]
+            if {![regexp $pattern $text -> header]
+                || ![regexp {variable_2\s*:\s*total_output_net_capacitance} $header]} {
+                return {}
+            }
+            set loads [regexp -inline {index_2\s*\(\s*"([^"]*)"} $table]
+            if {$loads eq ""} { regexp {index_2\s*\(\s*"([^"]*)"} $header -> loads } else { set loads [lindex $loads 1] }
+            set loads [lmap value [split $loads ,] {string trim $value}]
+            if {![regexp {values\s*\(\s*\\?\s*"([^"]*)"} $table -> row]} { return {} }
+            set row [lmap value [split $row ,] {string trim $value}]
+            if {[llength $loads] < 2 || [llength $row] < 2} { return {} }
+            lassign $loads load0 load1
+            lassign $row delay0 delay1
+            set this_slope [expr {($delay1 - $delay0) / ($load1 - $load0) * $time / $farads}]
+            if {$least eq "" || $delay0 * $time < $least} {
+                set least [expr {$delay0 * $time}]
+                set load [expr {$load0 * $farads}]
+            }
+            if {$slope eq "" || $this_slope < $slope} { set slope $this_slope }
+        }
+        if {$least eq "" || $input eq ""} { return {} }
+        return [dict create least $least load $load slope $slope input [expr {$input * $farads}]]
+    }
+    return {}
+}
+
 proc pinplan::design::read {rules} {
     set design [dict create rules $rules]
     set tech [pinplan::lef::read_tech [dict get $rules tech_lef]]

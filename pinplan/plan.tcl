@@ -201,11 +201,21 @@ proc pinplan::pass::make_plan {} {
     # positive slack, and each channel gets the share of that by length
     # through its tile.  An untimed net falls back to a share of half the
     # fastest clock period.  No channel gets less than its own buffers'
-    # least delay, which the prototype did not see.
+    # least delay, which the prototype did not see, or, with the buffer's
+    # wire RC given, less than those buffers need to drive the channel's
+    # own wire (channel_floor).
     set rules [dict get $design rules]
     set least [pinplan::design::least_delay $rules [dict get $design buffer cell]]
     variable budget_floor [expr {$least eq "" ? "" : [dict get $rules buffer_count] * $least}]
-    set floor [expr {$least eq "" ? 0.0 : $budget_floor}]
+    variable budget_floors
+    array unset budget_floors
+    set drive {}
+    if {[llength [dict get $rules wire_rc]]} {
+        set drive [pinplan::design::buffer_drive $rules [dict get $design buffer cell]]
+        if {$drive eq ""} {
+            pinplan::refuse "buffer_cell -wire_rc: the Liberty files give no load-indexed delay table and input capacitance of [dict get $design buffer cell]"
+        }
+    }
     set periods [lmap clock [dict get $design top_clocks] {lindex $clock 1}]
     set periods [lsearch -all -inline -not -exact $periods {}]
     set period [expr {[llength $periods] ? [tcl::mathfunc::min {*}$periods] : 1.0}]
@@ -223,6 +233,13 @@ proc pinplan::pass::make_plan {} {
             set id [dict get $route channels $tile]
             if {![dict get $channels $id buffered]} continue
             set share [expr {max(0.1, $share)}]
+            if {![info exists budget_floors($id)]} {
+                set value [expr {$drive eq "" ? ($least eq "" ? 0.0 : $budget_floor)
+                    : [channel_floor $drive [dict get $rules wire_rc] [dict get $rules buffer_count] \
+                        [buffer_derate $rules [dict get $design buffer cell]] [channel_length $id]]}]
+                set budget_floors($id) [round_up $value]
+            }
+            set floor $budget_floors($id)
             if {$slack ne "" && $delay ne ""} {
                 set value [expr {max($floor, $share * ($delay + max(0.0, $slack)))}]
                 set source path
@@ -236,7 +253,9 @@ proc pinplan::pass::make_plan {} {
             }
         }
     }
+    variable budget_at_floor 0
     foreach id [lsort -integer [dict keys $budget]] {
+        if {[dict get $budget $id] <= $budget_floors($id) + 1e-9} { incr budget_at_floor }
         set master [dict get $channels $id master]
         dict lappend plan budgets [list $master $channel_name($id) [format %.3f [dict get $budget $id]]]
     }
@@ -275,6 +294,72 @@ proc pinplan::pass::make_plan {} {
         set plan [drop_finish $plan]
     }
     return [pinplan::output::canonical $plan]
+}
+
+# Up to the 0.001 ns that the change list holds, so that no budget is
+# written below its floor
+proc pinplan::pass::round_up {ns} {
+    return [expr {ceil($ns * 1000.0 - 1e-6) / 1000.0}]
+}
+
+# Least delay of a channel's buffers in series across LENGTH um of its own
+# wire, spaced evenly: the wire from the input pin to the first buffer, each
+# buffer driving its piece of wire and the next buffer's input, and the last
+# piece to the output pin with no load beyond it.  Wire delay is Elmore,
+# buffer delay grows from the least by the table's first slope, and the
+# whole is scaled by the late derate of the buffer cell, in ns.  DRIVE is
+# pinplan::design::buffer_drive's, WIRE_RC resistance in kilohm and
+# capacitance in fF per um.
+proc pinplan::pass::channel_floor {drive wire_rc count derate length} {
+    lassign $wire_rc r c
+    set piece [expr {double($length) / ($count + 1)}]
+    set wire_r [expr {$r * $piece}]
+    set wire_c [expr {$c * $piece}]
+    set input [dict get $drive input]
+    # kilohm times fF is ps
+    set total [expr {$wire_r * ($wire_c / 2.0 + $input) * 1e-3}]
+    for {set k 1} {$k <= $count} {incr k} {
+        set load [expr {$k < $count ? $input : 0.0}]
+        set total [expr {$total + [dict get $drive least]
+            + [dict get $drive slope] * max(0.0, $wire_c + $load - [dict get $drive load])
+            + $wire_r * ($wire_c / 2.0 + $load) * 1e-3}]
+    }
+    return [expr {$total * $derate}]
+}
+
+# Late derate of a cell: the largest of the rules' timing_derate entries
+# that cover all cells or match it, 1 with none
+proc pinplan::pass::buffer_derate {rules cell} {
+    set derate 1.0
+    foreach entry [dict get $rules derates] {
+        lassign $entry cells early late
+        if {$cells eq "" || [string match $cells $cell]} {
+            set derate [expr {max($derate, $late)}]
+        }
+    }
+    return $derate
+}
+
+# Length of a channel in um, from its input pin to its output pin across
+# its master, Manhattan
+proc pinplan::pass::channel_length {id} {
+    variable design
+    variable channels
+    variable placed
+    set master [dict get $channels $id master]
+    set entry [dict get $design masters $master]
+    set points {}
+    foreach end {in out} {
+        set key $master/[channel_port $id $end]
+        if {![info exists placed($key)]} {
+            error "channel $id of $master: pin $key is not placed"
+        }
+        lassign $placed($key) - side - offset
+        lappend points [pinplan::geom::side_point $entry $side $offset]
+    }
+    lassign $points first second
+    set units [dict get $design tech units]
+    return [expr {(abs([lindex $first 0] - [lindex $second 0]) + abs([lindex $first 1] - [lindex $second 1])) / double($units)}]
 }
 
 # Delay of a net from its driver pin to its sink pin in the prototype

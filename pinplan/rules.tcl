@@ -6,7 +6,7 @@ proc pinplan::rules::defaults {} {
     return [dict create \
         tech_lef {} lefs {} liberty {} masters {} top {} pin_layers {} \
         corner_keepout 0 sram_keepout 0 strap_reach 5.0 edge_blockages {} dont_touch {} \
-        fixed_pins {} buffer_cell {} buffer_count 2 tie_cell TIELOx1_ASAP7_75t_R reset_ports {*rst*} \
+        fixed_pins {} buffer_cell {} buffer_count 2 wire_rc {} tie_cell TIELOx1_ASAP7_75t_R reset_ports {*rst*} \
         tiers {0.0 0.1} slack_weight 10 window {-tile 30 -size 3 -stride 2} \
         reason_tracks 4 channel_cost 200 site_cost 20 density 0.65 \
         skip_prototype 0 point_mode copy transition_budget {} transition_masters {} \
@@ -235,7 +235,7 @@ proc pinplan::rules::cmd_fixed_pin {instance port layer x y} {
 
 proc pinplan::rules::cmd_buffer_cell {cell args} {
     variable rules
-    set entry [options buffer_cell $args {-count}]
+    set entry [options buffer_cell $args {-count -wire_rc}]
     dict set rules buffer_cell $cell
     if {[dict exists $entry -count]} {
         set count [dict get $entry -count]
@@ -243,6 +243,18 @@ proc pinplan::rules::cmd_buffer_cell {cell args} {
             error "buffer_cell: -count must be at least 1"
         }
         dict set rules buffer_count $count
+    }
+    if {[dict exists $entry -wire_rc]} {
+        set rc [dict get $entry -wire_rc]
+        if {[llength $rc] != 2} {
+            error "buffer_cell: -wire_rc takes a resistance and a capacitance per micron"
+        }
+        foreach value $rc {
+            if {[number buffer_cell $value] <= 0} {
+                error "buffer_cell: -wire_rc values must be positive"
+            }
+        }
+        dict set rules wire_rc $rc
     }
 }
 

@@ -265,10 +265,18 @@ proc pinplan::pass::write_reports {plan folder} {
     append report "[dict get $counts path] channel budgets come from the prototype's wire delay and slack,\n"
     append report "[dict get $counts period] from half of the fastest top clock period ([format %.3f $budget_period] ns), each by length share.\n"
     variable budget_floor
-    if {$budget_floor eq ""} {
+    variable budget_floors
+    if {[llength [dict get $design rules wire_rc]]} {
+        set floors [lsort -real [lmap {id value} [array get budget_floors] {set value}]]
+        variable budget_at_floor
+        if {[llength $floors]} {
+            append report "No budget is below its channel's floor, the least delay of its buffers across the channel's own wire\n"
+            append report "([format %.3f [lindex $floors 0]] to [format %.3f [lindex $floors end]] ns); $budget_at_floor budgets sit at their floor.\n"
+        }
+    } elseif {$budget_floor eq ""} {
         append report "The buffer cell has no delay table in the Liberty files, so budgets have no floor.\n"
     } else {
-        append report "No budget is below [format %.3f $budget_floor] ns, the least delay of the buffers of a channel.\n"
+        append report "No budget is below [format %.3f [round_up $budget_floor]] ns, the least delay of the buffers of a channel.\n"
     }
 
     append report "\nInterface budgets\n\n"

@@ -39,6 +39,7 @@ done
 files+=("tclsh 600 vias_spec")
 files+=("tclsh 600 ties_spec")
 files+=("tclsh 600 two_hop")
+files+=("tclsh 1800 channel_floor")
 files+=("openroad 1800 layer_cost")
 files+=("openroad 600 mirror_seam")
 
