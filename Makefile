@@ -10,7 +10,7 @@ export NUM_CORES
 BUILD := build
 FLOW  := $(BUILD)/flow/$(ARRANGEMENT)
 
-.PHONY: test other-tests lint flow-tests tb-core tb-l2slice tb-chip tb-chip-A tb-chip-B tb-events tb-events-core tb-events-l2slice tb-events-chip-A tb-events-chip-B planner-tests constraints reduced reduced-B faults start baseline noedit planned judge trace resynth drop release
+.PHONY: test other-tests lint flow-tests tb-core tb-l2slice tb-chip tb-chip-A tb-chip-B tb-events tb-events-core tb-events-l2slice tb-events-chip-A tb-events-chip-B planner-tests constraints reduced reduced-B faults start baseline noedit planned judge trace resynth drop drop-chips judge-drop release
 
 # The reduced chips take longest. Under make -j the other tests run beside
 # them at a lower priority, so that they do not hold them back.
@@ -114,6 +114,23 @@ resynth:
 drop:
 	flow/drop.sh $(ARRANGEMENT) build/flow/$(ARRANGEMENT)/plan
 
+# The drop's own baseline (the stock flow on the masters with the event
+# port, then the owner's script), its no-edit masters, and the dropped chip
+# hardened from the drop's plan, each beside the others
+drop-chips:
+	MASTER_EVENTS=1 flow/harden.sh -place $(ARRANGEMENT) events core > build/flow/$(ARRANGEMENT)/drop/stock_core.log 2>&1 & core=$$!; \
+	MASTER_EVENTS=1 flow/harden.sh -place $(ARRANGEMENT) events l2slice > build/flow/$(ARRANGEMENT)/drop/stock_l2slice.log 2>&1 & slice=$$!; \
+	wait $$core && wait $$slice
+	flow/baseline.sh $(ARRANGEMENT) drop & baseline=$$!; \
+	flow/noedit.sh $(ARRANGEMENT) drop & noedit=$$!; \
+	MASTER_EVENTS=1 flow/chip.sh $(ARRANGEMENT) dropped build/flow/$(ARRANGEMENT)/drop/plan_drop & dropped=$$!; \
+	wait $$baseline && wait $$noedit && wait $$dropped
+
+judge-drop:
+	flow/judge.sh $(ARRANGEMENT) drop_baseline summary paths pins drc masters alone chip
+	flow/judge.sh $(ARRANGEMENT) drop_noedit masters
+	flow/judge.sh $(ARRANGEMENT) dropped
+
 # Figures of the run records: the baseline and planned chips whole, the
 # no-edit masters for the bar on other violations
 judge:
@@ -130,7 +147,8 @@ trace:
 # Every full-size result from committed files: start, then baseline, noedit
 # and planned, which all start from the start run's floorplans and pins, and
 # their judging, then the frozen netlists from the current sources and the
-# release-two drop
+# release-two drop, which for B is also hardened against its own baseline
+# and judged
 release:
 	$(MAKE) start
 	$(MAKE) baseline
@@ -139,3 +157,5 @@ release:
 	$(MAKE) judge
 	$(MAKE) resynth
 	$(MAKE) drop
+	$(if $(filter B,$(ARRANGEMENT)),$(MAKE) drop-chips)
+	$(if $(filter B,$(ARRANGEMENT)),$(MAKE) judge-drop)

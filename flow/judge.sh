@@ -2,12 +2,13 @@
 # Judging figures of a hardened variant, for its run record:
 #   judge.sh ARRANGEMENT VARIANT [STEP ...]
 # Steps: summary paths pins drc masters alone electrical chip (all by
-# default), and drc_die, the deck on every window of the die. Logs go to
-# build/judge/VARIANT for arrangement A and to build/judge/ARRANGEMENT/VARIANT
-# for any other. RECORD=1 runs the masters and the top with signoff's
-# --record, which renews their rows in runs/signoff.csv. A failing verdict
-# is recorded and the next step runs; a step that cannot run makes the
-# script exit 2.
+# default), and drc_die, the deck on every window of the die. The variants
+# drop_baseline, drop_noedit and dropped are those of the release-two drop.
+# Logs go to build/judge/VARIANT for arrangement A and to
+# build/judge/ARRANGEMENT/VARIANT for any other. RECORD=1 runs the masters
+# and the top with signoff's --record, which renews their rows in
+# runs/signoff.csv. A failing verdict is recorded and the next step runs; a
+# step that cannot run makes the script exit 2.
 set -uo pipefail
 
 main() {
@@ -24,6 +25,9 @@ case $variant in
   baseline) plan=$out/baseline_plan channels='through_*' ;;
   noedit) plan=$out/noedit_plan channels='through_*' ;;
   planned) plan=$out/plan channels='feedthrough*' ;;
+  drop_baseline) plan=$out/drop/baseline_plan channels='through_*' ;;
+  drop_noedit) plan=$out/drop/noedit_plan channels='through_*' ;;
+  dropped) plan=$out/drop/plan_drop channels='feedthrough*' ;;
   *) plan=$out/plan_$variant channels='feedthrough*' ;;
 esac
 [ -d "$plan" ] || { echo "judge: no plan folder $plan" >&2; exit 2; }
@@ -71,7 +75,7 @@ fragment() {
 
 # A no-edit core has no channels, which the plan's configuration would list
 core_config=("$core_plan_file" -D "channel_ports=$channels")
-[ "$variant" = noedit ] && core_config=("$core_file")
+case $variant in noedit | drop_noedit) core_config=("$core_file") ;; esac
 
 top_sdc=$root/constraints/top.sdc
 [ ! -f "$root/constraints/$arrangement/top.sdc" ] || top_sdc=$root/constraints/$arrangement/top.sdc

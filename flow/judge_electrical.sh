@@ -11,6 +11,8 @@ arrangement=$1 variant=$2
 plan_dir=$(realpath -s --relative-to="$root" "$3")
 cd "$root"
 baseline_plan=$(dirname "$plan_dir")/baseline_plan
+base=baseline
+case $variant in drop*) base=drop_baseline ;; esac
 
 # Configurations and folders by arrangement, as in judge.sh
 source "$root/flow/master_build.sh"
@@ -27,7 +29,7 @@ fragments=build/signoff/${prefix}_${variant}_fragments
 # limit changes: none gives the library's 320 ps, the line gives 280 ps.
 rm -rf "$fragments"
 mkdir -p "$fragments"
-for run in baseline:$baseline_plan "$variant:$plan_dir"; do
+for run in $base:$baseline_plan "$variant:$plan_dir"; do
   for master in core l2slice; do
     source_fragment=${run#*:}/$master.budget.sdc
     # A plan with interface budgets judges its masters with the judge
@@ -42,9 +44,9 @@ for run in baseline:$baseline_plan "$variant:$plan_dir"; do
 done
 
 # Signoff runs, two at a time
-for run in baseline "$variant"; do
+for run in $base "$variant"; do
   channels='feedthrough*'
-  [ "$run" = baseline ] && channels='through_*'
+  [ "$run" = $base ] && channels='through_*'
   for limit in 320 280; do
     PLAN_BUDGET_SDC=$fragments/${run}_core_$limit.sdc \
       signoff run "$core_plan_file" -D variant="$run" -D "channel_ports=$channels" \
@@ -63,13 +65,13 @@ for run in baseline "$variant"; do
 done
 
 # Slew table
-python3 - "$variant" "$prefix" <<'PY'
+python3 - "$variant" "$prefix" "$base" <<'PY'
 import json, re, sys
-variant, prefix = sys.argv[1:]
+variant, prefix, base = sys.argv[1:]
 status = 0
 print("| master | limit ps | corner | pins over | worst slew ps | check |")
 print("|---|---|---|---|---|---|")
-for run in ("baseline", variant):
+for run in (base, variant):
     for master in ("core", "l2slice"):
         for limit in (320, 280):
             out = f"build/signoff/{prefix}_{run}_{master}_{limit}"
