@@ -70,12 +70,18 @@ make planned     # the planner on the start floorplans, the same hardening, top 
 make judge       # the records' figures: paths, pin check, abutment DRC, signoff of masters and top
 make resynth     # both masters synthesized again from the current sources, against the frozen netlists
 make drop        # the release-two drop (event port) planned against make planned's plan
-make release     # all seven in order
+make drop-chips  # the drop's own baseline and no-edit masters, and the dropped chip hardened
+make judge-drop  # the three judged, the dropped chip against the drop's baseline
+make release     # all in order (drop-chips and judge-drop for B only)
 ```
 
 `ARRANGEMENT=B` selects arrangement B, whose flow settings, constraints and
 planner rules are its own (`flow/B/`, `constraints/B/`, `flow/rules_B.tcl`,
-`signoff/*_B.toml`); A's are unchanged by them.
+`signoff/*_B.toml`); A's are unchanged by them. The drop's baseline is the
+owner's flow repeated on the dropped netlists: the stock flow of the masters
+with the event port to their placement, then the owner's script
+(`flow/baseline.sh B drop`); its no-edit masters come from `flow/noedit.sh
+B drop`.
 
 The planner at the current commit also keeps pins off the tracks that
 supply via pads block, and A's rules keep east and west pins 10 um clear
