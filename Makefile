@@ -139,7 +139,8 @@ judge:
 	flow/judge.sh $(ARRANGEMENT) planned
 
 # Stock DRC markers of judged tops traced back to the masters that hold
-# them, into build/trace. DIE=1 adds the whole-die runs (abutment_drc.sh -a).
+# them, into build/trace (build/trace/B for B). DIE=1 adds the whole-die
+# runs (abutment_drc.sh -a).
 VARIANTS ?= baseline planned
 trace:
 	flow/drc_trace.sh $(if $(filter 1,$(DIE)),-a) $(ARRANGEMENT) $(VARIANTS)

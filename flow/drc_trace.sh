@@ -25,12 +25,15 @@ command -v klayout > /dev/null || { echo "drc_trace: no klayout" >&2; exit 2; }
 [ -n "${PYTHON_EXE:-}" ] && [ -n "${FLOW_HOME:-}" ] || { echo "drc_trace: PYTHON_EXE and FLOW_HOME must be set" >&2; exit 2; }
 source "$root/flow/master_build.sh"
 helper=$root/flow/drc_trace.py
-out=$build/trace
+tag=$(arrangement_tag "$arrangement")
+judged=${tag:+$tag/}
+out=$build/trace/${tag}
 platform=$FLOW_HOME/platforms/asap7
 
 # The planner's reach of supply straps, for the blocked-track test of pins
-reach=$(sed -n 's/^strap_reach[[:space:]]\+\([0-9.]\+\).*/\1/p' "$root/flow/rules.tcl")
-[ -n "$reach" ] || { echo "drc_trace: flow/rules.tcl sets no strap_reach" >&2; exit 2; }
+rules=$(rules_file "$root" "$arrangement")
+reach=$(sed -n 's/^strap_reach[[:space:]]\+\([0-9.]\+\).*/\1/p' "$rules")
+[ -n "$reach" ] || { echo "drc_trace: $rules sets no strap_reach" >&2; exit 2; }
 
 # Inputs of every variant
 missing=0
@@ -44,9 +47,9 @@ trap 'rm -f "$runs"' EXIT
 declare -A masters
 for variant; do
   top=$build/flow/$arrangement/$variant/top
-  windows=$build/drc_abut/$variant
+  windows=$build/drc_abut/$judged$variant
   need "$top/top.gds" "$top/top.def" "$windows"/{tiles,lines,violations,markers}.txt "$windows/deck.drc"
-  [ $die = 1 ] && need "$build/drc_die/$variant"/{tiles,lines,violations,markers}.txt
+  [ $die = 1 ] && need "$build/drc_die/$judged$variant"/{tiles,lines,violations,markers}.txt
   [ -f "$windows/tiles.txt" ] || continue
   masters[$variant]=""
   for master in $(cut -d' ' -f2 "$windows/tiles.txt" | sort -u); do
@@ -73,9 +76,9 @@ for file in "$platform"/lef/asap7sc7p5t_28_{R,L,SL}_1x_220121a.lef "$platform"/l
 done
 for variant; do
   die_run=""
-  [ $die = 1 ] && die_run="--die $build/drc_die/$variant"
+  [ $die = 1 ] && die_run="--die $build/drc_die/$judged$variant"
   "$PYTHON_EXE" "$helper" trace --variant "$variant" --top "$build/flow/$arrangement/$variant/top" \
-    --windows "$build/drc_abut/$variant" $die_run ${masters[$variant]} \
+    --windows "$build/drc_abut/$judged$variant" $die_run ${masters[$variant]} \
     --tech "$platform/lef/asap7_tech_1x_201209.lef" $lefs --reach "$reach" --cache "$out/alone" --out "$out/$variant"
 done
 
