@@ -70,5 +70,4 @@ echo "abutment_drc: $(wc -l < "$out/windows.txt") windows in $seconds s with $jo
 exit $status
 }
 
-main "$@"
-exit
+main "$@"; exit

@@ -66,5 +66,4 @@ rm -rf "$top.new"
 "$root/flow/chip.sh" "$arrangement" $variant "$out/baseline_plan"
 }
 
-main "$@"
-exit
+main "$@"; exit

@@ -71,5 +71,4 @@ QT_QPA_PLATFORM=offscreen ODB=$out/top/top.odb PNG=$out/top/top.png \
   || { echo "chip: top picture failed, see $out/top/image.log" >&2; exit 1; }
 }
 
-main "$@"
-exit
+main "$@"; exit

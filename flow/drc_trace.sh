@@ -85,5 +85,4 @@ done
 "$PYTHON_EXE" "$helper" compare "$out/compare.md" "${@/#/$out/}"
 }
 
-main "$@"
-exit
+main "$@"; exit

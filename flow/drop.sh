@@ -62,5 +62,4 @@ PROVE_INPUTS=$inputs PROVE_TOP=$out/top "$root/flow/prove.sh" "$arrangement" "$p
 echo "drop: checks, replay and proofs passed"
 }
 
-main "$@"
-exit
+main "$@"; exit

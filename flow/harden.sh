@@ -15,8 +15,8 @@
 # ORFS resumes where it stopped instead of trusting file dates.
 set -euo pipefail
 
-# The whole script is read before it runs, so editing it cannot break a run
-# in progress.
+# The whole script is read before it runs, and the call and exit share the
+# last line, so editing it cannot break a run in progress.
 main() {
 
 root=$(cd "$(dirname "$0")/.." && pwd)
@@ -154,5 +154,4 @@ elapsed finish
 echo "$(( $(date +%s) - start ))" > "$work/seconds"
 }
 
-main "$@"
-exit
+main "$@"; exit

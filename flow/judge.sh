@@ -117,5 +117,4 @@ cat "$verdicts"
 exit $(( broken ? 2 : 0 ))
 }
 
-main "$@"
-exit
+main "$@"; exit

@@ -100,5 +100,4 @@ sys.exit(status)
 PY
 }
 
-main "$@"
-exit
+main "$@"; exit

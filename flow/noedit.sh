@@ -49,5 +49,4 @@ for pid in $pids; do
 done
 }
 
-main "$@"
-exit
+main "$@"; exit

@@ -60,5 +60,4 @@ fi
 "$root/flow/chip.sh" "$arrangement" "$variant" "$plan"
 }
 
-main "$@"
-exit
+main "$@"; exit

@@ -33,5 +33,4 @@ tclsh "$root/tests/reduced/references.tcl" "$plan_dir/changes.tcl" "$work"
 tclsh "$root/tests/reduced/prove.tcl" "$work"
 }
 
-main "$@"
-exit
+main "$@"; exit

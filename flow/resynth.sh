@@ -41,5 +41,4 @@ done
 return $status
 }
 
-main "$@"
-exit
+main "$@"; exit

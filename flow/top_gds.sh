@@ -60,5 +60,4 @@ mv "$work/top.gds" "$top/top.gds"
 echo "top_gds: wrote $top/top.gds"
 }
 
-main "$@"
-exit
+main "$@"; exit
