@@ -122,11 +122,13 @@ rules file. Lengths are in microns, slacks in nanoseconds.
    * - ``fixed_pin INSTANCE PORT LAYER X Y``
      - none
      - pin centre of one instance port, in chip coordinates
-   * - ``buffer_cell CELL ?-count N? ?-wire_rc {R C}?``
-     - required, N = 2, no wire RC
+   * - ``buffer_cell CELL ?-count N? ?-wire_rc {R C}? ?-ends {CELL LOAD}? ?-derate LATE? ?-spacing none|even?``
+     - required, N = 2, no wire RC, no ends, spacing none
      - buffer used in every channel, N in series; with ``-wire_rc`` (kilohm
-       and fF per micron) each channel's budget floor counts its own wire
-       (see the channel budgets under `Planning pass`_)
+       and fF per micron) each channel's budget floor is its delay across
+       its own wire, with ``-ends`` the ports' driving cell and load and
+       ``-derate`` the late derate in that delay; ``-spacing even`` writes
+       the buffers' places (see the channel budgets under `Planning pass`_)
    * - ``tie_cell CELL``
      - ``TIELOx1_ASAP7_75t_R``
      - cell that drives every tie output (see `Tie outputs`_). It must have
@@ -632,23 +634,40 @@ corner).
 
 With ``buffer_cell ... -wire_rc {R C}`` (resistance in kilohm and
 capacitance in fF per micron, the platform's signal wire) each channel has
-a floor of its own, the least delay of its buffers across its own wire: the
-channel's length is the Manhattan distance between its input and output
-pins in the master, the buffers sit at even spacing on it, so the wire falls
-into ``-count`` + 1 equal pieces, and the floor is the sum of the first
-piece's Elmore delay into the first buffer's input, and for each buffer its
-delay and its piece of wire into the next buffer's input (nothing beyond the
-output pin for the last), scaled by the largest late ``timing_derate`` that
-covers the buffer cell. A buffer's delay is the least entry of its tables'
-first row (least input slew) plus the first slope of that row times the load
-above that entry's load; of ``cell_rise`` and ``cell_fall`` the smaller of
-each is taken, and the input capacitance is the largest of its input pins'.
-For ``BUFx2_ASAP7_75t_R`` at the slow corner (24.4 ps at 1.44 fF, 3.23 ps a
-fF from ``cell_fall``, 0.51 fF in), 32.3 ohm and 0.173 fF a micron, two
-buffers and a 1.05 derate, a channel of 76 um gets 79.5 ps, where the least
-delay alone gives 48.8 ps. The planner refuses the rule when the Liberty files give no
-table indexed by output load second or no input capacitance for the cell.
-Arrangement B's rules take R and C from the platform's ``setRC.tcl``.
+a floor of its own, the delay of the channel across its own wire as the
+master's constraints time it at the slow corner. The channel's length is
+the Manhattan distance between its input and output pins in the master,
+and its buffers sit at even spacing on it, so the wire falls into
+``-count`` + 1 equal pieces. With ``-ends {CELL LOAD}`` (the driving cell
+and load, in fF, that the master SDC puts on its ports) the first stage is
+that cell driving the first piece and the first buffer's input, taken as
+its delay at that load less its delay at no load, as the timer takes a
+driving cell. Each buffer then drives its piece and the next buffer's input,
+or the port load after the last piece. A stage's delay and output
+transition are read from the cell's ``cell_rise``/``rise_transition`` and
+``cell_fall``/``fall_transition`` tables at the transition of the stage
+before it (none at the first stage), bilinear between the table's points
+and linear beyond them, and each piece adds its Elmore delay. The floor is
+the larger of the rising and falling totals, scaled by ``-derate`` or else
+by the largest late ``timing_derate`` that covers the buffer cell. Without
+``-ends`` the first piece is an Elmore delay into the first buffer and the
+last buffer has no load past its piece. For arrangement B (one
+``BUFx2_ASAP7_75t_R``, ``BUFx4_ASAP7_75t_R`` and 1 fF at the ports, 32.3
+ohm and 0.173 fF a micron, 1.05 derate) a channel of 76 um gets 84.2 ps, and
+one of 100 um 104.3 ps; two buffers would need 117.9 and 139.4 ps. The
+planner refuses the rule when the Liberty files lack those tables for
+either cell, indexed by input transition and then output load, or the
+buffer's input capacitance. B's rules take R and C from the platform's
+``setRC.tcl`` and the ends and derate from B's constraint variables.
+
+With ``-spacing even`` the plan also holds ``<master>.place.txt``, a line
+per channel buffer with its instance name and the centre, in microns of
+master coordinates, of its even spacing on the straight line from the
+channel's input pin to its output pin (buffer j of N at (j + 1)/(N + 1)
+of the way). The hardening moves each buffer there right after global
+placement and detailed placement legalizes it, because the placer sees the
+same wirelength wherever the buffers sit on that line. In B's first planned
+run it left one buffer at each end, the first driving the whole wire.
 
 Every floor is rounded up to the 0.001 ns that the change list holds, so no
 budget is written below it. A channel used in several copies keeps the
@@ -1282,6 +1301,13 @@ instances by name) so that equal inputs give equal bytes.
   counted from 0 in the order the channels were made (on from the earlier
   plan's indices in a drop). Each tie output adds an output port
   ``tie<k>`` and its cell ``tie<k>_cell``.
+
+``<master>.place.txt``
+  With ``buffer_cell ... -spacing even``, for masters with buffered channels:
+  ``feedthrough<k>_buffer<j> X Y`` a line, the buffer's centre in microns
+  of master coordinates. ``flow/harden.sh`` passes it to the hook
+  ``flow/hooks/plan_place.tcl`` after global placement, which stops on a
+  line it cannot read, a name the netlist lacks or an empty file.
 
 ``<master>.budget.sdc``
   With ``transition_budget``, ``set_max_transition`` on the master. For each

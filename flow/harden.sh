@@ -68,11 +68,12 @@ inputs=$( {
   [ ${#defines[@]} -eq 0 ] || echo "${defines[*]}"
   cd "$root"
   hooks=$(ls flow/hooks/* | grep -v -E "/($(ls flow/*.mk | xargs -n1 basename | sed 's/\.mk$//' | grep -v -x -e master -e footprint -e "$master" | paste -sd'|'))_")
-  [ -n "$plan_dir" ] || hooks=$(echo "$hooks" | tr ' ' '\n' | grep -v plan_pins.tcl)
+  [ -n "$plan_dir" ] || hooks=$(echo "$hooks" | tr ' ' '\n' | grep -v -E '/plan_[a-z_]+\.tcl$')
   sha256sum rtl/common/*.sv rtl/$master/*.sv $(find constraints -maxdepth 1 -type f | LC_ALL=C sort) flow/*.mk $hooks
   [ -z "$own" ] || sha256sum $(find $own -type f | LC_ALL=C sort)
   if [ -n "$plan_dir" ]; then
     cd "$plan_dir" && sha256sum "$master.v" "$master.pins.def" "$master.budget.sdc"
+    [ ! -f "$master.place.txt" ] || sha256sum "$master.place.txt"
   fi
 } | sha256sum | cut -d' ' -f1)
 
@@ -89,6 +90,12 @@ fi
 
 results=$(master_results "$root" "$arrangement" "$variant" "$master")
 
+# A plan that places its channel buffers moves them after global placement
+placing=()
+if [ -n "$plan_dir" ] && [ -f "$plan_dir/$master.place.txt" ]; then
+  placing=(POST_GLOBAL_PLACE_TCL="$root/flow/hooks/plan_place.tcl" PLAN_PLACE="$plan_dir/$master.place.txt")
+fi
+
 # The platform sets MAKE_TRACKS unconditionally, so ours goes on the command
 # line. With a plan ORFS copies the netlist, keeping its date, and writes no
 # canonical RTLIL, which every later make call would then rebuild with the
@@ -98,7 +105,7 @@ orfs() {
   make -C "$work" -f "$FLOW_HOME/Makefile" \
     DESIGN_CONFIG="$config" WORK_HOME="$work" VARIANT="$variant" \
     MASTER_PARAMS="$params" PLAN_DIR="$plan_dir" NUM_CORES="${NUM_CORES:-6}" \
-    MAKE_TRACKS="$root/flow/hooks/tracks.tcl" "${defines[@]}" "$@"
+    MAKE_TRACKS="$root/flow/hooks/tracks.tcl" "${defines[@]}" "${placing[@]}" "$@"
   if [ -n "$plan_dir" ] && [ -f "$results/1_2_yosys.v" ] && [ ! -f "$results/1_1_yosys_canonicalize.rtlil" ]; then
     touch -d "@$(( $(stat -c %Y "$results/1_2_yosys.v") - 1 ))" "$results/1_1_yosys_canonicalize.rtlil"
   fi

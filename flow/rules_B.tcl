@@ -36,18 +36,24 @@ strap_reach 5.0
 prototype -points master
 
 # Nets
-# A channel's budget floor counts its own wire at the platform's signal
-# wire RC, which the platform's setRC.tcl gives (kilohm and fF per um). With
-# the buffers' least delay alone (49 ps), 109 of the first planned run's 276
-# channel budgets sat at a floor no channel across the core can meet.
+reset_ports *rst_n
+
+# Channels
+# A channel's budget floor is its delay across its own wire at the
+# platform's signal RC (setRC.tcl, kilohm and fF per um), with the ports'
+# driving cell, load and derate of B's constraints. One buffer a channel:
+# on a 76 um channel two BUFx2 in series need 118 ps where one needs 84 ps,
+# since the whole wire's Elmore delay is only 16 ps. The buffers are placed
+# at even spacing, where the placer left one at each end of the wire.
 set file [open [file join $platform setRC.tcl]]
 set text [read $file]
 close $file
 if {![regexp {set_wire_rc\s+-signal\s+-resistance\s+(\S+)\s+-capacitance\s+(\S+)} $text -> wire_r wire_c]} {
     error "no signal set_wire_rc in [file join $platform setRC.tcl]"
 }
-buffer_cell BUFx2_ASAP7_75t_R -count 2 -wire_rc [list $wire_r $wire_c]
-reset_ports *rst_n
+source [file join $root constraints B clocks.tcl]
+buffer_cell BUFx2_ASAP7_75t_R -count 1 -wire_rc [list $wire_r $wire_c] -spacing even \
+    -ends [list $port_driver $port_load] -derate $derate_late
 
 # Budgets
 # Extracted slews of the baseline's slice copies ran up to 11% above what

@@ -109,13 +109,12 @@ proc pinplan::design::least_delay {rules cell} {
     return {}
 }
 
-# Drive of a buffer cell from the first row (least input slew) of its
-# delay tables: the least delay and the load it is given at, the delay's
-# growth per femtofarad of load, and the input pin's capacitance, in ns and
-# fF. Of rise and fall the smaller of each is taken, so that a delay built
-# from them stays a floor. Empty where no file describes the cell or its
-# tables are not indexed by load second.
-proc pinplan::design::buffer_drive {rules cell} {
+# Delay and transition tables of a buffer cell's first timing arc and the
+# largest capacitance of its input pins, in ns and fF: a dict of input and,
+# for cell_rise, cell_fall, rise_transition and fall_transition, a list of
+# slews, loads and rows. Empty where no file describes the cell or a table
+# is not indexed by input slew first and load second.
+proc pinplan::design::cell_tables {rules cell} {
     foreach path [dict get $rules liberty] {
         if {[file extension $path] eq ".gz"} {
             set channel [open "|gzip -dc [list $path]" r]
@@ -135,39 +134,62 @@ proc pinplan::design::buffer_drive {rules cell} {
             set farads [expr {$number * ($unit eq "pf" ? 1000.0 : 1.0)}]
         }
         set input {}
-        foreach {whole} [regexp -all -inline {pin\s*\([^)]*\)\s*\{[^\}]*?direction\s*:\s*"?input"?;[^\}]*?\scapacitance\s*:\s*[\d.eE+-]+} $body] {
+        foreach whole [regexp -all -inline {pin\s*\([^)]*\)\s*\{[^\}]*?direction\s*:\s*"?input"?;[^\}]*?\scapacitance\s*:\s*[\d.eE+-]+} $body] {
             regexp {\scapacitance\s*:\s*([\d.eE+-]+)$} $whole -> value
             if {$input eq "" || $value > $input} { set input $value }
         }
-        set least {}
-        set load {}
-        set slope {}
-        foreach {- template table} [regexp -all -inline {cell_(?:rise|fall)\s*\(([^)]*)\)\s*\{([^\}]*)\}} $body] {
+        if {$input eq ""} { return {} }
+        set result [dict create input [expr {$input * $farads}]]
+        foreach name {cell_rise cell_fall rise_transition fall_transition} {
+            if {![regexp [format {%s\s*\(([^)]*)\)\s*\{([^\}]*)\}} $name] $body -> template table]} { return {} }
             set template [string trim $template {" }]
             set pattern [format {lu_table_template\s*\(\s*"?%s"?\s*\)\s*\{([^\}]*)\}} [string map {. \\.} $template]]
             if {![regexp $pattern $text -> header]
+                || ![regexp {variable_1\s*:\s*input_net_transition} $header]
                 || ![regexp {variable_2\s*:\s*total_output_net_capacitance} $header]} {
                 return {}
             }
-            set loads [regexp -inline {index_2\s*\(\s*"([^"]*)"} $table]
-            if {$loads eq ""} { regexp {index_2\s*\(\s*"([^"]*)"} $header -> loads } else { set loads [lindex $loads 1] }
-            set loads [lmap value [split $loads ,] {string trim $value}]
-            if {![regexp {values\s*\(\s*\\?\s*"([^"]*)"} $table -> row]} { return {} }
-            set row [lmap value [split $row ,] {string trim $value}]
-            if {[llength $loads] < 2 || [llength $row] < 2} { return {} }
-            lassign $loads load0 load1
-            lassign $row delay0 delay1
-            set this_slope [expr {($delay1 - $delay0) / ($load1 - $load0) * $time / $farads}]
-            if {$least eq "" || $delay0 * $time < $least} {
-                set least [expr {$delay0 * $time}]
-                set load [expr {$load0 * $farads}]
+            set axes {}
+            foreach index {index_1 index_2} {
+                if {![regexp "${index}\\s*\\(\\s*\"(\[^\"\]*)\"" $table -> values]
+                    && ![regexp "${index}\\s*\\(\\s*\"(\[^\"\]*)\"" $header -> values]} {
+                    return {}
+                }
+                lappend axes [lmap value [split $values ,] {string trim $value}]
             }
-            if {$slope eq "" || $this_slope < $slope} { set slope $this_slope }
+            if {![regexp {values\s*\(([^)]*)\)} $table -> rows]} { return {} }
+            set matrix {}
+            foreach {- row} [regexp -all -inline {"([^"]*)"} $rows] {
+                lappend matrix [lmap value [split $row ,] {expr {[string trim $value] * $time}}]
+            }
+            lassign $axes slews loads
+            if {[llength $matrix] != [llength $slews] || [llength $slews] < 2 || [llength $loads] < 2} { return {} }
+            dict set result $name [list [lmap value $slews {expr {$value * $time}}] \
+                [lmap value $loads {expr {$value * $farads}}] $matrix]
         }
-        if {$least eq "" || $input eq ""} { return {} }
-        return [dict create least $least load $load slope $slope input [expr {$input * $farads}]]
+        return $result
     }
     return {}
+}
+
+# A table's value at an input slew and a load, bilinear, and linear beyond
+# its edges
+proc pinplan::design::table_value {table slew load} {
+    lassign $table slews loads matrix
+    lassign [bracket $slews $slew] row fraction_row
+    lassign [bracket $loads $load] column fraction_column
+    set low [expr {[lindex $matrix $row $column] + $fraction_column * ([lindex $matrix $row $column+1] - [lindex $matrix $row $column])}]
+    set high [expr {[lindex $matrix $row+1 $column] + $fraction_column * ([lindex $matrix $row+1 $column+1] - [lindex $matrix $row+1 $column])}]
+    return [expr {$low + $fraction_row * ($high - $low)}]
+}
+
+proc pinplan::design::bracket {axis value} {
+    set last [expr {[llength $axis] - 2}]
+    set index 0
+    while {$index < $last && $value > [lindex $axis $index+1]} { incr index }
+    set low [lindex $axis $index]
+    set high [lindex $axis $index+1]
+    return [list $index [expr {($value - $low) / double($high - $low)}]]
 }
 
 proc pinplan::design::read {rules} {

@@ -80,6 +80,12 @@ proc pinplan::output::write_all {design plan folder} {
             pinplan::write_text [file join $folder $master.$file] [budget_sdc $plan $master [dict get $design time_unit] \
                 $transition [dict get $design rules buffer_count] $judge]
         }
+        if {[dict get $design rules buffer_spacing] eq "even"} {
+            set places [buffer_places $design $plan $master]
+            if {$places ne ""} {
+                pinplan::write_text [file join $folder $master.place.txt] $places
+            }
+        }
     }
     pinplan::write_text [file join $folder top.v] [top_verilog $design $plan]
     pinplan::write_text [file join $folder top.def] [top_def $design $plan]
@@ -90,6 +96,33 @@ proc pinplan::output::write_all {design plan folder} {
         append text "[join $entry { }]\n"
     }
     pinplan::write_text [file join $folder reharden.txt] $text
+}
+
+# Channel buffers spaced evenly on the line from the channel's input pin to
+# its output pin, as centres in microns of master coordinates
+proc pinplan::output::buffer_places {design plan master} {
+    set entry [dict get $design masters $master]
+    set units [dict get $design tech units]
+    set count [dict get $design rules buffer_count]
+    set pins [master_pins $plan $master]
+    set text {}
+    foreach channel [master_channels $plan $master] {
+        lassign $channel - index - - buffered
+        if {!$buffered} continue
+        set ends {}
+        foreach end {in out} {
+            lassign [dict get $pins feedthrough${index}_$end] side layer offset
+            lappend ends [pinplan::geom::side_point $entry $side $offset]
+        }
+        lassign $ends from to
+        for {set j 0} {$j < $count} {incr j} {
+            set share [expr {($j + 1.0) / ($count + 1)}]
+            set x [expr {([lindex $from 0] + $share * ([lindex $to 0] - [lindex $from 0])) / double($units)}]
+            set y [expr {([lindex $from 1] + $share * ([lindex $to 1] - [lindex $from 1])) / double($units)}]
+            append text [format "feedthrough%s_buffer%d %.3f %.3f\n" $index $j $x $y]
+        }
+    }
+    return $text
 }
 
 proc pinplan::output::pins_def {design plan master} {

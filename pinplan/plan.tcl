@@ -211,9 +211,20 @@ proc pinplan::pass::make_plan {} {
     array unset budget_floors
     set drive {}
     if {[llength [dict get $rules wire_rc]]} {
-        set drive [pinplan::design::buffer_drive $rules [dict get $design buffer cell]]
-        if {$drive eq ""} {
-            pinplan::refuse "buffer_cell -wire_rc: the Liberty files give no load-indexed delay table and input capacitance of [dict get $design buffer cell]"
+        set cell [dict get $design buffer cell]
+        set drive [dict create buffer [pinplan::design::cell_tables $rules $cell] driver {} load 0.0 \
+            derate [buffer_derate $rules $cell]]
+        if {[dict get $drive buffer] eq ""} {
+            pinplan::refuse "buffer_cell -wire_rc: the Liberty files give no delay and transition tables by input slew and load, or no input capacitance, of $cell"
+        }
+        set ends [dict get $rules buffer_ends]
+        if {[llength $ends]} {
+            lassign $ends driver load
+            dict set drive driver [pinplan::design::cell_tables $rules $driver]
+            dict set drive load $load
+            if {[dict get $drive driver] eq ""} {
+                pinplan::refuse "buffer_cell -ends: the Liberty files give no delay and transition tables by input slew and load of $driver"
+            }
         }
     }
     set periods [lmap clock [dict get $design top_clocks] {lindex $clock 1}]
@@ -235,8 +246,7 @@ proc pinplan::pass::make_plan {} {
             set share [expr {max(0.1, $share)}]
             if {![info exists budget_floors($id)]} {
                 set value [expr {$drive eq "" ? ($least eq "" ? 0.0 : $budget_floor)
-                    : [channel_floor $drive [dict get $rules wire_rc] [dict get $rules buffer_count] \
-                        [buffer_derate $rules [dict get $design buffer cell]] [channel_length $id]]}]
+                    : [channel_floor $drive [dict get $rules wire_rc] [dict get $rules buffer_count] [channel_length $id]]}]
                 set budget_floors($id) [round_up $value]
             }
             set floor $budget_floors($id)
@@ -302,34 +312,56 @@ proc pinplan::pass::round_up {ns} {
     return [expr {ceil($ns * 1000.0 - 1e-6) / 1000.0}]
 }
 
-# Least delay of a channel's buffers in series across LENGTH um of its own
-# wire, spaced evenly: the wire from the input pin to the first buffer, each
-# buffer driving its piece of wire and the next buffer's input, and the last
-# piece to the output pin with no load beyond it.  Wire delay is Elmore,
-# buffer delay grows from the least by the table's first slope, and the
-# whole is scaled by the late derate of the buffer cell, in ns.  DRIVE is
-# pinplan::design::buffer_drive's, WIRE_RC resistance in kilohm and
-# capacitance in fF per um.
-proc pinplan::pass::channel_floor {drive wire_rc count derate length} {
+# Delay of a channel across LENGTH um of its own wire, its buffers spaced
+# evenly, at the slow corner: the port's driving cell (when given, its delay
+# over that at no load) into the first piece of wire and the first buffer's
+# input, each buffer into its
+# piece and the next input or the port's load. Each stage's delay and output
+# transition come from the tables at the transition before it, starting
+# from none at the driver (or at the buffer without one); wire delay is
+# Elmore. The larger of the rising and falling totals, scaled by the late
+# derate, in ns. DRIVE holds the tables of the buffer and the driver, the
+# port load in fF and the derate; WIRE_RC is in kilohm and fF per um.
+proc pinplan::pass::channel_floor {drive wire_rc count length} {
     lassign $wire_rc r c
     set piece [expr {double($length) / ($count + 1)}]
     set wire_r [expr {$r * $piece}]
     set wire_c [expr {$c * $piece}]
-    set input [dict get $drive input]
-    # kilohm times fF is ps
-    set total [expr {$wire_r * ($wire_c / 2.0 + $input) * 1e-3}]
-    for {set k 1} {$k <= $count} {incr k} {
-        set load [expr {$k < $count ? $input : 0.0}]
-        set total [expr {$total + [dict get $drive least]
-            + [dict get $drive slope] * max(0.0, $wire_c + $load - [dict get $drive load])
-            + $wire_r * ($wire_c / 2.0 + $load) * 1e-3}]
+    set buffer [dict get $drive buffer]
+    set input [dict get $buffer input]
+    set stages {}
+    if {[dict get $drive driver] ne ""} {
+        lappend stages [dict get $drive driver] $input 1
     }
-    return [expr {$total * $derate}]
+    for {set k 1} {$k <= $count} {incr k} {
+        lappend stages $buffer [expr {$k < $count ? $input : [dict get $drive load]}] 0
+    }
+    set worst 0.0
+    foreach {delay transition} {cell_rise rise_transition cell_fall fall_transition} {
+        set slew 0.0
+        # kilohm times fF is ps
+        set total [expr {[dict get $drive driver] eq "" ? $wire_r * ($wire_c / 2.0 + $input) * 1e-3 : 0.0}]
+        foreach {cell load driving} $stages {
+            set table [dict get $cell $delay]
+            set stage [pinplan::design::table_value $table $slew [expr {$wire_c + $load}]]
+            # A driving cell adds only what its load adds, as the timer has it
+            if {$driving} {
+                set stage [expr {$stage - [pinplan::design::table_value $table $slew 0.0]}]
+            }
+            set total [expr {$total + $stage + $wire_r * ($wire_c / 2.0 + $load) * 1e-3}]
+            set slew [pinplan::design::table_value [dict get $cell $transition] $slew [expr {$wire_c + $load}]]
+        }
+        set worst [expr {max($worst, $total)}]
+    }
+    return [expr {$worst * [dict get $drive derate]}]
 }
 
-# Late derate of a cell: the largest of the rules' timing_derate entries
-# that cover all cells or match it, 1 with none
+# Late derate of a cell: buffer_cell's -derate, else the largest of the
+# rules' timing_derate entries that cover all cells or match it, 1 with none
 proc pinplan::pass::buffer_derate {rules cell} {
+    if {[dict get $rules buffer_derate] ne ""} {
+        return [dict get $rules buffer_derate]
+    }
     set derate 1.0
     foreach entry [dict get $rules derates] {
         lassign $entry cells early late

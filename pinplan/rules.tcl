@@ -6,7 +6,7 @@ proc pinplan::rules::defaults {} {
     return [dict create \
         tech_lef {} lefs {} liberty {} masters {} top {} pin_layers {} \
         corner_keepout 0 sram_keepout 0 strap_reach 5.0 edge_blockages {} dont_touch {} \
-        fixed_pins {} buffer_cell {} buffer_count 2 wire_rc {} tie_cell TIELOx1_ASAP7_75t_R reset_ports {*rst*} \
+        fixed_pins {} buffer_cell {} buffer_count 2 wire_rc {} buffer_spacing none buffer_ends {} buffer_derate {} tie_cell TIELOx1_ASAP7_75t_R reset_ports {*rst*} \
         tiers {0.0 0.1} slack_weight 10 window {-tile 30 -size 3 -stride 2} \
         reason_tracks 4 channel_cost 200 site_cost 20 density 0.65 \
         skip_prototype 0 point_mode copy transition_budget {} transition_masters {} \
@@ -235,7 +235,7 @@ proc pinplan::rules::cmd_fixed_pin {instance port layer x y} {
 
 proc pinplan::rules::cmd_buffer_cell {cell args} {
     variable rules
-    set entry [options buffer_cell $args {-count -wire_rc}]
+    set entry [options buffer_cell $args {-count -wire_rc -spacing -ends -derate}]
     dict set rules buffer_cell $cell
     if {[dict exists $entry -count]} {
         set count [dict get $entry -count]
@@ -255,6 +255,29 @@ proc pinplan::rules::cmd_buffer_cell {cell args} {
             }
         }
         dict set rules wire_rc $rc
+    }
+    if {[dict exists $entry -spacing]} {
+        set spacing [dict get $entry -spacing]
+        if {$spacing ni {none even}} {
+            error "buffer_cell: -spacing must be none or even"
+        }
+        dict set rules buffer_spacing $spacing
+    }
+    if {[dict exists $entry -ends]} {
+        set ends [dict get $entry -ends]
+        if {[llength $ends] != 2 || [number buffer_cell [lindex $ends 1]] < 0} {
+            error "buffer_cell: -ends takes the ports' driving cell and a load of at least 0 fF"
+        }
+        dict set rules buffer_ends $ends
+    }
+    if {[dict exists $entry -derate]} {
+        if {[number buffer_cell [dict get $entry -derate]] < 1} {
+            error "buffer_cell: -derate must be at least 1"
+        }
+        dict set rules buffer_derate [dict get $entry -derate]
+    }
+    if {([dict exists $entry -ends] || [dict exists $entry -derate]) && ![llength [dict get $rules wire_rc]]} {
+        error "buffer_cell: -ends and -derate need -wire_rc"
     }
 }
 
