@@ -72,6 +72,7 @@ flow-tests:
 	tclsh tests/flow/electrical.tcl
 	tests/flow/netlist_fingerprint.sh
 	tests/flow/flat_chip.sh
+	tests/flow/plan_place.sh
 	tests/flow/drc_trace.sh
 	tools/test_arrange.sh
 	tools/test_seam_check.sh

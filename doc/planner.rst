@@ -1307,7 +1307,9 @@ instances by name) so that equal inputs give equal bytes.
   ``feedthrough<k>_buffer<j> X Y`` a line, the buffer's centre in microns
   of master coordinates. ``flow/harden.sh`` passes it to the hook
   ``flow/hooks/plan_place.tcl`` after global placement, which stops on a
-  line it cannot read, a name the netlist lacks or an empty file.
+  line it cannot read, a name the netlist lacks or an empty file. It moves
+  buffers as it reads, but a stop ends the placement step before its
+  database is written, so no partly moved placement is kept.
 
 ``<master>.budget.sdc``
   With ``transition_budget``, ``set_max_transition`` on the master. For each

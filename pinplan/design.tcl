@@ -134,7 +134,7 @@ proc pinplan::design::cell_tables {rules cell} {
             set farads [expr {$number * ($unit eq "pf" ? 1000.0 : 1.0)}]
         }
         set input {}
-        foreach whole [regexp -all -inline {pin\s*\([^)]*\)\s*\{[^\}]*?direction\s*:\s*"?input"?;[^\}]*?\scapacitance\s*:\s*[\d.eE+-]+} $body] {
+        foreach whole [regexp -all -inline {pin\s*\([^)]*\)\s*\{[^\}]*?direction\s*:\s*"?input"?\s*;[^\}]*?\scapacitance\s*:\s*[\d.eE+-]+} $body] {
             regexp {\scapacitance\s*:\s*([\d.eE+-]+)$} $whole -> value
             if {$input eq "" || $value > $input} { set input $value }
         }

@@ -1,4 +1,4 @@
-# Refused because the buffer's delay tables are indexed by output load first
+# Refused because the buffer's tables are indexed by output load first
 source [file join [file dirname [info script]] row_inputs.tcl]
 liberty load_first.lib
 

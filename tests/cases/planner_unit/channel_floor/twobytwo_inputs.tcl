@@ -1,4 +1,4 @@
-# The two-by-two chip with buffered channels whose floors count their wire
+# The two-by-two chip of the budget fragment case, without its buffer rule
 set platform $env(FLOW_HOME)/platforms/asap7
 set chip ../../planner/twobytwo
 
@@ -18,9 +18,6 @@ pin_layer M5 -sides {N S} -width 0.024 -depth 0.096 -spacing 2
 pin_layer M7 -sides {N S} -width 0.032 -depth 0.128 -spacing 2
 corner_keepout 0.2
 sram_keepout 0.1
-
-# Signal wire of the platform's setRC.tcl
-buffer_cell BUFx2_ASAP7_75t_R -count 3 -wire_rc {0.0323151 0.173323}
-timing_derate -early 0.95 -late 1.05
 reset_ports *rst_n
 dont_touch {s1_to_s0[0]} {s1_to_s0[1]}
+transition_budget 0.28
