@@ -69,6 +69,8 @@ inputs=$( {
   cd "$root"
   hooks=$(ls flow/hooks/* | grep -v -E "/($(ls flow/*.mk | xargs -n1 basename | sed 's/\.mk$//' | grep -v -x -e master -e footprint -e "$master" | paste -sd'|'))_")
   [ -n "$plan_dir" ] || hooks=$(echo "$hooks" | tr ' ' '\n' | grep -v -E '/plan_[a-z_]+\.tcl$')
+  # The placement hook is an input only of builds whose plan places buffers
+  [ -n "$plan_dir" ] && ls "$plan_dir"/*.place.txt > /dev/null 2>&1 || hooks=$(echo "$hooks" | tr ' ' '\n' | grep -v '/plan_place\.tcl$')
   sha256sum rtl/common/*.sv rtl/$master/*.sv $(find constraints -maxdepth 1 -type f | LC_ALL=C sort) flow/*.mk $hooks
   [ -z "$own" ] || sha256sum $(find $own -type f | LC_ALL=C sort)
   if [ -n "$plan_dir" ]; then
