@@ -28,7 +28,13 @@ need() {
 }
 
 # Plan and arrangement
-need "$plan/top.v" "$plan/top.def" "$arranged/top/chip.v" "$arranged/$variant/top/top.def"
+# The drop's chips are judged against the arrangement with the event nets
+top=$arranged/top
+case $variant in
+  dropped) top=$arranged/drop/top ;;
+  drop_baseline) top=$arranged/drop/baseline_top ;;
+esac
+need "$plan/top.v" "$plan/top.def" "$top/chip.v" "$arranged/$variant/top/top.def"
 components() {
   sed -n '/^COMPONENTS/,/^END COMPONENTS/p' "$1" \
     | sed -n 's/^ *- *\([^ ]*\) \([^ ]*\) + [A-Z]* ( *\([-0-9]*\) \([-0-9]*\) *) \([A-Z]*\) *;.*/\1 \2 \3 \4 \5/p' | sort
@@ -67,7 +73,7 @@ for master in $masters; do
 done
 
 # Independent check
-CHECK_TOP=$arranged/top CHECK_PLAN=$out \
+CHECK_TOP=$top CHECK_PLAN=$out \
   openroad -exit -no_init -no_splash "$root/baseline/check.tcl" > "$out/check.log" 2>&1
 status=$?
 grep -q "^check: error: " "$out/check.log" && cannot_run "$(grep -m1 "^check: error: " "$out/check.log")"

@@ -120,9 +120,9 @@ file for file.
 
 | item | state | figure and source |
 |---|---|---|
-| `.ci/run` from a clean clone with an empty HOME (`make -j"$(nproc)" -O test`, with `make faults` beside it) | pass, inside its aim | 504 s from a clone of 5da4ce1 in a bare shell (PATH only) while two whole-die DRC runs shared the machine; 376 s on an idle machine at 484d2dc |
+| `.ci/run` from a clean clone with an empty HOME (`make -j"$(nproc)" -O test`, with `make faults` beside it) | pass, inside its aim | 593 s from a clone of 65d5d1a in a bare shell (PATH only) while three hardenings shared the machine; 376 s on an idle machine at 484d2dc |
 | planted faults | pass | ten rows: eight caught, two shown equivalent; the planner's F008 to F010 caught at e3c7413 (`doc/faults.rst`) |
-| planner unit and refusal tests | pass | 548 of 548 at b356c1c, among them tie outputs and via keep-outs each tested from the specification by a session that did not write the code |
+| planner unit and refusal tests | pass | 634 of 634 at 65d5d1a, among them tie outputs, via keep-outs and the channel floor each tested from the specification by a session that did not write the code |
 | reduced chip end to end, with a drop | pass | plan, replay, two checks, proofs, then a drop with its replay, checks and proofs (8 min) |
 | full planning pass under fifteen minutes, arrangement A | met | 252 s and 331 s with interface budgets on a shared machine (`runs/2026-12-21-plan-A-4.md`) |
 | interface budgets | built | 56 ports a side tightened for setup, no minimum delay raised (`runs/2026-12-21-plan-A-4.md`) |
@@ -167,19 +167,27 @@ TNS bar.
 
 ## Acceptance on arrangement B
 
-B's first planned run against B's frozen baseline (`chip-frozen-B`), not a
-release run (`runs/2026-12-23-planned-B.md`).
+Release two's run of B (`runs/2026-12-23-release-two-B.md`): `make
+release ARRANGEMENT=B`'s stages from a clean clone with an empty build
+folder, the planned stage at 600db35 (the third attempt at the feedthrough
+area), judged against B's frozen baseline (095ae00), which the run rebuilt
+with the same figures, and the run's own no-edit masters.
 
-| bar | planned (095ae00) | state |
+| bar | release two, planned (600db35) | state |
 |---|---|---|
-| no pin overlap, off-track pin, spacing violation, misaligned abutment pin or top-level open | the pin check on the final databases in chip coordinates finds 0 violations; the DRC deck on all 64 windows that the abutment lines cross finds no marker outside the stock rules (the baseline has 16 M4.S.2 across seams); one stock rule has more markers than the baseline's top: M1.S.4-5 6 against 0 (M4.S.5 788 against 956) | missed on one stock DRC count |
-| crossing setup TNS at least 25% below the baseline's -4889.9 ps | -460.8 ps (WNS -40.5 ps, 26 endpoints), 90.6% below, both re-timed at 980aa6b | met |
-| no hold, slew or capacitance violation on crossing paths | hold WNS +58.1 ps, 0 slew, 0 capacitance at both corners | met |
-| each re-hardened master no worse against its own constraints than its baseline hardening | core +20.9 ps against +26.4 ps, slice +52.1 ps against +4.9 ps, no failing endpoint in either | met |
-| other violations no worse than a rerun with no edits | the core fails only its plan's channel budgets, the slice the same four groups as the no-edit slice (NSLICE) | met |
-| feedthrough buffers at most 3% of area | 552 channel buffers and 69 tie cells, 83.6 um2, 3.02% of the core (2.74% of the chip's cells) | missed on the core |
+| no pin overlap, off-track pin, spacing violation, misaligned abutment pin or top-level open | the pin check on the final databases in chip coordinates finds 0 violations (6382 pins, 7 seams, 2550 facing pairs); on all 64 windows that the abutment lines cross the deck finds no marker outside the stock rules (the baseline has 16 M4.S.2 across seams) and no stock rule above the baseline's count (M4.S.5 756 against 956, M1.S.2 220 against 274) | met |
+| crossing setup TNS at least 25% below the baseline's -4889.9 ps | -2795.7 ps (WNS -104.3 ps, 68 endpoints), 42.8% below | met |
+| no hold, slew or capacitance violation on crossing paths | hold WNS +49.4 ps, 0 slew, 0 capacitance at both corners | met |
+| each re-hardened master no worse against its own constraints than its baseline hardening | core +16.5 ps against +26.4 ps, slice +52.1 ps against +4.9 ps, no failing endpoint in either | met |
+| other violations no worse than a rerun with no edits | the core fails only the run record, as the no-edit core does; the slice the same four groups as the no-edit slice (NSLICE) | met |
+| feedthrough buffers at most 3% of area | 276 channel buffers and 69 tie cells, 23.9 um2, 0.86% of the core | met |
 | each edited master proved equal to the original plus its feedthroughs | plan proofs of core, slice and chip; signoff equiv of both final masters | met |
-| full planning pass under fifteen minutes | 123 s | met |
+| core drop at its 2% share | VDD 0.70%, VSS 0.71% | met |
+| full planning pass under fifteen minutes | 341 s on a machine shared with six hardenings | met |
+
+B's first planned run (095ae00, `runs/2026-12-23-planned-B.md`) had met the
+TNS bar by more (-460.8 ps, 90.6% below) but missed the area bar (3.02%) and
+one stock DRC count (M1.S.4-5 6 against 0).
 
 ## Release 1.0
 
@@ -227,16 +235,17 @@ target after the run; the drop was planned against this run's plan
   baseline in any rule (M4.S.5 4552 against 4928, M1.S.6 336 against 340,
   LIG.S.4-5 equal), so the window excess is markers moved toward the
   middle line.
-- B's planned core holds 3.02% of feedthrough cells (first attempt). 109
-  of its 276 channel budgets sit at the 49 ps floor, two buffers' least
-  delay, while a channel across the core takes about 94 ps with its wire,
-  so the repair upsized the buffers (148 BUFx12f, 146 BUFx6f) without
-  meeting them; the placer also put both buffers of a channel at its output
-  end. A floor that counts the channel's wire, and buffers held at even
-  spacing, are the next fixes to try.
-- B's planned top has six M1.S.4-5 markers on the windows where the
-  baseline has none; they were not traced, since `make trace` reads A's
-  folders only.
+- B's feedthrough area bar took three attempts. The first run's channel
+  budgets sat at a 49 ps floor that no channel across the core meets, so
+  the repair upsized its buffers (3.02%); the second attempt's floor counted
+  the wire but the placer left one buffer at each end of the line, and the
+  repair upsized further (about 3.5% at global routing). Release two (the
+  third) holds one buffer a channel at its even place with a floor from the
+  library tables and meets it at 0.86%, but its single-buffer channels are
+  slower: crossing TNS is 42.8% below the baseline against the first run's
+  90.6%, and the one-hop cores c1 and c4 have more TNS than in the
+  baseline (-148.9 against -102.7 ps each). A floor that lets the repair
+  upsize only the critical channels was not tried.
 - B's baseline is not a clean chip: the deck finds 16 M4.S.2 markers across
   the c0/c1 and c1/c2 seams, where the owner's script puts a channel output
   of one core against a site of its neighbour that has no pin, beside the
