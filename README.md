@@ -54,8 +54,9 @@ the constraints against the specification, runs the master testbenches and
 the chip testbench on the reduced forms of arrangements A and B, the same
 three with the event port of the release-two drop (`make tb-events`), the
 top generator's, the seam check's, the netlist fingerprint's, the flat
-chip's, the DRC trace's and the owner's script's checks, the planner's unit and refusal tests (548), and the planner
-end to end on the reduced chip: plan, replay, both legality checks,
+chip's, the buffer placement hook's, the DRC trace's and the owner's
+script's checks, the planner's unit and refusal tests (634), and the
+planner end to end on the reduced chip: plan, replay, both legality checks,
 equivalence proofs and the owner's script, then a netlist drop of the
 reduced chip planned against that plan, with its replay, both checks and
 proofs.
@@ -116,7 +117,11 @@ and run. The judged chip is release 1.0 (`runs/2026-12-22-release-1.0.md`):
 the start stage at c615c15 and the others at a588cc2, which is the release's
 commit. It reproduced the frozen start and baseline runs and the fifth
 planned run (`runs/2026-12-21-planned-A-5.md`, 7e117c7, variant `planned4`)
-file for file.
+file for file. Arrangement B's judged chips are release two's
+(`runs/2026-12-23-release-two-B.md`): `make release ARRANGEMENT=B`'s
+stages from a clean checkout with an empty build folder in one session,
+the planned stage and the drop at 600db35 and the drop's chips at 65d5d1a;
+the record's table gives each stage's commit.
 
 | item | state | figure and source |
 |---|---|---|
@@ -146,8 +151,9 @@ file for file.
 | arrangement B: seam check and owner's script | built | `tools/seam_check.tcl` fails B on A's floorplans and passes B's; the owner's script plans an eight-tile B row with ties and two-hop channels |
 | arrangement B: start | done | core period 1550 ps, set by the baseline's band; met with setup WS +23.93 ps (1.54%, the rule is 1% to 3%), slice +68.52 ps; core 63%, slice 68% utilization, 151,720 cells as placed; core drop 0.71% of its 2% share (`runs/2026-12-22-start-B.md`, 863cba5) |
 | arrangement B: baseline and no-edit runs, freeze | met, frozen at 095ae00 (tag `chip-frozen-B`) | baseline crossing setup WNS -152.2 ps (9.8%), TNS -4889.9 ps over 76 endpoints, hold +58.5 ps; 190 slew violators on crossing paths at the slow corner (re-timed at 980aa6b, -4521.0 ps over 68 as first timed); no-edit masters equal the start (`runs/2026-12-22-start-B.md`, 863cba5). The 1400 ps start met its rule but its baseline, timed flat with joined crossing nets, missed by 251.9 ps (18%) |
-| arrangement B: planned and judged | judged, two bars missed | crossing TNS -460.8 ps against -4889.9 ps, see the acceptance table below (`runs/2026-12-23-planned-B.md`, 095ae00, judged at 8e22225) |
-| arrangement B: drop planned | done, not hardened | against B's plan in 130 s: 4198 pins and all 276 channels kept; core 6 pins moved, 18 pins, 6 channels and 3 tie outputs added; slice 3 moved, 9 added; checks, replay and proofs pass (`runs/2026-12-23-planned-B.md`); its own baseline and the dropped masters' hardening not run |
+| arrangement B: first planned run | judged, two bars missed | crossing TNS -460.8 ps against -4889.9 ps, feedthrough cells 3.02% of the core, M1.S.4-5 6 against 0 (`runs/2026-12-23-planned-B.md`, 095ae00, judged at 8e22225) |
+| release two: `make release ARRANGEMENT=B` from a clean checkout | done, every bar met on the planned chip | start and baseline reproduced B's freeze; the planned chip (600db35, third attempt at the feedthrough area) meets every bar, see the acceptance table below; `make resynth` equal (`runs/2026-12-23-release-two-B.md`) |
+| release two: the drop on B, planned, its own baseline, hardened and judged | done, one bar missed | drop planned in 92 s (1642 pins and all 276 channels kept, 9 pins moved, 27 added); against the drop's own baseline (crossing TNS -11923.5 ps, WNS -194.6 ps) the dropped chip has -3662.5 ps (69.3% below), 0 pin violations, 0.84% feedthrough cells, but three stock DRC rules above the baseline's count (GATE.S.1 22 against 0) (`runs/2026-12-23-release-two-B.md`) |
 
 ## Acceptance on arrangement A
 
@@ -204,6 +210,19 @@ of the judging script. `make resynth` and `make drop` joined the release
 target after the run; the drop was planned against this run's plan
 (`runs/2026-12-22-drop-A.md`). Record: `runs/2026-12-22-release-1.0.md`.
 
+## Release two
+
+Release two is arrangement B, with the release-two drop. `make release
+ARRANGEMENT=B`'s stages ran from a clean clone with an empty build folder
+on 2026-12-23 (`runs/2026-12-23-release-two-B.md`, which gives each
+stage's commit and times): the start stage reproduced B's frozen start and
+the baseline its frozen figures, the planned stage (600db35) meets every
+bar of the acceptance chapter on B, and the drop was planned against that
+plan in 92 s, its own baseline built, and the dropped chip hardened and
+judged against it, where it meets every bar but three stock DRC counts.
+The commits after 65d5d1a change only judging scripts, tests and records,
+and leave every build's stamp as it was.
+
 ## Known issues
 
 - The core misses the bar of being no worse against its own constraints
@@ -252,8 +271,11 @@ target after the run; the drop was planned against this run's plan
   neighbour's own M4 wiring. The independent pin check passes it. The
   baseline is frozen as it stands, since changing the owner's script would
   change its figures.
-- The first call of the drop on B stopped in the slice's elaboration with
-  no diagnostic; the same call passed again, and the cause was not found.
+- The drop on B had stopped in the slice's elaboration with no diagnostic:
+  ORFS's sub-make passed on only command-line variables and dropped the
+  event define, which B's slice settings append to. `flow/harden.sh` now
+  makes that step in its own make call (fec8d36); why a second call had
+  passed in the earlier session was not found.
 - Hardening stamps hash the RTL even for a variant whose netlist comes from
   a plan, so the event-port RTL (which leaves every netlist of A the same)
   makes the next call rebuild release 1.0's planned masters from scratch.
@@ -322,18 +344,29 @@ target after the run; the drop was planned against this run's plan
   one more request). With more than one home port, a request for another
   slice that waits for chain credit holds every home port's ready low. Both
   are the frozen RTL's behaviour, stated in the specification and tested.
-- Arrangement B's drop is planned but not hardened, and its own baseline
-  (the stock pins on the dropped masters, then the owner's script) was not
-  run; `make release` for B has not been run. B's baseline sits near the
-  far end of its band (-152.2 ps against -155 ps). B's plan puts 1656 core
-  and 552 slice pins in the last tier (groups with a channel input that
-  some copy leaves unused), with a mean displacement of about 240 tracks
-  and a worst of 36 um, and 1420 pins carry the reason "copies disagree";
-  the two-hop paths into c0 and c5 are the ones that still fail (-40.5 ps).
-- Over B's whole die the planned top has more markers than the baseline
-  in five stock rules (GATE.S.1 286 against 154, M1.S.4-5 18 against 0,
-  M1.S.6 378 against 272, M4.S.4 106 against 100, M4.S.5 7828 against
-  7476), though fewer in all; none was traced.
+- On the dropped chip of B, three stock DRC rules have more markers on the
+  abutment windows than the drop's own baseline: GATE.S.1 22 against 0,
+  GATE.ACTIVE.S.4 6 against 2 and M1.S.6 30 against 24, while the total and
+  every other rule are lower and no marker lies outside the stock rules
+  (the drop's baseline has 52). This is the drop's first attempt.
+- signoff cannot elaborate the masters with the event port: it reads the
+  RTL without the defines that add the ports, and the RTL stops where a
+  define and its parameter differ, so the rtl group fails on every dropped
+  master (the equiv group, against the synthesized netlist, passes). The
+  cores' sdc group fails on the drop's three variants alike, because B's
+  core SDC gives the event inputs at most 0.465 ns of input delay where
+  signoff asks for 0.8525 ns; a change to B's constraints would change
+  every B hardening's stamp.
+- B's baseline sits near the far end of its band (-152.2 ps against -155
+  ps). B's plan puts 1656 core and 552 slice pins in the last tier (groups
+  with a channel input that some copy leaves unused), with a mean
+  displacement of about 240 tracks and a worst of 36 um, and 1420 pins
+  carry the reason "copies disagree".
+- Over B's whole die the first planned run's top had more markers than the
+  baseline in five stock rules (GATE.S.1 286 against 154, M1.S.4-5 18
+  against 0, M1.S.6 378 against 272, M4.S.4 106 against 100, M4.S.5 7828
+  against 7476), though fewer in all; none was traced. The whole die of
+  release two's tops was not run.
 - `flow/channel_area.tcl` counts only tie outputs named `tie<k>`, so the
   baseline's `tielo_through_*` ties (69 cells, 3.02 um2 in B) show as none
   in its summary. `flow/judge_electrical.sh` exits 1, a verdict, where a
