@@ -25,6 +25,11 @@ where the table says so.
 | resynth | 65d5d1a | 06:44 to 06:53 | both netlists equal the frozen fingerprints |
 | judging of the drop (`make judge-drop`'s three calls, beside each other) | 65d5d1a (the pin step again at 9ae613d, below) | 06:51 to 07:40 | every step ran |
 
+At eb02620 the stamps of all eighteen builds (start, events, baseline,
+noedit, planned, the drop's three variants and resynth, for both masters)
+were recomputed and match the builds, and the plan at that commit is the
+run's plan file for file apart from the report's stage times.
+
 Two stages were begun and stopped. A drop planned against the second
 attempt's plan (b00c745, 04:00) was hardening when the third attempt was
 started, and its dropped chip was stopped at 04:42. The drop's own baseline
