@@ -348,7 +348,11 @@ and leave every build's stamp as it was.
   abutment windows than the drop's own baseline: GATE.S.1 22 against 0,
   GATE.ACTIVE.S.4 6 against 2 and M1.S.6 30 against 24, while the total and
   every other rule are lower and no marker lies outside the stock rules
-  (the drop's baseline has 52). This is the drop's first attempt.
+  (the drop's baseline has 52). This is the drop's first attempt. The
+  trace puts every such marker inside one master's own layout, under
+  XNOR2x2, AO211x2, OAI21x1 and AOI21x1 cells, none across a line or on a
+  pin's net; GATE.S.1 grew in both masters' own layouts (slice 44 against
+  22, core 33 against 0), the other two moved toward the lines.
 - signoff cannot elaborate the masters with the event port: it reads the
   RTL without the defines that add the ports, and the RTL stops where a
   define and its parameter differ, so the rtl group fails on every dropped

@@ -183,7 +183,7 @@ Bars of the dropped chip against the drop's baseline and no-edit masters:
 |---|---|---|---|
 | pin check in chip coordinates | 0 violations | 0 violations (6508 pins, 7 seams, 2604 facing pairs, 432 tie outputs), 0 pins off the plan | met |
 | markers outside the stock rules on the 64 windows | 52 (M4.S.2 40, M6.S.2 8, V6.S.1-2-3 4) | 0 | met |
-| stock rules above the baseline's count | | GATE.S.1 22 against 0, GATE.ACTIVE.S.4 6 against 2, M1.S.6 30 against 24; every other rule equal or below (M4.S.5 808 against 1024, LIG.S.4-5 2134 against 2702) | missed on three rules, not traced |
+| stock rules above the baseline's count | | GATE.S.1 22 against 0, GATE.ACTIVE.S.4 6 against 2, M1.S.6 30 against 24; every other rule equal or below (M4.S.5 808 against 1024, LIG.S.4-5 2134 against 2702) | missed on three rules |
 | crossing setup TNS at least 25% below | -11923.5 ps | -3662.5 ps | met |
 | crossing hold, slew, capacitance | | hold +47.9 ps, 0 slew, 0 capacitance | met |
 | each master against its own constraints | core +13.9 ps, slice +30.1 ps | core +1.4 ps, slice +26.3 ps, no failing endpoint | met: no failing endpoint, the core's margin 12.5 ps smaller |
@@ -192,6 +192,19 @@ Bars of the dropped chip against the drop's baseline and no-edit masters:
 | equivalence | | drop proofs of core, slice and chip; signoff equiv of both final masters (core 427 outputs and 2142 registers, slice 449 and 774) | met |
 | core drop at its 2% share | | VDD 0.70%, VSS 0.71% | met |
 | planning pass | | 92 s | met |
+
+`flow/drc_trace.sh B drop_baseline dropped` (9ae613d, 07:30 to 08:35)
+puts every marker of those three rules inside one master's own layout,
+none formed across a line and none on the routing of a net with a boundary
+pin. The 22 GATE.S.1 markers sit under XNOR2x2 cells of the slice, more
+than 5 um from its E side, and the rule grew in both masters' own layouts
+(slice alone 44 against 22, core 33 against 0). The six GATE.ACTIVE.S.4
+markers sit under AO211x2 cells of the core 1 to 5 um from its E side,
+where the core alone has 12 in both variants, and the M1.S.6 markers under
+OAI21x1 and AOI21x1 cells of the core (43 against 49 in the core alone), so
+those two moved toward the lines. These rules are drawn into the cells, so
+their counts follow which cells the hardening places near the lines; the
+planner has no hold on that.
 
 The first pin check of both drop variants found 36 "idle" nets: the
 judging script checked them against B's top without the event nets, where
@@ -204,8 +217,8 @@ netlist with the synthesized one, passes. The cores' sdc group fails in all
 three drop variants alike: the event input ports carry at most 0.465 ns of
 input delay, and signoff asks for at least 0.8525 ns at B's period.
 
-Not run: the deck over the whole die, the trace of B's markers, the top's
-drop check (no typical corner in the masters' views), and signoff's
+Not run: the deck over the whole die, the trace of the planned chip's
+markers (no rule was above the baseline), the top's drop check (no typical corner in the masters' views), and signoff's
 recorded runs (`--record`) for this release.
 
 ![B release two core](img/release2_B_core_placement.png)
