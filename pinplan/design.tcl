@@ -62,15 +62,34 @@ proc pinplan::design::read_sdc {path} {
     return $clocks
 }
 
-# SDC times are in the Liberty time unit; this is its size in ns
-proc pinplan::design::time_unit {path} {
+# Text of a Liberty file, unzipped where it ends in .gz, whole or its first
+# SIZE characters
+proc pinplan::design::liberty_text {path {size {}}} {
     if {[file extension $path] eq ".gz"} {
         set channel [open "|gzip -dc [list $path]" r]
     } else {
         set channel [open $path r]
     }
-    set text [::read $channel 20000]
+    set text [expr {$size eq "" ? [::read $channel] : [::read $channel $size]}]
     catch {close $channel}
+    return $text
+}
+
+# A cell's group in a Liberty text, from its name to the next cell, or
+# empty where the text does not describe the cell
+proc pinplan::design::cell_body {text cell} {
+    if {![regexp -indices "cell\\s*\\(\\s*\"?[string map {. \\.} $cell]\"?\\s*\\)" $text found]} {
+        return {}
+    }
+    set start [lindex $found 1]
+    set end [string first "\n  cell" $text $start]
+    if {$end < 0} { set end [string length $text] }
+    return [string range $text $start $end]
+}
+
+# SDC times are in the Liberty time unit; this is its size in ns
+proc pinplan::design::time_unit {path} {
+    set text [liberty_text $path 20000]
     set scale 1.0
     if {[regexp {time_unit\s*:\s*"?\s*(\d+)\s*(fs|ps|ns|us)} $text -> number unit]} {
         set scale [expr {$number * [dict get {fs 1e-6 ps 1e-3 ns 1.0 us 1e3} $unit]}]
@@ -82,18 +101,9 @@ proc pinplan::design::time_unit {path} {
 # empty string where no file describes the cell
 proc pinplan::design::least_delay {rules cell} {
     foreach path [dict get $rules liberty] {
-        if {[file extension $path] eq ".gz"} {
-            set channel [open "|gzip -dc [list $path]" r]
-        } else {
-            set channel [open $path r]
-        }
-        set text [::read $channel]
-        catch {close $channel}
-        if {![regexp -indices "cell\\s*\\(\\s*\"?[string map {. \\.} $cell]\"?\\s*\\)" $text found]} continue
-        set start [lindex $found 1]
-        set end [string first "\n  cell" $text $start]
-        if {$end < 0} { set end [string length $text] }
-        set body [string range $text $start $end]
+        set text [liberty_text $path]
+        set body [cell_body $text $cell]
+        if {$body eq ""} continue
         set least {}
         foreach {- values} [regexp -all -inline {cell_(?:rise|fall)\s*\([^)]*\)\s*\{[^\}]*?values\s*\(([^)]*)\)} $body] {
             foreach number [regexp -all -inline {[-\d.eE+]+} $values] {
@@ -116,18 +126,9 @@ proc pinplan::design::least_delay {rules cell} {
 # is not indexed by input slew first and load second.
 proc pinplan::design::cell_tables {rules cell} {
     foreach path [dict get $rules liberty] {
-        if {[file extension $path] eq ".gz"} {
-            set channel [open "|gzip -dc [list $path]" r]
-        } else {
-            set channel [open $path r]
-        }
-        set text [::read $channel]
-        catch {close $channel}
-        if {![regexp -indices "cell\\s*\\(\\s*\"?[string map {. \\.} $cell]\"?\\s*\\)" $text found]} continue
-        set start [lindex $found 1]
-        set end [string first "\n  cell" $text $start]
-        if {$end < 0} { set end [string length $text] }
-        set body [string range $text $start $end]
+        set text [liberty_text $path]
+        set body [cell_body $text $cell]
+        if {$body eq ""} continue
         set time [time_unit $path]
         set farads 1.0
         if {[regexp {capacitive_load_unit\s*\(\s*([\d.]+)\s*,\s*"?(ff|pf)"?\s*\)} $text -> number unit]} {

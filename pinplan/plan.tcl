@@ -315,13 +315,13 @@ proc pinplan::pass::round_up {ns} {
 # Delay of a channel across LENGTH um of its own wire, its buffers spaced
 # evenly, at the slow corner: the port's driving cell (when given, its delay
 # over that at no load) into the first piece of wire and the first buffer's
-# input, each buffer into its
-# piece and the next input or the port's load. Each stage's delay and output
-# transition come from the tables at the transition before it, starting
-# from none at the driver (or at the buffer without one); wire delay is
-# Elmore. The larger of the rising and falling totals, scaled by the late
-# derate, in ns. DRIVE holds the tables of the buffer and the driver, the
-# port load in fF and the derate; WIRE_RC is in kilohm and fF per um.
+# input, each buffer into its piece and the next input or the port's load.
+# Each stage's delay and output transition come from the tables at the
+# transition before it, starting from none at the driver (or at the buffer
+# without one); wire delay is Elmore. The larger of the rising and falling
+# totals, scaled by the late derate, in ns. DRIVE holds the tables of the
+# buffer and the driver, the port load in fF and the derate; WIRE_RC is in
+# kilohm and fF per um.
 proc pinplan::pass::channel_floor {drive wire_rc count length} {
     lassign $wire_rc r c
     set piece [expr {double($length) / ($count + 1)}]
