@@ -220,8 +220,11 @@ the baseline its frozen figures, the planned stage (600db35) meets every
 bar of the acceptance chapter on B, and the drop was planned against that
 plan in 92 s, its own baseline built, and the dropped chip hardened and
 judged against it, where it meets every bar but three stock DRC counts.
-The commits after 65d5d1a change only judging scripts, tests and records,
-and leave every build's stamp as it was.
+The commits after 65d5d1a change judging scripts, tests, records and, at
+8e461e3, how the planner reads Liberty files; every hardening's stamp is as
+it was, and the plan at 8e461e3 is the run's plan file for file apart from
+the report's stage times, so `make planned` there plans again to the same
+files and hardens nothing.
 
 ## Known issues
 
