@@ -125,7 +125,7 @@ the record's table gives each stage's commit.
 
 | item | state | figure and source |
 |---|---|---|
-| `.ci/run` from a clean clone with an empty HOME (`make -j"$(nproc)" -O test`, with `make faults` beside it) | pass, inside its aim | 403 s from a clone of 57494cb in a bare shell (PATH only) while a DRC trace shared the machine; 593 s at 65d5d1a beside three hardenings |
+| `.ci/run` from a clean clone with an empty HOME (`make -j"$(nproc)" -O test`, with `make faults` beside it) | pass, inside its aim | 372 s from a clone of 32866a6 in a bare shell (PATH only) on an idle machine; 593 s at 65d5d1a beside three hardenings |
 | planted faults | pass | ten rows: eight caught, two shown equivalent; the planner's F008 to F010 caught at e3c7413 (`doc/faults.rst`) |
 | planner unit and refusal tests | pass | 634 of 634 at 65d5d1a, among them tie outputs, via keep-outs and the channel floor each tested from the specification by a session that did not write the code |
 | reduced chip end to end, with a drop | pass | plan, replay, two checks, proofs, then a drop with its replay, checks and proofs (8 min) |
