@@ -10,9 +10,13 @@
 # so at P its slack is about P - 20 - 1631.9 - r, where r (0 to 40 ps) is
 # what the masters' repair no longer does once their budgets, fractions of
 # P, grow. P = 1550 ps gives -101.9 - r, inside the band of -77.5 to -155 ps
-# for r from -24 to +53 ps. The baseline then missed by 152.2 ps (9.8%, r
-# = 50 ps). The core's repair aims 20 ps above zero, so its start met
-# 1550 ps with 23.93 ps (1.54%), inside the start rule as well.
+# for r from -24 to +53 ps, and B's baseline lands in the band (B's run
+# records give its figures). Both rules cannot hold: the core met 1370 ps
+# by 0.57 ps, so its limit is at or below about 1370 ps, and 1550 ps lies
+# at least 180 ps (13%) above it. The band holds, and the core clock is not
+# near its limit. The start rule passes only because the core's repair aims
+# 20 ps above zero (SETUP_SLACK_MARGIN), so its slack says nothing of the
+# limit.
 set core_period   1550
 set uncore_period [expr {2 * $core_period}]
 

@@ -53,7 +53,7 @@ module core #(parameter bit L2_EVENTS = 0) (
   logic [31:0] boot_addr;
   /* verilator lint_on UNUSEDSIGNAL */
   logic [7:0]  hart_id;
-  logic        cfg_loaded, loaded;
+  logic        cfg_loaded, loaded_q, loaded;
 
   cfg_stage #(.W(40)) config_stage (
     .clk        (uncore_clk),
@@ -68,12 +68,18 @@ module core #(parameter bit L2_EVENTS = 0) (
     .loaded     (cfg_loaded)
   );
 
-  // The uncore domain shares the clock source, so a plain register is enough.
+  // Every user of the configuration in the core domain takes loaded, which
+  // is high only while the configuration stage holds a loaded configuration:
+  // the register delays its rise by one core cycle, and the stage's own flag
+  // ends it at the uncore edge that clears boot_addr and hart_id. The uncore
+  // domain shares the clock source, so both are timed paths.
   always_ff @(posedge core_clk)
     if (!rst_n)
-      loaded <= 1'b0;
+      loaded_q <= 1'b0;
     else
-      loaded <= cfg_loaded;
+      loaded_q <= cfg_loaded;
+
+  assign loaded = loaded_q && cfg_loaded;
 
   // Hold home_core_alive low for at least two core cycles, so the slice sees
   // it at an uncore edge even when the reset lasted one cycle.
