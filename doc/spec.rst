@@ -164,8 +164,11 @@ bank (``fakeram7_64x21``), eight SRAMs in all. The owner of a line is selected
 by the line address bits just above the offset, ``addr[4 + log2(NSLICE) - 1 :
 4]``, compared with the slice identity that the configuration chain loads. The
 slice is write-through: a write updates a hitting line and always goes on to
-memory, and its acknowledge is sent once the memory port has accepted it. A
-read miss allocates a way in round-robin order and refills from memory.
+memory, and its acknowledge is sent once the memory port has accepted it.
+The slice has a single round-robin pointer for all sets, which names way 0
+after an uncore reset. A read miss allocates the way that the pointer names
+and refills it from memory, and every allocation, in any set, advances the
+pointer. A set can therefore lose a line while it still has an empty way.
 
 The parameter ``NHOME`` sets the number of home ports (one in arrangement A,
 three in arrangement B). Home ports are served round-robin. Port ``k`` has the
@@ -495,10 +498,15 @@ Memory port
 -----------
 
 Each slice has one memory port at the die edge. A request is transferred in a
-cycle in which ``mem_req_valid`` and ``mem_req_ready`` are both high. Writes
-get no response. A read gets exactly two beats in order, no earlier than the
-cycle after the request is accepted. Memory serves requests in order, and it
-returns no data after an uncore reset for requests issued before it.
+cycle in which ``mem_req_valid`` and ``mem_req_ready`` are both high. Once
+``mem_req_valid`` is high, the request stays unchanged until it is
+transferred, unless an uncore reset takes hold. A line read carries the
+address of the line's first word. Writes get no response. A read gets exactly
+two beats in order, no earlier than the cycle after the request is accepted,
+with any number of idle cycles before and between the beats. Memory serves
+requests in order. It may still send beats for a read issued before an uncore
+reset until the third uncore edge after ``uncore_rst_n`` falls, and it sends
+none after that.
 
 Configuration chain
 -------------------
@@ -512,8 +520,14 @@ so the commit pulse reaches the partitions one after another while the data
 stand still. At the commit a partition copies its shift register into its
 configuration registers and sets its ``loaded`` flag. Uncore reset clears the
 shift register, the configuration registers and ``loaded``. The loader must
-wait two uncore edges after ``uncore_rst_n`` is released, the latency of the
-reset synchronizer, before it shifts the first bit.
+wait three uncore edges after ``uncore_rst_n`` is released before it shifts
+the first bit. Two of them are the latency of the reset synchronizer, and the
+third allows for a release that reaches the synchronizer too close to an edge
+to be taken at it.
+
+Bits may also be shifted while the chip runs. Shifts change nothing until a
+commit, and a commit while the chip runs must carry the values already
+loaded.
 
 .. list-table:: configuration fields, first shifted in goes deepest
    :header-rows: 1
@@ -558,8 +572,8 @@ The two chains share only the uncore clock and the uncore reset, so the
 loader treats each as it would treat A's single chain. It runs them side by
 side:
 
-1. It waits two uncore edges after ``uncore_rst_n`` is released, as with one
-   chain.
+1. It waits three uncore edges after ``uncore_rst_n`` is released, as with
+   one chain.
 2. It shifts both chains in the same cycles, each from its own ``cfg_in``
    ports with its own stream, the last stage's fields first. Where the chains
    differ in length, the shorter one starts later so that both streams end in
@@ -585,7 +599,10 @@ Clocks and budgets
 Both clocks come from chip ports of each partition and are one clock at the
 top: every ``core_clk`` port carries ``core_clk`` and every ``uncore_clk`` port
 carries ``uncore_clk``, the core clock divided by two off chip with rising
-edges aligned. There is no clock tree at the top, so each partition's clock
+edges aligned. The constraints take both clocks to rise at the same instant
+at every partition's clock pins and time every crossing as synchronous data,
+so the rising edges must be aligned there within the hold uncertainty of the
+table below. There is no clock tree at the top, so each partition's clock
 latency is its own tree's.
 
 The core period is set near the core master's own limit at the slow corner.
@@ -656,9 +673,16 @@ partition synchronizes both its assertion and its release with a two-stage
 synchronizer in the port's clock domain. Every other register of the domain
 takes the synchronized reset synchronously, so each register that drives
 another domain changes only at its clock edge and is timed as ordinary data.
-The clocks must run while a reset is asserted. The uncore reset ports of all
-partitions are asserted and released together, as one domain. Core reset
-ports may be asserted one core at a time.
+The clocks must run while a reset is asserted.
+
+Each reset port must be held low for at least two cycles of its own clock
+(``core_clk`` for ``core_rst_n``, ``uncore_clk`` for ``uncore_rst_n``). The
+synchronizers have no asynchronous clear, and a pulse of two cycles holds an
+edge at least half a period from either end at every partition, whatever the
+delay of its reset net. A shorter pulse can reset some partitions and not
+others. The uncore reset ports of all partitions are asserted and released
+together, as one domain. Each core reset port may be asserted on its own at
+any time, also while other core resets or the uncore reset are asserted.
 
 No port accepts a transfer while the logic behind it is in reset, and a
 partition whose ``loaded`` flag is clear behaves as if it were in reset at its

@@ -238,9 +238,11 @@ module chip_tb;
     end
   endtask
 
-  // Shift starts in the first cycle in which the synchronized uncore reset
-  // is released. With +inject=early_config it starts one cycle before, which
-  // the partitions must miss.
+  // Shift starts one cycle after the synchronized uncore reset is released,
+  // at the third uncore edge after the port rises, because on the chip a
+  // release that reaches a synchronizer close to an edge is taken an edge
+  // later. With +inject=early_config it starts two cycles sooner, while the
+  // partitions still hold the reset, and they must miss it.
   task automatic load_config();
     int depth = 0;
     for (int c = 0; c < NCHAIN; c++) config_stream[c].delete();
@@ -259,6 +261,7 @@ module chip_tb;
       while (!uncore_reset.meta) uncore_cycles(1);
     end else begin
       while (!uncore_running) uncore_cycles(1);
+      uncore_cycles(1);
     end
     for (int c = 0; c < NCHAIN; c++) begin
       tail_length[c] = 0;
@@ -432,7 +435,7 @@ module chip_tb;
     stale = link_stale[hart];
     for (int i = 0; i < resets; i++) begin
       if (i > 0) core_cycles(random(1, 6));
-      pulse_core_reset(hart, random(2, 10));
+      pulse_core_reset(hart, random(3, 10));
     end
     wait_core_released(hart);
     release_cycle = link_release_cycle[hart];
@@ -482,7 +485,7 @@ module chip_tb;
       latency_max = 1;
     end
     for (int h = 0; h < NCORE; h++) running_at_uncore_reset[h] = !core_halted[h];
-    pulse_uncore_reset(random(2, 10));
+    pulse_uncore_reset(random(3, 10));
     hold_all = 1'b0;
     load_config();
   endtask
@@ -497,7 +500,7 @@ module chip_tb;
         error($sformatf("%s halted before its core reset", CORE_NAME[h]));
         continue;
       end
-      pulse_core_reset(h, random(2, 6), h % 2 == 1, 1'b1);
+      pulse_core_reset(h, random(3, 6), h % 2 == 1, 1'b1);
       wait_core_released(h);
       while (!link_first_seen[h] && !core_halted[h]) uncore_cycles(1);
       $display("cycle %0d: %s released at %s edge in cycle %0d, first request %08x presented %0d and accepted %0d uncore cycles later",
@@ -541,7 +544,7 @@ module chip_tb;
       end
       if (hart < 0) break;
       for (int h = 0; h < NCORE; h++) running_at_uncore_reset[h] = !core_halted[h];
-      pulse_uncore_reset(random(2, 6));
+      pulse_uncore_reset(random(3, 6));
       load_config();
       for (int h = 0; h < NCORE; h++) total += event_split_reads[h];
       if (total > splits) begin

@@ -98,13 +98,13 @@ and its tail is read at the chip ports of its last. The loader shifts every
 chain in the same cycles, deepest stage first and each field most significant
 bit first, and a shorter chain starts later so that all streams end together.
 It then raises `cfg_in_commit` on every chain for one cycle. The first shift
-is presented in the first uncore cycle after the synchronized reset is
-released, which is the cycle that ends at the third uncore edge after the
-uncore reset port rises. Every core gets its hart number and boot address, and
-every slice its chain position. After the commit the loader shifts the same
-streams once more, which leaves the loaded fields alone and pushes the first
-streams out of the tails. Each tail must show as many zeros as its chain is
-long, then its stream, and exactly one commit.
+is presented in the cycle that begins at the third uncore edge after the
+uncore reset port rises, one cycle after the synchronized reset is released,
+which is the earliest that the specification allows. Every core gets its hart
+number and boot address, and every slice its chain position. After the commit
+the loader shifts the same streams once more, which leaves the loaded fields
+alone and pushes the first streams out of the tails. Each tail must show as
+many zeros as its chain is long, then its stream, and exactly one commit.
 
 | arrangement | chains, first instance to tail | bits each |
 |---|---|---|
@@ -172,7 +172,8 @@ allowance.
 must fail with its own message: `home_req_ready` forced high during the reset,
 a chain receiver's ready forced high during the reset, `mem_req_valid` forced
 high during the reset, a forced response beat on the home link, a
-configuration load started one cycle early, and a corrupted expected image.
+configuration load started two cycles early, while the partitions still hold
+the reset, and a corrupted expected image.
 With more than one configuration chain it adds a load that leaves the last
 chain unshifted and uncommitted. With joined chain ends it adds three faults
 on the idle link: s0's `west_out_valid` forced high for two cycles of the
