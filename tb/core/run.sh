@@ -70,8 +70,10 @@ for source in "$root"/tests/cases/core/*.S; do
   for seed in 1 2 3; do
     run "$program.seed$seed" +program="$hex" +seed=$seed +verilator+seed+$seed +verilator+rand+reset+2
   done
+  # mhartid runs its loop from the cache with no traffic, so it takes its own
+  # reset sweeps below instead
   case $program in
-    halt_*) continue ;;
+    halt_* | mhartid) continue ;;
   esac
   run "$program.core_reset" +program="$hex" +seed=4 +core_resets=3 +reset_after=8 \
     +verilator+seed+4 +verilator+rand+reset+2
@@ -84,6 +86,13 @@ run "cache.after_isa" +program="$out/programs/isa.hex" +second_program="$out/pro
   +seed=6 +verilator+seed+6 +verilator+rand+reset+2
 run "isa.after_cache" +program="$out/programs/cache.hex" +second_program="$out/programs/isa.hex" \
   +seed=7 +verilator+seed+7 +verilator+rand+reset+2
+
+# Uncore resets swept a core cycle at a time across a csrr mhartid, and after
+# a core reset across the start cycle, where the first read must be of the boot line
+run "mhartid.uncore_sweep" +program="$out/programs/mhartid.hex" +mhartid_sweep \
+  +seed=8 +verilator+seed+8 +verilator+rand+reset+2
+run "mhartid.boot_sweep" +program="$out/programs/mhartid.hex" +boot_sweep \
+  +seed=9 +verilator+seed+9 +verilator+rand+reset+2
 
 for image in "$root"/tests/cases/core/programs/*.hex; do
   if [ ! -e "$root/tests/cases/core/$(basename "$image" .hex).S" ]; then

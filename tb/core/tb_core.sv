@@ -103,6 +103,19 @@ module tb_core;
   bit          next_latency_long;
   bit          withhold_ready;
 
+  // reset sweeps
+  localparam int LOOP_STARTED_WORD = 16'hFFF0 / 4;
+  localparam int READS_WORD        = 16'hFFE0 / 4;
+  localparam int MHARTID_POSITIONS = 52;
+  localparam int BOOT_FIRST        = 48;
+  localparam int BOOT_LAST         = 72;
+
+  bit          check_reads;
+  bit          reads_reported;
+  bit          boot_pending;
+  int          boot_position;
+  int          boot_checked;
+
   // Events: the kind of each response is drawn from a generator of its own,
   // so the traffic of a seed is the same with and without events. The model
   // counts what the core must count, from a core reset on.
@@ -172,6 +185,20 @@ module tb_core;
     end
   endtask
 
+  // The mhartid program writes the OR and the AND of its reads and then the
+  // number of reads that gave zero.
+  task automatic check_hart_reads(logic [31:0] zero_reads);
+    logic [31:0] any_bits;
+    logic [31:0] all_bits;
+    any_bits = memory[READS_WORD];
+    all_bits = memory[READS_WORD + 1];
+    reads_reported = 1'b1;
+    $display("mhartid reads: OR %h, AND %h, %0d zero", any_bits, all_bits, zero_reads);
+    if (zero_reads != 0 || any_bits != 32'(HART_ID) || all_bits != 32'(HART_ID))
+      fail($sformatf("csrr mhartid read zero %0d times (OR of the reads %h, AND %h), expected %h every time",
+                     zero_reads, any_bits, all_bits, HART_ID));
+  endtask
+
   always @(posedge uncore_clk)
     slice_reset_sync <= {slice_reset_sync[0], uncore_rst_n};
 
@@ -227,6 +254,15 @@ module tb_core;
       end
       core_was_alive = home_core_alive;
 
+      // first read after a core reset of the boot sweep
+      if (boot_pending && home_req_valid && !home_req_write) begin
+        boot_pending = 1'b0;
+        boot_checked++;
+        if (home_req_addr != BOOT_ADDR[31:2])
+          fail($sformatf("boot sweep position %0d: the first read after the core reset is of line %h, expected the boot line %h",
+                         boot_position, {home_req_addr, 2'b00}, BOOT_ADDR));
+      end
+
       // request
       if (home_req_valid && home_req_ready) begin
         if (pending)
@@ -250,6 +286,8 @@ module tb_core;
         end else if (home_req_addr[1:0] != 2'b00) begin
           fail("a line read was not aligned to the line");
         end
+        if (check_reads && home_req_write && home_req_addr[13:0] == 14'(READS_WORD + 2))
+          check_hart_reads(home_req_wdata);
       end
 
       // response
@@ -499,6 +537,72 @@ module tb_core;
     load_config();
   endtask
 
+  // Uncore resets while the mhartid program runs its loop from the cache.
+  // Reset n is asserted n core cycles after the end of the previous load, so
+  // the positions span about four iterations of the loop.
+  task automatic mhartid_sweep();
+    int requests;
+    while (memory[LOOP_STARTED_WORD] != 32'h1)
+      @(posedge uncore_clk);
+    repeat (100)
+      @(posedge core_clk);
+    requests = accepted_count;
+
+    // the first load of the sweep
+    uncore_reset();
+    for (int position = 0; position < MHARTID_POSITIONS; position++) begin
+      repeat (position)
+        @(posedge core_clk);
+      #(period * 0.3);
+      if (core_halted)
+        fail($sformatf("the core halted before position %0d of the mhartid sweep", position));
+      uncore_reset();
+    end
+
+    if (accepted_count != requests)
+      fail($sformatf("%0d requests during the mhartid sweep, so the loop did not run from the cache alone",
+                     accepted_count - requests));
+    $display("mhartid sweep: %0d uncore resets, 0 to %0d core cycles after the previous load",
+             MHARTID_POSITIONS, MHARTID_POSITIONS - 1);
+  endtask
+
+  // A core reset, then an uncore reset asserted 'offset' core cycles after
+  // its release, across the end of the tag sweep. The start cycle can meet
+  // the edge at which the configuration is cleared only if it begins at an
+  // uncore edge, so the release is tried at both phases of the uncore clock.
+  task automatic boot_sweep();
+    boot_position = 0;
+    for (int phase = 0; phase < 2; phase++) begin
+      for (int offset = BOOT_FIRST; offset <= BOOT_LAST; offset++) begin
+        @(posedge uncore_clk);
+        repeat (phase)
+          @(posedge core_clk);
+        #(period * 0.3);
+        core_rst_n = 1'b0;
+        repeat (3)
+          @(posedge core_clk);
+        #(period / 5);
+        core_rst_n   = 1'b1;
+        boot_pending = 1'b1;
+        resets_done++;
+
+        repeat (offset)
+          @(posedge core_clk);
+        #(period * 0.3);
+        uncore_reset();
+        while (boot_pending)
+          @(posedge uncore_clk);
+        boot_position++;
+      end
+    end
+
+    if (boot_checked != 2 * (BOOT_LAST - BOOT_FIRST + 1))
+      fail($sformatf("%0d boot sweep positions checked, expected %0d", boot_checked,
+                     2 * (BOOT_LAST - BOOT_FIRST + 1)));
+    $display("boot sweep: %0d positions, uncore reset %0d to %0d core cycles after the core reset at both uncore phases",
+             boot_checked, BOOT_FIRST, BOOT_LAST);
+  endtask
+
   // The counters are preset through the hierarchy. The build names the
   // generate block of the four counters in TB_EVENT_COUNTER_BLOCK and the
   // register in each in TB_EVENT_COUNTER.
@@ -539,6 +643,7 @@ module tb_core;
     random_state = 32'h9E37_79B9 ^ seed;
     if (!$value$plusargs("inject=%s", inject))
       inject = "";
+    check_reads = $test$plusargs("mhartid_sweep") || $test$plusargs("boot_sweep");
     if (!$value$plusargs("event_samples=%d", event_samples))
       event_samples = 0;
     stray_events = $test$plusargs("stray_events");
@@ -555,6 +660,9 @@ module tb_core;
     cfg_in_commit  = 1'b0;
     slice_loaded   = 1'b0;
     withhold_ready = 1'b0;
+    reads_reported = 1'b0;
+    boot_pending   = 1'b0;
+    boot_checked   = 0;
     epoch          = 0;
     resets_done    = 0;
     injection_done = 1'b0;
@@ -612,6 +720,11 @@ module tb_core;
         wait_offer(accepted_count + reset_after + int'(random_below(10)));
       uncore_reset();
     end
+
+    if ($test$plusargs("mhartid_sweep"))
+      mhartid_sweep();
+    if ($test$plusargs("boot_sweep"))
+      boot_sweep();
     injection_done = 1'b1;
   end
 
@@ -665,6 +778,8 @@ module tb_core;
     if (uncore_resets > 0 && aborts == 0)
       fail("the miss port was never busy while the slice was down");
 `endif
+    if (check_reads && !reads_reported)
+      fail("the mhartid program did not write the count of its reads");
     if (epoch != resets_done)
       fail($sformatf("%0d core resets applied but the slice saw %0d", resets_done, epoch));
     if (EVENTS) begin
