@@ -424,9 +424,11 @@ that changes a neighbour recomputes the budget (row 27).
      - B's start run record: at 1370 ps the core met by 0.57 ps, outside
        the rule; at 1400 ps, with the repair aimed 20 ps above zero, by
        18.81 ps (1.34%), but the baseline missed by 251.9 ps once timed
-       with joined crossing nets (row 47); at 1550 ps the core met by
-       23.93 ps (1.54%) and the baseline by -152.2 ps (9.8%), so both
-       rules hold there
+       with joined crossing nets (row 47); at 1550 ps the baseline lands in
+       its band (-152.2 ps, 9.8%) and the start rule passes, but only
+       because the repair aims 20 ps above zero. The core's limit is at or
+       below about 1370 ps, at least 180 ps (13%) under the period, so the
+       band holds and the core clock is not near its limit (a listed miss)
    * - 40
      - B's cell count was not recorded. From A's hardened counts it holds
        about 6 x 24,630 + 2 x 6,456 = 160,700 cells as placed, against the

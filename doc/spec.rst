@@ -37,7 +37,11 @@ for its acknowledge.
 After a core reset the core spends 64 cycles invalidating both tag arrays and
 then fetches from ``boot_addr`` once its ``loaded`` flag is set
 (``boot_addr[1:0]`` is ignored). While ``loaded`` is clear, fetch is frozen,
-no miss is issued and ``csrr mhartid``, the only CSR, stalls. The core halts
+no miss is issued and ``csrr mhartid``, the only CSR, stalls. The core takes
+the configuration stage's flag, which runs on the uncore clock, through one
+core-clock register and gates the register with the flag itself, so
+``loaded`` rises one core cycle after the commit and falls at the uncore
+edge that clears ``boot_addr`` and ``hart_id``. The core halts
 and raises ``core_halted`` until the next core reset when the halting
 instruction leaves the memory stage. These halt it:
 
@@ -958,7 +962,11 @@ In arrangement B each slice's event group ``k`` joins the core at the other
 end of home link ``k``, which abuts the slice or reaches it through a
 neighbour core, as that home link does.
 
-The RTL must leave arrangement A's netlists as they are frozen. SystemVerilog cannot remove a port with a parameter, and tying
+The RTL must leave arrangement A's netlists as they are. Those are the
+frozen netlists, except that the core's was synthesized again with its
+``loaded`` gated by the configuration stage's flag (see core), which is
+the same netlist in both arrangements. SystemVerilog cannot remove a port
+with a parameter, and tying
 the ports off in A would put three idle pins on every slice and every core,
 which changes the frozen pin sets and hardenings. A wrapper around the
 partition could not reach the engine's state without new ports on the
@@ -984,11 +992,11 @@ commit. The release run's start stage, synthesized in another folder than
 the frozen start run, showed exactly that: every source line differed (890
 in the core, 432 in the slice) and nothing else. ``tools/netlist_fingerprint.tcl`` gives the
 length and CRC-32 of a netlist without those lines, and
-``flow/netlists_A.txt`` holds the two frozen ones. A change to either
+``flow/netlists_A.txt`` holds A's two, the slice's from the freeze. A change to either
 master's sources is taken only when both match. The event port's RTL also
 keeps the source line of every module header and ``always_ff`` block where
-it was, so in the frozen run's folder its netlists are the frozen files byte
-for byte.
+it was, so in the frozen run's folder the slice's netlist is the frozen file
+byte for byte.
 
 The ``netlist`` lines of a change list fingerprint the whole file, so
 ``replay`` of A's change list refuses a netlist synthesized again in
