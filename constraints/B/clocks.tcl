@@ -14,9 +14,9 @@
 # records give its figures). Both rules cannot hold: the core met 1370 ps
 # by 0.57 ps, so its limit is at or below about 1370 ps, and 1550 ps lies
 # at least 180 ps (13%) above it. The band holds, and the core clock is not
-# near its limit. The start rule passes only because the core's repair aims
-# 20 ps above zero (SETUP_SLACK_MARGIN), so its slack says nothing of the
-# limit.
+# near its limit. The start's setup slack says nothing of the limit,
+# because the core's repair aims 20 ps above zero (SETUP_SLACK_MARGIN) at
+# any period it can reach.
 set core_period   1550
 set uncore_period [expr {2 * $core_period}]
 

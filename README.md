@@ -112,16 +112,18 @@ with a `_B` twin for arrangement B.
 ## Status
 
 Figures come from the run records in `runs/`, each of which names its commit
-and run. The judged chip is release 1.0 (`runs/2026-12-22-release-1.0.md`):
-`make release`'s stages from a clean checkout with an empty build folder,
-the start stage at c615c15 and the others at a588cc2, which is the release's
-commit. It reproduced the frozen start and baseline runs and the fifth
-planned run (`runs/2026-12-21-planned-A-5.md`, 7e117c7, variant `planned4`)
-file for file. Arrangement B's judged chips are release two's
-(`runs/2026-12-23-release-two-B.md`): `make release ARRANGEMENT=B`'s
-stages from a clean checkout with an empty build folder in one session,
-the planned stage and the drop at 600db35 and the drop's chips at 65d5d1a;
-the record's table gives each stage's commit.
+and run. The judged chips of both arrangements are those of the gated-core
+run (`runs/2026-12-23-gated-core.md`): `make release`'s stages for A and B
+from clean clones with empty build folders, after the core's `loaded` flag
+was gated by the configuration stage's own flag, the start stages at
+16c1ed9 and the others at 3fff6bb, judged at 3fff6bb and d75067b. The
+gate changed the core's netlist, so release 1.0 of A and release two of B,
+and every earlier run, were made with the core before it; their figures
+stay in their records, and the acceptance tables below no longer use them.
+A's hardening inputs at the current commit are those of the run. B's
+differ from 3fff6bb in one comment of `constraints/B/clocks.tcl`, which
+no longer claims that B's start rule holds, so B's hardening stamps differ
+and `make release ARRANGEMENT=B` at the current commit builds B again.
 
 | item | state | figure and source |
 |---|---|---|
@@ -149,153 +151,158 @@ the record's table gives each stage's commit.
 | arrangement B: generator, specification, chip testbench | done | one row of eight tiles, R180 copies, widths per master, joined outer chain ports, one configuration chain per half; reduced B in the chip testbench with idle-link checks (ea7d950) |
 | arrangement B: planner | built | tie outputs (d0d271c), self-facing mirrored seams (5127f99), channel choice with backtracking (7e60981); B's full planning pass on its frozen start in 123 s |
 | arrangement B: seam check and owner's script | built | `tools/seam_check.tcl` fails B on A's floorplans and passes B's; the owner's script plans an eight-tile B row with ties and two-hop channels |
-| arrangement B: start | done | core period 1550 ps, set by the baseline's band; met with setup WS +23.93 ps (1.54%, the rule is 1% to 3%), slice +68.52 ps; core 63%, slice 68% utilization, 151,720 cells as placed; core drop 0.71% of its 2% share (`runs/2026-12-22-start-B.md`, 863cba5) |
+| arrangement B: start | done, with the core before its gate | core period 1550 ps, set by the baseline's band and at least 180 ps above the core's limit (the first start met 1370 ps by 0.57 ps); setup WS +23.93 ps, which the repair's 20 ps aim gives at any period it reaches, slice +68.52 ps; core 63%, slice 68% utilization, 151,720 cells as placed (`runs/2026-12-22-start-B.md`, 863cba5) |
 | arrangement B: baseline and no-edit runs, freeze | met, frozen at 095ae00 (tag `chip-frozen-B`) | baseline crossing setup WNS -152.2 ps (9.8%), TNS -4889.9 ps over 76 endpoints, hold +58.5 ps; 190 slew violators on crossing paths at the slow corner (re-timed at 980aa6b, -4521.0 ps over 68 as first timed); no-edit masters equal the start (`runs/2026-12-22-start-B.md`, 863cba5). The 1400 ps start met its rule but its baseline, timed flat with joined crossing nets, missed by 251.9 ps (18%) |
 | arrangement B: first planned run | judged, two bars missed | crossing TNS -460.8 ps against -4889.9 ps, feedthrough cells 3.02% of the core, M1.S.4-5 6 against 0 (`runs/2026-12-23-planned-B.md`, 095ae00, judged at 8e22225) |
 | release two: `make release ARRANGEMENT=B` from a clean checkout | done, every bar met on the planned chip | start and baseline reproduced B's freeze; the planned chip (600db35, third attempt at the feedthrough area) meets every bar, see the acceptance table below; `make resynth` equal (`runs/2026-12-23-release-two-B.md`) |
 | release two: the drop on B, planned, its own baseline, hardened and judged | done, one bar missed | drop planned in 92 s (1642 pins and all 276 channels kept, 9 pins moved, 27 added); against the drop's own baseline (crossing TNS -11923.5 ps, WNS -194.6 ps) the dropped chip has -3662.5 ps (69.3% below), 0 pin violations, 0.84% feedthrough cells, but three stock DRC rules above the baseline's count (GATE.S.1 22 against 0) (`runs/2026-12-23-release-two-B.md`) |
+| core configuration gate | done, tested | the core's `loaded` is its core-clock register of the configuration stage's flag gated by the flag itself (16c1ed9); the core testbench's reset sweeps (an uncore reset 0 to 51 core cycles after a load while `csrr mhartid` runs, and one across the start cycle after a core reset) fail on the core before the gate, with a zero `mhartid` read and a boot fetch of line 0, and pass with it; the signoff benches run them at gate level |
+| gated-core run of A: start, baseline, no-edit, planned, judged | done, two bars missed | start core -179.6 ps (frozen -126.7 ps); baseline crossing TNS -4686.3 ps (WNS -81.1 ps, in its band); planned -72.8 ps, 98.4% below; five stock DRC rules above the baseline on the windows; see the acceptance table (`runs/2026-12-23-gated-core.md`) |
+| gated-core run of B: start, baseline, no-edit, planned, drop, judged | done, three bars missed | start core -0.12 ps, missing the start rule; baseline crossing TNS -4575.1 ps (WNS -138.8 ps, in its band); planned -4996.2 ps, above the baseline; three stock DRC rules above the baseline on the windows; see the acceptance table (`runs/2026-12-23-gated-core.md`) |
+| B's core clock near its limit | missed | the core runs at 1550 ps, at least 180 ps (13%) above its limit, which lies at or below about 1370 ps, because the baseline's band was kept where both could not hold (`constraints/B/clocks.tcl`) |
 
 ## Acceptance on arrangement A
 
-Against the frozen baseline. Earlier planned runs are in their records: the
-second (-3538.2 ps) and third (-6918.0 ps) moved pins only and missed the
-TNS bar.
+The gated-core run of A (`runs/2026-12-23-gated-core.md`): the planned
+chip against the baseline and no-edit masters of the same run, all made
+from the start stage at 16c1ed9, the planned stage with the current rules
+(E and W pins 10 um clear of the S end, as in the seventh planned run).
 
-| bar | release 1.0 (a588cc2) | state |
+| bar | gated-core run, planned (3fff6bb) | state |
 |---|---|---|
-| no pin overlap, off-track pin, spacing violation, misaligned abutment pin or top-level open | plan checks pass; the independent pin check on the final databases in chip coordinates finds 0 violations (baseline 0 too); signoff finds 0 opens of 2,605 top nets and 0 shorts, and the top's placement and grid groups pass; the DRC deck on all 104 windows that the abutment lines cross has no marker outside signoff's stock rules, but six stock rules have more markers than in the baseline's top (M4.S.5 1138 against 504). Every M4.S.5 marker lies in one master's own routing, none across a line, and the whole planned chip has fewer than the baseline (4472 against 4928); 120 of the extra ones near the lines come from W-edge pins that the planner put on tracks blocked by supply via pads (`runs/2026-12-22-m4s5-trace.md`) | missed on the stock DRC counts, met otherwise |
-| crossing setup TNS at least 25% below the baseline's -4804.6 ps | 0.0 ps (WNS +12.8 ps), flat-timed again at 48485cb (`runs/2026-12-22-flat-timing.md`); as first timed 0.0 ps (+14.4 ps) against -3525.7 ps, fourth run 0.0 ps (+7.2 ps) | met |
-| no hold, slew or capacitance violation on crossing paths | hold WNS +25.0 ps (+16.0 ps as first timed), 0 slew, 0 capacitance at both corners | met |
-| each re-hardened master no worse against its own constraints than its baseline hardening | core WS -130.3 ps, TNS -2947 ps against -118.1 and -2312.7 ps; slice passes its SDC (+22.6 ps against +34.6, no failing endpoint); slews at one limit: planned masters 0 at 320 ps, baseline 14 and 19 | missed for the core |
-| other violations no worse than a rerun with no edits | core signoff fails slack, ir and sdc, the no-edit core slack, electrical, ir and sdc; at the 2% drop share the no-edit core reads VDD 4.19% and VSS 4.26%, the fifth-run core 3.35% and 3.26%; the slice passes every group but sdc and the run record (a row that only a recorded run writes), and both slices pass their drop at 2% | met: no check has more failing items than in the no-edit rerun |
-| feedthrough buffers at most 3% of area | 324 channel cells, 0.80% of the core, all powered (signoff grid passes) | met |
-| each edited master proved equal to the original plus its feedthroughs | plan proofs at full size, signoff equiv of the final masters | met |
+| no pin overlap, off-track pin, spacing violation, misaligned abutment pin or top-level open | the pin check on the final databases in chip coordinates finds 0 violations (4312 pins, 10 seams, 1707 facing pairs), baseline 0 too; signoff finds 0 opens of 2,605 top nets and 0 shorts, and the top's placement and grid groups pass; on the 104 abutment windows no marker lies outside the stock rules, but five stock rules have more markers than the baseline's top: M4.S.5 726 against 314, M1.S.2 143 against 97, M1.S.6 73 against 16, GATE.S.1 11 against 0, GATE.ACTIVE.S.4 8 against 4 (41565 markers in all against 42444) | missed on the stock DRC counts, met otherwise |
+| crossing setup TNS at least 25% below the baseline's -4686.3 ps (116 endpoints) | -72.8 ps (WNS -11.3 ps, 8 endpoints), 98.4% below | met |
+| no hold, slew or capacitance violation on crossing paths | hold WNS +34.7 ps, 0 slew, 0 capacitance at both corners | met |
+| each re-hardened master no worse against its own constraints than its baseline hardening | core -138.4 ps, TNS -3522 ps over 45 endpoints against -156.7 ps, -4429 ps over 54; slice passes its SDC (+10.5 ps against +28.9 ps, no failing endpoint); no pin of either planned master over 320 ps (baseline none either) | met |
+| other violations no worse than a rerun with no edits | the core fails slack, sdc and the run record, as the no-edit core does; the slice fails sdc only, the no-edit slice sdc and the run record; the core's drop is VDD 1.66% and VSS 1.67% against 1.85% and 1.67% without edits | met |
+| feedthrough buffers at most 3% of area | 324 channel cells, 23.6 um2, 0.80% of the core | met |
+| each edited master proved equal to the original plus its feedthroughs | plan proofs at full size; signoff equiv of both final masters | met |
+| full planning pass under fifteen minutes | 218 s on a machine shared with about ten flows | met |
 
 ## Acceptance on arrangement B
 
-Release two's run of B (`runs/2026-12-23-release-two-B.md`): `make
-release ARRANGEMENT=B`'s stages from a clean clone with an empty build
-folder, the planned stage at 600db35 (the third attempt at the feedthrough
-area), judged against B's frozen baseline (095ae00), which the run rebuilt
-with the same figures, and the run's own no-edit masters.
+The gated-core run of B (`runs/2026-12-23-gated-core.md`): the planned
+chip against the baseline and no-edit masters of the same run, all made
+from the start stage at 16c1ed9. This is the first planned run of B with
+the gated core.
 
-| bar | release two, planned (600db35) | state |
+| bar | gated-core run, planned (3fff6bb) | state |
 |---|---|---|
-| no pin overlap, off-track pin, spacing violation, misaligned abutment pin or top-level open | the pin check on the final databases in chip coordinates finds 0 violations (6382 pins, 7 seams, 2550 facing pairs); on all 64 windows that the abutment lines cross the deck finds no marker outside the stock rules (the baseline has 16 M4.S.2 across seams) and no stock rule above the baseline's count (M4.S.5 756 against 956, M1.S.2 220 against 274) | met |
-| crossing setup TNS at least 25% below the baseline's -4889.9 ps | -2795.7 ps (WNS -104.3 ps, 68 endpoints), 42.8% below | met |
-| no hold, slew or capacitance violation on crossing paths | hold WNS +49.4 ps, 0 slew, 0 capacitance at both corners | met |
-| each re-hardened master no worse against its own constraints than its baseline hardening | core +16.5 ps against +26.4 ps, slice +52.1 ps against +4.9 ps, no failing endpoint in either | met |
-| other violations no worse than a rerun with no edits | the core fails only the run record, as the no-edit core does; the slice the same four groups as the no-edit slice (NSLICE) | met |
-| feedthrough buffers at most 3% of area | 276 channel buffers and 69 tie cells, 23.9 um2, 0.86% of the core | met |
+| no pin overlap, off-track pin, spacing violation, misaligned abutment pin or top-level open | the pin check on the final databases in chip coordinates finds 0 violations (6382 pins, 7 seams, 2550 facing pairs, 414 tie outputs); signoff finds 0 opens of 3,142 top nets and 0 shorts; on all 64 abutment windows no marker lies outside the stock rules (the baseline has 48 M4.S.2 across seams), but three stock rules have more markers than the baseline's top: M1.S.2 226 against 198, M4.S.3 22 against 12 and M4.S.4 22 against 12 (45356 markers in all against 46936) | missed on the stock DRC counts, met otherwise |
+| crossing setup TNS at least 25% below the baseline's -4575.1 ps (52 endpoints) | -4996.2 ps (WNS -128.1 ps, 96 endpoints), 9.2% above the baseline | missed |
+| no hold, slew or capacitance violation on crossing paths | hold WNS +41.0 ps, 0 slew, 0 capacitance at both corners (baseline 148 and 104 slew violators) | met |
+| each re-hardened master no worse against its own constraints than its baseline hardening | core +11.0 ps against -6.35 ps (7 endpoints), slice +52.6 ps against +71.9 ps, no failing endpoint in either planned master | met: no failing endpoint, the slice's margin 19.3 ps smaller |
+| other violations no worse than a rerun with no edits | the core fails only the run record, the no-edit core slack and the run record; the slice fails the same five groups as the no-edit slice (gatesim, rtl, power, ir at NSLICE 4, and the run record) | met |
+| feedthrough buffers at most 3% of area | 276 channel buffers and 69 tie cells, 23.8 um2, 0.85% of the core | met |
 | each edited master proved equal to the original plus its feedthroughs | plan proofs of core, slice and chip; signoff equiv of both final masters | met |
 | core drop at its 2% share | VDD 0.70%, VSS 0.71% | met |
-| full planning pass under fifteen minutes | 341 s on a machine shared with six hardenings | met |
+| full planning pass under fifteen minutes | 147 s on a machine shared with about ten flows | met |
 
-B's first planned run (095ae00, `runs/2026-12-23-planned-B.md`) had met the
-TNS bar by more (-460.8 ps, 90.6% below) but missed the area bar (3.02%) and
-one stock DRC count (M1.S.4-5 6 against 0).
+The release-two drop on B, planned against this plan (236 s; 1642 pins,
+all 276 channels and 69 ties kept, 9 pins moved, 27 pins, 6 channels and 3
+ties added; checks, replay and proofs pass): its chips are being hardened and judged.
 
-## Release 1.0
+## Releases
 
-Release 1.0 is commit a588cc2. `make release`'s stages ran from clean
-clones with an empty build folder: the start stage at c615c15 on
-2026-12-21 (the flow inputs of the two commits are the same), and the
-baseline, no-edit and planned stages at a588cc2 on 2026-12-22, beside each
-other since each starts from the start stage alone. Each variant was then
-judged with `make judge`'s steps. Every stage reproduced its frozen figures,
-and the hardened masters and the planned top are the same files as those of
-the frozen runs and the fifth planned run, so the acceptance table above is
-this run's. The no-edit masters were judged again at fc4f165, after a fix
-of the judging script. `make resynth` and `make drop` joined the release
-target after the run; the drop was planned against this run's plan
-(`runs/2026-12-22-drop-A.md`). Record: `runs/2026-12-22-release-1.0.md`.
-
-## Release two
-
-Release two is arrangement B, with the release-two drop. `make release
-ARRANGEMENT=B`'s stages ran from a clean clone with an empty build folder
-on 2026-12-23 (`runs/2026-12-23-release-two-B.md`, which gives each
-stage's commit and times): the start stage reproduced B's frozen start and
-the baseline its frozen figures, the planned stage (600db35) meets every
-bar of the acceptance chapter on B, and the drop was planned against that
-plan in 92 s, its own baseline built, and the dropped chip hardened and
-judged against it, where it meets every bar but three stock DRC counts.
-The commits after 65d5d1a change judging scripts, tests, records and, at
-8e461e3, how the planner reads Liberty files; every hardening's stamp is as
-it was, and the plan at 8e461e3 is the run's plan file for file apart from
-the report's stage times, so `make planned` there plans again to the same
-files and hardens nothing.
+Release 1.0 (a588cc2, arrangement A) and release two (arrangement B, its
+planned stage at 600db35) were each run from a clean checkout with an
+empty build folder, with the core before its configuration gate. Release
+1.0 reproduced A's frozen start and baseline and the fifth planned run file
+for file and met every bar but the stock DRC counts on the windows and the
+core's own constraints (`runs/2026-12-22-release-1.0.md`). Release two met
+every bar on B's planned chip, with crossing TNS -2795.7 ps against the
+baseline's -4889.9 ps, and its drop missed three stock DRC counts
+(`runs/2026-12-23-release-two-B.md`). Neither release's hardenings can be
+remade from the current sources, since the gate changed the core's
+netlist; the gated-core run takes their place in the acceptance tables.
 
 ## Known issues
 
-- The core misses the bar of being no worse against its own constraints
-  than its baseline hardening in every planned run: WS -140.0, -135.5,
-  -124.1 and -130.3 ps against -118.1 ps. Removing the planner's transition
-  limit from the core (fifth run) took back the TNS the limit had cost
-  (-2947 against -3452 ps) but not the WS. The core misses its own 1100 ps
-  period in every hardening (start -126.7, baseline -118.1 ps) on the same
-  multiplier paths, and hardenings that differ only by small input changes
-  spread over 8 to 11 ps of WS, which is the remaining gap. Three attempts
-  with figures have missed it. The seventh run's core has a better WS than
-  the baseline's (-105.2 against -118.1 ps) but a worse TNS (-2533 against
-  -2313 ps over 40 and 41 endpoints), so the bar is still missed on TNS.
-- Stock DRC rules on the abutment windows of A: three attempts have
-  missed the bar. Release 1.0 had six rules above the baseline (M4.S.5
-  1138 against 504); the sixth run, with supply via pads kept clear, still
-  six (M4.S.5 822); the seventh, with E and W pins 10 um clear of the S end,
-  three: M4.S.5 670 against 504, M1.S.2 144 against 65 and M1.S.6 112
-  against 9, while LIG.S.4-5, V1.S.4 and M4.S.4 and the windows' total
-  (41903 against 42259) fell below the baseline
-  (`runs/2026-12-23-planned-A-7.md`). No rule outside the stock list has a
-  marker, and `make trace` finds every marker inside one master's own
-  layout. LIG.S.4-5, V1.S.4, M1.S.2 and M1.S.6 are drawn into certain
-  library cells, so their window counts follow how many of those cells
-  lie in the strip that the windows cover (each master's bottom 9.72 um);
-  M4.S.5 follows the slices' ring outputs, whose port buffers sit about
-  27 um from their corner pins and run long M4 wires along the S edge.
-  Over the whole die the seventh run has no more markers than the
-  baseline in any rule (M4.S.5 4552 against 4928, M1.S.6 336 against 340,
-  LIG.S.4-5 equal), so the window excess is markers moved toward the
-  middle line.
+- B's planned chip in the gated-core run misses the crossing TNS bar:
+  -4996.2 ps over 96 endpoints against the baseline's -4575.1 ps over 52
+  (first attempt with the gated core). The two-hop cores c0 and c5 gain a
+  little (-2050.1 against -2287.5 ps each), but the one-hop cores c1 and
+  c4, which meet in the baseline, fail by -447.9 ps each, and c2 and c3
+  keep +47.5 against +112.1 ps. On c1's worst path the stretch from the
+  slice's port to c1's register takes 58 ps more than in the baseline,
+  with ten hold buffers in the core (seven behind the `home_resp_data`
+  port, three at the `wb_result` register) against six. The
+  planner's prototype gave the response link at c5 at least +96 ps of
+  slack where flat timing finds -128 ps, so it tightened only two of the core's input
+  budgets. The prototype's error on these paths was not found. Release
+  two, with the core before the gate, met the bar with the same planner
+  and rules (42.8% below).
+- Stock DRC rules on the abutment windows: the planned chips have rules
+  above their baselines in both arrangements. A, gated-core run: M4.S.5
+  726 against 314, M1.S.2 143 against 97, M1.S.6 73 against 16, GATE.S.1
+  11 against 0 and GATE.ACTIVE.S.4 8 against 4, while the windows' total is
+  lower (41565 against 42444). B, gated-core run: M1.S.2 226 against 198,
+  M4.S.3 and M4.S.4 22 against 12 (45356 against 46936 in all). No marker
+  lies outside the stock rules in either planned chip. On A, three attempts
+  before the gate missed the bar too (release 1.0, the sixth and the
+  seventh planned runs, `runs/2026-12-23-planned-A-7.md`); `make trace`
+  then found every marker inside one master's own layout. LIG.S.4-5,
+  V1.S.4, M1.S.2, M1.S.6 and the GATE rules are drawn into certain library
+  cells, so their window counts follow how many of those cells lie in the
+  strip that the windows cover (each master's bottom 9.72 um); M4.S.5
+  follows the slices' ring outputs, whose port buffers sit about 27 um
+  from their corner pins and run long M4 wires along the S edge. The
+  gated-core run's markers were not traced, and the whole die was not run.
+- The core misses its own 1100 ps period in every hardening of A on the
+  multiplier paths (`pipeline.ex` to `pipeline.mem_product_high`): gated
+  start -179.6 ps, baseline -156.7 ps, planned -138.4 ps. The gated core
+  came out 53 ps worse than the frozen one (-126.7 ps) from one gate's
+  change to synthesis, so two hardenings of almost the same logic differ by
+  more than the own-constraint bar measures. That bar is met in the
+  gated-core run (TNS -3522 against -4429 ps) and was missed by three
+  planned runs before the gate.
+- B's core clock is not near its limit. B runs the core at 1550 ps, the
+  period at which its baseline lands in its band (5% to 10% below zero);
+  the core met 1370 ps by 0.57 ps in B's first start, so its limit lies at
+  or below about 1370 ps, and the period at least 180 ps (13%) above it.
+  Both rules of B's freeze cannot hold, and the band was kept, with the
+  arithmetic in `constraints/B/clocks.tcl`. The start's setup slack says
+  nothing of the limit, because the core's repair aims 20 ps above zero at
+  any period it can reach. The gated-core start misses its period by 0.12
+  ps on a response input behind twelve hold buffers, so it misses the
+  start rule of 1% to 3% too, while its register-to-register paths leave
+  29 ps. With the period eased, each master's own-constraint bar on B
+  compares masters that have time to spare, and the requirement of a core
+  clock near its limit is not met on B.
 - B's feedthrough area bar took three attempts. The first run's channel
   budgets sat at a 49 ps floor that no channel across the core meets, so
   the repair upsized its buffers (3.02%); the second attempt's floor counted
   the wire but the placer left one buffer at each end of the line, and the
-  repair upsized further (about 3.5% at global routing). Release two (the
-  third) holds one buffer a channel at its even place with a floor from the
-  library tables and meets it at 0.86%, but its single-buffer channels are
-  slower: crossing TNS is 42.8% below the baseline against the first run's
-  90.6%, and the one-hop cores c1 and c4 have more TNS than in the
-  baseline (-148.9 against -102.7 ps each). A floor that lets the repair
-  upsize only the critical channels was not tried.
-- B's baseline is not a clean chip: the deck finds 16 M4.S.2 markers across
-  the c0/c1 and c1/c2 seams, where the owner's script puts a channel output
-  of one core against a site of its neighbour that has no pin, beside the
-  neighbour's own M4 wiring. The independent pin check passes it. The
-  baseline is frozen as it stands, since changing the owner's script would
-  change its figures.
+  repair upsized further (about 3.5% at global routing). The third holds
+  one buffer a channel at its even place with a floor from the library
+  tables (0.86% in release two, 0.85% in the gated-core run), but its
+  single-buffer channels are slower than upsized pairs. A floor that lets
+  the repair upsize only the critical channels was not tried.
+- B's baseline is not a clean chip: the deck finds M4.S.2 markers across
+  the c0/c1 and c1/c2 seams (48 in the gated-core run), where the owner's
+  script puts a channel output of one core against a site of its
+  neighbour that has no pin, beside the neighbour's own M4 wiring. The
+  independent pin check passes it. The baseline is kept as it stands,
+  since changing the owner's script would change its figures.
 - The drop on B had stopped in the slice's elaboration with no diagnostic:
   ORFS's sub-make passed on only command-line variables and dropped the
   event define, which B's slice settings append to. `flow/harden.sh` now
   makes that step in its own make call (fec8d36); why a second call had
   passed in the earlier session was not found.
 - Hardening stamps hash the RTL even for a variant whose netlist comes from
-  a plan, so the event-port RTL (which leaves every netlist of A the same)
-  makes the next call rebuild release 1.0's planned masters from scratch.
-  Such a call emptied their build folder on 2026-12-22 and was stopped; they
-  are not hardened again yet, and their flat-timed figures were taken just
-  before (`runs/2026-12-22-flat-timing.md`).
+  a plan, so any RTL change rebuilds every planned master from scratch.
 - Supply via pads now block the tracks within `strap_reach` on both edges,
   so the east pads 4.75 um in take about a third of the east M4 tracks
   too, although they left no marker near the line; the mean pin
   displacement of arrangement A's plan rose from 2.09 to 2.48 um.
-- The core's static drop misses its 2% share in every hardening (baseline
-  VDD 3.46% and VSS 2.47%, no edits 4.19% and 4.26%, fourth run VSS 2.82%,
-  fifth run 3.35% and 3.26%), at a clock buffer of the uncore tree each
-  time; the slice meets it (0.97%). The specification's physical chapter
-  gives each partition 2% and the top 3%, and signoff now judges them so.
-  The top's drop check cannot run: the masters' timing views have no
-  typical corner.
+- The core's static drop at its 2% share: in A's gated-core run the
+  baseline core reads VDD 2.02% and VSS 1.67%, the no-edit core 1.85% and
+  1.67% and the planned core 1.66% and 1.67%, so only the baseline misses
+  it; every core of A before the gate missed it (no edits 4.19% and
+  4.26%), at a clock buffer each time. B's cores read about 0.7%.
+  The specification's physical chapter gives each partition 2% and the top
+  3%, and signoff judges them so. The top's drop check cannot run: the
+  masters' timing views have no typical corner.
 - No minimum input delay was raised: the earliest response arrives 39 to
   79 ps after the edge, from the slice's response register, below the
   0.13 ns that a floor needs. So the core's hold repair still buffers 61 of
@@ -364,8 +371,8 @@ files and hardens nothing.
   core SDC gives the event inputs at most 0.465 ns of input delay where
   signoff asks for 0.8525 ns; a change to B's constraints would change
   every B hardening's stamp.
-- B's baseline sits near the far end of its band (-152.2 ps against -155
-  ps). B's plan puts 1656 core and 552 slice pins in the last tier (groups
+- B's gated-core baseline lies at -138.8 ps in its band of -77.5 to -155
+  ps. B's plan puts 1656 core and 552 slice pins in the last tier (groups
   with a channel input that some copy leaves unused), with a mean
   displacement of about 240 tracks and a worst of 36 um, and 1420 pins
   carry the reason "copies disagree".
