@@ -184,3 +184,10 @@ master fails the record group; the top's drop check (no typical corner in
 the masters' views); a start of the gated core at 1370 ps, so its own limit
 is known only from the core before the gate; and a second attempt at B's
 TNS and DRC bars.
+
+![A gated-core planned core](img/gated_A_core_placement.png)
+![A gated-core planned slice](img/gated_A_l2slice_placement.png)
+![A gated-core planned top](img/gated_A_top.png)
+![B gated-core planned core](img/gated_B_core_placement.png)
+![B gated-core planned slice](img/gated_B_l2slice_placement.png)
+![B gated-core planned top](img/gated_B_top.png)
