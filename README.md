@@ -127,7 +127,7 @@ and `make release ARRANGEMENT=B` at the current commit builds B again.
 
 | item | state | figure and source |
 |---|---|---|
-| `.ci/run` from a clean clone with an empty HOME (`make -j"$(nproc)" -O test`, with `make faults` beside it) | pass, inside its aim | 372 s from a clone of 32866a6 in a bare shell (PATH only) on an idle machine; 593 s at 65d5d1a beside three hardenings |
+| `.ci/run` from a clean clone with an empty HOME (`make -j"$(nproc)" -O test`, with `make faults` beside it) | pass, inside its aim | 496 s from a clone of 81b43e1 in a bare shell (PATH only) beside about eight judging and hardening flows; 372 s at 32866a6 on an idle machine |
 | planted faults | pass | ten rows: eight caught, two shown equivalent; the planner's F008 to F010 caught at e3c7413 (`doc/faults.rst`) |
 | planner unit and refusal tests | pass | 634 of 634 at 65d5d1a, among them tie outputs, via keep-outs and the channel floor each tested from the specification by a session that did not write the code |
 | reduced chip end to end, with a drop | pass | plan, replay, two checks, proofs, then a drop with its replay, checks and proofs (8 min) |
