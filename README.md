@@ -158,7 +158,7 @@ and `make release ARRANGEMENT=B` at the current commit builds B again.
 | release two: the drop on B, planned, its own baseline, hardened and judged | done, one bar missed | drop planned in 92 s (1642 pins and all 276 channels kept, 9 pins moved, 27 added); against the drop's own baseline (crossing TNS -11923.5 ps, WNS -194.6 ps) the dropped chip has -3662.5 ps (69.3% below), 0 pin violations, 0.84% feedthrough cells, but three stock DRC rules above the baseline's count (GATE.S.1 22 against 0) (`runs/2026-12-23-release-two-B.md`) |
 | core configuration gate | done, tested | the core's `loaded` is its core-clock register of the configuration stage's flag gated by the flag itself (16c1ed9); the core testbench's reset sweeps (an uncore reset 0 to 51 core cycles after a load while `csrr mhartid` runs, and one across the start cycle after a core reset) fail on the core before the gate, with a zero `mhartid` read and a boot fetch of line 0, and pass with it; the signoff benches run them at gate level |
 | gated-core run of A: start, baseline, no-edit, planned, judged | done, two bars missed | start core -179.6 ps (frozen -126.7 ps); baseline crossing TNS -4686.3 ps (WNS -81.1 ps, in its band); planned -72.8 ps, 98.4% below; five stock DRC rules above the baseline on the windows; see the acceptance table (`runs/2026-12-23-gated-core.md`) |
-| gated-core run of B: start, baseline, no-edit, planned, drop, judged | done, three bars missed | start core -0.12 ps, missing the start rule; baseline crossing TNS -4575.1 ps (WNS -138.8 ps, in its band); planned -4996.2 ps, above the baseline; three stock DRC rules above the baseline on the windows; see the acceptance table (`runs/2026-12-23-gated-core.md`) |
+| gated-core run of B: start, baseline, no-edit, planned, drop, judged | done, four bars missed | start core -0.12 ps, missing the start rule; baseline crossing TNS -4575.1 ps (WNS -138.8 ps, in its band); planned -4996.2 ps, above the baseline, with three stock DRC rules above the baseline on the windows; the dropped chip -5146.0 ps against its baseline's -22657.7 ps, with two stock DRC rules above; see the acceptance table (`runs/2026-12-23-gated-core.md`) |
 | B's core clock near its limit | missed | the core runs at 1550 ps, at least 180 ps (13%) above its limit, which lies at or below about 1370 ps, because the baseline's band was kept where both could not hold (`constraints/B/clocks.tcl`) |
 
 ## Acceptance on arrangement A
@@ -200,7 +200,22 @@ the gated core.
 
 The release-two drop on B, planned against this plan (236 s; 1642 pins,
 all 276 channels and 69 ties kept, 9 pins moved, 27 pins, 6 channels and 3
-ties added; checks, replay and proofs pass): its chips are being hardened and judged.
+ties added; checks, replay and proofs pass), judged against its own
+baseline (the stock flow on the dropped masters, then the owner's script)
+and no-edit masters:
+
+| bar | drop's baseline | dropped chip | state |
+|---|---|---|---|
+| pin check in chip coordinates | 0 violations | 0 violations (6508 pins, 7 seams, 2604 facing pairs, 432 tie outputs) | met |
+| markers outside the stock rules on the 64 windows | 24 (M4.S.2) | 0 | met |
+| stock rules above the baseline's count | | GATE.ACTIVE.S.4 8 against 4, M4.S.3 28 against 24; every other rule equal or lower (45970 markers against 49564) | missed on two rules |
+| crossing setup TNS at least 25% below | -22657.7 ps (192), WNS -277.4 ps | -5146.0 ps (110), WNS -122.9 ps, 77.3% below | met |
+| crossing hold, slew, capacitance | hold +45.9 ps; 236 and 48 slew violators | hold +48.1 ps, 0 slew, 0 capacitance | met |
+| each master against its own constraints | core +14.9 ps, slice +11.5 ps | core +8.6 ps, slice +20.4 ps, no failing endpoint | met: no failing endpoint, the core's margin 6.3 ps smaller |
+| other violations against the drop's no-edit rerun | no-edit core fails rtl, sdc, record; slice gatesim, rtl, power, ir, record | the same groups | met |
+| feedthrough buffers and tie cells | | 282 channel cells and 72 ties, 24.0 um2, 0.81% of the core | met |
+| equivalence | | drop proofs of core, slice and chip; signoff equiv of both final masters | met |
+| core drop at its 2% share | | VDD 0.70%, VSS 0.71% | met |
 
 ## Releases
 
@@ -354,15 +369,15 @@ netlist; the gated-core run takes their place in the acceptance tables.
   one more request). With more than one home port, a request for another
   slice that waits for chain credit holds every home port's ready low. Both
   are the frozen RTL's behaviour, stated in the specification and tested.
-- On the dropped chip of B, three stock DRC rules have more markers on the
-  abutment windows than the drop's own baseline: GATE.S.1 22 against 0,
-  GATE.ACTIVE.S.4 6 against 2 and M1.S.6 30 against 24, while the total and
-  every other rule are lower and no marker lies outside the stock rules
-  (the drop's baseline has 52). This is the drop's first attempt. The
-  trace puts every such marker inside one master's own layout, under
-  XNOR2x2, AO211x2, OAI21x1 and AOI21x1 cells, none across a line or on a
-  pin's net; GATE.S.1 grew in both masters' own layouts (slice 44 against
-  22, core 33 against 0), the other two moved toward the lines.
+- On the dropped chip of B in the gated-core run, two stock DRC rules have
+  more markers on the abutment windows than the drop's own baseline:
+  GATE.ACTIVE.S.4 8 against 4 and M4.S.3 28 against 24, while the total
+  and every other rule are lower and no marker lies outside the stock
+  rules (the drop's baseline has 24). They were not traced. Release two's
+  dropped chip, with the core before the gate, had three rules above its
+  baseline (GATE.S.1 22 against 0, GATE.ACTIVE.S.4 6 against 2, M1.S.6 30
+  against 24), all traced inside one master's own layout under library
+  cells, none across a line or on a pin's net.
 - signoff cannot elaborate the masters with the event port: it reads the
   RTL without the defines that add the ports, and the RTL stops where a
   define and its parameter differ, so the rtl group fails on every dropped

@@ -24,8 +24,8 @@ into one.
 | judging of baseline, noedit, planned | B | 18:43 to 21:03 | every step ran |
 | judging of baseline, noedit, planned | A | 19:09 to 20:51 | every step ran |
 | drop | B, A | 18:58 to 19:10, 19:56 to 20:25 | planned in 236 s and 276 s |
-| drop chips | B | 19:10 to @@ | the dropped core's detailed route was killed for memory at 20:20 (the kernel's OOM killer, with eleven flows on the machine); the dropped chip was run again from its global route at 20:31 |
-| judging of the drop | B | @@ | |
+| drop chips | B | 19:10 to 21:14 | the dropped core's detailed route was killed for memory at 20:20 (the kernel's OOM killer, with eleven flows on the machine); the dropped chip was run again from its global route at 20:31 |
+| judging of the drop | B | 21:10 to 21:50 | every step ran |
 
 The gate-level benches of the no-edit masters of A and B and of B's
 baseline masters first ran with both sweeps as runs of their own, which
@@ -127,7 +127,28 @@ reset sweeps among them.
 
 The drop of B, planned against this plan in 236 s, kept 1642 pins, all
 276 channels and 69 ties, moved 9 pins and added 27 pins, 6 channels and
-3 ties; checks, replay and proofs pass. Its chips are being hardened.
+3 ties; checks, replay and proofs pass. Its own baseline (`flow/baseline.sh
+B drop`), no-edit masters and the dropped chip were hardened and judged:
+
+| figure | drop's baseline | dropped chip |
+|---|---|---|
+| crossing setup WNS, TNS (failing of 4168), slow | -277.4 ps, -22657.7 ps (192) | -122.9 ps, -5146.0 ps (110), 77.3% below |
+| crossing hold WNS, fast | +45.9 ps | +48.1 ps |
+| crossing slew violators, slow and fast | 236 and 48 | 0 and 0 |
+| pin check in chip coordinates | 0 | 0 (6508 pins, 7 seams, 2604 facing pairs, 432 tie outputs) |
+| markers outside the stock rules on the 64 windows | 24 (M4.S.2) | 0 |
+| stock rules above the baseline | | GATE.ACTIVE.S.4 8 against 4, M4.S.3 28 against 24 |
+| all stock markers on the windows | 49564 | 45970 |
+| core, slice against their own SDCs | +14.9 ps, +11.5 ps | +8.6 ps, +20.4 ps |
+| channel and tie cells | | 282 and 72, 24.0 um2, 0.81% of the core |
+| core drop | | VDD 0.70%, VSS 0.71% |
+
+The drop's baseline is much slower than release two's (-11923.5 ps), and
+the dropped chip misses two stock DRC counts, one fewer than in release
+two; the markers were not traced. signoff: the dropped core fails rtl
+(signoff elaborates the RTL without the event defines), sdc (the event
+inputs' input delay) and the record, as the drop's no-edit core does; the
+slices fail gatesim, rtl, power, ir and the record in both.
 
 ## Arrangement A
 
