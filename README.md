@@ -241,9 +241,9 @@ netlist; the gated-core run takes their place in the acceptance tables.
   keep +47.5 against +112.1 ps. On c1's worst path the stretch from the
   slice's port to c1's register takes 58 ps more than in the baseline,
   with ten hold buffers in the core (seven behind the `home_resp_data`
-  port, three at the `wb_result` register) against six. The
-  planner's prototype gave the response link at c5 at least +96 ps of
-  slack where flat timing finds -128 ps, so it tightened only two of the core's input
+  port, three at the `wb_result` register) against six. The planner's
+  prototype gave the response link at c5 at least +96 ps of slack where
+  flat timing finds -128 ps, so it tightened only two of the core's input
   budgets. The prototype's error on these paths was not found. Release
   two, with the core before the gate, met the bar with the same planner
   and rules (42.8% below).
