@@ -75,7 +75,7 @@ baseline and no-edit masters of this run.
 
 | figure | baseline | planned |
 |---|---|---|
-| plan, whole pass | | 147 s (prototype 94.5 s); 2 core and 2 slice input ports tightened for setup |
+| plan, whole pass | | 147 s (prototype 94.5 s); 2 core input and 2 slice output ports tightened for setup |
 | crossing setup WNS, TNS (failing of 3394), slow | -138.8 ps, -4575.1 ps (52) | -128.1 ps, -4996.2 ps (96) |
 | crossing hold WNS, fast | +59.8 ps | +41.0 ps |
 | crossing slew violators, slow and fast | 148 and 104 | 0 and 0 |
