@@ -613,10 +613,11 @@ The core period is set near the core master's own limit at the slow corner.
 We first hardened the core at 700 ps. At the floorplan it missed by 476 ps
 after the stock repair (wire-load estimate), with the two-cycle multiplier
 and the tag SRAM address among the worst paths, which puts the limit near
-1180 ps before placement. We set 1100 ps. The start run then missed by
-127 ps after routing, all on the multiplier's product registers, so the
-core's own limit is about 1230 ps and 1100 ps sits about 10% inside it. The
-baseline landed in its band at this period, and the chip was frozen there.
+1180 ps before placement. We set 1100 ps. The start run misses 1100 ps by
+about 180 ps after routing, all on the multiplier's product registers, so
+the core's own limit is about 1280 ps and 1100 ps sits about 14% inside it.
+The baseline landed in its band at this period, and the chip was frozen
+there.
 
 .. list-table:: clocks and margins (ps)
    :header-rows: 1

@@ -342,8 +342,8 @@ netlist; the gated-core run takes their place in the acceptance tables.
 - Signoff of the top: the routing rules item cannot run (no routed signal
   net at an abutted top), macros fails on the core's channel ports that its
   RTL model lacks, and levels fails because no master passes a whole run.
-- The chip is frozen with a core period of 1100 ps, about 10% below the core
-  master's own limit (about 1230 ps), so the stock repair runs 40 to 55
+- The chip is frozen with a core period of 1100 ps, about 14% below the core
+  master's own limit (about 1280 ps), so the stock repair runs 40 to 55
   minutes in each of the clock tree and global route steps.
 - The master SDCs lack the 5% derates, the SRAMs' 10% and a driving cell on
   the clock ports, so every master fails signoff's sdc check; the planner's
