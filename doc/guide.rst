@@ -124,6 +124,10 @@ Relative paths count from the rules file's folder. The commands are:
        given again)
    * - ``interface_budget ?-setup_margin NS? ?-hold_margin NS?``
      - writes interface budgets (see below)
+   * - ``clock_arrival MASTER CLOCK -earliest NS -reference NS``
+     - the register clock arrivals that you expect a hardening of the
+       master to give on that clock at the fast corner, for the hold floors
+       (see below)
 
 ``tiers``, ``slack_weight``, ``window``, ``reason_tracks`` and ``route``
 tune the matching and routing, and the defaults serve. Start from the file
@@ -259,6 +263,16 @@ example::
 
    # home_resp_data[7]: c3 from s1 short by 0.293 ns at the prototype (slack -0.173, margin 0.120), shares 0.604 and 0.635 ns
    lappend pinplan_budgets {input max {home_resp_data[7]} 150.000 *}
+
+The prototype has no clock trees, so a floor alone would ignore that the
+data leave the driving master at its own clock arrival while the sink's
+SDC counts from its reference register. Where a first hardening of each
+master exists, give its fast-corner arrivals with ``clock_arrival`` (the
+earliest register, and the one your SDC counts port delays from), and the
+floor of each pair of masters moves by the difference; the hold margin
+then covers only what the repair may change. Without them the hold margin
+has to cover the trees as well, which on a chip with short launching paths
+can leave every floor at 0.
 
 The margins are yours to derive for your chip. The planner chapter shows how
 the test chip derived them from its SDC shares, its derates and the clock

@@ -176,6 +176,15 @@ rules file. Lengths are in microns, slacks in nanoseconds.
      - off; 0 and 0.1
      - writes interface budgets for the ports of nets between instances
        into each master's budget fragment (see Interface budgets)
+   * - ``clock_arrival MASTER CLOCK -earliest NS -reference NS``
+     - none
+     - the clock arrivals that a hardening of ``MASTER`` is expected to
+       give its registers on ``CLOCK`` at the fast corner, in ns: the
+       earliest, and the reference that its SDC counts port delays from.
+       They shift the hold floors of the interface budgets (see Interface
+       budgets). Both options are needed and neither may be negative; a
+       master that the rules do not name, or a master and clock given
+       twice, is refused.
    * - ``prototype -density D ?-points copy|master? ?-skip?``
      - 0.65, ``copy``
      - target density of the prototype placement, raised to 0.05 above the
@@ -719,28 +728,53 @@ with several copies or nets takes the largest amount.
 Hold. With ``hold_liberty``, the earliest arrival ``A`` at the driver pin of
 each net is read at the fast corner, with the early derates, from the
 launch, over every copy. A sink port's minimum input delay on the launching
-clock is raised to ``A - U - hold_margin``, where ``U`` is the largest hold
-uncertainty of the top SDC. The fragment applies it only to the minimum
-input delays of that port that the SDC gives on a clock of the same name,
-and only where it is above the SDC's figure. A port that several nets or
-copies reach takes the smallest value, and a copy without a floor (a sink
-of a chip port, a net that the timer does not reach, a driver pin whose
-earliest arrival raises nothing) counts as 0, so that port is not raised.
+clock is raised to ``A + T - U - hold_margin``, where ``U`` is the largest
+hold uncertainty of the top SDC and ``T`` is the clock-tree term of the
+pair of masters. Where the rules give ``clock_arrival`` for both the
+driving copy's master and the sink copy's master on the launching clock,
+``T`` is the driving master's earliest arrival less the sink master's
+reference arrival; otherwise ``T`` is 0. The fragment applies the floor
+only to the minimum input delays of that port that the SDC gives on a clock
+of the same name, and only where it is above the SDC's figure. A port that
+several nets or copies reach takes the smallest value, and a copy without a
+floor (a sink of a chip port, a net that the timer does not reach, a driver
+pin whose earliest arrival raises nothing even with the largest ``T`` of
+the net's sink copies, a copy whose own floor is not above 0) counts as 0,
+so that port is not raised. The reason of a floor with a ``T`` from the
+rules names it as ``clock trees``.
 Copies launched from clocks of different names also leave the port as the
 SDC gives it. A port whose launching clock has no delay of that name in the
 master's SDC (a core-clock request into the slice, whose SDC knows only the
 uncore clock) keeps the SDC's figure as well.
 
-The margin covers what the prototype cannot see. The input delay counts
-from the capturing master's clock at its registers, while the data leaves
-the launching master at that master's own clock arrival, so a launching tree
-shorter than the capturing one brings the data earlier by the difference.
-The launching side's repair can also make its logic faster than the
-unrepaired prototype. The full-size rules derive 0.12 ns: the start
-hardenings of arrangement A put register clock arrivals between 59 and
-140 ps at the slow corner (uncore clock in the core, 59 to 73 ps; in the
-slice, 114 to 140 ps), so a launching tree can be up to 81 ps shorter than
-a capturing one, and 40 ps is left for the launching logic.
+The prototype has ideal clocks, so ``A`` leaves out both clock trees. The
+input delay counts from the capturing master's clock at its reference
+register, while the data leaves the launching master at that master's own
+clock arrival, so a launching tree shorter than the capturing reference
+brings the data earlier by the difference, and a longer one brings it
+later. The launching side's repair can also make its logic faster than the
+unrepaired prototype. Without ``clock_arrival`` the margin covers both.
+Arrangement A's rules give no ``clock_arrival`` and derive 0.12 ns: the
+start hardenings of arrangement A put register clock arrivals between 59
+and 140 ps at the slow corner (uncore clock in the core, 59 to 73 ps; in
+the slice, 114 to 140 ps), so a launching tree can be up to 81 ps shorter
+than a capturing one, and 40 ps is left for the launching logic.
+
+With ``clock_arrival`` the trees are in ``T`` and the margin covers the
+launching logic and how far a hardening's trees may lie from the figures
+of the rules. Arrangement B's rules give the arrivals of its start
+hardenings at the fast corner (uncore clock: core earliest 31.4 ps and
+reference 32.3 ps, slice 69.5 ps and 83.6 ps; core clock in the core,
+100.8 ps and 114.0 ps), so a response from the slice to the core takes
+``T`` = 37.2 ps and a configuration bit from the core to the slice
+-52.2 ps. Its margin is 0.06 ns: 40 ps for the launching logic as in A,
+and 20 ps for the spread of the trees between hardenings (the core's
+uncore reference lay between 32.3 ps in the start hardening and 51.6 ps
+in the baseline one, the slice's earliest uncore arrival between 69.5 and
+72.1 ps). Without the term, B's floors all came out at or below 0: the
+earliest response arrivals at the slice's pins, 60 to 80 ps, do not reach
+the 0.12 ns margin, so the core's hold repair padded every response input
+from its short uncore reference up to its long core-clock tree.
 
 The full-size rules derive a setup margin of 0.12 ns from the home
 response, the longest crossing. The slice closes its output to 585 ps
@@ -803,6 +837,13 @@ Three procedures do the arithmetic, on values in ns:
 ``pinplan::budget::hold_floor ARRIVAL UNCERTAINTY MARGIN``
   ``ARRIVAL - UNCERTAINTY - MARGIN``, or an empty string when that is not
   above 0, since a minimum delay of 0 or less raises nothing.
+
+``pinplan::budget::tree_term ARRIVALS LAUNCH CAPTURE CLOCK``
+  The clock-tree term ``T`` of a floor: ``ARRIVALS`` is the dictionary
+  ``{MASTER {CLOCK {EARLIEST REFERENCE}}}`` of the rules' ``clock_arrival``
+  entries, and the result is ``LAUNCH``'s earliest arrival of ``CLOCK``
+  less ``CAPTURE``'s reference arrival of it, or 0.0 when either master
+  has no entry for ``CLOCK``. It may be negative.
 
 ``pinplan::budget::merge ENTRIES``
   ``ENTRIES`` is a list of ``{MASTER PORT DIRECTION BOUND VALUE CLOCK

@@ -70,4 +70,13 @@ foreach path [lsort [glob [file join $inputs lib *.lib]]] {
     lappend fast {*}[glob [file join $platform lib NLDM [string map {_SS_ _FF_} [file tail $path]]]*]
 }
 hold_liberty {*}$fast {*}[lmap ram $srams {file join $platform lib NLDM fakeram7_$ram.lib}]
-interface_budget -setup_margin 0.12 -hold_margin 0.12
+# Hold floors count the clock trees: the register clock arrivals of B's
+# start hardenings at the fast corner, the earliest and the reference (the
+# mean, where the SDC's reference register lies), in ns. With them the hold
+# margin covers 40 ps of launching logic that the repair may speed up and
+# 20 ps of spread in a tree between hardenings (Planner interfaces,
+# Interface budgets).
+clock_arrival core uncore_clk -earliest 0.0314 -reference 0.0323
+clock_arrival core core_clk -earliest 0.1008 -reference 0.1140
+clock_arrival l2slice uncore_clk -earliest 0.0695 -reference 0.0836
+interface_budget -setup_margin 0.12 -hold_margin 0.06

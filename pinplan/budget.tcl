@@ -24,6 +24,17 @@ proc pinplan::budget::hold_floor {arrival uncertainty margin} {
     return $value
 }
 
+# Clock-tree term of a hold floor: the launching master's earliest arrival
+# of CLOCK less the capturing master's reference arrival of it, from the
+# rules' clock_arrival entries {MASTER {CLOCK {EARLIEST REFERENCE}}}; 0.0
+# unless both masters have the clock
+proc pinplan::budget::tree_term {arrivals launch capture clock} {
+    if {![dict exists $arrivals $launch $clock] || ![dict exists $arrivals $capture $clock]} {
+        return 0.0
+    }
+    return [expr {[lindex [dict get $arrivals $launch $clock] 0] - [lindex [dict get $arrivals $capture $clock] 1]}]
+}
+
 # One entry per master, port and bound: the largest setup amount, the lowest
 # hold floor.  Floors launched from different clocks give 0.
 proc pinplan::budget::merge {entries} {

@@ -421,6 +421,7 @@ proc pinplan::prototype::interface_budgets {design block scratch scale} {
     set instances [dict get $design instances]
     set setup_margin [dict get $rules setup_margin]
     set hold_margin [dict get $rules hold_margin]
+    set arrivals [dict get $rules clock_arrivals]
     set hold [expr {[llength [dict get $rules hold_liberty]] > 0}]
     lassign [sdc_facts $scratch] edges uncertainty
     set uncertainty [expr {$uncertainty * $scale}]
@@ -460,17 +461,30 @@ proc pinplan::prototype::interface_budgets {design block scratch scale} {
         }
         set driver_master [dict get $instances $driver master]
 
+        # The largest clock-tree term that any sink copy of the net can take
+        set lift 0.0
+        if {[dict exists $arrivals $driver_master]} {
+            foreach sink [dict get $entry sinks] {
+                set sink_instance [lindex $sink 0]
+                if {$sink_instance eq "die"} continue
+                foreach tree_clock [dict keys [dict get $arrivals $driver_master]] {
+                    set lift [expr {max($lift, [pinplan::budget::tree_term $arrivals $driver_master \
+                        [dict get $instances $sink_instance master] $tree_clock])}]
+                }
+            }
+        }
+
         # Earliest arrival at the driver, from its launch edge.  Any driver
         # pin that cannot be timed, or whose absolute arrival (never earlier
-        # than the one from its launch edge) raises nothing, leaves the net
-        # without a floor.
+        # than the one from its launch edge), with the largest tree term,
+        # raises nothing, leaves the net without a floor.
         set floor {}
         if {$hold} {
             set earliest {}
             set clock {}
             foreach pin $driver_pins {
                 set absolute [min_arrival $pin]
-                if {$absolute eq "" || [pinplan::budget::hold_floor [expr {$absolute * $scale}] $uncertainty $hold_margin] eq ""} {
+                if {$absolute eq "" || [pinplan::budget::hold_floor [expr {$absolute * $scale + $lift}] $uncertainty $hold_margin] eq ""} {
                     set earliest {}
                     break
                 }
@@ -488,10 +502,7 @@ proc pinplan::prototype::interface_budgets {design block scratch scale} {
                 set clock [lindex $launch 0]
             }
             if {$earliest ne ""} {
-                set value [pinplan::budget::hold_floor $earliest $uncertainty $hold_margin]
-                if {$value ne ""} {
-                    set floor [list $value $clock $earliest]
-                }
+                set floor [list $clock $earliest]
             }
         }
 
@@ -499,11 +510,22 @@ proc pinplan::prototype::interface_budgets {design block scratch scale} {
             lassign $sink sink_instance sink_port
             if {$sink_instance eq "die"} continue
             set sink_master [dict get $instances $sink_instance master]
-            if {$floor eq "" || ![dict exists $sink_pins $sink_instance]} {
+            # The floor of this copy, with the clock-tree term of its pair
+            # of masters where the rules give both arrivals
+            set value {}
+            if {$floor ne ""} {
+                lassign $floor clock earliest
+                set tree [pinplan::budget::tree_term $arrivals $driver_master $sink_master $clock]
+                set value [pinplan::budget::hold_floor [expr {$earliest + $tree}] $uncertainty $hold_margin]
+            }
+            if {$value eq "" || ![dict exists $sink_pins $sink_instance]} {
                 lappend entries [list $sink_master $sink_port input min 0.0 {} "no floor at $sink_instance from $driver"]
                 if {![dict exists $sink_pins $sink_instance]} continue
+            } elseif {[dict exists $arrivals $driver_master $clock] && [dict exists $arrivals $sink_master $clock]} {
+                lappend entries [list $sink_master $sink_port input min $value $clock \
+                    [format "earliest arrival %.3f ns at %s from %s on %s, clock trees %+.3f ns, less %.3f uncertainty and %.3f margin" \
+                        $earliest $sink_instance $driver $clock $tree $uncertainty $hold_margin]]
             } else {
-                lassign $floor value clock earliest
                 lappend entries [list $sink_master $sink_port input min $value $clock \
                     [format "earliest arrival %.3f ns at %s from %s on %s, less %.3f uncertainty and %.3f margin" \
                         $earliest $sink_instance $driver $clock $uncertainty $hold_margin]]

@@ -10,7 +10,7 @@ proc pinplan::rules::defaults {} {
         tiers {0.0 0.1} slack_weight 10 window {-tile 30 -size 3 -stride 2} \
         reason_tracks 4 channel_cost 200 site_cost 20 density 0.65 \
         skip_prototype 0 point_mode copy transition_budget {} transition_masters {} \
-        hold_liberty {} derates {} interface_budget 0 setup_margin 0.0 hold_margin 0.1]
+        hold_liberty {} derates {} interface_budget 0 setup_margin 0.0 hold_margin 0.1 clock_arrivals {}]
 }
 
 proc pinplan::rules::read {path} {
@@ -26,7 +26,7 @@ proc pinplan::rules::read {path} {
     foreach command {tech_lef lef liberty master top pin_layer corner_keepout sram_keepout
                      strap_reach edge_blockage dont_touch fixed_pin buffer_cell tie_cell reset_ports tiers
                      slack_weight window reason_tracks route prototype transition_budget
-                     hold_liberty timing_derate interface_budget} {
+                     hold_liberty timing_derate interface_budget clock_arrival} {
         interp alias $interp $command {} pinplan::rules::dispatch $interp $command
     }
     $interp eval [list set ::rules_folder $folder]
@@ -43,6 +43,11 @@ proc pinplan::rules::read {path} {
     foreach key {tech_lef lefs liberty masters top buffer_cell} {
         if {[dict get $rules $key] eq ""} {
             pinplan::refuse "rules: $path sets no $key"
+        }
+    }
+    foreach master [dict keys [dict get $rules clock_arrivals]] {
+        if {![dict exists $rules masters $master]} {
+            pinplan::refuse "rules: clock_arrival names $master, which is no master"
         }
     }
     foreach master [dict get $rules transition_masters] {
@@ -396,4 +401,31 @@ proc pinplan::rules::cmd_interface_budget {args} {
             dict set rules $name $value
         }
     }
+}
+
+# Clock arrival that a master's hardening is expected to give its registers
+# on one clock at the fast corner: the earliest, and the reference that its
+# SDC counts port delays from
+proc pinplan::rules::cmd_clock_arrival {args} {
+    variable rules
+    if {[llength $args] < 2} {
+        error "clock_arrival needs a master and a clock"
+    }
+    lassign $args master clock
+    set entry [options clock_arrival [lrange $args 2 end] {-earliest -reference}]
+    set values {}
+    foreach key {-earliest -reference} {
+        if {![dict exists $entry $key]} {
+            error "clock_arrival needs $key"
+        }
+        set value [number clock_arrival [dict get $entry $key]]
+        if {$value < 0} {
+            error "clock_arrival $key must not be negative"
+        }
+        lappend values [expr {double($value)}]
+    }
+    if {[dict exists $rules clock_arrivals $master $clock]} {
+        error "clock_arrival: $master $clock is given twice"
+    }
+    dict set rules clock_arrivals $master $clock $values
 }
