@@ -408,10 +408,10 @@ proc pinplan::rules::cmd_interface_budget {args} {
 # SDC counts port delays from
 proc pinplan::rules::cmd_clock_arrival {args} {
     variable rules
-    if {[llength $args] < 2} {
-        error "clock_arrival needs a master and a clock"
-    }
     lassign $args master clock
+    if {[llength $args] < 2 || [string match -* $master] || [string match -* $clock]} {
+        error "clock_arrival needs a master and a clock before its options"
+    }
     set entry [options clock_arrival [lrange $args 2 end] {-earliest -reference}]
     set values {}
     foreach key {-earliest -reference} {

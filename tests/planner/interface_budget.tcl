@@ -63,6 +63,70 @@ test "hold floor at or below 0 is empty" {
     near [pinplan::budget::hold_floor 0.5 0.25 0.125] 0.125 1e-9 "floor of 0.125 ns"
 }
 
+# Clock-tree term, with arrangement B's arrivals at the fast corner
+
+set arrivals {
+    core {uncore_clk {0.0314 0.0323} core_clk {0.1008 0.1140}}
+    l2slice {uncore_clk {0.0695 0.0836}}
+}
+
+proc expect_term {actual expected what} {
+    if {![string is double -strict $actual]} {
+        error "$what is {$actual}, which is no number"
+    }
+    near $actual $expected 1e-9 $what
+}
+
+test "tree term is the launching earliest arrival less the capturing reference" {
+    expect_term [pinplan::budget::tree_term $arrivals l2slice core uncore_clk] 0.0372 "term of a slice response"
+}
+
+test "tree term may be negative" {
+    expect_term [pinplan::budget::tree_term $arrivals core l2slice uncore_clk] -0.0522 "term of a core configuration bit"
+}
+
+test "tree term of one master on both sides" {
+    expect_term [pinplan::budget::tree_term $arrivals core core core_clk] -0.0132 "term of core to core on core_clk"
+    expect_term [pinplan::budget::tree_term $arrivals l2slice l2slice uncore_clk] -0.0141 "term of slice to slice"
+}
+
+test "tree term is 0 when the launching master lacks the clock" {
+    expect_term [pinplan::budget::tree_term $arrivals l2slice core core_clk] 0.0 "term from a slice without core_clk"
+    expect_term [pinplan::budget::tree_term $arrivals hub core uncore_clk] 0.0 "term from a master with no entry"
+}
+
+test "tree term is 0 when the capturing master lacks the clock" {
+    expect_term [pinplan::budget::tree_term $arrivals core l2slice core_clk] 0.0 "term into a slice without core_clk"
+    expect_term [pinplan::budget::tree_term $arrivals l2slice hub uncore_clk] 0.0 "term into a master with no entry"
+}
+
+test "tree term is 0 for a clock that no master has" {
+    expect_term [pinplan::budget::tree_term $arrivals l2slice core vclk] 0.0 "term on vclk"
+    expect_term [pinplan::budget::tree_term {} l2slice core uncore_clk] 0.0 "term without clock arrivals"
+}
+
+# Hold floor with the term, A + T - U - margin
+
+test "hold floor adds the tree term to the earliest arrival" {
+    set term [pinplan::budget::tree_term $arrivals l2slice core uncore_clk]
+    near [pinplan::budget::hold_floor [expr {0.287 + $term}] 0.010 0.06] 0.2542 1e-9 "floor of a slice response"
+    set term [pinplan::budget::tree_term $arrivals core l2slice uncore_clk]
+    near [pinplan::budget::hold_floor [expr {0.287 + $term}] 0.010 0.06] 0.1648 1e-9 "floor of a core configuration bit"
+}
+
+test "hold floor that a positive tree term lifts above 0" {
+    expect [pinplan::budget::hold_floor 0.060 0.0 0.12] "" "floor of a 60 ps arrival under a 0.12 ns margin"
+    set term [pinplan::budget::tree_term $arrivals l2slice core uncore_clk]
+    near [pinplan::budget::hold_floor [expr {0.060 + $term}] 0.0 0.06] 0.0372 1e-9 "floor with the term and a 0.06 ns margin"
+}
+
+test "hold floor that a negative tree term takes to 0 or below is empty" {
+    set term [pinplan::budget::tree_term $arrivals core l2slice uncore_clk]
+    expect [pinplan::budget::hold_floor [expr {0.040 + $term}] 0.0 0.005] "" "floor of a 40 ps arrival"
+    expect [pinplan::budget::hold_floor [expr {0.25 - 0.125}] 0.0625 0.0625] "" "floor of exactly 0"
+    near [pinplan::budget::hold_floor [expr {0.25 - 0.125}] 0.0625 0.03125] 0.03125 1e-9 "floor of 31.25 ps"
+}
+
 # Merge
 
 proc expect_entries {actual expected what {fields {0 1 2 3 5 6}}} {

@@ -33,7 +33,7 @@ files=()
 for name in geometry tracks segments site_classes vias route ideal match; do
     files+=("openroad 600 $name")
 done
-for name in refusals plan_row plan_square floorplan_sections plan_crowd transition_budget budget_fragment interface_budget points_master drop drop_spec ties; do
+for name in refusals plan_row plan_square floorplan_sections plan_crowd transition_budget budget_fragment interface_budget clock_arrival points_master drop drop_spec ties; do
     files+=("tclsh 1800 $name")
 done
 files+=("tclsh 600 vias_spec")

@@ -1,0 +1,4 @@
+# A negative earliest clock arrival
+source [file join [file dirname [info script]] .. planner_unit row rules.tcl]
+
+clock_arrival leaf vclk -earliest -0.020 -reference 0.030
