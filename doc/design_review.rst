@@ -17,7 +17,8 @@ that way. Rows 37 to 41 come from a review of arrangement B's plan by
 reading and arithmetic, before B was drawn, and rows 42 to 46 from a review
 of the drawing itself (arrangement file, top generator, seam mappings, link
 paths and tie outputs) on scratch copies, with a stand-in B of buffer-only
-masters and no SRAMs.
+masters and no SRAMs. Rows 47 and 48 were found in judged full-size runs,
+not by a review.
 
 The reviewers also confirmed three points. With the stock track offsets no
 footprint keeps both pin layers of one direction on track under mirroring.
@@ -521,3 +522,23 @@ that changes a neighbour recomputes the budget (row 27).
        which fails the same check); the run record of flat timing with
        joined crossing nets (A's baseline -82.6 ps, still in its band; B's
        1400 ps baseline -251.9 ps)
+   * - 48
+     - The hold floors of the interface budgets took one margin for both
+       clock trees, sized for a launching tree shorter than the capturing
+       one. In B the launching slice's uncore tree is the longer one, the
+       earliest response arrivals at the slice's pins (42 to 75 ps in the
+       ideal-clock prototype) all lay below the 0.12 ns margin, and no
+       floor was raised. The core's hold repair then padded every response
+       input from the SDC's early uncore reference to its core-clock tree,
+       about 340 ps at the slow corner on the worst path, and the first
+       planned chip with the gated core missed the TNS bar.
+     - serious
+     - ``clock_arrival`` gives each master's expected fast-corner register
+       arrivals, and each floor adds the launching master's earliest
+       arrival less the capturing master's reference; B's rules give its
+       start hardening's figures and a 0.06 ns margin. A floor is looser
+       than the SDC on hold, so signoff's sdc group fails the raised
+       delays and the core alone misses hold (listed in the README).
+     - ``tests/planner/clock_arrival.tcl`` and the tree-term tests of
+       ``interface_budget.tcl``; the record of B planned with clock-tree
+       hold floors (crossing TNS -2772.3 ps against -4575.1 ps)

@@ -861,7 +861,10 @@ and the raised minimum delays, without the setup budgets, so a port whose
 setup budget the plan tightened is judged at the SDC's figure. A raised
 minimum delay is looser than the SDC's own figure on hold, which is why
 every such port is listed, its paths must show no hold violation in flat
-timing, and each master is shown against its SDC alone as well.
+timing, and each master is shown against its SDC alone as well. The
+signoff tool's constraint check asks every minimum input delay to be at
+most 0 against the mean clock arrival, so it fails a master with a raised
+one.
 
 Netlist drops
 ~~~~~~~~~~~~~

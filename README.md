@@ -55,7 +55,7 @@ the chip testbench on the reduced forms of arrangements A and B, the same
 three with the event port of the release-two drop (`make tb-events`), the
 top generator's, the seam check's, the netlist fingerprint's, the flat
 chip's, the buffer placement hook's, the DRC trace's and the owner's
-script's checks, the planner's unit and refusal tests (634), and the
+script's checks, the planner's unit and refusal tests (667), and the
 planner end to end on the reduced chip: plan, replay, both legality checks,
 equivalence proofs and the owner's script, then a netlist drop of the
 reduced chip planned against that plan, with its replay, both checks and
@@ -124,12 +124,18 @@ A's hardening inputs at the current commit are those of the run. B's
 differ from 3fff6bb in one comment of `constraints/B/clocks.tcl`, which
 no longer claims that B's start rule holds, so B's hardening stamps differ
 and `make release ARRANGEMENT=B` at the current commit builds B again.
+B's planned chip was then planned and hardened again with clock-tree hold
+floors at 6eaf1f7 and judged against the same baseline
+(`runs/2026-12-23-hold-floors-B.md`); B's acceptance table below is that
+run's. The commits after 6eaf1f7 change no plan (a refusal message, tests
+and documents), but they change the planner's files, so `make planned`
+plans again and gets the same files.
 
 | item | state | figure and source |
 |---|---|---|
-| `.ci/run` from a clean clone with an empty HOME (`make -j"$(nproc)" -O test`, with `make faults` beside it) | pass, inside its aim | 496 s from a clone of 81b43e1 in a bare shell (PATH only) beside about eight judging and hardening flows; 372 s at 32866a6 on an idle machine |
+| `.ci/run` from a clean clone with an empty HOME (`make -j"$(nproc)" -O test`, with `make faults` beside it) | pass, inside its aim | 768 s from a clone of 290874a in a bare shell (PATH only) at nice 5 beside B's planned hardening; 496 s at 81b43e1 beside about eight flows; 372 s at 32866a6 on an idle machine |
 | planted faults | pass | ten rows: eight caught, two shown equivalent; the planner's F008 to F010 caught at e3c7413 (`doc/faults.rst`) |
-| planner unit and refusal tests | pass | 634 of 634 at 65d5d1a, among them tie outputs, via keep-outs and the channel floor each tested from the specification by a session that did not write the code |
+| planner unit and refusal tests | pass | 667 of 667 at 290874a, among them tie outputs, via keep-outs, the channel floor and clock arrivals each tested from the specification by a session that did not write the code |
 | reduced chip end to end, with a drop | pass | plan, replay, two checks, proofs, then a drop with its replay, checks and proofs (8 min) |
 | full planning pass under fifteen minutes, arrangement A | met | 252 s and 331 s with interface budgets on a shared machine (`runs/2026-12-21-plan-A-4.md`) |
 | interface budgets | built | 56 ports a side tightened for setup, no minimum delay raised (`runs/2026-12-21-plan-A-4.md`) |
@@ -159,6 +165,7 @@ and `make release ARRANGEMENT=B` at the current commit builds B again.
 | core configuration gate | done, tested | the core's `loaded` is its core-clock register of the configuration stage's flag gated by the flag itself (16c1ed9); the core testbench's reset sweeps (an uncore reset 0 to 51 core cycles after a load while `csrr mhartid` runs, and one across the start cycle after a core reset) fail on the core before the gate, with a zero `mhartid` read and a boot fetch of line 0, and pass with it; the signoff benches run them at gate level |
 | gated-core run of A: start, baseline, no-edit, planned, judged | done, two bars missed | start core -179.6 ps (frozen -126.7 ps); baseline crossing TNS -4686.3 ps (WNS -81.1 ps, in its band); planned -72.8 ps, 98.4% below; five stock DRC rules above the baseline on the windows; see the acceptance table (`runs/2026-12-23-gated-core.md`) |
 | gated-core run of B: start, baseline, no-edit, planned, drop, judged | done, four bars missed | start core -0.12 ps, missing the start rule; baseline crossing TNS -4575.1 ps (WNS -138.8 ps, in its band); planned -4996.2 ps, above the baseline, with three stock DRC rules above the baseline on the windows; the dropped chip -5146.0 ps against its baseline's -22657.7 ps, with two stock DRC rules above; see the acceptance table (`runs/2026-12-23-gated-core.md`) |
+| B planned again with clock-tree hold floors (second attempt at the TNS bar with the gated core) | done, TNS bar met, two bars missed | crossing TNS -2772.3 ps over 68 endpoints against the baseline's -4575.1 ps (39.4% below), WNS -93.2 ps, hold +40.2 ps; one stock DRC rule above the baseline (M1.S.2 216 against 198); signoff's sdc group fails the core's 69 raised minimum delays (`runs/2026-12-23-hold-floors-B.md`, 6eaf1f7) |
 | B's core clock near its limit | missed | the core runs at 1550 ps, at least 180 ps (13%) above its limit, which lies at or below about 1370 ps, because the baseline's band was kept where both could not hold (`constraints/B/clocks.tcl`) |
 
 ## Acceptance on arrangement A
@@ -181,22 +188,24 @@ from the start stage at 16c1ed9, the planned stage with the current rules
 
 ## Acceptance on arrangement B
 
-The gated-core run of B (`runs/2026-12-23-gated-core.md`): the planned
-chip against the baseline and no-edit masters of the same run, all made
-from the start stage at 16c1ed9. This is the first planned run of B with
-the gated core.
+B's planned chip with clock-tree hold floors
+(`runs/2026-12-23-hold-floors-B.md`, 6eaf1f7): planned and hardened again
+and judged against the baseline and no-edit masters of the gated-core run
+(`runs/2026-12-23-gated-core.md`), all from the start stage at 16c1ed9.
+The first planned run with the gated core (3fff6bb) missed the TNS bar
+with -4996.2 ps; its figures stay in the gated-core record.
 
-| bar | gated-core run, planned (3fff6bb) | state |
+| bar | planned with clock-tree hold floors (6eaf1f7) | state |
 |---|---|---|
-| no pin overlap, off-track pin, spacing violation, misaligned abutment pin or top-level open | the pin check on the final databases in chip coordinates finds 0 violations (6382 pins, 7 seams, 2550 facing pairs, 414 tie outputs); signoff finds 0 opens of 3,142 top nets and 0 shorts; on all 64 abutment windows no marker lies outside the stock rules (the baseline has 48 M4.S.2 across seams), but three stock rules have more markers than the baseline's top: M1.S.2 226 against 198, M4.S.3 22 against 12 and M4.S.4 22 against 12 (45356 markers in all against 46936) | missed on the stock DRC counts, met otherwise |
-| crossing setup TNS at least 25% below the baseline's -4575.1 ps (52 endpoints) | -4996.2 ps (WNS -128.1 ps, 96 endpoints), 9.2% above the baseline | missed |
-| no hold, slew or capacitance violation on crossing paths | hold WNS +41.0 ps, 0 slew, 0 capacitance at both corners (baseline 148 and 104 slew violators) | met |
-| each re-hardened master no worse against its own constraints than its baseline hardening | core +11.0 ps against -6.35 ps (7 endpoints), slice +52.6 ps against +71.9 ps, no failing endpoint in either planned master | met: no failing endpoint, the slice's margin 19.3 ps smaller |
-| other violations no worse than a rerun with no edits | the core fails only the run record, the no-edit core slack and the run record; the slice fails the same five groups as the no-edit slice (gatesim, rtl, power, ir at NSLICE 4, and the run record) | met |
+| no pin overlap, off-track pin, spacing violation, misaligned abutment pin or top-level open | the pin check on the final databases in chip coordinates finds 0 violations (6382 pins, 7 seams, 2550 facing pairs, 414 tie outputs); signoff finds 0 opens of 3,142 top nets and 0 shorts; on all 64 abutment windows no marker lies outside the stock rules (the baseline has 48 M4.S.2 across seams), but one stock rule has more markers than the baseline's top: M1.S.2 216 against 198 (45326 markers in all against 46888) | missed on one stock DRC count, met otherwise |
+| crossing setup TNS at least 25% below the baseline's -4575.1 ps (52 endpoints) | -2772.3 ps (WNS -93.2 ps, 68 endpoints), 39.4% below | met |
+| no hold, slew or capacitance violation on crossing paths | hold WNS +40.2 ps, 0 slew, 0 capacitance at both corners (baseline 148 and 104 slew violators) | met |
+| each re-hardened master no worse against its own constraints than its baseline hardening | with the plan's judge fragment: core setup +11.4 ps and hold +10.9 ps against -6.35 ps (7 endpoints) and +9.9 ps, slice +52.6 ps against +71.9 ps, no failing endpoint; against the core's SDC alone, without the 69 raised minimum delays: setup +23.8 ps, hold -8.6 ps over 13 endpoints behind raised ports | met as judged with the plan's fragment; the core alone is worse on hold |
+| other violations no worse than a rerun with no edits | the core fails sdc (the 69 raised minimum delays, which signoff wants at most 0) and the run record, the no-edit core slack and the run record; the slice fails the same five groups as the no-edit slice (gatesim, rtl, power, ir at NSLICE 4, and the run record) | missed on the core's sdc group |
 | feedthrough buffers at most 3% of area | 276 channel buffers and 69 tie cells, 23.8 um2, 0.85% of the core | met |
 | each edited master proved equal to the original plus its feedthroughs | plan proofs of core, slice and chip; signoff equiv of both final masters | met |
 | core drop at its 2% share | VDD 0.70%, VSS 0.71% | met |
-| full planning pass under fifteen minutes | 147 s on a machine shared with about ten flows | met |
+| full planning pass under fifteen minutes | 167 s | met |
 
 The release-two drop on B, planned against this plan (236 s; 1642 pins,
 all 276 channels and 69 ties kept, 9 pins moved, 27 pins, 6 channels and 3
@@ -233,20 +242,29 @@ netlist; the gated-core run takes their place in the acceptance tables.
 
 ## Known issues
 
-- B's planned chip in the gated-core run misses the crossing TNS bar:
-  -4996.2 ps over 96 endpoints against the baseline's -4575.1 ps over 52
-  (first attempt with the gated core). The two-hop cores c0 and c5 gain a
-  little (-2050.1 against -2287.5 ps each), but the one-hop cores c1 and
-  c4, which meet in the baseline, fail by -447.9 ps each, and c2 and c3
-  keep +47.5 against +112.1 ps. On c1's worst path the stretch from the
-  slice's port to c1's register takes 58 ps more than in the baseline,
-  with ten hold buffers in the core (seven behind the `home_resp_data`
-  port, three at the `wb_result` register) against six. The planner's
-  prototype gave the response link at c5 at least +96 ps of slack where
-  flat timing finds -128 ps, so it tightened only two of the core's input
-  budgets. The prototype's error on these paths was not found. Release
-  two, with the core before the gate, met the bar with the same planner
-  and rules (42.8% below).
+- B's planned chip meets the TNS bar only with hold floors that signoff
+  does not accept on the core. The first planned run with the gated core
+  missed the bar (-4996.2 ps against -4575.1 ps): the core's hold repair
+  padded every response input from the early uncore reference of its SDC
+  up to its later core-clock tree, about 340 ps of buffers at the slow
+  corner on the worst path, which the planner's prototype, with ideal
+  clocks and no repair, cannot see; and no hold floor was raised, since
+  the 0.12 ns margin exceeded every earliest arrival. With the clock-tree
+  term (`clock_arrival`, 6eaf1f7) the plan raises 69 core inputs by 9 to
+  43 ps and the chip reaches -2772.3 ps. The price: signoff's sdc group
+  fails the raised delays (it asks every minimum input delay to be at most
+  0 against the mean clock arrival), and against its SDC alone the
+  planned core misses hold by 8.6 ps over 13 endpoints behind raised ports
+  (+40.2 ps on those paths in flat timing), where the baseline core holds
+  +9.9 ps. The prototype still reads the response links too fast by the
+  padding that remains (six buffers behind c0's port), so it tightens only
+  two setup budgets. Not tried: setup budgets that stop the core's repair
+  from padding ahead of the long response paths while the SDC's hold
+  stays as it is.
+- A's rules give no `clock_arrival`, so A's hold floors still raise
+  nothing; A meets its TNS bar without them, and its plan is unchanged.
+- B's drop was planned with B's rules before `clock_arrival`; it was not
+  planned or hardened again with them.
 - Stock DRC rules on the abutment windows: the planned chips have rules
   above their baselines in both arrangements. A, gated-core run: M4.S.5
   726 against 314, M1.S.2 143 against 97, M1.S.6 73 against 16, GATE.S.1
