@@ -207,10 +207,11 @@ with -4996.2 ps; its figures stay in the gated-core record.
 | core drop at its 2% share | VDD 0.70%, VSS 0.71% | met |
 | full planning pass under fifteen minutes | 167 s | met |
 
-The release-two drop on B, planned against this plan (236 s; 1642 pins,
-all 276 channels and 69 ties kept, 9 pins moved, 27 pins, 6 channels and 3
-ties added; checks, replay and proofs pass), judged against its own
-baseline (the stock flow on the dropped masters, then the owner's script)
+The release-two drop on B in the gated-core run, planned against the
+first planned run's plan with the rules before `clock_arrival` (236 s;
+1642 pins, all 276 channels and 69 ties kept, 9 pins moved, 27 pins, 6
+channels and 3 ties added; checks, replay and proofs pass), judged against
+its own baseline (the stock flow on the dropped masters, then the owner's script)
 and no-edit masters:
 
 | bar | drop's baseline | dropped chip | state |
