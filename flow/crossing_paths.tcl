@@ -26,10 +26,12 @@ if {![llength $rows]} {
 
 # Stretches: the arrival at the startpoint (launch clock and the start cell,
 # such as an SRAM's clock to output), the rest of the launching instance,
-# hold buffers that the capturing master's repair put right behind its port,
-# and the rest of the capturing instance, up to the required time.
+# the instances passed on the way (channels and their wires), hold buffers
+# that the capturing master's repair put right behind its port (its input
+# buffer among them does not end the run but is not counted), and the rest
+# of the capturing instance, up to the required time.
 set csv [open $out/crossing_paths.csv w]
-puts $csv "endpoint,startpoint,slack,launch,launch_logic,hold_buffers,hold_buffer_count,capture_logic,required"
+puts $csv "endpoint,startpoint,slack,launch,launch_logic,passed,hold_buffers,hold_buffer_count,capture_logic,required"
 foreach row $rows {
   lassign $row end start slack
   set path [lindex [find_timing_paths -from [get_pins $start] -to [get_pins $end] -path_delay max -group_path_count 1] 0]
@@ -37,6 +39,7 @@ foreach row $rows {
     error "crossing_paths: no path from $start to $end"
   }
   set launch_instance [lindex [split $start /] 0]
+  set capture_instance [lindex [split $end /] 0]
   set points [get_property $path points]
   set first [get_property [lindex $points 0] arrival]
   set previous $first
@@ -44,6 +47,7 @@ foreach row $rows {
   set hold 0.0
   set holds 0
   set capture 0.0
+  set passed 0.0
   set index 0
   set in_capture 0
   set leading 1
@@ -53,14 +57,16 @@ foreach row $rows {
     set step [expr {$arrival - $previous}]
     set previous $arrival
     if {$index > 0} {
-      if {![string match $launch_instance/* $pin]} { set in_capture 1 }
+      if {[string match $capture_instance/* $pin]} { set in_capture 1 }
       set local [lindex [split $pin /] 1]
-      if {$in_capture && ![regexp {^hold\d+} $local]} { set leading 0 }
-      if {$in_capture && $leading && [string match */Y $pin]} {
+      if {$in_capture && ![regexp {^(hold|input)\d+$} $local]} { set leading 0 }
+      if {$in_capture && $leading && [regexp {^hold\d+$} $local] && [string match */Y $pin]} {
         set hold [expr {$hold + $step}]
         incr holds
       } elseif {$in_capture} {
         set capture [expr {$capture + $step}]
+      } elseif {![string match $launch_instance/* $pin] || $passed > 0} {
+        set passed [expr {$passed + $step}]
       } else {
         set launch_logic [expr {$launch_logic + $step}]
       }
@@ -68,7 +74,7 @@ foreach row $rows {
     incr index
   }
   puts $csv [join [list $end $start $slack [format %.1f $first] [format %.1f $launch_logic] \
-    [format %.1f $hold] $holds [format %.1f $capture] [format %.1f [expr {$previous + [get_property $path slack]}]]] ,]
+    [format %.1f $passed] [format %.1f $hold] $holds [format %.1f $capture] [format %.1f [expr {$previous + [get_property $path slack]}]]] ,]
 }
 close $csv
 puts [exec cat $out/crossing_paths.csv]
