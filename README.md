@@ -271,7 +271,18 @@ netlist; the gated-core run takes their place in the acceptance tables.
   726 against 314, M1.S.2 143 against 97, M1.S.6 73 against 16, GATE.S.1
   11 against 0 and GATE.ACTIVE.S.4 8 against 4, while the windows' total is
   lower (41565 against 42444). B, gated-core run: M1.S.2 226 against 198,
-  M4.S.3 and M4.S.4 22 against 12 (45356 against 46936 in all). No marker
+  M4.S.3 and M4.S.4 22 against 12 (45356 against 46936 in all); B planned
+  with clock-tree hold floors: M1.S.2 216 against 198 only (45326 against
+  46888), which `make trace` finds every one inside one master's own
+  layout, none formed across a line and none on a boundary pin's net,
+  mostly under AND3x1 cells of the cores' W strip (154 against 128), while
+  the planned core's own layout has fewer M1.S.2 markers than the
+  baseline core's (433 against 467). Over B's whole die the planned top
+  has 307746 stock markers against 306302, with GATE.S.1 484 against 0
+  (77 in the planned core's own layout, 11 in the slice's, none in the
+  baseline masters'; not traced further), M4.S.5 8164 against 7344,
+  V5.M6.AUX.2 and M4.S.4 above as well
+  (`runs/2026-12-23-hold-floors-B.md`). No marker
   lies outside the stock rules in either planned chip. On A, three attempts
   before the gate missed the bar too (release 1.0, the sixth and the
   seventh planned runs, `runs/2026-12-23-planned-A-7.md`); `make trace`
@@ -281,7 +292,8 @@ netlist; the gated-core run takes their place in the acceptance tables.
   strip that the windows cover (each master's bottom 9.72 um); M4.S.5
   follows the slices' ring outputs, whose port buffers sit about 27 um
   from their corner pins and run long M4 wires along the S edge. The
-  gated-core run's markers were not traced, and the whole die was not run.
+  gated-core run's markers of A and of B's first planned run were not
+  traced, and A's whole die was not run.
 - The core misses its own 1100 ps period in every hardening of A on the
   multiplier paths (`pipeline.ex` to `pipeline.mem_product_high`): gated
   start -179.6 ps, baseline -156.7 ps, planned -138.4 ps. The gated core

@@ -118,6 +118,27 @@ fails macros (the core's model lacks the channel ports), routing rules (no
 routed net at an abutted top; 0 of 3142 nets open, 0 shorts) and levels,
 as before.
 
+`make trace` (`flow/drc_trace.sh B baseline planned`, 00:00 to 01:11):
+every one of the 216 M1.S.2 window markers lies inside one master's own
+layout (core 210, slice 6), none is formed across a line and none lies on
+the routing of a net with a boundary pin; most sit over AND3x1 cells
+(172). The core's W-side strip holds 154 against the baseline's 128,
+while the planned core's own layout has fewer M1.S.2 markers than the
+baseline core's (433 against 467). The count follows how many such cells
+the placement puts in the strip that the windows cover, as A's traces
+found for the library-drawn rules.
+
+Whole die (`flow/abutment_drc.sh -a -j 6`, the judge's drc_die step, on
+the 448 windows of both tops, 00:06 to 01:48): 307746 stock markers
+against the baseline's 306302 (+0.5%), and no marker outside the stock
+rules (the baseline has 48 M4.S.2). Rules above the baseline: GATE.S.1 484
+against 0, M4.S.5 8164 against 7344, V5.M6.AUX.2 26130 against 25312 and
+M4.S.4 128 against 102; M1.S.2 is lower over the whole die (2716 against
+2906). The GATE.S.1 markers are the masters' own: the planned core's
+layout alone has 77 in seven columns of 11 (6 x 77 + 2 x 11 = 484 with
+the slice's 11), the baseline masters none; one column sits on a
+`FILLERxp5` cell. Their cause was not traced further.
+
 ![planned core with hold floors](img/floors_B_core_placement.png)
 ![planned top with hold floors](img/floors_B_top.png)
 
@@ -138,4 +159,4 @@ which the no-edit core passes.
 
 The drop of B was not planned again with the new rules; its figures in the
 gated-core record come from the rules without arrivals. A was not hardened
-again (its plan is unchanged). No whole-die DRC, no `signoff --record`.
+again (its plan is unchanged). No `signoff --record`.
