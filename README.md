@@ -262,6 +262,9 @@ netlist; the gated-core run takes their place in the acceptance tables.
   two setup budgets. Not tried: setup budgets that stop the core's repair
   from padding ahead of the long response paths while the SDC's hold
   stays as it is.
+- `clock_arrival` accepts a clock that no SDC defines, a repeated option
+  (the last one counts) and numbers in Tcl's other forms (`0x10` reads as
+  16 ns), as the other rules commands do; none is refused.
 - A's rules give no `clock_arrival`, so A's hold floors still raise
   nothing; A meets its TNS bar without them, and its plan is unchanged.
 - B's drop was planned with B's rules before `clock_arrival`; it was not
