@@ -521,14 +521,14 @@ proc pinplan::prototype::interface_budgets {design block scratch scale} {
             if {$value eq "" || ![dict exists $sink_pins $sink_instance]} {
                 lappend entries [list $sink_master $sink_port input min 0.0 {} "no floor at $sink_instance from $driver"]
                 if {![dict exists $sink_pins $sink_instance]} continue
-            } elseif {[dict exists $arrivals $driver_master $clock] && [dict exists $arrivals $sink_master $clock]} {
-                lappend entries [list $sink_master $sink_port input min $value $clock \
-                    [format "earliest arrival %.3f ns at %s from %s on %s, clock trees %+.3f ns, less %.3f uncertainty and %.3f margin" \
-                        $earliest $sink_instance $driver $clock $tree $uncertainty $hold_margin]]
             } else {
+                set trees ""
+                if {[dict exists $arrivals $driver_master $clock] && [dict exists $arrivals $sink_master $clock]} {
+                    set trees [format ", clock trees %+.3f ns" $tree]
+                }
                 lappend entries [list $sink_master $sink_port input min $value $clock \
-                    [format "earliest arrival %.3f ns at %s from %s on %s, less %.3f uncertainty and %.3f margin" \
-                        $earliest $sink_instance $driver $clock $uncertainty $hold_margin]]
+                    [format "earliest arrival %.3f ns at %s from %s on %s%s, less %.3f uncertainty and %.3f margin" \
+                        $earliest $sink_instance $driver $clock $trees $uncertainty $hold_margin]]
             }
 
             # Setup deficit at the worst sink pin of this copy

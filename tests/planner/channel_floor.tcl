@@ -13,12 +13,6 @@ set buffer BUFx2_ASAP7_75t_R
 set driver BUFx4_ASAP7_75t_R
 set signal_wire {0.0323151 0.173323}
 
-proc near {actual expected tolerance what} {
-    if {![string is double -strict $actual] || abs($actual - $expected) > $tolerance} {
-        error "$what is {$actual}, expected $expected within $tolerance"
-    }
-}
-
 # Liberty reading
 
 proc liberty_text {path} {

@@ -23,12 +23,6 @@ set expected_floors {
 # them lies within 0.001 ns of the difference of their exact values.
 set rounding 0.0011
 
-proc near {actual expected tolerance what} {
-    if {![string is double -strict $actual] || abs($actual - $expected) > $tolerance} {
-        error "$what is {$actual}, expected $expected within $tolerance"
-    }
-}
-
 # Plans
 
 set plans {}
@@ -112,34 +106,6 @@ proc floors_of {name} {
     return $floors
 }
 
-# Calls of pinplan_port_budgets in a fragment, read in a bare interpreter
-proc fragment_entries {path} {
-    set reader [interp create]
-    $reader eval {
-        set entries {}
-        rename proc tcl_proc
-        tcl_proc proc {name arguments body} {
-            if {[string trimleft $name :] eq "pinplan_port_budgets"} {
-                tcl_proc $name {budgets} {
-                    lappend ::entries {*}$budgets
-                }
-            } else {
-                tcl_proc $name $arguments $body
-            }
-        }
-        tcl_proc unknown {args} {
-            return ""
-        }
-    }
-    set status [catch {$reader eval [list source $path]} message]
-    set entries [$reader eval {set entries}]
-    interp delete $reader
-    if {$status == 1} {
-        error "[file tail $path] fails in a bare interpreter: $message"
-    }
-    return $entries
-}
-
 # A comment carries a min budget's reason, and the line after it names the
 # port and the clock. Ports can share a reason, so every such comment counts.
 proc expect_fragment_reason {path port clock reason} {
@@ -190,7 +156,7 @@ proc expect_floors_written {name} {
         foreach fragment [list $master.budget.sdc $master.judge.sdc] {
             set path [file join $folder $fragment]
             set written {}
-            foreach entry [fragment_entries $path] {
+            foreach entry [concat {*}[lmap call [recorded_calls $path] {lindex $call 0}]] {
                 lassign $entry direction bound port value clock
                 if {$bound eq "min"} {
                     dict set written $port [list [expr {$value / 1000.0}] $clock]

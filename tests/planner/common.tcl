@@ -7,6 +7,13 @@ set failures 0
 
 # Results
 
+proc near {actual expected tolerance what} {
+    if {![string is double -strict $actual] || abs($actual - $expected) > $tolerance} {
+        error "$what is {$actual}, expected $expected within $tolerance"
+    }
+}
+
+
 proc test {name body} {
     global failures
     set status [catch {uplevel 1 $body} result]
@@ -355,4 +362,34 @@ proc expect_segment {actual expected what} {
         }
         expect [dict get $actual $key] [dict get $expected $key] "$what $key"
     }
+}
+
+# Sources a fragment in a bare interpreter and returns the arguments of
+# every call of pinplan_port_budgets. Other commands are ignored.
+proc recorded_calls {path} {
+    set timer [interp create]
+    $timer eval {
+        set calls {}
+        rename proc tcl_proc
+        tcl_proc proc {name arguments body} {
+            if {[string trimleft $name :] eq "pinplan_port_budgets"} {
+                tcl_proc $name args {
+                    global calls
+                    lappend calls $args
+                }
+            } else {
+                tcl_proc $name $arguments $body
+            }
+        }
+        tcl_proc unknown {args} {
+            return ""
+        }
+    }
+    set status [catch {$timer eval [list source $path]} message]
+    set calls [$timer eval {set calls}]
+    interp delete $timer
+    if {$status == 1} {
+        error "[file tail $path] fails in a bare interpreter: $message"
+    }
+    return $calls
 }

@@ -6,12 +6,6 @@ set work [file join $root build planner_tests_interface tests]
 file delete -force $work
 file mkdir $work
 
-proc near {actual expected tolerance what} {
-    if {![string is double -strict $actual] || abs($actual - $expected) > $tolerance} {
-        error "$what is {$actual}, expected $expected within $tolerance"
-    }
-}
-
 proc expect_pair {pair output input tolerance what} {
     expect [llength $pair] 2 "length of $what {$pair}"
     near [lindex $pair 0] $output $tolerance "output amount of $what"
@@ -285,36 +279,6 @@ proc sdc_entries {budgets judge} {
         lappend entries [list $direction $bound $port [expr {$value * 1000.0}] $clock]
     }
     return $entries
-}
-
-# Sources a fragment in a bare interpreter and returns the arguments of
-# every call of pinplan_port_budgets. Other commands are ignored.
-proc recorded_calls {path} {
-    set timer [interp create]
-    $timer eval {
-        set calls {}
-        rename proc tcl_proc
-        tcl_proc proc {name arguments body} {
-            if {[string trimleft $name :] eq "pinplan_port_budgets"} {
-                tcl_proc $name args {
-                    global calls
-                    lappend calls $args
-                }
-            } else {
-                tcl_proc $name $arguments $body
-            }
-        }
-        tcl_proc unknown {args} {
-            return ""
-        }
-    }
-    set status [catch {$timer eval [list source $path]} message]
-    set calls [$timer eval {set calls}]
-    interp delete $timer
-    if {$status == 1} {
-        error "[file tail $path] fails in a bare interpreter: $message"
-    }
-    return $calls
 }
 
 proc sort_entries {entries} {
