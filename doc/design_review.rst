@@ -283,7 +283,8 @@ that changes a neighbour recomputes the budget (row 27).
      - Judging hold with the raised minimum delays is looser than the SDC.
      - ambiguity
      - Every raised port is listed, its paths must show no hold violation in
-       flat timing, and each master is also shown against its SDC alone.
+       flat timing, and each master is judged once more against its SDC
+       alone.
      - acceptance chapter; fourth planned run
    * - 23
      - A ``write_sdc`` line without ``-min`` or ``-max`` holds both, and the

@@ -855,13 +855,14 @@ Three procedures do the arithmetic, on values in ns:
   order) and bound. Entries of 0 are kept here, and the plan leaves them
   out.
 
-The master is judged against its own constraints with the fragment that
-``<master>.judge.sdc`` holds: the channel budgets, the transition budget
-and the raised minimum delays, without the setup budgets, so a port whose
-setup budget the plan tightened is judged at the SDC's figure. A raised
-minimum delay is looser than the SDC's own figure on hold, which is why
-every such port is listed, its paths must show no hold violation in flat
-timing, and each master is shown against its SDC alone as well. The
+The master is judged against its own constraints twice (acceptance
+chapter): with its SDC and the fragment that ``<master>.judge.sdc`` holds
+(the channel budgets, the transition budget and the raised minimum
+delays, without the setup budgets, so a port whose setup budget the plan
+tightened is judged at the SDC's figure), and with its SDC alone. A
+raised minimum delay is looser than the SDC's own figure on hold, so a
+master with one can miss hold against its SDC alone; every such port is
+listed, and its paths must show no hold violation in flat timing. The
 signoff tool's constraint check asks every minimum input delay to be at
 most 0 against the mean clock arrival, so it fails a master with a raised
 one.

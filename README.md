@@ -165,7 +165,7 @@ plans again and gets the same files.
 | core configuration gate | done, tested | the core's `loaded` is its core-clock register of the configuration stage's flag gated by the flag itself (16c1ed9); the core testbench's reset sweeps (an uncore reset 0 to 51 core cycles after a load while `csrr mhartid` runs, and one across the start cycle after a core reset) fail on the core before the gate, with a zero `mhartid` read and a boot fetch of line 0, and pass with it; the signoff benches run them at gate level |
 | gated-core run of A: start, baseline, no-edit, planned, judged | done, two bars missed | start core -179.6 ps (frozen -126.7 ps); baseline crossing TNS -4686.3 ps (WNS -81.1 ps, in its band); planned -72.8 ps, 98.4% below; five stock DRC rules above the baseline on the windows; see the acceptance table (`runs/2026-12-23-gated-core.md`) |
 | gated-core run of B: start, baseline, no-edit, planned, drop, judged | done, four bars missed | start core -0.12 ps, missing the start rule; baseline crossing TNS -4575.1 ps (WNS -138.8 ps, in its band); planned -4996.2 ps, above the baseline, with three stock DRC rules above the baseline on the windows; the dropped chip -5146.0 ps against its baseline's -22657.7 ps, with two stock DRC rules above; see the acceptance table (`runs/2026-12-23-gated-core.md`) |
-| B planned again with clock-tree hold floors (second attempt at the TNS bar with the gated core) | done, TNS bar met, two bars missed | crossing TNS -2772.3 ps over 68 endpoints against the baseline's -4575.1 ps (39.4% below), WNS -93.2 ps, hold +40.2 ps; one stock DRC rule above the baseline (M1.S.2 216 against 198); signoff's sdc group fails the core's 69 raised minimum delays (`runs/2026-12-23-hold-floors-B.md`, 6eaf1f7) |
+| B planned again with clock-tree hold floors (second attempt at the TNS bar with the gated core) | done, TNS bar met, three bars missed | crossing TNS -2772.3 ps over 68 endpoints against the baseline's -4575.1 ps (39.4% below), WNS -93.2 ps, hold +40.2 ps; missed: one stock DRC rule above the baseline (M1.S.2 216 against 198), the core's hold against its SDC alone (-8.6 ps against +9.9 ps), and signoff's sdc group on the core's 69 raised minimum delays (`runs/2026-12-23-hold-floors-B.md`, 6eaf1f7) |
 | B's core clock near its limit | missed | the core runs at 1550 ps, at least 180 ps (13%) above its limit, which lies at or below about 1370 ps, because the baseline's band was kept where both could not hold (`constraints/B/clocks.tcl`) |
 
 ## Acceptance on arrangement A
@@ -200,7 +200,7 @@ with -4996.2 ps; its figures stay in the gated-core record.
 | no pin overlap, off-track pin, spacing violation, misaligned abutment pin or top-level open | the pin check on the final databases in chip coordinates finds 0 violations (6382 pins, 7 seams, 2550 facing pairs, 414 tie outputs); signoff finds 0 opens of 3,142 top nets and 0 shorts; on all 64 abutment windows no marker lies outside the stock rules (the baseline has 48 M4.S.2 across seams), but one stock rule has more markers than the baseline's top: M1.S.2 216 against 198 (45326 markers in all against 46888) | missed on one stock DRC count, met otherwise |
 | crossing setup TNS at least 25% below the baseline's -4575.1 ps (52 endpoints) | -2772.3 ps (WNS -93.2 ps, 68 endpoints), 39.4% below | met |
 | no hold, slew or capacitance violation on crossing paths | hold WNS +40.2 ps, 0 slew, 0 capacitance at both corners (baseline 148 and 104 slew violators) | met |
-| each re-hardened master no worse against its own constraints than its baseline hardening | with the plan's judge fragment: core setup +11.4 ps and hold +10.9 ps against -6.35 ps (7 endpoints) and +9.9 ps, slice +52.6 ps against +71.9 ps, no failing endpoint; against the core's SDC alone, without the 69 raised minimum delays: setup +23.8 ps, hold -8.6 ps over 13 endpoints behind raised ports | met as judged with the plan's fragment; the core alone is worse on hold |
+| each re-hardened master no worse against its own constraints than its baseline hardening | with the plan's judge fragment: core setup +11.4 ps and hold +10.9 ps against -6.35 ps (7 endpoints) and +9.9 ps, slice +52.6 ps against +71.9 ps, no failing endpoint; against the core's SDC alone, without the 69 raised minimum delays: setup +23.8 ps, hold -8.6 ps over 13 endpoints behind raised ports | missed on the core's hold against its SDC alone (-8.6 ps over 13 endpoints against the baseline's +9.9 ps); met with the plan's judge fragment |
 | other violations no worse than a rerun with no edits | the core fails sdc (the 69 raised minimum delays, which signoff wants at most 0) and the run record, the no-edit core slack and the run record; the slice fails the same five groups as the no-edit slice (gatesim, rtl, power, ir at NSLICE 4, and the run record) | missed on the core's sdc group |
 | feedthrough buffers at most 3% of area | 276 channel buffers and 69 tie cells, 23.8 um2, 0.85% of the core | met |
 | each edited master proved equal to the original plus its feedthroughs | plan proofs of core, slice and chip; signoff equiv of both final masters | met |
@@ -243,25 +243,21 @@ netlist; the gated-core run takes their place in the acceptance tables.
 
 ## Known issues
 
-- B's planned chip meets the TNS bar only with hold floors that signoff
-  does not accept on the core. The first planned run with the gated core
-  missed the bar (-4996.2 ps against -4575.1 ps): the core's hold repair
-  padded every response input from the early uncore reference of its SDC
-  up to its later core-clock tree, about 340 ps of buffers at the slow
-  corner on the worst path, which the planner's prototype, with ideal
-  clocks and no repair, cannot see; and no hold floor was raised, since
-  the 0.12 ns margin exceeded every earliest arrival. With the clock-tree
-  term (`clock_arrival`, 6eaf1f7) the plan raises 69 core inputs by 9 to
-  43 ps and the chip reaches -2772.3 ps. The price: signoff's sdc group
-  fails the raised delays (it asks every minimum input delay to be at most
-  0 against the mean clock arrival), and against its SDC alone the
-  planned core misses hold by 8.6 ps over 13 endpoints behind raised ports
-  (+40.2 ps on those paths in flat timing), where the baseline core holds
-  +9.9 ps. The prototype still reads the response links too fast by the
-  padding that remains (six buffers behind c0's port), so it tightens only
-  two setup budgets. Not tried: setup budgets that stop the core's repair
-  from padding ahead of the long response paths while the SDC's hold
-  stays as it is.
+- B's planned chip meets the TNS bar only with hold floors, and the
+  floors cost the core two bars: signoff's sdc group fails the 69 raised
+  minimum delays (it asks every minimum input delay to be at most 0
+  against the mean clock arrival), and against its SDC alone the planned
+  core misses hold by 8.6 ps over 13 endpoints behind raised ports, where
+  the baseline core holds +9.9 ps (in flat timing those paths meet hold
+  by +40.2 ps or more). Without floors the core's hold repair pads every
+  response input from the early uncore reference of its SDC up to its
+  later core-clock tree, about 340 ps of buffers at the slow corner on
+  the worst path, which the prototype, with ideal clocks and no repair,
+  cannot see, and the chip misses the TNS bar (-4996.2 ps). The prototype
+  still reads the response links too fast by the padding that remains
+  (six buffers behind c0's port), so it tightens only two setup budgets.
+  Not tried: setup budgets that stop the core's repair from padding ahead
+  of the long response paths while the SDC's hold stays as it is.
 - `clock_arrival` accepts a clock that no SDC defines, a repeated option
   (the last one counts) and numbers in Tcl's other forms (`0x10` reads as
   16 ns), as the other rules commands do; none is refused.

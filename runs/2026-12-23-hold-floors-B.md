@@ -147,12 +147,12 @@ The slice's layout is the first attempt's (`img/gated_B_l2slice_placement.png`).
 ## Bars
 
 Met: pin check, crossing TNS (39.4% below), hold, slew and capacitance on
-crossing paths, feedthrough area, proofs, core drop, planning time. The
-master bar is met as the project judges it, against each SDC with the
-plan's judge fragment (channel and transition budgets and raised minimum
-delays); against the core's SDC alone the core is better on setup and
-worse on hold (-8.6 ps against +9.9 ps). Missed: one stock DRC count on
-the windows (M1.S.2 216 against 198), and signoff's sdc group on the core,
+crossing paths, feedthrough area, proofs, core drop, planning time.
+Missed, three bars: the master bar on the core's hold against its SDC
+alone (-8.6 ps over 13 endpoints against the baseline core's +9.9 ps; with
+the plan's judge fragment the core is no worse than the baseline, and its
+setup against its SDC alone is better, +23.8 ps); one stock DRC count on
+the windows (M1.S.2 216 against 198); and signoff's sdc group on the core,
 which the no-edit core passes.
 
 ## Not run
