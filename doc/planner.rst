@@ -762,19 +762,14 @@ than a capturing one, and 40 ps is left for the launching logic.
 
 With ``clock_arrival`` the trees are in ``T`` and the margin covers the
 launching logic and how far a hardening's trees may lie from the figures
-of the rules. Arrangement B's rules give the arrivals of its start
-hardenings at the fast corner (uncore clock: core earliest 31.4 ps and
-reference 32.3 ps, slice 69.5 ps and 83.6 ps; core clock in the core,
-100.8 ps and 114.0 ps), so a response from the slice to the core takes
-``T`` = 37.2 ps and a configuration bit from the core to the slice
--52.2 ps. Its margin is 0.06 ns: 40 ps for the launching logic as in A,
-and 20 ps for the spread of the trees between hardenings (the core's
-uncore reference lay between 32.3 ps in the start hardening and 51.6 ps
-in the baseline one, the slice's earliest uncore arrival between 69.5 and
-72.1 ps). Without the term, B's floors all came out at or below 0: the
-earliest response arrivals at the slice's pins, 60 to 80 ps, do not reach
-the 0.12 ns margin, so the core's hold repair padded every response input
-from its short uncore reference up to its long core-clock tree.
+of the rules.
+
+A raised minimum delay is looser than the SDC on hold, and each master is
+judged against its SDC alone as well, so a floor can cost a master its
+hold against the SDC. Arrangement B's rules therefore give no
+``hold_liberty`` and raise no floor. Planned with floors (a 0.06 ns margin
+and the start hardening's clock arrivals, response floors of 9 to 43 ps),
+B's core missed hold against its SDC alone by 8.6 ps.
 
 The full-size rules derive a setup margin of 0.12 ns from the home
 response, the longest crossing. The slice closes its output to 585 ps
@@ -784,6 +779,21 @@ both SDCs exactly arrive 127 + 585 - 66 - 605 = 41 ps later than the core
 assumes. The derates that the masters' SDCs leave out add about 75 ps on
 that path (10% of the SRAM's 240 ps, and 5% of about 840 ps of logic and
 both trees), 116 ps in all.
+
+Arrangement B's rules add to those 0.12 ns the padding that the core's
+hold repair puts behind every response input, which the unrepaired
+prototype cannot see. The core's SDC counts the responses' minimum delay
+of 0 from its uncore reference register, while core-clock registers
+capture them: at the fast corner the core clock reaches its registers at
+114.0 ps and the uncore reference at 32.3 ps (B's start hardening), the
+clock ports' driving cells add 16.2 and 4.1 ps, and with 10 ps of hold
+uncertainty and the flow's 15 ps hold margin a response path needs about
+119 ps, 108 ps of them in buffers beyond its input buffer. Those buffers
+are about 2.25 times slower at the slow corner, about 0.24 ns, so B's
+margin is 0.36 ns. The input side's part of each deficit tightens the
+core's response inputs, and the core's hold repair inserts a buffer only
+where the setup slack that it sees allows, so less of the padding lands
+ahead of the long response paths.
 
 Every budget line of the fragment carries its reason in a comment, and
 ``report.txt`` lists every port whose minimum delay was raised and every

@@ -64,19 +64,20 @@ buffer_cell BUFx2_ASAP7_75t_R -count 1 -wire_rc [list $wire_r $wire_c] -spacing 
 transition_budget 0.28 -masters l2slice
 
 # Interface budgets
-# B's master SDCs carry the derates that the chip is judged with.
-set fast {}
-foreach path [lsort [glob [file join $inputs lib *.lib]]] {
-    lappend fast {*}[glob [file join $platform lib NLDM [string map {_SS_ _FF_} [file tail $path]]]*]
-}
-hold_liberty {*}$fast {*}[lmap ram $srams {file join $platform lib NLDM fakeram7_$ram.lib}]
-# Hold floors count the clock trees: the register clock arrivals of B's
-# start hardenings at the fast corner, the earliest and the reference (the
-# mean, where the SDC's reference register lies), in ns. With them the hold
-# margin covers 40 ps of launching logic that the repair may speed up and
-# 20 ps of spread in a tree between hardenings (Planner interfaces,
-# Interface budgets).
-clock_arrival core uncore_clk -earliest 0.0314 -reference 0.0323
-clock_arrival core core_clk -earliest 0.1008 -reference 0.1140
-clock_arrival l2slice uncore_clk -earliest 0.0695 -reference 0.0836
-interface_budget -setup_margin 0.12 -hold_margin 0.06
+# B's master SDCs carry the derates that the chip is judged with. B raises
+# no hold floor, so it gives no fast-corner Liberty: each master is judged
+# against its SDC alone as well, and a raised minimum input delay lets the
+# master's hold repair stop short of what the SDC asks.
+# The setup margin is the 0.12 ns of the home response (Planner interfaces,
+# Interface budgets) and the padding that the core's hold repair puts behind
+# every response input, which the prototype cannot see. The core's SDC
+# counts the responses' minimum delay of 0 from its uncore reference
+# register, while core-clock registers capture them. At the fast corner:
+# core clock 114.0 ps and uncore reference 32.3 ps in B's start hardening,
+# and the clock ports' driving cells 16.2 and 4.1 ps (in the core planned
+# with hold floors at 6eaf1f7), so with 10 ps of hold
+# uncertainty and the flow's 15 ps hold margin a response path needs about
+# 119 ps, 108 ps of them in buffers beyond its input buffer; the repair's
+# buffers are about 2.25 times slower at the slow corner, so the padding
+# takes about 0.24 ns there.
+interface_budget -setup_margin 0.36

@@ -127,9 +127,10 @@ and `make release ARRANGEMENT=B` at the current commit builds B again.
 B's planned chip was then planned and hardened again with clock-tree hold
 floors at 6eaf1f7 and judged against the same baseline
 (`runs/2026-12-23-hold-floors-B.md`); B's acceptance table below is that
-run's. The commits after 6eaf1f7 change no plan (a refusal message, tests
-and documents), but they change the planner's files, so `make planned`
-plans again and gets the same files.
+run's. B's rules have changed since: they raise no hold floor and take a
+setup margin of 0.36 ns (`flow/rules_B.tcl`), so B's plan at the current
+commit differs from the judged one in its budget and judge fragments; no
+chip has been hardened or judged with them yet.
 
 | item | state | figure and source |
 |---|---|---|
