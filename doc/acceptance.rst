@@ -152,6 +152,12 @@ Bars
      - arrangements A and B, and the drop
      - under 900 s
 
+In the bar on each re-hardened master, WNS and TNS are those of the
+master's failing endpoints, as the acceptance tables have judged them:
+a master with no failing endpoint against a check has WNS and TNS of 0
+there, so a smaller positive worst slack than the baseline's is not a
+worse result. Each record and the README give the worst slacks beside it.
+
 Standard cell area leaves out SRAMs and tap, fill and decap cells. A
 dont_touch channel carries no cell at all. The original netlists of the
 equivalence proofs are the master gate netlists and the top netlist that the

@@ -17,7 +17,7 @@ that way. Rows 37 to 41 come from a review of arrangement B's plan by
 reading and arithmetic, before B was drawn, and rows 42 to 46 from a review
 of the drawing itself (arrangement file, top generator, seam mappings, link
 paths and tie outputs) on scratch copies, with a stand-in B of buffer-only
-masters and no SRAMs. Rows 47 and 48 were found in judged full-size runs,
+masters and no SRAMs. Rows 47 to 49 were found in judged full-size runs,
 not by a review.
 
 The reviewers also confirmed three points. With the stock track offsets no
@@ -536,10 +536,24 @@ that changes a neighbour recomputes the budget (row 27).
      - serious
      - ``clock_arrival`` gives each master's expected fast-corner register
        arrivals, and each floor adds the launching master's earliest
-       arrival less the capturing master's reference; B's rules give its
-       start hardening's figures and a 0.06 ns margin. A floor is looser
-       than the SDC on hold, so signoff's sdc group fails the raised
-       delays and the core alone misses hold (listed in the README).
+       arrival less the capturing master's reference. B's rules used it
+       with the start hardening's figures and a 0.06 ns margin, which met
+       the TNS bar, until row 49 took the floors out of B's rules.
      - ``tests/planner/clock_arrival.tcl`` and the tree-term tests of
        ``interface_budget.tcl``; the record of B planned with clock-tree
        hold floors (crossing TNS -2772.3 ps against -4575.1 ps)
+   * - 49
+     - B's hold floors let the core's hold repair stop short of its SDC:
+       against its SDC alone the planned core missed hold by 8.6 ps over
+       13 endpoints behind raised ports, where the baseline core held
+       +9.9 ps, and signoff's sdc group failed the raised delays. Without
+       floors the repair padded every response input by about 0.24 ns at
+       the slow corner, which the unrepaired prototype cannot see.
+     - serious
+     - B's rules raise no floor and take a setup margin of 0.36 ns, the
+       0.12 ns of the home response and the padding, derived from the
+       core's clock arrivals, the hold uncertainty and the flow's hold
+       margin (planner chapter, Interface budgets).
+     - the record of B planned with a setup margin for the core's hold
+       padding (crossing TNS 0.0 ps against -4575.1 ps; core against its
+       SDC alone setup +6.0 ps and hold +12.4 ps)

@@ -791,9 +791,10 @@ uncertainty and the flow's 15 ps hold margin a response path needs about
 119 ps, 108 ps of them in buffers beyond its input buffer. Those buffers
 are about 2.25 times slower at the slow corner, about 0.24 ns, so B's
 margin is 0.36 ns. The input side's part of each deficit tightens the
-core's response inputs, and the core's hold repair inserts a buffer only
-where the setup slack that it sees allows, so less of the padding lands
-ahead of the long response paths.
+core's response inputs and the output side's part the slice's response
+outputs, so both hardenings close those paths with the padding counted.
+Planned so, B's crossing paths met setup with no failing endpoint, and
+the core met hold against its SDC alone.
 
 Every budget line of the fragment carries its reason in a comment, and
 ``report.txt`` lists every port whose minimum delay was raised and every

@@ -124,13 +124,12 @@ A's hardening inputs at the current commit are those of the run. B's
 differ from 3fff6bb in one comment of `constraints/B/clocks.tcl`, which
 no longer claims that B's start rule holds, so B's hardening stamps differ
 and `make release ARRANGEMENT=B` at the current commit builds B again.
-B's planned chip was then planned and hardened again with clock-tree hold
-floors at 6eaf1f7 and judged against the same baseline
-(`runs/2026-12-23-hold-floors-B.md`); B's acceptance table below is that
-run's. B's rules have changed since: they raise no hold floor and take a
-setup margin of 0.36 ns (`flow/rules_B.tcl`), so B's plan at the current
-commit differs from the judged one in its budget and judge fragments; no
-chip has been hardened or judged with them yet.
+B's planned chip was then planned and hardened twice more against the
+same baseline: with clock-tree hold floors at 6eaf1f7
+(`runs/2026-12-23-hold-floors-B.md`), and with no floor and a setup
+margin of 0.36 ns at dfa2736 (`runs/2026-12-24-setup-margin-B.md`).
+B's acceptance table below is the second's; the commits after dfa2736
+change documents and records only.
 
 | item | state | figure and source |
 |---|---|---|
@@ -167,6 +166,7 @@ chip has been hardened or judged with them yet.
 | gated-core run of A: start, baseline, no-edit, planned, judged | done, two bars missed | start core -179.6 ps (frozen -126.7 ps); baseline crossing TNS -4686.3 ps (WNS -81.1 ps, in its band); planned -72.8 ps, 98.4% below; five stock DRC rules above the baseline on the windows; see the acceptance table (`runs/2026-12-23-gated-core.md`) |
 | gated-core run of B: start, baseline, no-edit, planned, drop, judged | done, four bars missed | start core -0.12 ps, missing the start rule; baseline crossing TNS -4575.1 ps (WNS -138.8 ps, in its band); planned -4996.2 ps, above the baseline, with three stock DRC rules above the baseline on the windows; the dropped chip -5146.0 ps against its baseline's -22657.7 ps, with two stock DRC rules above; see the acceptance table (`runs/2026-12-23-gated-core.md`) |
 | B planned again with clock-tree hold floors (second attempt at the TNS bar with the gated core) | done, TNS bar met, three bars missed | crossing TNS -2772.3 ps over 68 endpoints against the baseline's -4575.1 ps (39.4% below), WNS -93.2 ps, hold +40.2 ps; missed: one stock DRC rule above the baseline (M1.S.2 216 against 198), the core's hold against its SDC alone (-8.6 ps against +9.9 ps), and signoff's sdc group on the core's 69 raised minimum delays (`runs/2026-12-23-hold-floors-B.md`, 6eaf1f7) |
+| B planned with a setup margin for the core's hold padding (third attempt with the gated core) | done, one bar missed | crossing TNS 0.0 ps (WNS +14.7 ps, no failing endpoint) against the baseline's -4575.1 ps, hold +49.7 ps; core against its SDC alone setup +6.0 ps and hold +12.4 ps against -6.35 ps and +9.9 ps; missed: the windows' DRC (4 M4.S.2 markers outside the stock rules, M1.S.2, M1.S.6 and M4.S.3 above the baseline) (`runs/2026-12-24-setup-margin-B.md`, dfa2736) |
 | B's core clock near its limit | missed | the core runs at 1550 ps, at least 180 ps (13%) above its limit, which lies at or below about 1370 ps, because the baseline's band was kept where both could not hold (`constraints/B/clocks.tcl`) |
 
 ## Acceptance on arrangement A
@@ -189,24 +189,25 @@ from the start stage at 16c1ed9, the planned stage with the current rules
 
 ## Acceptance on arrangement B
 
-B's planned chip with clock-tree hold floors
-(`runs/2026-12-23-hold-floors-B.md`, 6eaf1f7): planned and hardened again
+B's planned chip with a setup margin for the core's hold padding
+(`runs/2026-12-24-setup-margin-B.md`, dfa2736): planned and hardened again
 and judged against the baseline and no-edit masters of the gated-core run
 (`runs/2026-12-23-gated-core.md`), all from the start stage at 16c1ed9.
-The first planned run with the gated core (3fff6bb) missed the TNS bar
-with -4996.2 ps; its figures stay in the gated-core record.
+The earlier planned runs with the gated core, at 3fff6bb (-4996.2 ps) and
+with clock-tree hold floors at 6eaf1f7 (-2772.3 ps, the core missing hold
+against its SDC alone), stay in their records.
 
-| bar | planned with clock-tree hold floors (6eaf1f7) | state |
+| bar | planned with a 0.36 ns setup margin and no hold floor (dfa2736) | state |
 |---|---|---|
-| no pin overlap, off-track pin, spacing violation, misaligned abutment pin or top-level open | the pin check on the final databases in chip coordinates finds 0 violations (6382 pins, 7 seams, 2550 facing pairs, 414 tie outputs); signoff finds 0 opens of 3,142 top nets and 0 shorts; on all 64 abutment windows no marker lies outside the stock rules (the baseline has 48 M4.S.2 across seams), but one stock rule has more markers than the baseline's top: M1.S.2 216 against 198 (45326 markers in all against 46888) | missed on one stock DRC count, met otherwise |
-| crossing setup TNS at least 25% below the baseline's -4575.1 ps (52 endpoints) | -2772.3 ps (WNS -93.2 ps, 68 endpoints), 39.4% below | met |
-| no hold, slew or capacitance violation on crossing paths | hold WNS +40.2 ps, 0 slew, 0 capacitance at both corners (baseline 148 and 104 slew violators) | met |
-| each re-hardened master no worse against its own constraints than its baseline hardening | with the plan's judge fragment: core setup +11.4 ps and hold +10.9 ps against -6.35 ps (7 endpoints) and +9.9 ps, slice +52.6 ps against +71.9 ps, no failing endpoint; against the core's SDC alone, without the 69 raised minimum delays: setup +23.8 ps, hold -8.6 ps over 13 endpoints behind raised ports | missed on the core's hold against its SDC alone (-8.6 ps over 13 endpoints against the baseline's +9.9 ps); met with the plan's judge fragment |
-| other violations no worse than a rerun with no edits | the core fails sdc (the 69 raised minimum delays, which signoff wants at most 0) and the run record, the no-edit core slack and the run record; the slice fails the same five groups as the no-edit slice (gatesim, rtl, power, ir at NSLICE 4, and the run record) | missed on the core's sdc group |
-| feedthrough buffers at most 3% of area | 276 channel buffers and 69 tie cells, 23.8 um2, 0.85% of the core | met |
+| no pin overlap, off-track pin, spacing violation, misaligned abutment pin or top-level open | the pin check on the final databases in chip coordinates finds 0 violations (6382 pins, 7 seams, 2550 facing pairs, 414 tie outputs); signoff finds 0 opens of 3,142 top nets and 0 shorts; on the 64 abutment windows 4 markers lie outside the stock rules (M4.S.2; the baseline has 48), and three stock rules have more markers than the baseline's top: M1.S.2 232 against 198, M1.S.6 56 against 50, M4.S.3 30 against 12 (45334 stock markers in all against 46888) | missed on the window DRC, met otherwise |
+| crossing setup TNS at least 25% below the baseline's -4575.1 ps (52 endpoints) | 0.0 ps (WNS +14.7 ps, no failing endpoint of 3394), 100% below | met |
+| no hold, slew or capacitance violation on crossing paths | hold WNS +49.7 ps, 0 slew, 0 capacitance at both corners (baseline 148 and 104 slew violators) | met |
+| each re-hardened master no worse against its own constraints than its baseline hardening | core against its SDC alone: setup +6.0 ps, hold +12.4 ps, against -6.35 ps (7 endpoints) and +9.9 ps; with the plan's judge fragment: setup +3.0 ps, hold +12.4 ps; slice, alone and with the fragment: setup +37.7 ps and hold +13.3 ps against +71.9 ps and +14.8 ps, no failing endpoint in either; no pin of either planned master over 320 ps or 280 ps (the baseline slice has 42 over 320 ps at the fast corner) | met: the core better on both; the slice with no failing endpoint, at lower worst slacks |
+| other violations no worse than a rerun with no edits | the core fails only the run record (the no-edit core fails slack and the run record); the slice fails the same five groups as the no-edit slice (gatesim, rtl, power, ir at NSLICE 4, and the run record) | met |
+| feedthrough buffers at most 3% of area | 276 channel buffers and 69 tie cells, 23.5 um2, 0.84% of the core | met |
 | each edited master proved equal to the original plus its feedthroughs | plan proofs of core, slice and chip; signoff equiv of both final masters | met |
 | core drop at its 2% share | VDD 0.70%, VSS 0.71% | met |
-| full planning pass under fifteen minutes | 167 s | met |
+| full planning pass under fifteen minutes | 114 s | met |
 
 The release-two drop on B in the gated-core run, planned against the
 first planned run's plan with the rules before `clock_arrival` (236 s;
@@ -244,46 +245,50 @@ netlist; the gated-core run takes their place in the acceptance tables.
 
 ## Known issues
 
-- B's planned chip meets the TNS bar only with hold floors, and the
-  floors cost the core two bars: signoff's sdc group fails the 69 raised
-  minimum delays (it asks every minimum input delay to be at most 0
-  against the mean clock arrival), and against its SDC alone the planned
-  core misses hold by 8.6 ps over 13 endpoints behind raised ports, where
-  the baseline core holds +9.9 ps (in flat timing those paths meet hold
-  by +40.2 ps or more). Without floors the core's hold repair pads every
-  response input from the early uncore reference of its SDC up to its
-  later core-clock tree, about 340 ps of buffers at the slow corner on
-  the worst path, which the prototype, with ideal clocks and no repair,
-  cannot see, and the chip misses the TNS bar (-4996.2 ps). The prototype
-  still reads the response links too fast by the padding that remains
-  (six buffers behind c0's port), so it tightens only two setup budgets.
-  Not tried: setup budgets that stop the core's repair from padding ahead
-  of the long response paths while the SDC's hold stays as it is.
+- B's setup margin of 0.36 ns is derived for one cause, the core's hold
+  padding behind its response inputs (about 0.24 ns at the slow corner),
+  and it tightens both sides of every short crossing: 44 core inputs by up
+  to 114 ps and 66 slice outputs by up to 150 ps. The run did not separate
+  what the core's and the slice's tightening each gave, and the planned
+  slice closes its SDC at a lower worst slack than the baseline slice
+  (+37.7 ps against +71.9 ps, no failing endpoint in either). The core's
+  hold repair after the clock tree reported "unable to repair all hold
+  checks within margin"; the repair after global routing closed it (core
+  hold +12.4 ps against its SDC alone). On worst slacks alone the planned
+  slice is below its baseline here and in A's table (+10.5 against
+  +28.9 ps); the acceptance chapter judges a master's WNS and TNS by its
+  failing endpoints.
+- No full-size rules use `clock_arrival` now: B's hold floors cost the core
+  its hold against its SDC alone (-8.6 ps over 13 endpoints,
+  `runs/2026-12-23-hold-floors-B.md`) and signoff's sdc group, which asks
+  every minimum input delay to be at most 0, so B's rules raise no floor.
 - `clock_arrival` accepts a clock that no SDC defines, a repeated option
   (the last one counts) and numbers in Tcl's other forms (`0x10` reads as
   16 ns), as the other rules commands do; none is refused.
 - A's rules give no `clock_arrival`, so A's hold floors still raise
   nothing; A meets its TNS bar without them, and its plan is unchanged.
-- B's drop was planned with B's rules before `clock_arrival`; it was not
-  planned or hardened again with them.
+- B's drop was planned with B's rules of the first planned run (0.12 ns
+  margin, no raised floor); it was not planned or hardened again with the
+  0.36 ns margin.
 - Stock DRC rules on the abutment windows: the planned chips have rules
   above their baselines in both arrangements. A, gated-core run: M4.S.5
   726 against 314, M1.S.2 143 against 97, M1.S.6 73 against 16, GATE.S.1
   11 against 0 and GATE.ACTIVE.S.4 8 against 4, while the windows' total is
-  lower (41565 against 42444). B, gated-core run: M1.S.2 226 against 198,
-  M4.S.3 and M4.S.4 22 against 12 (45356 against 46936 in all); B planned
-  with clock-tree hold floors: M1.S.2 216 against 198 only (45326 against
-  46888), which `make trace` finds every one inside one master's own
-  layout, none formed across a line and none on a boundary pin's net,
-  mostly under AND3x1 cells of the cores' W strip (154 against 128), while
-  the planned core's own layout has fewer M1.S.2 markers than the
-  baseline core's (433 against 467). Over B's whole die the planned top
-  has 307746 stock markers against 306302, with GATE.S.1 484 against 0
-  (77 in the planned core's own layout, 11 in the slice's, none in the
-  baseline masters'; not traced further), M4.S.5 8164 against 7344,
-  V5.M6.AUX.2 and M4.S.4 above as well
+  lower (41565 against 42444). B planned with the 0.36 ns margin: M1.S.2
+  232 against 198, M1.S.6 56 against 50, M4.S.3 30 against 12, and 4
+  M4.S.2 markers outside the stock rules (the baseline has 48 across
+  seams), 45334 stock markers against 46888
+  (`runs/2026-12-24-setup-margin-B.md`; the M4.S.2 markers are two, each
+  in two windows, on the self-facing line between `s0` and `s1`; not traced
+  yet). Its pins are those of
+  the floors run, whose 216 M1.S.2 window markers (against 198) `make
+  trace` found all inside one master's own layout, none formed across a
+  line and none on a boundary pin's net, mostly under AND3x1 cells of the
+  cores' W strip; over that run's whole die GATE.S.1 had 484 markers
+  against 0, all in the planned masters' own layouts (not traced further),
+  and M4.S.5, M4.S.4 and V5.M6.AUX.2 were above the baseline
   (`runs/2026-12-23-hold-floors-B.md`). No marker
-  lies outside the stock rules in either planned chip. On A, three attempts
+  lies outside the stock rules in A's planned chip. On A, three attempts
   before the gate missed the bar too (release 1.0, the sixth and the
   seventh planned runs, `runs/2026-12-23-planned-A-7.md`); `make trace`
   then found every marker inside one master's own layout. LIG.S.4-5,

@@ -1,0 +1,125 @@
+# B planned with a setup margin for the core's hold padding
+
+The third planned run of B with the gated core. The second, with
+clock-tree hold floors (`runs/2026-12-23-hold-floors-B.md`), met the TNS
+bar (-2772.3 ps) but the floors cost the core its hold against its SDC
+alone (-8.6 ps over 13 endpoints against the baseline core's +9.9 ps) and
+signoff's sdc group.
+
+## Cause and change
+
+A raised minimum input delay lets the core's hold repair stop short of
+what its SDC asks, so no floor can keep that bar. Without floors (the
+first attempt, `runs/2026-12-23-gated-core.md`) the core met hold against
+its SDC, but its repair padded every response input from the SDC's early
+uncore reference up to its core-clock tree, and the chip missed the TNS
+bar (-4996.2 ps): the prototype, unrepaired, does not see the padding, so
+the 0.12 ns setup margin tightened only two core inputs.
+
+At dfa2736 B's rules give no fast-corner Liberty (no floor) and a setup
+margin of 0.36 ns: the 0.12 ns of the home response and about 0.24 ns for
+that padding. At the fast corner the core clock reaches its registers at
+114.0 ps and the uncore reference at 32.3 ps (start hardening), the clock
+ports' driving cells add 16.2 and 4.1 ps, and with 10 ps of hold
+uncertainty and the flow's 15 ps hold margin a response path needs about
+119 ps, 108 ps of them in buffers beyond its input buffer; those buffers
+are about 2.25 times slower at the slow corner (13.0 to 14.7 ps against
+28.7 to 33.4 ps on paths from `home_resp_data[39]` in the floors run's core). The
+figures were read off the floors run's core with sta at both corners, this
+session; one trial plan with 0.37 ns was made before the figure was worked
+out to 0.36 ns, and it was not hardened.
+
+## Run
+
+One clone at dfa2736, linked to B's gated-core build folder, the floors
+run's plan, masters, judging, window DRC and pin check moved aside with the
+suffix `_floors`. `flow/planned.sh B` from 02:51 to 03:32 UTC, then
+`flow/judge.sh B planned` (every step) to 04:13, with CI beside it until
+about 03:00. The baseline and no-edit masters are the gated-core run's.
+
+Plan: 114 s. No minimum delay raised. 44 core inputs tightened for setup,
+all response inputs (`home_resp_data` and `home_resp_valid`), by 1 to
+114 ps (`home_resp_data[39]`), 8 of them by 50 ps or more; 66 slice
+outputs tightened by 2 to 150 ps, 24 by 50 ps or more. Plan check, the
+owner's check and the proofs pass. Pins, netlists, abstracts and top are
+the floors run's files; only the budget and judge fragments differ.
+
+The core's hold repair inserted 57 buffers after the clock tree ("unable to
+repair all hold checks within margin") and 114 after global routing; the
+final core holds 1362 cells named `hold*` (floors run 1447, first attempt
+1735, baseline 1324).
+
+## Figures
+
+| figure | baseline | floors run | this run |
+|---|---|---|---|
+| crossing setup WNS, TNS (failing of 3394), slow | -138.8 ps, -4575.1 ps (52) | -93.2 ps, -2772.3 ps (68) | +14.7 ps, 0.0 ps (0), 100% below the baseline |
+| crossing hold WNS, fast | +59.8 ps | +40.2 ps | +49.7 ps, 0 failing |
+| crossing slew and capacitance violators, slow and fast | 148 and 104 slew | 0 | 0 |
+| pin check in chip coordinates | 0 | 0 | 0 (6382 pins, 7 seams, 2550 facing pairs, 414 tie outputs); final pins equal the plan's |
+| markers outside the stock rules on the 64 windows | 48 (M4.S.2) | 0 | 4 (M4.S.2) |
+| stock rules above the baseline on the windows | | M1.S.2 216/198 | M1.S.2 232/198, M1.S.6 56/50, M4.S.3 30/12 |
+| stock markers on the windows | 46888 | 45326 | 45334 |
+| core against its SDC alone (signoff slack) | setup -6.35 ps (7 endpoints), hold +9.9 ps | setup +23.8 ps, hold -8.6 ps (13) | setup +6.0 ps, hold +12.4 ps, no failing endpoint |
+| core against its SDC with the judge fragment | as above | setup +11.4 ps, hold +10.9 ps | setup +3.0 ps, hold +12.4 ps, no failing endpoint |
+| slice against its SDC, alone and with the fragment | setup +71.9 ps, hold +14.8 ps | setup +52.6 ps, hold +13.9 ps | setup +37.7 ps, hold +13.3 ps, no failing endpoint |
+| worst slew in a master, 320 ps limit, slow/typical/fast | core 244.5 ps, slice 335.0 ps (42 pins over at fast) | core 260.7 ps, slice 242.2 ps | core 239.2 ps, slice 228.5 ps, no pin over at either limit |
+| channel buffers and ties | | 276 and 69, 0.85% | 276 and 69, 23.5 um2, 0.84% of the core |
+| core drop | | VDD 0.70%, VSS 0.71% | VDD 0.70%, VSS 0.71% |
+
+| capturing core | hops | baseline WNS, TNS (failing) | floors run | this run |
+|---|---|---|---|---|
+| c2, c3 | 0 | +112.1 | +63.0 | +164.0 |
+| c1, c4 | 1 | +3.0 | -36.7, -169.2 (11 each) | +62.8 |
+| c0, c5 | 2 | -138.8, -2287.5 (26 each) | -93.2, -1216.9 (23 each) | +14.7 |
+
+The worst path runs from `s0`'s tag SRAM (`g_way[2]`, `rd_out[15]`)
+through the channels of `c2` and `c1` into `c0/pipeline.wb_result[8]`
+by `home_resp_data[24]`, a port tightened by 2 ps: launch 383.5 ps,
+launching logic 478.6 ps, channels 120.9 ps, nine hold buffers and the
+input buffer behind the port 297.3 ps, core logic 372.5 ps, against a
+required time of 1667.5 ps. The floors run's worst endpoint,
+`c0/pipeline.wb_result[16]` (then -93.2 ps through `home_resp_data[39]`,
+with six hold buffers behind the port and two at the register), is at
++51.0 ps. This run did not isolate how much of the gain comes from the
+tightened core inputs and how much from the tightened slice outputs.
+
+signoff: the planned core fails only the run record (the no-edit core
+fails slack and the run record); its sdc group passes, with no raised
+minimum delay. The slice fails gatesim, rtl, power and ir (signoff
+elaborates it at its RTL default of four slices) and the run record, as
+the no-edit slice does. Both masters pass equiv. The top fails macros (the
+core's model lacks the channel ports), routing rules (no routed net at an
+abutted top) and levels, as before.
+
+![planned core](img/margin_B_core_placement.png)
+![planned slice](img/margin_B_l2slice_placement.png)
+![planned top](img/margin_B_top.png)
+
+## Bars
+
+Met: crossing TNS (0.0 ps, 100% below the baseline), hold, slew and
+capacitance on crossing paths, the master bar (the core against its SDC
+alone and with the fragment is better than the baseline core on setup and
+hold; the slice has no failing endpoint, as the baseline slice, with a
+lower worst setup slack, +37.7 ps against +71.9 ps, and hold slack,
++13.3 ps against +14.8 ps), other violations (no group fails that the no-edit
+masters pass), feedthrough area, proofs, core drop, planning time.
+Missed: the first bar's window DRC, with 4 M4.S.2 markers outside the
+stock rules and three stock rules above the baseline (M1.S.2 232 against
+198, M1.S.6 56 against 50, M4.S.3 30 against 12); the pin check itself
+finds 0 violations.
+
+## Not run
+
+`make trace` and the whole-die run (`flow/judge.sh B planned drc_die`)
+were started after the judging, at 03:45 and 04:13 UTC; their results are
+not in this record yet. The 4 M4.S.2 markers are two markers at two
+window overlaps each, on the line between `s0` and `s1` (x 278.2 um, y
+34.572 to 34.596 um and 43.164 to 43.188 um); the slice faces its own
+mirror image there, and y 34.584 and 43.176 um map onto each other under
+the R180 copy. The slice's routing reaches the E edge at those heights
+(`east_in_flit[45]` and `west_out_flit[46]` on M4).
+
+B's drop was not planned again with these rules. A was not hardened again
+(A's rules are unchanged). No `signoff --record`.
