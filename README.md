@@ -278,16 +278,16 @@ netlist; the gated-core run takes their place in the acceptance tables.
   232 against 198, M1.S.6 56 against 50, M4.S.3 30 against 12, and 4
   M4.S.2 markers outside the stock rules (the baseline has 48 across
   seams), 45334 stock markers against 46888
-  (`runs/2026-12-24-setup-margin-B.md`; the M4.S.2 markers are two, each
-  in two windows, on the self-facing line between `s0` and `s1`; not traced
-  yet). Its pins are those of
-  the floors run, whose 216 M1.S.2 window markers (against 198) `make
-  trace` found all inside one master's own layout, none formed across a
-  line and none on a boundary pin's net, mostly under AND3x1 cells of the
-  cores' W strip; over that run's whole die GATE.S.1 had 484 markers
-  against 0, all in the planned masters' own layouts (not traced further),
-  and M4.S.5, M4.S.4 and V5.M6.AUX.2 were above the baseline
-  (`runs/2026-12-23-hold-floors-B.md`). No marker
+  (`runs/2026-12-24-setup-margin-B.md`). `make trace` finds the M4.S.2
+  markers formed across the self-facing line between `s0` and `s1`, two
+  markers each in two windows, where the slice's routing of two pin nets
+  jogs one track below its pins to within about 15 nm of the E edge and
+  meets its own mirror image; the floors run, with the same pins, had
+  none. Every M1.S.2 and M1.S.6 window marker lies inside one master's own
+  layout, and 12 of the 30 M4.S.3 are formed across a line, as the
+  baseline's 12. Over the whole die: 307218 stock markers against 306254,
+  GATE.S.1 154 against 0, M1.S.2, M4.S.5 and V5.M6.AUX.2 above the
+  baseline (not traced). No marker
   lies outside the stock rules in A's planned chip. On A, three attempts
   before the gate missed the bar too (release 1.0, the sixth and the
   seventh planned runs, `runs/2026-12-23-planned-A-7.md`); `make trace`

@@ -110,16 +110,33 @@ stock rules and three stock rules above the baseline (M1.S.2 232 against
 198, M1.S.6 56 against 50, M4.S.3 30 against 12); the pin check itself
 finds 0 violations.
 
-## Not run
+## After the judging
 
-`make trace` and the whole-die run (`flow/judge.sh B planned drc_die`)
-were started after the judging, at 03:45 and 04:13 UTC; their results are
-not in this record yet. The 4 M4.S.2 markers are two markers at two
-window overlaps each, on the line between `s0` and `s1` (x 278.2 um, y
-34.572 to 34.596 um and 43.164 to 43.188 um); the slice faces its own
-mirror image there, and y 34.584 and 43.176 um map onto each other under
-the R180 copy. The slice's routing reaches the E edge at those heights
-(`east_in_flit[45]` and `west_out_flit[46]` on M4).
+Whole die (`flow/judge.sh B planned drc_die`, the deck on the 448
+windows of the top, 04:13 to 05:07 UTC beside other runs): 307218 stock
+markers against the baseline's 306254 (+0.3%), and 4 M4.S.2 markers
+outside the stock rules (the same as on the abutment windows) against the
+baseline's 48. Stock rules above the baseline: GATE.S.1 154 against 0
+(floors run 484), M1.S.2 3196 against 2906, M4.S.5 8128 against 7344,
+V5.M6.AUX.2 25644 against 25312. Not traced.
+
+`make trace` (`flow/drc_trace.sh B baseline planned`, 03:50 to 05:20
+UTC, the planned masters' own decks run anew): the 4 M4.S.2 markers are
+formed across a line, on the nets of boundary pins, with no blocked track
+(the baseline's 48 are across lines too). They are two markers, each in
+two windows, on the line between `s0` and `s1` (x 278.2 um, y 34.572 to
+34.596 um and 43.164 to 43.188 um), where the slice faces its own mirror
+image, and y 34.584 and 43.176 um map onto each other under the R180
+copy: the slice's M4 routing of `east_in_flit[45]` (pin at y 34.680 um)
+and of `west_out_flit[46]` (pin at y 43.272 um) jogs one track below its
+pin to within about 15 nm of the E edge. The floors run, with the same
+pins, had none. Every M1.S.2 and M1.S.6 window marker lies inside one
+master's own layout (M1.S.2 mostly on the W side, 170 against 128; the
+planned core's own layout has 508 M1.S.2 markers against the baseline
+core's 467, the slice's 74 against 52). M4.S.3: 18 inside a master's own
+layout, 12 formed across a line, as in the baseline (12).
+
+## Not run
 
 B's drop was not planned again with these rules. A was not hardened again
 (A's rules are unchanged). No `signoff --record`.
