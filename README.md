@@ -128,8 +128,9 @@ B's planned chip was then planned and hardened twice more against the
 same baseline: with clock-tree hold floors at 6eaf1f7
 (`runs/2026-12-23-hold-floors-B.md`), and with no floor and a setup
 margin of 0.36 ns at dfa2736 (`runs/2026-12-24-setup-margin-B.md`).
-B's acceptance table below is the second's; the commits after dfa2736
-change documents and records only.
+B's acceptance table below is the second's, and the drop of B was
+planned against it with the same rules, hardened and judged; the commits
+after dfa2736 change documents and records only.
 
 | item | state | figure and source |
 |---|---|---|
@@ -167,6 +168,7 @@ change documents and records only.
 | gated-core run of B: start, baseline, no-edit, planned, drop, judged | done, four bars missed | start core -0.12 ps, missing the start rule; baseline crossing TNS -4575.1 ps (WNS -138.8 ps, in its band); planned -4996.2 ps, above the baseline, with three stock DRC rules above the baseline on the windows; the dropped chip -5146.0 ps against its baseline's -22657.7 ps, with two stock DRC rules above; see the acceptance table (`runs/2026-12-23-gated-core.md`) |
 | B planned again with clock-tree hold floors (second attempt at the TNS bar with the gated core) | done, TNS bar met, three bars missed | crossing TNS -2772.3 ps over 68 endpoints against the baseline's -4575.1 ps (39.4% below), WNS -93.2 ps, hold +40.2 ps; missed: one stock DRC rule above the baseline (M1.S.2 216 against 198), the core's hold against its SDC alone (-8.6 ps against +9.9 ps), and signoff's sdc group on the core's 69 raised minimum delays (`runs/2026-12-23-hold-floors-B.md`, 6eaf1f7) |
 | B planned with a setup margin for the core's hold padding (third attempt with the gated core) | done, one bar missed | crossing TNS 0.0 ps (WNS +14.7 ps, no failing endpoint) against the baseline's -4575.1 ps, hold +49.7 ps; core against its SDC alone setup +6.0 ps and hold +12.4 ps against -6.35 ps and +9.9 ps; missed: the windows' DRC (4 M4.S.2 markers outside the stock rules, M1.S.2, M1.S.6 and M4.S.3 above the baseline) (`runs/2026-12-24-setup-margin-B.md`, dfa2736) |
+| the drop on B planned again with the 0.36 ns margin, hardened and judged | done, every bar met | against the drop's own baseline (-22657.7 ps) the dropped chip has -47.2 ps (99.8% below), 0 pin violations, no window marker outside the stock rules and no stock rule above the baseline, 0.81% feedthrough cells (`runs/2026-12-24-setup-margin-B.md`, dfa2736) |
 | B's core clock near its limit | missed | the core runs at 1550 ps, at least 180 ps (13%) above its limit, which lies at or below about 1370 ps, because the baseline's band was kept where both could not hold (`constraints/B/clocks.tcl`) |
 
 ## Acceptance on arrangement A
@@ -209,21 +211,23 @@ against its SDC alone), stay in their records.
 | core drop at its 2% share | VDD 0.70%, VSS 0.71% | met |
 | full planning pass under fifteen minutes | 114 s | met |
 
-The release-two drop on B in the gated-core run, planned against the
-first planned run's plan with the rules before `clock_arrival` (236 s;
-1642 pins, all 276 channels and 69 ties kept, 9 pins moved, 27 pins, 6
-channels and 3 ties added; checks, replay and proofs pass), judged against
-its own baseline (the stock flow on the dropped masters, then the owner's script)
-and no-edit masters:
+The release-two drop on B, planned at dfa2736 against the plan of the
+setup-margin run with the same rules (125 s; 1642 pins, all 276 channels
+and 69 ties kept, 9 pins moved, 27 pins, 6 channels and 3 ties added, no
+minimum delay raised, 62 core and 124 slice ports tightened for setup;
+checks, replay and proofs pass), hardened and judged against its own
+baseline (the stock flow on the dropped masters, then the owner's script)
+and no-edit masters of the gated-core run
+(`runs/2026-12-24-setup-margin-B.md`):
 
 | bar | drop's baseline | dropped chip | state |
 |---|---|---|---|
-| pin check in chip coordinates | 0 violations | 0 violations (6508 pins, 7 seams, 2604 facing pairs, 432 tie outputs) | met |
+| pin check in chip coordinates | 0 violations | 0 violations (6508 pins, 7 seams, 2604 facing pairs, 432 tie outputs); final pins equal the plan's; 0 of 3196 top nets open, 0 shorts | met |
 | markers outside the stock rules on the 64 windows | 24 (M4.S.2) | 0 | met |
-| stock rules above the baseline's count | | GATE.ACTIVE.S.4 8 against 4, M4.S.3 28 against 24; every other rule equal or lower (45970 markers against 49564) | missed on two rules |
-| crossing setup TNS at least 25% below | -22657.7 ps (192), WNS -277.4 ps | -5146.0 ps (110), WNS -122.9 ps, 77.3% below | met |
-| crossing hold, slew, capacitance | hold +45.9 ps; 236 and 48 slew violators | hold +48.1 ps, 0 slew, 0 capacitance | met |
-| each master against its own constraints | core +14.9 ps, slice +11.5 ps | core +8.6 ps, slice +20.4 ps, no failing endpoint | met: no failing endpoint, the core's margin 6.3 ps smaller |
+| stock rules above the baseline's count | | none (45914 markers against 49540) | met |
+| crossing setup TNS at least 25% below | -22657.7 ps (192), WNS -277.4 ps | -47.2 ps (6), WNS -11.5 ps, 99.8% below | met |
+| crossing hold, slew, capacitance | hold +45.9 ps; 236 and 48 slew violators | hold +40.2 ps, 0 slew, 0 capacitance | met |
+| each master against its own constraints, alone and with the fragment | core setup +14.9 ps, hold +6.8 ps; slice +11.5 ps, +15.1 ps | core +4.0 ps, +14.6 ps; slice +17.6 ps, +13.0 ps; no failing endpoint; no pin over 280 ps | met: no failing endpoint, at a lower worst setup slack in the core and hold slack in the slice |
 | other violations against the drop's no-edit rerun | no-edit core fails rtl, sdc, record; slice gatesim, rtl, power, ir, record | the same groups | met |
 | feedthrough buffers and tie cells | | 282 channel cells and 72 ties, 24.0 um2, 0.81% of the core | met |
 | equivalence | | drop proofs of core, slice and chip; signoff equiv of both final masters | met |
@@ -267,9 +271,6 @@ netlist; the gated-core run takes their place in the acceptance tables.
   16 ns), as the other rules commands do; none is refused.
 - A's rules give no `clock_arrival`, so A's hold floors still raise
   nothing; A meets its TNS bar without them, and its plan is unchanged.
-- B's drop was planned with B's rules of the first planned run (0.12 ns
-  margin, no raised floor); it was not planned or hardened again with the
-  0.36 ns margin.
 - Stock DRC rules on the abutment windows: the planned chips have rules
   above their baselines in both arrangements. A, gated-core run: M4.S.5
   726 against 314, M1.S.2 143 against 97, M1.S.6 73 against 16, GATE.S.1

@@ -110,6 +110,46 @@ stock rules and three stock rules above the baseline (M1.S.2 232 against
 198, M1.S.6 56 against 50, M4.S.3 30 against 12); the pin check itself
 finds 0 violations.
 
+## The drop with these rules
+
+Then, in the same clone at dfa2736, the release-two drop planned against
+this run's plan (`flow/drop.sh B build/flow/B/plan`, 04:20 to 04:41 UTC,
+planned in 125 s), the dropped chip hardened
+(`MASTER_EVENTS=1 flow/chip.sh B dropped build/flow/B/drop/plan_drop`, to
+05:35) and judged (`flow/judge.sh B dropped`, to 06:17), beside the trace
+and the whole-die run. The drop's baseline and no-edit masters are the
+gated-core run's; the earlier dropped chip was moved aside with the
+suffix `_gated`. The drop keeps 1486 connections and routes 18 afresh,
+keeps 1642 pins on their sites, moves 9 and adds 27, keeps all 276
+channels and 69 ties and adds 6 channels and 3 ties, as the earlier drop
+did; it raises no minimum delay and tightens 62 core and 124 slice ports
+for setup. Check, the owner's check, replay and proofs pass.
+
+| figure | drop's baseline | earlier dropped chip (gated-core run) | this drop |
+|---|---|---|---|
+| crossing setup WNS, TNS (failing of 4168), slow | -277.4 ps, -22657.7 ps (192) | -122.9 ps, -5146.0 ps (110) | -11.5 ps, -47.2 ps (6), 99.8% below the baseline |
+| crossing hold WNS, fast; slew and capacitance | +45.9 ps; 236 and 48 slew | +48.1 ps; 0 | +40.2 ps; 0 at both corners |
+| pin check in chip coordinates | 0 | 0 | 0 (6508 pins, 7 seams, 2604 facing pairs, 432 tie outputs); final pins equal the plan's |
+| window markers outside the stock rules | 24 (M4.S.2) | 0 | 0 |
+| stock rules above the baseline on the windows | | GATE.ACTIVE.S.4 8/4, M4.S.3 28/24 | none; 45914 markers against 49540 |
+| core against its SDC, alone and with the fragment | setup +14.9 ps, hold +6.8 ps | +8.6 ps | setup +4.0 ps, hold +14.6 ps, no failing endpoint |
+| slice against its SDC, alone and with the fragment | setup +11.5 ps, hold +15.1 ps | +20.4 ps | setup +17.6 ps, hold +13.0 ps, no failing endpoint |
+| worst slew in a master, slow | core 252.3 ps, slice 266.7 ps | | core 253.9 ps, slice 227.3 ps, no pin over 280 ps |
+| channel cells and ties | | 282 and 72, 0.81% | 282 and 72, 24.0 um2, 0.81% of the core |
+| core drop | | VDD 0.70%, VSS 0.71% | VDD 0.70%, VSS 0.71% |
+
+The worst path runs from `s0`'s tag SRAM (`g_way[2]`, `rd_out[16]`)
+into `c0/pipeline.wb_result[6]` (-11.5 ps): launch 373.1 ps, launching
+logic 528.6 ps, channels 117.4 ps, twelve hold buffers and the input
+buffer behind the port 349.9 ps, core logic 311.1 ps. signoff:
+the dropped core fails rtl, sdc and the run record, the slice gatesim,
+rtl, power, ir and the run record, the same groups as the drop's no-edit
+masters; both pass equiv. The top fails macros, routing rules (no routed
+net at an abutted top; 0 of 3196 nets open, 0 shorts) and levels, as the
+drop's baseline top does. Every bar of the drop is met; the core's worst
+setup slack and the slice's worst hold slack are lower than the
+baseline's, with no failing endpoint.
+
 ## After the judging
 
 Whole die (`flow/judge.sh B planned drc_die`, the deck on the 448
@@ -138,5 +178,5 @@ layout, 12 formed across a line, as in the baseline (12).
 
 ## Not run
 
-B's drop was not planned again with these rules. A was not hardened again
+A was not hardened again
 (A's rules are unchanged). No `signoff --record`.
