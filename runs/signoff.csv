@@ -15,19 +15,19 @@ chip-planned5,cell_area_um2,0
 chip-planned5,core_area_um2,47298
 chip-planned5,die_area_um2,47298
 chip-planned5,wire_length_um,0
-core-B-planned,cell_area_um2,2847.98
+core-B-planned,cell_area_um2,2807.22
 core-B-planned,core_area_um2,5747.32
 core-B-planned,die_area_um2,5912.25
 core-B-planned,excepted_endpoints,280
 core-B-planned,exceptions,278
-core-B-planned,hold_slack_ns,0.012604
-core-B-planned,max_delays_ns,3.476
+core-B-planned,hold_slack_ns,0.012429
+core-B-planned,max_delays_ns,4.184
 core-B-planned,period_ns,1.55
-core-B-planned,power_mw,11.5253
-core-B-planned,setup_slack_ns,-0.045173
-core-B-planned,synth_cells,21643
+core-B-planned,power_mw,11.5555
+core-B-planned,setup_slack_ns,0.00298
+core-B-planned,synth_cells,21611
 core-B-planned,timed_endpoints,2381
-core-B-planned,wire_length_um,126332
+core-B-planned,wire_length_um,126147
 core-baseline,cell_area_um2,2959.38
 core-baseline,core_area_um2,5747.32
 core-baseline,die_area_um2,5912.25
@@ -67,18 +67,18 @@ core-planned5,setup_slack_ns,-0.122336
 core-planned5,synth_cells,21346
 core-planned5,timed_endpoints,2267
 core-planned5,wire_length_um,105419
-l2slice-B-planned,cell_area_um2,862.699
+l2slice-B-planned,cell_area_um2,856.123
 l2slice-B-planned,core_area_um2,3759.77
 l2slice-B-planned,die_area_um2,3896.71
 l2slice-B-planned,excepted_endpoints,2
 l2slice-B-planned,exceptions,2
-l2slice-B-planned,hold_slack_ns,0.014116
+l2slice-B-planned,hold_slack_ns,0.013337
 l2slice-B-planned,max_delays_ns,1.55
 l2slice-B-planned,period_ns,3.1
-l2slice-B-planned,setup_slack_ns,0.052131
+l2slice-B-planned,setup_slack_ns,0.037737
 l2slice-B-planned,synth_cells,5078
 l2slice-B-planned,timed_endpoints,1613
-l2slice-B-planned,wire_length_um,76816.8
+l2slice-B-planned,wire_length_um,80666
 l2slice-baseline,cell_area_um2,713.633
 l2slice-baseline,core_area_um2,5747.32
 l2slice-baseline,die_area_um2,5912.25

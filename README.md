@@ -205,7 +205,7 @@ against its SDC alone), stay in their records.
 | crossing setup TNS at least 25% below the baseline's -4575.1 ps (52 endpoints) | 0.0 ps (WNS +14.7 ps, no failing endpoint of 3394), 100% below | met |
 | no hold, slew or capacitance violation on crossing paths | hold WNS +49.7 ps, 0 slew, 0 capacitance at both corners (baseline 148 and 104 slew violators) | met |
 | each re-hardened master no worse against its own constraints than its baseline hardening | core against its SDC alone: setup +6.0 ps, hold +12.4 ps, against -6.35 ps (7 endpoints) and +9.9 ps; with the plan's judge fragment: setup +3.0 ps, hold +12.4 ps; slice, alone and with the fragment: setup +37.7 ps and hold +13.3 ps against +71.9 ps and +14.8 ps, no failing endpoint in either; no pin of either planned master over 320 ps or 280 ps (the baseline slice has 42 over 320 ps at the fast corner) | met: the core better on both; the slice with no failing endpoint, at lower worst slacks |
-| other violations no worse than a rerun with no edits | the core fails only the run record (the no-edit core fails slack and the run record); the slice fails the same five groups as the no-edit slice (gatesim, rtl, power, ir at NSLICE 4, and the run record) | met |
+| other violations no worse than a rerun with no edits | the core fails no group: first only the run record, whose `runs/signoff.csv` rows were an older run's, and with those rows renewed from this run (`--record`) it signs off (the no-edit core fails slack and the run record); the slice fails gatesim, rtl, power and ir at NSLICE 4, as the no-edit slice does, and the run record before its rows were renewed | met |
 | feedthrough buffers at most 3% of area | 276 channel buffers and 69 tie cells, 23.5 um2, 0.84% of the core | met |
 | each edited master proved equal to the original plus its feedthroughs | plan proofs of core, slice and chip; signoff equiv of both final masters | met |
 | core drop at its 2% share | VDD 0.70%, VSS 0.71% | met |

@@ -85,7 +85,11 @@ with six hold buffers behind the port and two at the register), is at
 tightened core inputs and how much from the tightened slice outputs.
 
 signoff: the planned core fails only the run record (the no-edit core
-fails slack and the run record); its sdc group passes, with no raised
+fails slack and the run record), whose rows in `runs/signoff.csv` were an
+older planned run's; with `RECORD=1 flow/judge.sh B planned masters chip`
+(ended 06:41 UTC) the rows of the planned core, slice and top were
+renewed from this run and the core signs off (SIGNOFF PASS), the figures
+unchanged. Its sdc group passes, with no raised
 minimum delay. The slice fails gatesim, rtl, power and ir (signoff
 elaborates it at its RTL default of four slices) and the run record, as
 the no-edit slice does. Both masters pass equiv. The top fails macros (the
@@ -179,4 +183,5 @@ layout, 12 formed across a line, as in the baseline (12).
 ## Not run
 
 A was not hardened again
-(A's rules are unchanged). No `signoff --record`.
+(A's rules are unchanged). The dropped chip was not run with
+`signoff --record`.
