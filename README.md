@@ -134,7 +134,7 @@ after dfa2736 change documents and records only.
 
 | item | state | figure and source |
 |---|---|---|
-| `.ci/run` from a clean clone with an empty HOME (`make -j"$(nproc)" -O test`, with `make faults` beside it) | pass, inside its aim | 376 s from a clone of 755dc03 in a bare shell (PATH only) on an otherwise idle machine; 422 s at 2066cdb; 768 s at 290874a at nice 5 beside B's planned hardening; 496 s at 81b43e1 beside about eight flows; 372 s at 32866a6 on an idle machine |
+| `.ci/run` from a clean clone with an empty HOME (`make -j"$(nproc)" -O test`, with `make faults` beside it) | pass, inside its aim | 425 s from a clone of c65d7c2 in a bare shell (PATH only) on an otherwise idle machine; 473 s at c9651b0; 376 s at 755dc03; 422 s at 2066cdb; 768 s at 290874a at nice 5 beside B's planned hardening; 496 s at 81b43e1 beside about eight flows; 372 s at 32866a6 on an idle machine |
 | planted faults | pass | ten rows: eight caught, two shown equivalent; the planner's F008 to F010 caught at e3c7413 (`doc/faults.rst`) |
 | planner unit and refusal tests | pass | 667 of 667 at 290874a, among them tie outputs, via keep-outs, the channel floor and clock arrivals each tested from the specification by a session that did not write the code |
 | reduced chip end to end, with a drop | pass | plan, replay, two checks, proofs, then a drop with its replay, checks and proofs (8 min) |
