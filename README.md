@@ -262,10 +262,8 @@ netlist; the gated-core run takes their place in the acceptance tables.
   slice is below its baseline here and in A's table (+10.5 against
   +28.9 ps); the acceptance chapter judges a master's WNS and TNS by its
   failing endpoints.
-- No full-size rules use `clock_arrival` now: B's hold floors cost the core
-  its hold against its SDC alone (-8.6 ps over 13 endpoints,
-  `runs/2026-12-23-hold-floors-B.md`) and signoff's sdc group, which asks
-  every minimum input delay to be at most 0, so B's rules raise no floor.
+- No full-size rules use `clock_arrival` now: B's rules raise no floor,
+  for the reason that the status row of the floors run gives.
 - `clock_arrival` accepts a clock that no SDC defines, a repeated option
   (the last one counts) and numbers in Tcl's other forms (`0x10` reads as
   16 ns), as the other rules commands do; none is refused.

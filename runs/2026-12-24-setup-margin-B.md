@@ -42,7 +42,8 @@ all response inputs (`home_resp_data` and `home_resp_valid`), by 1 to
 114 ps (`home_resp_data[39]`), 8 of them by 50 ps or more; 66 slice
 outputs tightened by 2 to 150 ps, 24 by 50 ps or more. Plan check, the
 owner's check and the proofs pass. Pins, netlists, abstracts and top are
-the floors run's files; only the budget and judge fragments differ.
+the floors run's files; only the budget and judge fragments, the budget
+lines of `changes.tcl` and the budget part of `report.txt` differ.
 
 The core's hold repair inserted 57 buffers after the clock tree ("unable to
 repair all hold checks within margin") and 114 after global routing; the
